@@ -1,0 +1,385 @@
+Ajuga-TRK specification
+=======================
+
+Ajuga-TRK is the tracking array of the lunar navigation receiver. It correlates two
+antenna sample streams against memory-held codes for 64 channels, closes each
+channel's carrier and code loops, and streams correlation dumps to the navigation
+processor. It is one flat hard block, ``ajuga_trk``, in IHP SG13G2, closed at 125 MHz
+on the core clock ``clk``. A register port on its own clock ``port_clk`` loads codes,
+overlays, symbols, channel state and configuration.
+
+This document defines what the block computes, bit for bit, and how it is built. The
+ports, registers and memory map are in :doc:`interface`. The reference model
+(``model/``) follows this document, and every dump of the RTL must equal the model's.
+
+Signal and rates
+----------------
+
+=========================== ================================ ==============================
+Quantity                    Value                            Derivation
+=========================== ================================ ==============================
+Sample rate                 40.92 Msample/s per antenna      8 samples per chip
+Chip rate                   5.115 Mchip/s                    primary code of 2,046 chips
+Primary period              400 us, 16,368 samples           2,046 chips
+Symbol                      2 ms, 5 primary periods          500 symbols/s
+Overlay                     up to 1,500 bits                 one bit per primary period
+Beat                        4 samples, 10.23 Mbeat/s         one beat per 12.2 cycles
+Block                       16 samples (``LANES``)           one cycle of one engine
+Blocks per channel          2.5575 M/s                       40.92 M / 16
+Engine load                 32 x 2.5575 M / 125 M = 65.5 %   32 channels per engine
+Sample buffer span          512 blocks = 8,192 samples       200.2 us
+Integration                 1 to 50 primary periods          400 us to 20 ms
+=========================== ================================ ==============================
+
+``LANES`` is the sizing parameter. It is 16. The accepted range is 8 to 16 in steps of 8,
+because a block must be a whole number of 8-sample buffer words, and the channels per
+engine are twice ``LANES``. The first synthesis fixes it (see the run records).
+
+Sample stream
+-------------
+
+Each antenna delivers 32-bit beats on a valid-only stream, one beat in each cycle in
+which ``antN_valid`` is high. Sample ``k`` of a beat (``k`` = 0 first) is in bits
+``8k+7:8k``, with I in the upper nibble and Q in the lower nibble, each a 4-bit two's
+complement number.
+
+Samples are numbered from 0, the first sample of the first beat after the core reset.
+Block ``n`` holds samples ``16n`` to ``16n+15``. The write counter ``W`` of an antenna is
+the number of whole blocks written since the reset, modulo 2\ :sup:`32`. Block ``n`` is
+held by the sample buffer while ``0 < W - n <= 512`` (modulo 2\ :sup:`32`).
+
+Channel state
+-------------
+
+A channel ``c`` (0 to 63) is served by engine ``c / 32`` on antenna ``c / 32``. Its state
+is held in eight 64-bit words of the channel state memory. Each field has exactly one
+writer while the channel is enabled: the engine (E), the loop processor (L), or the
+register port (P). While a channel is parked, only the register port writes its words.
+
+==== ======== ============ ===== ==========================================================
+Word Bits     Field        Owner Meaning
+==== ======== ============ ===== ==========================================================
+0    31:0     ``theta``    E     carrier phase, unit 2\ :sup:`-32` cycle
+0    63:32    ``omega``    E     carrier rate, unit 2\ :sup:`-32` cycle per sample, signed
+1    31:0     ``frac``     E     code phase fraction, unit 2\ :sup:`-32` chip
+1    63:32    ``rate``     E     code rate, unit 2\ :sup:`-32` chip per sample
+2    10:0     ``chip``     E     code chip, 0 to 2045
+2    21:11    ``ovl``      E     overlay index, 0 to overlay length - 1
+2    32:22    ``sym``      E     symbol index, 0 to 2047
+2    35:33    ``sper``     E     primary period within the symbol, 0 to 4
+2    41:36    ``iper``     E     primary period within the integration, 0 to ``len`` - 1
+2    47:42    ``len``      E     integration length in primary periods, 1 to 50
+2    63:48    ``k``        E     integration number
+3    31:0     ``block``    E     next block to correlate
+3    63:32    (free)       P     not used by the block
+4    31:0     ``nomega``   L     next carrier rate
+4    63:32    ``nrate``    L     next code rate
+5    15:0     ``pd``       L     last phase discriminator, unit 2\ :sup:`-16` cycle
+5    31:16    ``tag``      L     integration to which ``nomega`` and ``nrate`` apply
+5    63:32    ``aid``      L     active aiding rate, unit 2\ :sup:`-32` cycle per sample
+6    31:0     ``i1``       L     rate integrator
+6    63:32    ``i2``       L     acceleration integrator
+7    31:0     ``said``     P     staged aiding rate
+7    47:32    ``sfrom``    P     integration from which the staged fields apply
+7    53:48    ``slen``     P     staged integration length, 0 for no change
+7    57:54    ``sat``      P     satellite, 0 to 15
+7    63:58    (free)       P     not used by the block
+==== ======== ============ ===== ==========================================================
+
+The code rate must lie in [2\ :sup:`28`, 2\ :sup:`30`), that is 1/16 to 1/4 chip per sample.
+The nominal value is 2\ :sup:`29`. Every state field wraps modulo its width, except
+``chip``, ``ovl``, ``sym`` and ``sper``, which wrap at 2,046, the satellite's overlay
+length, 2,048 and 5.
+
+Correlation of one block
+------------------------
+
+Let the state at the first sample ``s = 16n`` of block ``n`` be as in the table, and let
+``L`` be the overlay length of satellite ``sat``. The code phase is the integer
+``PHI = chip * 2^32 + frac`` with ``0 <= PHI < 2046 * 2^32``.
+
+Replica positions
+  The replica is evaluated at the 30 positions ``p = -7 .. 22`` relative to ``s``.
+  Position ``p`` has the code phase ``PHI_p = PHI + p * rate``, computed exactly. Its epoch
+  offset ``e_p`` is +1 if ``PHI_p >= 2046 * 2^32``, -1 if ``PHI_p < 0``, and 0 otherwise,
+  and its chip is ``c_p = floor(PHI_p / 2^32) - 2046 * e_p``.
+
+Replica bits
+  The overlay bit of position ``p`` is bit ``(ovl + e_p) mod L`` of the satellite's
+  overlay. With ``t = sper + e_p``, the symbol index of position ``p`` is ``sym + 1`` if
+  ``t = 5``, ``sym - 1`` if ``t = -1`` and ``sym`` otherwise, modulo 2,048. The pilot
+  replica bit is the pilot code chip ``c_p`` XOR the overlay bit. The data replica bit is
+  the data code chip ``c_p`` XOR the predicted symbol bit.
+
+Carrier wipe
+  Lane ``l`` (0 to 15) takes sample ``s + l`` with components ``I`` and ``Q``. Its carrier
+  index ``h`` is bits 31:28 of ``theta + l * omega`` (modulo 2\ :sup:`32`). With the tables
+  below, the wiped sample is ``WI = I*C[h] + Q*S[h]`` and ``WQ = Q*C[h] - I*S[h]``, each
+  within -112 to 112.
+
+  ======= == == == == == == == == == == == == == == == ==
+  ``h``   0  1  2  3  4  5  6  7  8  9  10 11 12 13 14 15
+  ``C``   7  6  4  1  -1 -4 -6 -7 -7 -6 -4 -1 1  4  6  7
+  ``S``   1  4  6  7  7  6  4  1  -1 -4 -6 -7 -7 -6 -4 -1
+  ======= == == == == == == == == == == == == == == == ==
+
+  The tables are ``round(7 cos(2 pi (h + 0.5) / 16))`` and the sine alike.
+
+Taps
+  There are 36 sums: pilot taps with delay ``d = -7 .. 7`` and data early, prompt and
+  late with ``d = -4``, 0 and +4, each in I and Q. Lane ``l`` meets a tap of delay ``d``
+  with the replica bit ``b`` of position ``p = l - d``, as the factor ``1 - 2b``. A tap's
+  block sum is the sum over the unmasked lanes of that factor times ``WI`` (or ``WQ``).
+  Negative delays lead the prompt replica, so pilot delay -4 is the early tap and +4 the
+  late one. Every sum is exact, within -1,792 to 1,792.
+
+Accumulation
+  Each of the 36 accumulators adds its block sums over an integration in 28 bits. The
+  longest integration adds at most 112 x 818,400 < 2\ :sup:`27`, so no sum overflows.
+
+Stepping the state
+  A block moves ``theta`` by ``16 * omega`` and ``PHI`` by ``16 * rate``. Each time
+  ``PHI`` reaches 2046 * 2\ :sup:`32` it is reduced by that amount, and one primary period
+  ends: ``ovl`` steps modulo ``L``, ``sper`` steps modulo 5 (``sym`` steps when it wraps),
+  and ``iper`` steps. When ``iper`` reaches ``len``, the integration ends at that sample.
+
+Integration boundary
+--------------------
+
+The wrap lane ``w`` of a block is the least ``l`` in 1 to 16 with
+``PHI + l * rate >= 2046 * 2^32``, if there is one. If ``iper + 1 = len`` at that wrap,
+the block holds the boundary at sample ``b = s + w``, which ends integration ``k``.
+``w = 16`` puts the boundary exactly at the next block's first sample.
+
+Such a block is correlated in two cycles. The first uses the state above with lanes
+``w`` to 15 masked. Its sums complete integration ``k``, whose 36 totals are dumped, and
+the accumulators restart from zero. At the boundary the state becomes:
+
+* ``theta_b = theta + w * omega`` and ``PHI_b = PHI + w * rate - 2046 * 2^32``, with the
+  period counters stepped as above, ``iper = 0`` and ``k + 1``.
+* The rates switch to ``nomega`` and ``nrate`` unless this is the channel's first
+  boundary since it was enabled. The next rates must carry ``tag = k + 1``. If they do
+  not yet, the engine waits for the loop processor.
+* If ``slen`` is not 0 and ``sfrom = k + 1``, ``len`` becomes ``slen``.
+
+The second cycle correlates lanes 0 to ``w - 1`` masked, from the virtual start state
+``theta_v = theta_b - w * omega'`` and ``PHI_v = PHI_b - w * rate'``, where ``omega'`` and
+``rate'`` are the rates after the switch. ``PHI_v`` may be negative, and its positions are
+classified by the epoch offset rule above, with the period counters of the new epoch.
+Every lane thus sees exactly the replica that a sample-by-sample NCO gives it. With
+``w = 16`` the second cycle has no lane and may be left out.
+
+The next block starts from ``theta_b + (16 - w) * omega'`` and ``PHI_b + (16 - w) * rate'``.
+
+Dumps
+-----
+
+The dump of integration ``k`` holds, in this order, two header beats and 18 tap beats:
+
+* The channel, the flags, the sequence number ``k`` (16 bits) and the sample index of
+  the boundary ``b`` (low 32 bits).
+* ``theta_b`` and the code phase fraction of ``PHI_b``. The chip at the boundary is 0.
+* The pilot taps from delay -7 to +7, then the data early, prompt and late taps.
+
+The dump format, with its flags, is in :doc:`interface`. The first dump after a channel
+is enabled covers the samples from the start block to the first boundary.
+
+Loop update
+-----------
+
+The loop processor takes the pilot prompt ``P``, early ``E`` (delay -4) and late ``Ly``
+(delay +4) sums of integration ``k`` of channel ``c`` and writes the rates that apply to
+integration ``t = k + 2``. All arithmetic is 32-bit two's complement and wraps, except
+where a wider intermediate is stated. ``rnd(v / 2^n)`` is ``v / 2^n`` rounded to nearest
+with ties away from zero.
+
+Phase discriminator
+  A CORDIC in vectoring mode gives the angle ``z`` of ``(P_I, P_Q)`` in units of
+  2\ :sup:`-32` cycle. Start with ``x = P_I``, ``y = P_Q`` and ``z = 0``; if ``x < 0``, set
+  ``x = -x``, ``y = -y`` and ``z = 2^31``. Then for ``i = 0 .. 15``: if ``y >= 0``,
+  ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``; otherwise
+  ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``. The shifts are arithmetic and
+  ``x`` and ``y`` are 32 bits wide. ``A[i] = round(2^32 atan(2^-i) / (2 pi))``:
+
+  536870912, 316933406, 167458907, 85004756, 42667331, 21354465, 10679838, 5340245,
+  2670163, 1335087, 667544, 333772, 166886, 83443, 41722, 20861.
+
+  The discriminator ``pd`` is ``rnd(z / 2^16)`` with ``z`` read as signed, taken modulo
+  2\ :sup:`16`, in units of 2\ :sup:`-16` cycle.
+
+Frequency discriminator
+  ``fd = pd - pd_last`` modulo 2\ :sup:`16`, read as signed, where ``pd_last`` is word 5's
+  ``pd``. Both are sign-extended to 32 bits below.
+
+Filter
+  With ``mul(K, v) = rnd(K * v / 2^16)`` on the exact 64-bit product, taken modulo
+  2\ :sup:`32`, and the gains of :doc:`interface`::
+
+      i2'    = i2 + mul(K3, pd) + mul(F2, fd)
+      i1'    = i1 + i2' + mul(K2, pd) + mul(F1, fd)
+      aid'   = said if sfrom = t, else aid
+      nomega = CARRIER_BASE + aid' + i1' + mul(K1, pd)
+
+  This is a third-order phase loop (``K1``, ``K2``, ``K3``) assisted by a second-order
+  frequency loop (``F1``, ``F2``), with rate aiding ``aid``.
+
+Code loop
+  For a sum ``(I, Q)``, ``mag = max(|I|, |Q|) + ((min(|I|, |Q|) + 1) >> 1)``. With
+  ``mE`` and ``mL`` the magnitudes of ``E`` and ``Ly``, the discriminator is
+  ``dll = rnd((mE - mL) * 2^16 / (mE + mL))`` on exact integers, or 0 when both are 0.
+  The carrier-aided first-order code loop is::
+
+      nrate = CODE_BASE + mul(KCA, nomega - CARRIER_BASE) + mul(KD, dll)
+
+Write-back
+  Word 4 gets ``nomega`` and ``nrate``. Word 5 gets ``pd``, ``tag = t`` and ``aid'``.
+  Word 6 gets ``i1'`` and ``i2'``.
+
+Every NCO change thus happens at a sample index that follows from the samples alone,
+never from cycle timing, and the model reproduces every dump.
+
+Staged fields
+-------------
+
+While a channel is enabled, the register port changes it only through word 7. The
+staged fields take effect at integration ``sfrom``: the engine copies ``slen`` into
+``len`` at the boundary that starts it, and the loop processor copies ``said`` into
+``aid`` in the update that computes its rates. A staged value replaced before its
+integration never takes effect. To be sure of the integration at which a change applies,
+write the low half of word 7 first and the high half last, at least two integrations
+before ``sfrom``. Writes of word 7 reach the engine's copy of a resident channel as well
+as the memory.
+
+Channel scheduler
+-----------------
+
+Each engine serves its enabled channels in turns. A channel's backlog is ``W - block``.
+A turn goes to the channel with the oldest next block among those with at least 32
+blocks of backlog, the lower channel number first on a tie. It ends after 128 blocks or
+when the backlog is empty. A channel that follows itself continues its turn with no
+save or load.
+
+The engine checks each block that it issues against the write counter. A block with a
+backlog of more than 512 has been overwritten. It is dropped: the engine steps over it
+as if every lane were masked, counts it, and flags the channel's next dump.
+
+Enabling a channel is refused, and flagged, when its ``block`` has a backlog of more
+than 384 blocks (150 us), read as a signed 32-bit number. The limit lets 32 channels of
+one engine, enabled together at the oldest legal start, all begin before their first
+block is overwritten. A start block that is not yet written simply waits.
+
+Enable, park and idle
+---------------------
+
+Software writes every word of a parked channel, sets ``tag`` to a value that cannot
+match (``k + 0x8000`` serves), and then enables it. The engine loads the state, checks
+the start block, and serves the channel. On its first turn the accumulators start from
+zero. Its first boundary switches no rates.
+
+Parking a channel discards its partial integration. The engine finishes the block in
+flight, writes the channel's words 0 to 3 back, and then clears the channel's bit in
+the active status. Only then may software rewrite the channel.
+
+An engine is idle when it has no enabled channel, its pipeline, dump buffer and saves
+are empty and no state or code request is outstanding. The loop processor is idle when
+its queues are empty and no update is in progress. Each closes its own root clock gate
+when idle, and an enable or a queued loop input opens it again within two cycles. A
+channel enabled after idle starts at a programmed block that is still in the buffer, so
+tracking resumes within one buffer span.
+
+Dump stream
+-----------
+
+Each engine has a dump buffer of two dumps. A dump that finds the buffer full is
+dropped and counted, and the channel's next dump that is written flags the loss; its
+sequence number shows the gap. The engines never wait on the dump stream, and the loop
+processor gets its inputs either way. The dump streamer sends whole dumps from the two
+buffers in turn.
+
+Each engine has an input queue of two entries at the loop processor. The engine issues
+a boundary block only when its queue has room. An update takes at most 100 cycles.
+
+Resets and clocks
+-----------------
+
+``rst_n`` resets the core domain and ``port_rst_n`` the register port domain. Each is
+asserted asynchronously and released through a two-stage synchronizer in its own clock.
+``port_rst_n`` also reaches the core through a synchronizer, and ``rst_n`` reaches the
+port domain through one, so that each side sees the other's reset.
+
+A core reset alone parks every channel, clears the write counters, the sample numbering,
+the loop queues, the dump buffers and the counters, and returns the configuration
+registers to their reset values. A dump that is leaving the block is cut short, without
+``dump_tlast``. The memories keep their contents. While the core is in reset, the
+register port holds a request unanswered and carries it out after the core reset ends.
+
+A port reset alone ends the register port's handshake. An access that the core has not
+yet carried out is dropped; one that it has carried out stays done. The holding
+registers of the crossing have no reset, so a transfer is never altered, only dropped or
+completed. A one-bit tag travels with each request and its acknowledge, so that a stale
+acknowledge never completes a new request.
+
+After either reset, the register port holds a new request until both domains are out of
+reset. Each reset must be asserted for at least 16 ``port_clk`` cycles (640 ns). That
+covers the synchronizers of both clocks and the longest wait of a port access for the
+channel state memory (40 core cycles).
+
+Microarchitecture
+-----------------
+
+Units
+~~~~~
+
+=================== ====== ===================================================================
+Unit                Copies Function
+=================== ====== ===================================================================
+Sample buffer       2      Assembles 16-sample lines, writes them to its LO and HI banks at
+                           address ``n mod 512``, keeps the write counter.
+Correlator engine   2      Scheduler, channel context, NCO and replica, lane array, tap
+                           reduction network, accumulator banks and dump buffer.
+Code readers        2      Fetch pilot and data code, overlay and symbol words for the
+                           running and the next channel.
+State controller    1      Arbitrates the channel state memory between both engines, the loop
+                           processor and the register port, and forwards writes.
+Loop processor      1      Sequential 32-bit datapath for the loop update.
+Dump streamer       1      Merges both engines' dumps onto the AXI4-Stream.
+Register port       1      Four-phase handshake across ``port_clk`` and ``clk``, registers.
+Clock and reset     1      Root clock gates, reset synchronizers.
+=================== ====== ===================================================================
+
+Block pipeline
+~~~~~~~~~~~~~~
+
+A block is read, wiped, reduced and accumulated in at most 8 cycles, so a channel switch
+costs no more than the pipeline depth. The stages are: sample memory read, capture at
+the memory pins, carrier wipe, two tree stages in carry-save form, final add, and
+accumulate. Every stage takes a new block each cycle. Pipelining cannot thin the
+lane-to-tree wiring, so the floorplan keeps it short.
+
+The accumulators are double banked. While a channel runs in the active bank, the shadow
+bank writes the previous channel's 1,008 bits to the engine's accumulator memory (16
+words) and loads the next channel's, or zeros on its first turn. A switch costs 32
+memory cycles, so turns are at least 32 blocks. The next channel's state is prefetched
+in the same way, and a channel that follows itself keeps both.
+
+The sample buffer writes a line every 49 cycles on average, and the engine issues no
+read in that cycle, so 98 % of cycles are open to a 65.5 % load.
+
+Memories
+~~~~~~~~
+
+Every memory is a RM_IHPSG13_1P_512x64_c2_bm_bist behind one wrapper, which ties the
+BIST pins to 0 and ``A_DLY`` to 1. The read takes 6.42 ns at the slow corner, so read
+data go straight into flops at the memory pins.
+
+============================ ============================================ ===================
+Instance                     Contents                                     Access
+============================ ============================================ ===================
+``u_smp0_lo``, ``u_smp0_hi`` antenna 0, samples 0-7 and 8-15 of a block  line write, engine 0
+``u_smp1_lo``, ``u_smp1_hi`` antenna 1 likewise                           line write, engine 1
+``u_acc0``, ``u_acc1``       saved accumulators, 32 channels x 16 words   shadow bank
+``u_pcode``, ``u_dcode``     pilot and data codes, 16 satellites x 32     readers, port
+``u_ovl``                    overlays, 16 satellites x 32 words           readers, port
+``u_sym``                    predicted symbols, 16 satellites x 32 words  readers, port
+``u_state``                  channel state, 64 channels x 8 words         state controller
+============================ ============================================ ===================
