@@ -3,7 +3,7 @@ Ajuga-TRK interface
 
 This page defines what is seen at the ports of ``ajuga_trk`` and in its registers and
 memories, fully enough to verify the block from it. The computation behind the dumps is
-in :doc:`specification`.
+in the Ajuga-TRK specification.
 
 Ports
 -----
@@ -107,7 +107,7 @@ read and written at any time. A write to the code, overlay or symbol of a satell
 an enabled channel uses takes effect at an unspecified block, so write them only for
 satellites with no enabled channel.
 
-Channel state words are laid out in :doc:`specification`. A read returns the memory,
+Channel state words are laid out in the Ajuga-TRK specification. A read returns the memory,
 which may be older than the engine's copy of an enabled channel. A write of words 0 to 6
 of an enabled channel is ignored and sets ``ERROR.REFUSED_WRITE``. Word 7 may be written
 at any time.
@@ -146,8 +146,8 @@ Addr   Name               Access Function
 0x2019 ``ERROR``          W1C    bit 0 ``REFUSED_WRITE``, bit 1 ``BAD_ADDRESS``, sticky
 0x201A ``BUSY0``          RO     cycles in which engine 0 correlated a block
 0x201B ``BUSY1``          RO     cycles in which engine 1 correlated a block
-0x2020 ``OVL_LEN[0..15]`` RW     overlay length of satellite 0 to 15, 1 to 1,500 (bits 10:0)
--0x202F
+0x2020 ``OVL_LEN0``       RW     overlay length of satellite 0, 1 to 1,500 (bits 10:0); satellite
+                                 ``s`` at 0x2020 + ``s``, up to 0x202F
 ====== ================== ====== ==================================================================
 
 Every register resets to 0 on a core reset. Counters wrap. W1S and W1C registers read

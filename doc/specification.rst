@@ -9,7 +9,7 @@ on the core clock ``clk``. A register port on its own clock ``port_clk`` loads c
 overlays, symbols, channel state and configuration.
 
 This document defines what the block computes, bit for bit, and how it is built. The
-ports, registers and memory map are in :doc:`interface`. The reference model
+ports, registers and memory map are in the Ajuga-TRK interface. The reference model
 (``model/``) follows this document, and every dump of the RTL must equal the model's.
 
 Signal and rates
@@ -181,7 +181,7 @@ The dump of integration ``k`` holds, in this order, two header beats and 18 tap 
 * ``theta_b`` and the code phase fraction of ``PHI_b``. The chip at the boundary is 0.
 * The pilot taps from delay -7 to +7, then the data early, prompt and late taps.
 
-The dump format, with its flags, is in :doc:`interface`. The first dump after a channel
+The dump format, with its flags, is in the Ajuga-TRK interface. The first dump after a channel
 is enabled covers the samples from the start block to the first boundary.
 
 Loop update
@@ -213,7 +213,7 @@ Frequency discriminator
 
 Filter
   With ``mul(K, v) = rnd(K * v / 2^16)`` on the exact 64-bit product, taken modulo
-  2\ :sup:`32`, and the gains of :doc:`interface`::
+  2\ :sup:`32`, and the gains of the Ajuga-TRK interface::
 
       i2'    = i2 + mul(K3, pd) + mul(F2, fd)
       i1'    = i1 + i2' + mul(K2, pd) + mul(F1, fd)
@@ -372,14 +372,99 @@ Every memory is a RM_IHPSG13_1P_512x64_c2_bm_bist behind one wrapper, which ties
 BIST pins to 0 and ``A_DLY`` to 1. The read takes 6.42 ns at the slow corner, so read
 data go straight into flops at the memory pins.
 
-============================ ============================================ ===================
-Instance                     Contents                                     Access
-============================ ============================================ ===================
+============================ =========================================== ====================
+Instance                     Contents                                    Access
+============================ =========================================== ====================
 ``u_smp0_lo``, ``u_smp0_hi`` antenna 0, samples 0-7 and 8-15 of a block  line write, engine 0
-``u_smp1_lo``, ``u_smp1_hi`` antenna 1 likewise                           line write, engine 1
-``u_acc0``, ``u_acc1``       saved accumulators, 32 channels x 16 words   shadow bank
-``u_pcode``, ``u_dcode``     pilot and data codes, 16 satellites x 32     readers, port
-``u_ovl``                    overlays, 16 satellites x 32 words           readers, port
-``u_sym``                    predicted symbols, 16 satellites x 32 words  readers, port
-``u_state``                  channel state, 64 channels x 8 words         state controller
-============================ ============================================ ===================
+``u_smp1_lo``, ``u_smp1_hi`` antenna 1 likewise                          line write, engine 1
+``u_acc0``, ``u_acc1``       saved accumulators, 32 channels x 16 words  shadow bank
+``u_pcode``, ``u_dcode``     pilot and data codes, 16 satellites x 32    readers, port
+``u_ovl``                    overlays, 16 satellites x 32 words          readers, port
+``u_sym``                    predicted symbols, 16 satellites x 32 words readers, port
+``u_state``                  channel state, 64 channels x 8 words        state controller
+============================ =========================================== ====================
+
+Clocking
+~~~~~~~~
+
+============ ================= ================= ==========
+Clock        Source            ``func``          ``shift``
+============ ================= ================= ==========
+``clk``      port ``clk``      8 ns              40 ns
+``port_clk`` port ``port_clk`` 40 ns, async      40 ns
+============ ================= ================= ==========
+
+``port_clk`` is asynchronous to ``clk`` in both modes.
+
+The two sign-off modes are ``func`` and ``shift``. Setup uncertainty is 0.25 ns and hold
+uncertainty 0.05 ns in both. Timing is closed at slow_1p08V_125C with maximum RC and
+fast_1p32V_m40C with minimum RC, with 5 % on-chip variation early and late. Every path
+between ``clk`` and ``port_clk`` passes a two-stage synchronizer or a holding register
+that a synchronized level qualifies, and is bounded by a maximum delay of 8 ns, one core
+period, so that a qualified word is stable before its qualifier arrives.
+
+Each engine and the loop processor has a root clock gate next to the clock root at the
+die center. ``scan_en`` opens every clock gate through its test enable. The sample
+buffers, the register port, the state controller, the code memory arbiter and the dump
+streamer stay clocked, and synthesis adds clock gates to their registers that load only
+on an enable.
+
+Port budgets
+~~~~~~~~~~~~
+
+============================ ========== ======== =========================================
+Interface                    Clock      Budget   Remaining for the block
+============================ ========== ======== =========================================
+Samples in (west)            ``clk``    3.2 ns   4.55 ns to the first flop
+``dump_tready`` in (east)    ``clk``    4.0 ns   3.75 ns
+Dumps out (east)             ``clk``    4.4 ns   3.35 ns from the last flop
+Register port (north)        port_clk   18 ns    21.75 ns in and out
+Scan (south)                 clk        25 %     of the shift period
+============================ ========== ======== =========================================
+
+The remaining time is the period less the budget and the setup uncertainty. The budgets
+count from the mean clock arrival at the registers. Every input is taken into a flop
+near its pin and every output leaves from a flop, so each budget holds with margin.
+
+Scan
+~~~~
+
+The block has full scan. Every flop is replaced by a scan flop after the floorplan, and
+the chains are stitched by placement, with at most about 1,000 flops each and their ends
+at the south edge. Chains 0 to 30 hold ``clk`` flops and chain 31 the ``port_clk``
+flops. No chain ends on the first stage of a synchronizer. ``scan_mode`` bypasses the
+reset synchronizers so that the resets are controllable in test.
+
+Floorplan
+~~~~~~~~~
+
+The die is a 1.6:1 landscape rectangle whose area is the placed area of the trial
+netlist's cells and SRAMs divided by 0.56, the starting utilization. It must stay
+within 7 mm\ :sup:`2`. The SRAMs are not rotated and stand in four rows with their pins,
+which lie on one long edge, facing the center band.
+
+=============== =========== ====================================
+Row             Orientation SRAMs, west to east
+=============== =========== ====================================
+North edge      R0          ``u_pcode``, ``u_dcode``, ``u_state``
+North inner     R0          ``u_smp1_lo``, ``u_smp1_hi``, ``u_acc1``
+Center band                 engine 1 over engine 0
+South inner     MX          ``u_smp0_lo``, ``u_smp0_hi``, ``u_acc0``
+South edge      MX          ``u_ovl``, ``u_sym``
+=============== =========== ====================================
+
+Samples enter on the west edge and dumps leave on the east edge, so each engine runs
+from west to east: sample writers at the west ends of the inner rows, lanes under the
+sample banks, the reduction networks at the center, the accumulator banks next to
+``u_acc0`` and ``u_acc1``. The dump streamer and the loop processor sit at the east end
+of the center band. A channel of about 80 um separates each edge row from its inner row,
+for the code readers and the port's write paths. Metal5 runs horizontally in this kit,
+so it never crosses a row. Each row leaves a gap of at least 100 um near the die center,
+where the clock trunk, the state bus, code words and port writes pass north and south on
+Metal2 and Metal4 with buffers. Elsewhere only TopMetal1 crosses a row, and the supply
+straps over the rows leave part of its tracks free.
+
+The power grid has Metal1 rails, Metal5 straps that also cross the SRAMs' Metal4 supply
+pins, and TopMetal1 straps that are the block's supply pins. TopMetal2 is left to the
+chip. The static drop must stay within 2 % on each rail. Signals route on Metal1 to
+TopMetal1.
