@@ -1,0 +1,129 @@
+// Channel state controller
+
+module ajuga_state_ctrl
+  import ajuga_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  // clients: 0 engine 0, 1 engine 1, 2 loop processor, 3 register port
+  input  logic [3:0]   client_req,
+  input  logic [3:0]   client_write,
+  input  logic [35:0]  client_addr,
+  input  logic [255:0] client_wdata,
+  input  logic [255:0] client_wmask,
+  output logic [3:0]   client_gnt,
+  output logic [3:0]   client_rvalid,
+  output logic [63:0]  rdata,
+  // forwarded writes of the loop processor and the register port
+  output logic         fwd_valid,
+  output logic [8:0]   fwd_addr,
+  output logic [63:0]  fwd_data,
+  output logic [63:0]  fwd_mask,
+  // memory pins
+  output logic         mem_men,
+  output logic         mem_wen,
+  output logic [8:0]   mem_addr,
+  output logic [63:0]  mem_din,
+  output logic [63:0]  mem_bm,
+  input  logic [63:0]  mem_dout
+);
+
+  logic [3:0]  gnt;
+  logic [3:0]  read_stage1;
+  logic [3:0]  read_stage2;
+  logic        forward;
+  logic        forward_stage1;
+  logic [8:0]  forward_addr1;
+  logic [63:0] forward_data1;
+  logic [63:0] forward_mask1;
+
+  ajuga_round_robin #(.CLIENTS(4)) u_arbiter (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .req   (client_req),
+    .gnt   (gnt)
+  );
+
+  assign client_gnt = gnt;
+
+  // drive the granted request onto the macro pins
+  always_comb begin
+    mem_men = |gnt;
+    mem_wen = 1'b0;
+    mem_addr = client_addr[8:0];
+    mem_din = client_wdata[63:0];
+    mem_bm = client_wmask[63:0];
+    for (int client = 1; client < 4; client++) begin
+      if (gnt[client]) begin
+        mem_addr = client_addr[9*client +: 9];
+        mem_din = client_wdata[64*client +: 64];
+        mem_bm = client_wmask[64*client +: 64];
+      end
+    end
+    for (int client = 0; client < 4; client++) begin
+      if (gnt[client] && client_write[client]) begin
+        mem_wen = 1'b1;
+      end
+    end
+  end
+
+  // track reads to their data cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage1 <= 4'd0;
+      read_stage2 <= 4'd0;
+    end else begin
+      read_stage1 <= gnt & ~client_write;
+      read_stage2 <= read_stage1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|read_stage1) begin
+      rdata <= mem_dout;
+    end
+  end
+
+  assign client_rvalid = read_stage2;
+
+  // forward loop and port writes two cycles after the grant
+  assign forward = |(gnt[3:2] & client_write[3:2]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_stage1 <= 1'b0;
+      fwd_valid <= 1'b0;
+    end else begin
+      forward_stage1 <= forward;
+      fwd_valid <= forward_stage1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward) begin
+      forward_addr1 <= mem_addr;
+      forward_data1 <= mem_din;
+      forward_mask1 <= mem_bm;
+    end
+    if (forward_stage1) begin
+      fwd_addr <= forward_addr1;
+      fwd_data <= forward_data1;
+      fwd_mask <= forward_mask1;
+    end
+  end
+
+  // check field ownership of engine and loop writes
+  for (genvar client = 0; client < 3; client++) begin : g_owner
+    logic [2:0]  word;
+    logic [63:0] mask;
+    logic [63:0] allowed;
+
+    assign word = client_addr[9*client +: 3];
+    assign mask = client_wmask[64*client +: 64];
+    assign allowed = (client == 2) ? LOOP_MASK[word] : ENGINE_MASK[word];
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(gnt[client] && client_write[client]) || (mask & ~allowed) == 64'd0);
+  end
+
+endmodule
