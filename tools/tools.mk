@@ -1,0 +1,19 @@
+# Tool command lines
+
+# Synthesis
+SYNTHESIZE = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
+	> $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+
+# Place and route
+export OPENROAD_EXE := $(shell command -v laypnr)
+LAYOUT_TCL = laypnr -threads $(THREADS) -no_splash -exit
+
+# Installed tools that the build needs
+REQUIRED_TOOLS = gatesyn laypnr openroad signoff verilator python3
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: all present"
