@@ -1,0 +1,4 @@
+# Functional mode
+
+set mode func
+source constraints/ajuga_trk.sdc

@@ -1,0 +1,4 @@
+# Scan shift mode
+
+set mode shift
+source constraints/ajuga_trk.sdc

@@ -1,0 +1,54 @@
+# Ajuga-TRK layout settings
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export DESIGN_NAME = ajuga_trk
+export DESIGN_NICKNAME = ajuga_trk
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/ajuga_trk/synth/ajuga_trk.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Corners
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# Outline
+# The outline script writes DIE_AREA and CORE_AREA from the netlist's area, until the outline is frozen.
+include $(PROJECT_DIR)/build/ajuga_trk/outline.mk
+
+# Floorplan
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PLACE_DENSITY = 0.60
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Repair
+# Hold at the SRAM pins needs 0.85 ns at the slow corner, which a plain margin did not cover.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing and fill
+# Decap cells break Metal1 spacing next to some cells, so fill uses plain fillers.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Reports
+export SKIP_REPORT_METRICS = 1
