@@ -67,7 +67,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=turns",
+      "+test=single",
+      "+test=staged +seed=1",
+      "+test=staged +seed=2",
+      "+test=backpressure",
+      "+test=park",
+      "+test=long",
+      "+test=resets",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

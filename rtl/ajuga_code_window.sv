@@ -1,0 +1,256 @@
+// Code word window
+
+module ajuga_code_window (
+  input  logic               clk,
+  input  logic               rst_n,
+  // code memory port
+  output logic               mem_req,
+  output logic [8:0]         mem_addr,
+  input  logic               mem_gnt,
+  input  logic               mem_rvalid,
+  input  logic [63:0]        mem_rdata,
+  // next channel
+  input  logic               next_start,
+  input  logic               next_stop,
+  input  logic [3:0]         next_sat,
+  input  logic [10:0]        next_chip,
+  output logic               next_ready,
+  // running channel
+  input  logic               run_switch,
+  input  logic               run_stop,
+  input  logic               run_update,
+  input  logic signed [11:0] run_chip,
+  output logic [8:0]         run_bits,
+  output logic               run_ready,
+  output logic               busy
+);
+
+  // windows of three words: previous, current, following
+  logic [63:0] run_word [3];
+  logic [2:0]  run_valid;
+  logic [4:0]  run_cur;
+  logic [3:0]  run_sat;
+  logic        run_live;
+  logic [63:0] next_word [3];
+  logic [2:0]  next_valid;
+  logic [4:0]  next_cur;
+  logic [3:0]  next_sat_held;
+  logic        next_live;
+
+  // fetch in flight
+  logic        fetch_busy;
+  logic        fetch_next;
+  logic [4:0]  fetch_word;
+  logic        fetch_stale;
+
+  // chip offset of the running chip within the current word
+  logic signed [12:0] run_diff;
+  logic signed [12:0] run_fold;
+  logic signed [7:0]  run_offset;
+  logic [6:0]         cur_length;
+  logic               advance;
+  logic               need_prev;
+  logic               need_next;
+
+  always_comb begin
+    run_diff = $signed({run_chip[11], run_chip}) - $signed({2'b00, run_cur, 6'd0});
+    run_fold = run_diff;
+    if (run_diff > 13'sd1023) begin
+      run_fold = run_diff - 13'sd2046;
+    end
+    if (run_diff < -13'sd1023) begin
+      run_fold = run_diff + 13'sd2046;
+    end
+    run_offset = run_fold[7:0];
+  end
+
+  assign cur_length = (run_cur == 5'd31) ? 7'd62 : 7'd64;
+  assign advance = run_update & run_live & (run_offset >= $signed({1'b0, cur_length}));
+  assign need_prev = run_offset < 8'sd2;
+  assign need_next = (run_offset + 8'sd6) >= $signed({1'b0, cur_length});
+  assign run_ready = run_live & run_valid[1] & (run_valid[0] | ~need_prev) & (run_valid[2] | ~need_next);
+
+  // chips in a row, chip 64*cur at bit 64; word 31 holds 62 chips
+  logic [191:0] chip_row;
+  logic [86:0]  chip_span;
+  logic [6:0]   span_shift;
+
+  always_comb begin
+    chip_row = {run_word[2], run_word[1], run_word[0]};
+    if (run_cur == 5'd31) begin
+      chip_row = {2'b00, run_word[2], run_word[1][61:0], run_word[0]};
+    end
+    if (run_cur == 5'd0) begin
+      chip_row = {run_word[2], run_word[1], run_word[0][61:0], 2'b00};
+    end
+    chip_span = chip_row[140:54];
+    span_shift = 7'(run_offset + 8'sd8);
+  end
+
+  assign run_bits = 9'(chip_span >> span_shift);
+  assign next_ready = next_live & (&next_valid);
+  assign busy = fetch_busy;
+
+  // pick the word to fetch, running channel first
+  logic       pick;
+  logic       pick_next;
+  logic [4:0] pick_word;
+  logic [3:0] pick_sat;
+
+  always_comb begin
+    pick = 1'b0;
+    pick_next = 1'b0;
+    pick_word = run_cur;
+    pick_sat = run_sat;
+    if (run_live && !run_valid[2]) begin
+      pick = 1'b1;
+      pick_word = run_cur + 5'd1;
+    end else if (run_live && !run_valid[0]) begin
+      pick = 1'b1;
+      pick_word = run_cur - 5'd1;
+    end else if (run_live && !run_valid[1]) begin
+      pick = 1'b1;
+    end else if (next_live && !next_valid[1]) begin
+      pick = 1'b1;
+      pick_next = 1'b1;
+      pick_word = next_cur;
+      pick_sat = next_sat_held;
+    end else if (next_live && !next_valid[2]) begin
+      pick = 1'b1;
+      pick_next = 1'b1;
+      pick_word = next_cur + 5'd1;
+      pick_sat = next_sat_held;
+    end else if (next_live && !next_valid[0]) begin
+      pick = 1'b1;
+      pick_next = 1'b1;
+      pick_word = next_cur - 5'd1;
+      pick_sat = next_sat_held;
+    end
+  end
+
+  // issue one fetch at a time, never as a window is replaced
+  logic window_move;
+
+  assign window_move = run_switch | run_stop | next_start | next_stop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_req <= 1'b0;
+      mem_addr <= '0;
+      fetch_busy <= 1'b0;
+      fetch_next <= 1'b0;
+      fetch_word <= '0;
+      fetch_stale <= 1'b0;
+    end else begin
+      if (mem_req && mem_gnt) begin
+        mem_req <= 1'b0;
+      end
+      if (mem_rvalid) begin
+        fetch_busy <= 1'b0;
+      end
+      if (!fetch_busy && pick && !window_move) begin
+        mem_req <= 1'b1;
+        mem_addr <= {pick_sat, pick_word};
+        fetch_busy <= 1'b1;
+        fetch_next <= pick_next;
+        fetch_word <= pick_word;
+        fetch_stale <= 1'b0;
+      end
+      if (fetch_busy && !fetch_next && (run_switch || run_stop)) begin
+        fetch_stale <= 1'b1;
+      end
+      if (fetch_busy && fetch_next && (next_start || next_stop)) begin
+        fetch_stale <= 1'b1;
+      end
+    end
+  end
+
+  logic take_run;
+  logic take_next;
+
+  assign take_run = mem_rvalid & fetch_busy & ~fetch_next & ~fetch_stale & run_live & ~run_switch;
+  assign take_next = mem_rvalid & fetch_busy & fetch_next & ~fetch_stale & next_live;
+
+  // window control
+  logic [2:0] run_valid_step;
+  logic [4:0] run_cur_step;
+  logic [2:0] run_hit;
+  logic [2:0] next_hit;
+
+  always_comb begin
+    run_valid_step = run_valid;
+    run_cur_step = run_cur;
+    if (advance) begin
+      run_valid_step = {1'b0, run_valid[2:1]};
+      run_cur_step = run_cur + 5'd1;
+    end
+    for (int s = 0; s < 3; s++) begin
+      run_hit[s] = take_run & (fetch_word == 5'(run_cur_step + 5'(s) - 5'd1));
+      next_hit[s] = take_next & (fetch_word == 5'(next_cur + 5'(s) - 5'd1));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_valid <= '0;
+      run_cur <= '0;
+      run_sat <= '0;
+      run_live <= 1'b0;
+      next_valid <= '0;
+      next_cur <= '0;
+      next_sat_held <= '0;
+      next_live <= 1'b0;
+    end else begin
+      if (run_switch) begin
+        run_valid <= next_valid;
+        run_cur <= next_cur;
+        run_sat <= next_sat_held;
+        run_live <= 1'b1;
+        next_live <= 1'b0;
+      end else begin
+        run_valid <= run_valid_step | run_hit;
+        run_cur <= run_cur_step;
+        if (run_stop) begin
+          run_live <= 1'b0;
+        end
+        next_valid <= next_valid | next_hit;
+        if (next_stop) begin
+          next_live <= 1'b0;
+        end
+        if (next_start) begin
+          next_valid <= '0;
+          next_cur <= next_chip[10:6];
+          next_sat_held <= next_sat;
+          next_live <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // window words
+  always_ff @(posedge clk) begin
+    if (run_switch) begin
+      run_word <= next_word;
+    end else begin
+      if (advance) begin
+        run_word[0] <= run_word[1];
+        run_word[1] <= run_word[2];
+      end
+      for (int s = 0; s < 3; s++) begin
+        if (run_hit[s]) begin
+          run_word[s] <= mem_rdata;
+        end
+      end
+      for (int s = 0; s < 3; s++) begin
+        if (next_hit[s]) begin
+          next_word[s] <= mem_rdata;
+        end
+      end
+    end
+  end
+
+  // a boundary moves the chip by at most three chips, so the offset stays in the row
+  assert property (@(posedge clk) disable iff (!rst_n) run_live |-> (run_offset >= -8'sd8 && run_offset <= 8'sd70));
+  assert property (@(posedge clk) disable iff (!rst_n) run_switch |-> next_ready);
+
+endmodule

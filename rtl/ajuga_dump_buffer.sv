@@ -1,0 +1,158 @@
+// Ajuga-TRK dump buffer
+
+module ajuga_dump_buffer
+  import ajuga_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  reserve,
+  input  logic [4:0]            reserve_channel,
+  input  logic [127:0]          reserve_header,
+  input  logic                  fill,
+  input  logic [SUMS*ACC_W-1:0] fill_totals,
+  output logic [15:0]           fill_sequence,
+  output logic [4:0]            fill_channel,
+  output logic                  dump_valid,
+  output logic                  dump_last,
+  output logic [63:0]           dump_data,
+  input  logic                  dump_ready,
+  output logic                  lost_inc,
+  output logic                  empty
+);
+
+  localparam int PACKED_W = SUMS * ACC_W;
+  localparam int QUEUE_W = 1 + 16 + 5;
+
+  logic [127:0]          header_store [2];
+  logic [PACKED_W-1:0]   total_store [2];
+  logic [1:0]            allocated;
+  logic [1:0]            complete;
+  logic [1:0]            complete_next;
+  logic                  write_slot;
+  logic                  fill_slot;
+  logic                  read_slot;
+  logic [DUMP_BEATS-1:0] beat;
+  logic [31:0]           lost;
+  logic                  accept;
+  logic                  filling;
+  logic                  take;
+  logic                  finish;
+  logic [QUEUE_W-1:0]    queue [LOOP_QUEUE_DEPTH];
+  logic [1:0]            queue_count;
+  logic                  fill_kept;
+
+  // a dump slot takes a buffer slot when it is issued, or is lost
+  // The header is stored at once, the totals follow with the accumulate.
+  assign accept = reserve && allocated != 2'd2;
+  assign filling = fill && fill_kept;
+  assign take = dump_valid && dump_ready;
+  assign finish = take && beat[DUMP_BEATS-1];
+
+  // store the header with the lost flag of its channel in bit 9
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      header_store[write_slot] <= {reserve_header[127:10], lost[reserve_channel], reserve_header[8:0]};
+    end
+    if (filling) begin
+      total_store[fill_slot] <= fill_totals;
+    end
+  end
+
+  // set the lost flag for a dropped dump, clear it once a dump carries it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost <= 32'd0;
+      lost_inc <= 1'b0;
+    end else begin
+      if (reserve) begin
+        lost[reserve_channel] <= !accept;
+      end
+      lost_inc <= reserve && !accept;
+    end
+  end
+
+  // queue the sequence number and channel of each dump in flight
+  // A dump slot costs a loop credit, so no more than LOOP_QUEUE_DEPTH dumps
+  // are ever in flight.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + {1'b0, reserve} - {1'b0, fill};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LOOP_QUEUE_DEPTH; i++) begin
+      if (reserve && queue_count - {1'b0, fill} == 2'(i)) begin
+        queue[i] <= {accept, reserve_header[31:16], reserve_channel};
+      end else if (fill && i + 1 < LOOP_QUEUE_DEPTH) begin
+        queue[i] <= queue[(i + 1) % LOOP_QUEUE_DEPTH];
+      end
+    end
+  end
+
+  assign {fill_kept, fill_sequence, fill_channel} = queue[0];
+
+  // count slots and whole dumps, step through the beats of the oldest
+  assign complete_next = complete + {1'b0, filling} - {1'b0, finish};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated <= 2'd0;
+      complete <= 2'd0;
+      write_slot <= 1'b0;
+      fill_slot <= 1'b0;
+      read_slot <= 1'b0;
+      beat <= DUMP_BEATS'(1);
+      dump_valid <= 1'b0;
+    end else begin
+      allocated <= allocated + {1'b0, accept} - {1'b0, finish};
+      complete <= complete_next;
+      if (accept) begin
+        write_slot <= !write_slot;
+      end
+      if (filling) begin
+        fill_slot <= !fill_slot;
+      end
+      if (finish) begin
+        read_slot <= !read_slot;
+      end
+      if (take) begin
+        beat <= {beat[DUMP_BEATS-2:0], beat[DUMP_BEATS-1]};
+      end
+      dump_valid <= complete_next != 2'd0;
+    end
+  end
+
+  assign dump_last = beat[DUMP_BEATS-1];
+  assign empty = allocated == 2'd0;
+
+  // select the current beat, taps sign-extended in both halves
+  always_comb begin
+    dump_data = 64'd0;
+    for (int s = 0; s < 2; s++) begin
+      if (read_slot == 1'(s) && beat[0]) begin
+        dump_data |= header_store[s][63:0];
+      end
+      if (read_slot == 1'(s) && beat[1]) begin
+        dump_data |= header_store[s][127:64];
+      end
+      for (int j = 0; j < TAPS; j++) begin
+        logic [ACC_W-1:0] tap_i;
+        logic [ACC_W-1:0] tap_q;
+        tap_i = total_store[s][ACC_W*(2*j) +: ACC_W];
+        tap_q = total_store[s][ACC_W*(2*j+1) +: ACC_W];
+        if (read_slot == 1'(s) && beat[j+2]) begin
+          dump_data |= {{(32-ACC_W){tap_q[ACC_W-1]}}, tap_q, {(32-ACC_W){tap_i[ACC_W-1]}}, tap_i};
+        end
+      end
+    end
+  end
+
+  // one beat at a time, in-flight dumps within the loop credits
+  assert property (@(posedge clk) disable iff (!rst_n) beat != '0 && (beat & (beat - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !reserve || fill || queue_count < 2'(LOOP_QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !fill || queue_count != 2'd0);
+
+endmodule

@@ -1,0 +1,425 @@
+// Block NCO and turn control
+
+module ajuga_nco #(parameter int ENGINE = 0) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [31:0]        wcount,
+  input  logic [175:0]       ovl_len,
+  // state forwards
+  input  logic               fwd_valid,
+  input  logic [8:0]         fwd_addr,
+  input  logic [63:0]        fwd_data,
+  input  logic [63:0]        fwd_mask,
+  // next channel
+  input  logic               next_locked,
+  input  logic               next_ready,
+  input  logic [4:0]         next_channel,
+  input  logic [31:0]        next_block,
+  input  logic [63:0]        next_word0,
+  input  logic [63:0]        next_word1,
+  input  logic [63:0]        next_word2,
+  input  logic [63:0]        next_word4,
+  input  logic [15:0]        next_tag,
+  input  logic [15:0]        next_sfrom,
+  input  logic [5:0]         next_slen,
+  input  logic [3:0]         next_sat,
+  input  logic               next_first_boundary,
+  input  logic               writeback_free,
+  input  logic [31:0]        parking,
+  // running and leaving channel
+  output logic               run_valid,
+  output logic [4:0]         run_channel,
+  output logic               switch_take,
+  output logic               release_take,
+  output logic               out_parked,
+  output logic               out_first_boundary,
+  output logic [4:0]         out_channel,
+  output logic [63:0]        out_word0,
+  output logic [63:0]        out_word1,
+  output logic [63:0]        out_word2,
+  output logic [31:0]        out_word3,
+  output logic               switch_pending,
+  // windows
+  output logic               window_switch,
+  output logic               window_stop,
+  output logic               code_update,
+  output logic               overlay_step,
+  output logic               symbol_step,
+  output logic [3:0]         run_sat,
+  output logic [11:0]        run_overlay_length,
+  input  logic               pilot_ready,
+  input  logic               data_ready,
+  input  logic [2:0]         overlay_valid,
+  input  logic [2:0]         symbol_valid,
+  // slot issue
+  input  logic               slot_free,
+  input  logic [4:0]         slot_wrap_lane,
+  output logic               issue,
+  output logic [1:0]         issue_kind,
+  output logic               issue_switch,
+  output logic               issue_discard,
+  output logic [31:0]        theta,
+  output logic [31:0]        omega,
+  output logic signed [11:0] chip,
+  output logic [31:0]        frac,
+  output logic [31:0]        rate,
+  output logic [2:0]         sper,
+  output logic [15:0]        k,
+  output logic [31:0]        block,
+  output logic [4:0]         wrap_lane,
+  output logic               header_ready,
+  output logic [31:0]        header_theta,
+  output logic [31:0]        header_frac,
+  // loop credits
+  input  logic               loop_pop,
+  output logic [1:0]         credits
+);
+
+  import ajuga_pkg::*;
+
+  localparam logic [1:0] MODE_RUN = 2'd0;
+  localparam logic [1:0] MODE_LANE = 2'd1;
+  localparam logic [1:0] MODE_BOUNDARY = 2'd2;
+  localparam logic [1:0] MODE_VIRTUAL = 2'd3;
+  localparam logic [1:0] KIND_NORMAL = 2'd0;
+  localparam logic [1:0] KIND_FIRST = 2'd1;
+  localparam logic [1:0] KIND_SECOND = 2'd2;
+  localparam logic signed [44:0] PERIOD = 45'sd2046 <<< 32;
+  localparam logic [0:0] ENGINE_BIT = 1'(ENGINE);
+
+  // running channel
+  logic        s0_valid;
+  logic [4:0]  s0_channel;
+  logic [10:0] ovl;
+  logic [10:0] sym;
+  logic [5:0]  iper;
+  logic [5:0]  len;
+  logic [31:0] nomega;
+  logic [31:0] nrate;
+  logic [15:0] tag;
+  logic [15:0] sfrom;
+  logic [5:0]  slen;
+  logic        first_boundary;
+  logic        virtual_state;
+  logic [1:0]  mode;
+  logic [7:0]  turn_count;
+  logic        discard_pending;
+  logic        last_discard;
+
+  assign run_valid = s0_valid;
+  assign run_channel = s0_channel;
+
+  // block step
+  logic signed [43:0] phase;
+  logic signed [44:0] step_sum;
+  logic               wrap;
+  logic signed [43:0] step_phase;
+  logic               boundary;
+
+  assign phase = {chip, frac};
+  assign step_sum = $signed({phase[43], phase}) + $signed({9'd0, rate, 4'd0});
+  assign wrap = step_sum >= PERIOD;
+  assign step_phase = wrap ? 44'(step_sum - PERIOD) : step_sum[43:0];
+  assign boundary = wrap & ~virtual_state & ({1'b0, iper} + 7'd1 == {1'b0, len});
+
+  // boundary and virtual start states
+  logic [36:0]        lane_rate;
+  logic [31:0]        lane_omega;
+  logic signed [43:0] boundary_phase;
+  logic signed [43:0] virtual_phase;
+  logic [31:0]        boundary_theta;
+  logic [31:0]        virtual_theta;
+
+  assign lane_rate = 37'(rate) * 37'(wrap_lane);
+  assign lane_omega = omega * 32'(wrap_lane);
+  assign boundary_phase = 44'($signed({phase[43], phase}) + $signed({8'd0, lane_rate}) - PERIOD);
+  assign virtual_phase = 44'($signed({phase[43], phase}) - $signed({8'd0, lane_rate}));
+  assign boundary_theta = theta + lane_omega;
+  assign virtual_theta = theta - lane_omega;
+
+  // period counters
+  logic [10:0] overlay_length;
+  logic [10:0] ovl_up;
+  logic [2:0]  sper_up;
+  logic [10:0] sym_up;
+
+  assign overlay_length = ovl_len[11 * run_sat +: 11];
+  assign run_overlay_length = {1'b0, overlay_length};
+  assign ovl_up = (ovl + 11'd1 == overlay_length) ? 11'd0 : ovl + 11'd1;
+  assign sper_up = (sper == 3'd4) ? 3'd0 : sper + 3'd1;
+  assign sym_up = (sper == 3'd4) ? sym + 11'd1 : sym;
+
+  // turn state
+  logic [31:0] backlog;
+  logic [31:0] next_backlog;
+  logic        available;
+  logic        self_eligible;
+  logic        self_first;
+  logic        park_run;
+  logic        need_minus;
+  logic        need_plus;
+  logic        windows_ok;
+  logic        rates_ok;
+
+  assign backlog = wcount - block;
+  assign next_backlog = wcount - next_block;
+  assign available = $signed(backlog) > 32'sd0;
+  assign park_run = parking[s0_channel];
+  assign self_eligible = ~park_run & ($signed(backlog) >= 32'sd32);
+  assign self_first = self_eligible & (~next_locked
+                      | ($signed(backlog) > $signed(next_backlog))
+                      | ((backlog == next_backlog) & (s0_channel < next_channel)));
+  assign need_minus = chip < 12'sd2;
+  assign need_plus = chip >= 12'sd2040;
+  assign windows_ok = pilot_ready & data_ready & overlay_valid[1] & symbol_valid[1]
+                      & (~need_minus | (overlay_valid[0] & symbol_valid[0]))
+                      & (~need_plus | (overlay_valid[2] & symbol_valid[2]));
+  assign rates_ok = first_boundary | (tag == k + 16'd1);
+
+  // decide this cycle's action
+  logic do_step;
+  logic do_first;
+  logic do_switch;
+  logic do_release;
+  logic do_new_turn;
+  logic prev_discard;
+
+  always_comb begin
+    issue = 1'b0;
+    issue_kind = KIND_NORMAL;
+    do_step = 1'b0;
+    do_first = 1'b0;
+    do_switch = 1'b0;
+    do_release = 1'b0;
+    do_new_turn = 1'b0;
+    if (mode == MODE_RUN) begin
+      if (!s0_valid) begin
+        do_switch = next_ready;
+      end else if (virtual_state) begin
+        if (wrap_lane == 5'd16) begin
+          do_step = 1'b1;
+        end else if (slot_free && windows_ok) begin
+          issue = 1'b1;
+          issue_kind = KIND_SECOND;
+          do_step = 1'b1;
+        end
+      end else if (park_run) begin
+        if (writeback_free) begin
+          do_switch = next_ready;
+          do_release = ~next_ready;
+        end
+      end else if (turn_count != 8'(TURN_MAX_BLOCKS) && available) begin
+        if (slot_free && windows_ok) begin
+          if (!boundary) begin
+            issue = 1'b1;
+            do_step = 1'b1;
+          end else if (credits != 2'd0 && rates_ok) begin
+            issue = 1'b1;
+            issue_kind = KIND_FIRST;
+            do_first = 1'b1;
+          end
+        end
+      end else if (self_first) begin
+        do_new_turn = 1'b1;
+      end else if (writeback_free) begin
+        do_switch = next_ready;
+      end
+    end
+  end
+
+  assign issue_switch = switch_pending;
+  assign issue_discard = discard_pending;
+  assign prev_discard = !s0_valid ? last_discard : (switch_pending ? discard_pending : park_run);
+
+  // leaving channel
+  assign switch_take = do_switch;
+  assign release_take = do_release;
+  assign out_parked = park_run;
+  assign out_first_boundary = first_boundary;
+  assign out_channel = s0_channel;
+  assign out_word0 = {omega, theta};
+  assign out_word1 = {rate, frac};
+  assign out_word2 = {k, len, iper, sper, sym, ovl, chip[10:0]};
+  assign out_word3 = block;
+
+  // window moves
+  assign window_switch = do_switch;
+  assign window_stop = do_release;
+  assign code_update = do_step | (mode == MODE_BOUNDARY) | (mode == MODE_VIRTUAL);
+  assign overlay_step = (do_step & wrap) | (mode == MODE_BOUNDARY);
+  assign symbol_step = ((do_step & wrap) | (mode == MODE_BOUNDARY)) & (sper == 3'd4);
+
+  // forwards to the running copy
+  logic forward_hit;
+  logic [63:0] forward_word4;
+  logic [63:0] forward_word5;
+  logic [63:0] forward_word7;
+
+  assign forward_hit = fwd_valid & s0_valid & (fwd_addr[8:3] == {ENGINE_BIT, s0_channel});
+  assign forward_word4 = ({nrate, nomega} & ~fwd_mask) | (fwd_data & fwd_mask);
+  assign forward_word5 = ({32'd0, tag, 16'd0} & ~fwd_mask) | (fwd_data & fwd_mask);
+  assign forward_word7 = ({6'd0, 4'd0, slen, sfrom, 32'd0} & ~fwd_mask) | (fwd_data & fwd_mask);
+
+  // control state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+      s0_channel <= '0;
+      first_boundary <= 1'b0;
+      virtual_state <= 1'b0;
+      mode <= MODE_RUN;
+      turn_count <= '0;
+      switch_pending <= 1'b0;
+      discard_pending <= 1'b0;
+      last_discard <= 1'b1;
+      wrap_lane <= '0;
+      header_ready <= 1'b0;
+      credits <= 2'(LOOP_QUEUE_DEPTH);
+    end else begin
+      credits <= credits - {1'b0, do_first} + {1'b0, loop_pop};
+      if (issue) begin
+        switch_pending <= 1'b0;
+      end
+      if (do_step) begin
+        virtual_state <= 1'b0;
+      end
+      if (issue && issue_kind != KIND_SECOND) begin
+        turn_count <= turn_count + 8'd1;
+      end
+      if (do_first) begin
+        mode <= MODE_LANE;
+        header_ready <= 1'b0;
+      end
+      if (mode == MODE_LANE) begin
+        wrap_lane <= slot_wrap_lane;
+        mode <= MODE_BOUNDARY;
+      end
+      if (mode == MODE_BOUNDARY) begin
+        first_boundary <= 1'b0;
+        header_ready <= 1'b1;
+        mode <= MODE_VIRTUAL;
+      end
+      if (mode == MODE_VIRTUAL) begin
+        virtual_state <= 1'b1;
+        mode <= MODE_RUN;
+      end
+      if (do_new_turn) begin
+        turn_count <= '0;
+      end
+      if (do_release) begin
+        s0_valid <= 1'b0;
+        last_discard <= prev_discard;
+      end
+      if (do_switch) begin
+        s0_valid <= 1'b1;
+        s0_channel <= next_channel;
+        first_boundary <= next_first_boundary;
+        virtual_state <= 1'b0;
+        turn_count <= '0;
+        switch_pending <= 1'b1;
+        discard_pending <= prev_discard;
+        last_discard <= 1'b0;
+      end
+    end
+  end
+
+  // channel state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      theta <= '0;
+      omega <= '0;
+      chip <= '0;
+      frac <= '0;
+      rate <= '0;
+      ovl <= '0;
+      sym <= '0;
+      sper <= '0;
+      iper <= '0;
+      len <= '0;
+      k <= '0;
+      block <= '0;
+      nomega <= '0;
+      nrate <= '0;
+      tag <= '0;
+      sfrom <= '0;
+      slen <= '0;
+      run_sat <= '0;
+      header_theta <= '0;
+      header_frac <= '0;
+    end else begin
+      if (forward_hit && fwd_addr[2:0] == 3'd4) begin
+        nomega <= forward_word4[31:0];
+        nrate <= forward_word4[63:32];
+      end
+      if (forward_hit && fwd_addr[2:0] == 3'd5) begin
+        tag <= forward_word5[W5_TAG_LSB +: 16];
+      end
+      if (forward_hit && fwd_addr[2:0] == 3'd7) begin
+        sfrom <= forward_word7[W7_SFROM_LSB +: 16];
+        slen <= forward_word7[W7_SLEN_LSB +: 6];
+      end
+      if (do_step) begin
+        theta <= theta + {omega[27:0], 4'd0};
+        chip <= step_phase[43:32];
+        frac <= step_phase[31:0];
+        block <= block + 32'd1;
+        if (wrap) begin
+          ovl <= ovl_up;
+          sper <= sper_up;
+          sym <= sym_up;
+          iper <= iper + 6'd1;
+        end
+      end
+      if (mode == MODE_BOUNDARY) begin
+        theta <= boundary_theta;
+        chip <= boundary_phase[43:32];
+        frac <= boundary_phase[31:0];
+        ovl <= ovl_up;
+        sper <= sper_up;
+        sym <= sym_up;
+        iper <= '0;
+        k <= k + 16'd1;
+        if (slen != 6'd0 && sfrom == k + 16'd1) begin
+          len <= slen;
+        end
+        if (!first_boundary) begin
+          omega <= nomega;
+          rate <= nrate;
+        end
+        header_theta <= boundary_theta;
+        header_frac <= boundary_phase[31:0];
+      end
+      if (mode == MODE_VIRTUAL) begin
+        theta <= virtual_theta;
+        chip <= virtual_phase[43:32];
+        frac <= virtual_phase[31:0];
+      end
+      if (do_switch) begin
+        theta <= next_word0[31:0];
+        omega <= next_word0[63:32];
+        frac <= next_word1[31:0];
+        rate <= next_word1[63:32];
+        chip <= {1'b0, next_word2[W2_CHIP_LSB +: 11]};
+        ovl <= next_word2[W2_OVL_LSB +: 11];
+        sym <= next_word2[W2_SYM_LSB +: 11];
+        sper <= next_word2[W2_SPER_LSB +: 3];
+        iper <= next_word2[W2_IPER_LSB +: 6];
+        len <= next_word2[W2_LEN_LSB +: 6];
+        k <= next_word2[W2_K_LSB +: 16];
+        block <= next_block;
+        nomega <= next_word4[31:0];
+        nrate <= next_word4[63:32];
+        tag <= next_tag;
+        sfrom <= next_sfrom;
+        slen <= next_slen;
+        run_sat <= next_sat;
+      end
+    end
+  end
+
+  // a virtual start lies within four chips of the period start
+  assert property (@(posedge clk) disable iff (!rst_n) (s0_valid && virtual_state) |-> !wrap);
+  assert property (@(posedge clk) disable iff (!rst_n) credits <= 2'(LOOP_QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) (mode == MODE_LANE) |-> (slot_wrap_lane >= 5'd1 && slot_wrap_lane <= 5'd16));
+
+endmodule

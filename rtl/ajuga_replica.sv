@@ -1,0 +1,269 @@
+// Replica and slot stages
+
+module ajuga_replica #(parameter int ENGINE = 0) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [31:0]        wcount,
+  input  logic               smp_write_next,
+  // block from the NCO
+  input  logic               issue,
+  input  logic [1:0]         issue_kind,
+  input  logic [4:0]         issue_channel,
+  input  logic               issue_switch,
+  input  logic               issue_discard,
+  input  logic [31:0]        theta,
+  input  logic [31:0]        omega,
+  input  logic signed [11:0] chip,
+  input  logic [31:0]        frac,
+  input  logic [31:0]        rate,
+  input  logic [2:0]         sper,
+  input  logic [15:0]        k,
+  input  logic [31:0]        block,
+  input  logic [4:0]         wrap_lane,
+  input  logic               header_ready,
+  input  logic [31:0]        header_theta,
+  input  logic [31:0]        header_frac,
+  input  logic [8:0]         pilot_bits,
+  input  logic [8:0]         data_bits,
+  input  logic [2:0]         overlay_bits,
+  input  logic [2:0]         symbol_bits,
+  input  logic [31:0]        dropped_clear,
+  output logic               slot_free,
+  output logic [4:0]         slot_wrap_lane,
+  output logic               stage_busy,
+  // slot to the datapath
+  output logic               slot_valid,
+  output logic [4:0]         slot_channel,
+  output logic [15:0]        slot_mask,
+  output logic [63:0]        slot_carrier,
+  output logic [29:0]        slot_pilot,
+  output logic [29:0]        slot_data,
+  output logic               slot_dump,
+  output logic [127:0]       slot_header,
+  output logic               slot_switch,
+  output logic               slot_discard,
+  output logic               smp_rd_en,
+  output logic [8:0]         smp_rd_addr,
+  output logic               dropped_inc
+);
+
+  import ajuga_pkg::*;
+
+  localparam logic [1:0] KIND_NORMAL = 2'd0;
+  localparam logic [1:0] KIND_FIRST = 2'd1;
+  localparam logic [1:0] KIND_SECOND = 2'd2;
+  localparam logic [0:0] ENGINE_BIT = 1'(ENGINE);
+
+  // chip offsets of the replica positions
+  logic signed [3:0] offset [POSITIONS];
+  logic [8:0]        above;
+  logic [8:0]        below;
+  logic [63:0]       carrier;
+
+  for (genvar i = 0; i < POSITIONS; i++) begin : g_position
+    localparam int P = i - 7;
+    logic signed [37:0] position_sum;
+    assign position_sum = $signed({6'd0, frac}) + P * $signed({6'd0, rate});
+    assign offset[i] = position_sum[35:32];
+  end
+
+  for (genvar j = 0; j < 9; j++) begin : g_threshold
+    assign above[j] = $signed({chip[11], chip}) >= 13'sd2048 - 13'(j);
+    assign below[j] = $signed({chip[11], chip}) < 13'sd2 - 13'(j);
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_carrier
+    logic [31:0] lane_theta;
+    assign lane_theta = theta + omega * 32'(l);
+    assign carrier[4 * l +: 4] = lane_theta[31:28];
+  end
+
+  // first stage
+  logic              s1_valid;
+  logic [1:0]        s1_kind;
+  logic [4:0]        s1_channel;
+  logic [31:0]       s1_block;
+  logic [15:0]       s1_k;
+  logic              s1_switch;
+  logic              s1_discard;
+  logic [4:0]        s1_lane;
+  logic signed [3:0] s1_offset [POSITIONS];
+  logic [8:0]        s1_above;
+  logic [8:0]        s1_below;
+  logic [8:0]        s1_pilot_bits;
+  logic [8:0]        s1_data_bits;
+  logic [2:0]        s1_overlay;
+  logic [2:0]        s1_symbol;
+  logic              s1_sper_last;
+  logic              s1_sper_first;
+  logic [63:0]       s1_carrier;
+  logic              s1_go;
+
+  assign s1_go = s1_valid & ~smp_write_next & ((s1_kind != KIND_FIRST) | header_ready);
+  assign slot_free = ~s1_valid | s1_go;
+  assign stage_busy = s1_valid | slot_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_kind <= KIND_NORMAL;
+      s1_switch <= 1'b0;
+      s1_discard <= 1'b0;
+    end else begin
+      if (s1_go) begin
+        s1_valid <= 1'b0;
+      end
+      if (issue) begin
+        s1_valid <= 1'b1;
+        s1_kind <= issue_kind;
+        s1_switch <= issue_switch;
+        s1_discard <= issue_discard;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      s1_channel <= issue_channel;
+      s1_block <= block;
+      s1_k <= k;
+      s1_lane <= wrap_lane;
+      s1_offset <= offset;
+      s1_above <= above;
+      s1_below <= below;
+      s1_pilot_bits <= pilot_bits;
+      s1_data_bits <= data_bits;
+      s1_overlay <= overlay_bits;
+      s1_symbol <= symbol_bits;
+      s1_sper_last <= sper == 3'd4;
+      s1_sper_first <= sper == 3'd0;
+      s1_carrier <= carrier;
+    end
+  end
+
+  // replica bits by epoch
+  logic [POSITIONS-1:0] epoch_up;
+  logic [POSITIONS-1:0] pilot;
+  logic [POSITIONS-1:0] data;
+
+  always_comb begin
+    for (int i = 0; i < POSITIONS; i++) begin
+      logic [3:0] index;
+      logic       up;
+      logic       down;
+      logic       overlay_bit;
+      logic       symbol_bit;
+      index = 4'(s1_offset[i] + 4'sd2);
+      up = s1_above[index];
+      down = s1_below[index];
+      overlay_bit = up ? s1_overlay[2] : (down ? s1_overlay[0] : s1_overlay[1]);
+      symbol_bit = (up & s1_sper_last) ? s1_symbol[2] : ((down & s1_sper_first) ? s1_symbol[0] : s1_symbol[1]);
+      epoch_up[i] = up;
+      pilot[i] = s1_pilot_bits[index] ^ overlay_bit;
+      data[i] = s1_data_bits[index] ^ symbol_bit;
+    end
+  end
+
+  // wrap lane: first lane 1 to 16 past the period end
+  always_comb begin
+    slot_wrap_lane = 5'd16;
+    for (int l = 16; l >= 1; l--) begin
+      if (epoch_up[l + 7]) begin
+        slot_wrap_lane = 5'(l);
+      end
+    end
+  end
+
+  // overwritten blocks
+  logic [31:0] backlog;
+  logic        drop;
+  logic [31:0] dropped;
+  logic        first_dropped;
+  logic        header_dropped;
+
+  assign backlog = wcount - s1_block;
+  assign drop = $signed(backlog) > 32'sd512;
+  assign header_dropped = dropped[s1_channel] | drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= '0;
+      first_dropped <= 1'b0;
+    end else begin
+      if (s1_go && s1_kind == KIND_FIRST) begin
+        dropped[s1_channel] <= 1'b0;
+        first_dropped <= drop;
+      end else if (s1_go && drop) begin
+        dropped[s1_channel] <= 1'b1;
+      end
+      for (int c = 0; c < CHANNELS_PER_ENGINE; c++) begin
+        if (dropped_clear[c]) begin
+          dropped[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // lane mask
+  logic [4:0]  mask_lane;
+  logic [16:0] below_lane;
+  logic [15:0] mask;
+
+  always_comb begin
+    mask_lane = (s1_kind == KIND_FIRST) ? wrap_lane : s1_lane;
+    below_lane = (17'd1 << mask_lane) - 17'd1;
+    case (s1_kind)
+      KIND_FIRST: mask = below_lane[15:0];
+      KIND_SECOND: mask = ~below_lane[15:0];
+      default: mask = 16'hFFFF;
+    endcase
+    if (drop) begin
+      mask = '0;
+    end
+  end
+
+  // dump header
+  logic [63:0] header_beat0;
+  logic [31:0] sample_index;
+
+  assign sample_index = {s1_block[27:0], 4'd0} + 32'(mask_lane);
+  assign header_beat0 = {sample_index, s1_k, 6'd0, 1'b0, header_dropped, 2'd0, ENGINE_BIT, s1_channel};
+
+  // slot stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+      slot_dump <= 1'b0;
+      slot_switch <= 1'b0;
+      slot_discard <= 1'b0;
+      smp_rd_en <= 1'b0;
+      dropped_inc <= 1'b0;
+    end else begin
+      slot_valid <= s1_go;
+      slot_dump <= s1_go & (s1_kind == KIND_FIRST);
+      slot_switch <= s1_go & s1_switch;
+      slot_discard <= s1_go & s1_switch & s1_discard;
+      smp_rd_en <= s1_go & ~drop;
+      dropped_inc <= s1_go & drop & ~((s1_kind == KIND_SECOND) & first_dropped);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_go) begin
+      slot_channel <= s1_channel;
+      slot_mask <= mask;
+      slot_carrier <= s1_carrier;
+      slot_pilot <= pilot;
+      slot_data <= data;
+      smp_rd_addr <= s1_block[8:0];
+    end
+    if (s1_go && s1_kind == KIND_FIRST) begin
+      slot_header <= {header_frac, header_theta, header_beat0};
+    end
+  end
+
+  // the sample memories are written in the cycle after write_next
+  assert property (@(posedge clk) disable iff (!rst_n) smp_write_next |=> !smp_rd_en);
+  assert property (@(posedge clk) disable iff (!rst_n) s1_valid |-> (s1_offset[0] >= -4'sd2 && s1_offset[POSITIONS-1] <= 4'sd6));
+
+endmodule

@@ -1,0 +1,543 @@
+// Channel scheduler and state prefetch
+
+module ajuga_scheduler #(parameter int ENGINE = 0) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [31:0] wcount,
+  // control and status
+  input  logic [31:0] enable_req,
+  output logic [31:0] enable_take,
+  input  logic [31:0] park_req,
+  output logic [31:0] park_take,
+  output logic [31:0] active,
+  output logic [31:0] refused,
+  output logic [31:0] parking,
+  output logic [31:0] dropped_clear,
+  // state controller
+  output logic        st_req,
+  output logic        st_write,
+  output logic [8:0]  st_addr,
+  output logic [63:0] st_wdata,
+  output logic [63:0] st_wmask,
+  input  logic        st_gnt,
+  input  logic        st_rvalid,
+  input  logic [63:0] st_rdata,
+  input  logic        fwd_valid,
+  input  logic [8:0]  fwd_addr,
+  input  logic [63:0] fwd_data,
+  input  logic [63:0] fwd_mask,
+  // running and leaving channel
+  input  logic        run_valid,
+  input  logic [4:0]  run_channel,
+  input  logic        switch_take,
+  input  logic        release_take,
+  input  logic        out_first_boundary,
+  input  logic [4:0]  out_channel,
+  input  logic [63:0] out_word0,
+  input  logic [63:0] out_word1,
+  input  logic [63:0] out_word2,
+  input  logic [31:0] out_word3,
+  input  logic        switch_pending,
+  input  logic        switch_issue,
+  // next channel
+  output logic        next_locked,
+  output logic        next_ready,
+  output logic [4:0]  next_channel,
+  output logic [31:0] next_block,
+  output logic [63:0] next_word0,
+  output logic [63:0] next_word1,
+  output logic [63:0] next_word2,
+  output logic [63:0] next_word4,
+  output logic [15:0] next_tag,
+  output logic [15:0] next_sfrom,
+  output logic [5:0]  next_slen,
+  output logic [3:0]  next_sat,
+  output logic        next_first_boundary,
+  output logic        writeback_free,
+  output logic        window_start,
+  output logic        window_stop,
+  input  logic        window_ready,
+  // shadow bank
+  output logic        acc_load,
+  output logic [4:0]  acc_load_channel,
+  output logic        acc_load_zero,
+  input  logic        acc_ready,
+  input  logic        acc_busy,
+  output logic        busy
+);
+
+  import ajuga_pkg::*;
+
+  localparam logic [0:0] ENGINE_BIT = 1'(ENGINE);
+  localparam logic [1:0] NEXT_FREE = 2'd0;
+  localparam logic [1:0] NEXT_FETCH = 2'd1;
+  localparam logic [1:0] NEXT_READY = 2'd2;
+  localparam logic [1:0] ACC_IDLE = 2'd0;
+  localparam logic [1:0] ACC_WAIT = 2'd1;
+  localparam logic [1:0] ACC_SENT = 2'd2;
+  localparam logic [1:0] ACC_DONE = 2'd3;
+  localparam logic [1:0] REQUEST_IDLE = 2'd0;
+  localparam logic [1:0] REQUEST_READ = 2'd1;
+  localparam logic [1:0] REQUEST_GAP = 2'd2;
+  localparam int PREFETCH_READS = 7;
+
+  // channel tables
+  logic [31:0] first_turn;
+  logic [31:0] first_boundary;
+  logic [31:0] block_table [CHANNELS_PER_ENGINE];
+
+  // masks of resident channels
+  logic [31:0] run_mask;
+  logic [31:0] next_mask;
+  logic [31:0] writeback_mask;
+  logic [1:0]  next_state;
+  logic        writeback_valid;
+  logic [4:0]  writeback_channel;
+
+  assign run_mask = run_valid ? (32'd1 << run_channel) : 32'd0;
+  assign next_mask = next_locked ? (32'd1 << next_channel) : 32'd0;
+  assign writeback_mask = writeback_valid ? (32'd1 << writeback_channel) : 32'd0;
+  assign next_locked = next_state != NEXT_FREE;
+  assign writeback_free = ~writeback_valid;
+
+  // lowest pending enable and park
+  logic [4:0] enable_channel;
+  logic [4:0] park_channel;
+
+  always_comb begin
+    enable_channel = '0;
+    park_channel = '0;
+    for (int c = CHANNELS_PER_ENGINE - 1; c >= 0; c--) begin
+      if (enable_req[c]) begin
+        enable_channel = 5'(c);
+      end
+      if (park_req[c]) begin
+        park_channel = 5'(c);
+      end
+    end
+  end
+
+  // read tags, in the order of the grants
+  logic       tag1_valid;
+  logic       tag1_enable;
+  logic [2:0] tag1_word;
+  logic       tag2_valid;
+  logic       tag2_enable;
+  logic [2:0] tag2_word;
+  logic       enable_data;
+  logic       prefetch_data;
+
+  assign enable_data = st_rvalid & tag2_valid & tag2_enable;
+  assign prefetch_data = st_rvalid & tag2_valid & ~tag2_enable;
+
+  // enable and park requests
+  logic [1:0]  request_state;
+  logic [4:0]  request_channel;
+  logic        enable_read_wanted;
+  logic [31:0] start_block;
+  logic [31:0] start_age;
+  logic [31:0] settle;
+
+  assign start_block = st_rdata[31:0];
+  assign start_age = wcount - start_block;
+  assign settle = parking & active & ~run_mask & ~next_mask & ~writeback_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_state <= REQUEST_IDLE;
+      request_channel <= '0;
+      enable_read_wanted <= 1'b0;
+      enable_take <= '0;
+      park_take <= '0;
+      refused <= '0;
+      dropped_clear <= '0;
+      active <= '0;
+      parking <= '0;
+      first_turn <= '0;
+      first_boundary <= '0;
+    end else begin
+      enable_take <= '0;
+      park_take <= '0;
+      refused <= '0;
+      dropped_clear <= '0;
+      active <= active & ~settle;
+      parking <= parking & ~settle;
+      case (request_state)
+        REQUEST_IDLE: begin
+          if (|enable_req) begin
+            enable_take[enable_channel] <= 1'b1;
+            request_channel <= enable_channel;
+            if (active[enable_channel]) begin
+              request_state <= REQUEST_GAP;
+            end else begin
+              enable_read_wanted <= 1'b1;
+              request_state <= REQUEST_READ;
+            end
+          end else if (|park_req) begin
+            park_take[park_channel] <= 1'b1;
+            if (active[park_channel] && !parking[park_channel]) begin
+              parking[park_channel] <= 1'b1;
+            end
+            request_state <= REQUEST_GAP;
+          end
+        end
+        REQUEST_READ: begin
+          if (enable_data) begin
+            if ($signed(start_age) > 32'(START_AGE_LIMIT)) begin
+              refused[request_channel] <= 1'b1;
+            end else begin
+              active[request_channel] <= 1'b1;
+              first_turn[request_channel] <= 1'b1;
+              first_boundary[request_channel] <= 1'b1;
+              dropped_clear[request_channel] <= 1'b1;
+            end
+            request_state <= REQUEST_GAP;
+          end
+        end
+        default: begin
+          request_state <= REQUEST_IDLE;
+        end
+      endcase
+      if (st_req && st_gnt && !st_write && !next_fetch_op) begin
+        enable_read_wanted <= 1'b0;
+      end
+      if (switch_take) begin
+        first_turn[next_channel] <= 1'b0;
+      end
+      if (switch_take && run_valid) begin
+        first_boundary[out_channel] <= out_first_boundary;
+      end
+      if (release_take) begin
+        first_boundary[out_channel] <= out_first_boundary;
+      end
+    end
+  end
+
+  // block table
+  always_ff @(posedge clk) begin
+    if (request_state == REQUEST_READ && enable_data && $signed(start_age) <= 32'(START_AGE_LIMIT)) begin
+      block_table[request_channel] <= start_block;
+    end
+    if ((switch_take && run_valid) || release_take) begin
+      block_table[out_channel] <= out_word3;
+    end
+  end
+
+  // scan four channels a cycle for the oldest block with a backlog of 32 or more
+  logic [2:0]  scan_group;
+  logic [31:0] scan_wcount;
+  logic        best_valid;
+  logic [4:0]  best_channel;
+  logic [31:0] best_backlog;
+  logic        sweep_valid;
+  logic [4:0]  sweep_channel;
+  logic [31:0] sweep_backlog;
+  logic [31:0] sweep_block;
+  logic [31:0] candidates;
+
+  assign candidates = active & ~parking & ~run_mask & ~next_mask;
+
+  always_comb begin
+    sweep_valid = best_valid;
+    sweep_channel = best_channel;
+    sweep_backlog = best_backlog;
+    for (int g = 0; g < 4; g++) begin
+      logic [4:0]  channel;
+      logic [31:0] age;
+      channel = {scan_group, 2'(g)};
+      age = scan_wcount - block_table[channel];
+      if (candidates[channel] && $signed(age) >= 32'sd32 && (!sweep_valid || $signed(age) > $signed(sweep_backlog))) begin
+        sweep_valid = 1'b1;
+        sweep_channel = channel;
+        sweep_backlog = age;
+      end
+    end
+    sweep_block = scan_wcount - sweep_backlog;
+  end
+
+  logic lock;
+
+  assign lock = (scan_group == 3'd7) & sweep_valid & (next_state == NEXT_FREE)
+                & ~release_take & ~switch_take & candidates[sweep_channel];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_group <= '0;
+      scan_wcount <= '0;
+      best_valid <= 1'b0;
+      best_channel <= '0;
+      best_backlog <= '0;
+    end else begin
+      scan_group <= scan_group + 3'd1;
+      best_valid <= sweep_valid;
+      best_channel <= sweep_channel;
+      best_backlog <= sweep_backlog;
+      if (scan_group == 3'd7 || switch_take || release_take) begin
+        scan_group <= '0;
+        scan_wcount <= wcount;
+        best_valid <= 1'b0;
+      end
+    end
+  end
+
+  // next channel copy
+  logic [63:0] next_word0_held;
+  logic [63:0] next_word1_held;
+  logic [63:0] next_word2_held;
+  logic [63:0] next_word4_held;
+  logic [15:0] next_tag_held;
+  logic [15:0] next_sfrom_held;
+  logic [5:0]  next_slen_held;
+  logic [2:0]  read_sent;
+  logic [2:0]  read_done;
+  logic        got_word2;
+  logic        got_word7;
+  logic        window_started;
+  logic [1:0]  acc_state;
+  logic [1:0]  acc_guard;
+  logic        next_forward;
+  logic [63:0] forward_word5;
+  logic [63:0] forward_word7;
+
+  assign next_forward = fwd_valid & next_locked & (fwd_addr[8:3] == {ENGINE_BIT, next_channel});
+  assign next_word0 = next_word0_held;
+  assign next_word1 = next_word1_held;
+  assign next_word2 = next_word2_held;
+  assign forward_word5 = ({32'd0, next_tag_held, 16'd0} & ~fwd_mask) | (fwd_data & fwd_mask);
+  assign forward_word7 = ({16'd0, next_sfrom_held, 32'd0} & ~fwd_mask) | ({10'd0, next_slen_held, 48'd0} & ~fwd_mask) | (fwd_data & fwd_mask);
+  assign next_word4 = (next_forward && fwd_addr[2:0] == 3'd4) ? ((next_word4_held & ~fwd_mask) | (fwd_data & fwd_mask)) : next_word4_held;
+  assign next_tag = (next_forward && fwd_addr[2:0] == 3'd5) ? forward_word5[W5_TAG_LSB +: 16] : next_tag_held;
+  assign next_sfrom = (next_forward && fwd_addr[2:0] == 3'd7) ? forward_word7[W7_SFROM_LSB +: 16] : next_sfrom_held;
+  assign next_slen = (next_forward && fwd_addr[2:0] == 3'd7) ? forward_word7[W7_SLEN_LSB +: 6] : next_slen_held;
+  assign next_ready = (next_state == NEXT_READY) & ~parking[next_channel];
+  assign next_first_boundary = first_boundary[next_channel];
+  assign window_start = (next_state == NEXT_FETCH) & got_word2 & got_word7 & ~window_started;
+  assign window_stop = (next_state == NEXT_READY) & parking[next_channel];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_state <= NEXT_FREE;
+      next_channel <= '0;
+      read_done <= '0;
+      got_word2 <= 1'b0;
+      got_word7 <= 1'b0;
+      window_started <= 1'b0;
+      acc_state <= ACC_IDLE;
+      acc_guard <= '0;
+      acc_load <= 1'b0;
+      acc_load_channel <= '0;
+      acc_load_zero <= 1'b0;
+    end else begin
+      acc_load <= 1'b0;
+      if (window_start) begin
+        window_started <= 1'b1;
+      end
+      if (prefetch_data) begin
+        read_done <= read_done + 3'd1;
+        if (tag2_word == 3'd2) begin
+          got_word2 <= 1'b1;
+        end
+        if (tag2_word == 3'd7) begin
+          got_word7 <= 1'b1;
+        end
+      end
+      case (acc_state)
+        ACC_WAIT: begin
+          if (!acc_busy && !swap_block) begin
+            acc_load <= 1'b1;
+            acc_load_channel <= next_channel;
+            acc_load_zero <= first_turn[next_channel];
+            acc_guard <= 2'd3;
+            acc_state <= ACC_SENT;
+          end
+        end
+        ACC_SENT: begin
+          if (acc_guard != 2'd0) begin
+            acc_guard <= acc_guard - 2'd1;
+          end else if (!acc_busy && acc_ready) begin
+            acc_state <= ACC_DONE;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (next_state == NEXT_FETCH && read_done == 3'(PREFETCH_READS) && window_started && window_ready && acc_state == ACC_DONE) begin
+        next_state <= NEXT_READY;
+      end
+      if (window_stop || switch_take) begin
+        next_state <= NEXT_FREE;
+        acc_state <= ACC_IDLE;
+      end
+      if (lock) begin
+        next_state <= NEXT_FETCH;
+        next_channel <= sweep_channel;
+        read_done <= '0;
+        got_word2 <= 1'b0;
+        got_word7 <= 1'b0;
+        window_started <= 1'b0;
+        acc_state <= ACC_WAIT;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_forward && fwd_addr[2:0] == 3'd4) begin
+      next_word4_held <= next_word4;
+    end
+    if (next_forward && fwd_addr[2:0] == 3'd5) begin
+      next_tag_held <= next_tag;
+    end
+    if (next_forward && fwd_addr[2:0] == 3'd7) begin
+      next_sfrom_held <= next_sfrom;
+      next_slen_held <= next_slen;
+    end
+    if (prefetch_data) begin
+      case (tag2_word)
+        3'd0: next_word0_held <= st_rdata;
+        3'd1: next_word1_held <= st_rdata;
+        3'd2: next_word2_held <= st_rdata;
+        3'd3: next_block <= st_rdata[31:0];
+        3'd4: next_word4_held <= st_rdata;
+        3'd5: next_tag_held <= st_rdata[W5_TAG_LSB +: 16];
+        3'd7: begin
+          next_sfrom_held <= st_rdata[W7_SFROM_LSB +: 16];
+          next_slen_held <= st_rdata[W7_SLEN_LSB +: 6];
+          next_sat <= st_rdata[W7_SAT_LSB +: 4];
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (lock) begin
+      next_block <= sweep_block;
+    end
+  end
+
+  // shadow bank loads wait until the last switch has swapped the banks
+  logic       swap_pending;
+  logic [1:0] swap_guard;
+  logic       swap_block;
+
+  assign swap_block = switch_pending | swap_pending | (swap_guard != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_pending <= 1'b0;
+      swap_guard <= '0;
+    end else begin
+      if (swap_guard != 2'd0) begin
+        swap_guard <= swap_guard - 2'd1;
+      end
+      if (swap_pending && !acc_ready) begin
+        swap_pending <= 1'b0;
+        swap_guard <= 2'd2;
+      end
+      if (switch_issue) begin
+        swap_pending <= 1'b1;
+      end
+    end
+  end
+
+  // write-back of a leaving channel
+  logic [63:0] writeback_word [4];
+  logic [2:0]  writeback_sent;
+
+  always_ff @(posedge clk) begin
+    if ((switch_take && run_valid) || release_take) begin
+      writeback_word[0] <= out_word0;
+      writeback_word[1] <= out_word1;
+      writeback_word[2] <= out_word2;
+      writeback_word[3] <= {32'd0, out_word3};
+    end
+  end
+
+  // state requests, one at a time, write-back first
+  logic       next_fetch_op;
+  logic       request_free;
+  logic [2:0] prefetch_word;
+
+  assign request_free = ~st_req | st_gnt;
+
+  always_comb begin
+    case (read_sent)
+      3'd0: prefetch_word = 3'd7;
+      3'd1: prefetch_word = 3'd2;
+      3'd2: prefetch_word = 3'd3;
+      3'd3: prefetch_word = 3'd0;
+      3'd4: prefetch_word = 3'd1;
+      3'd5: prefetch_word = 3'd4;
+      default: prefetch_word = 3'd5;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_req <= 1'b0;
+      st_write <= 1'b0;
+      st_addr <= '0;
+      st_wdata <= '0;
+      st_wmask <= '0;
+      next_fetch_op <= 1'b0;
+      writeback_valid <= 1'b0;
+      writeback_channel <= '0;
+      writeback_sent <= '0;
+      read_sent <= '0;
+      tag1_valid <= 1'b0;
+      tag1_enable <= 1'b0;
+      tag1_word <= '0;
+      tag2_valid <= 1'b0;
+      tag2_enable <= 1'b0;
+      tag2_word <= '0;
+    end else begin
+      tag1_valid <= st_req & st_gnt & ~st_write;
+      tag1_enable <= ~next_fetch_op;
+      tag1_word <= st_addr[2:0];
+      tag2_valid <= tag1_valid;
+      tag2_enable <= tag1_enable;
+      tag2_word <= tag1_word;
+      if (st_req && st_gnt && st_write && writeback_sent == 3'd4) begin
+        writeback_valid <= 1'b0;
+      end
+      if (request_free) begin
+        st_req <= 1'b0;
+        st_write <= 1'b0;
+        if (writeback_valid && writeback_sent != 3'd4) begin
+          st_req <= 1'b1;
+          st_write <= 1'b1;
+          st_addr <= {ENGINE_BIT, writeback_channel, writeback_sent[2:0]};
+          st_wdata <= writeback_word[writeback_sent[1:0]];
+          st_wmask <= ENGINE_MASK[writeback_sent];
+          next_fetch_op <= 1'b0;
+          writeback_sent <= writeback_sent + 3'd1;
+        end else if (enable_read_wanted && !(st_req && !st_write && !next_fetch_op)) begin
+          st_req <= 1'b1;
+          st_addr <= {ENGINE_BIT, request_channel, 3'd3};
+          next_fetch_op <= 1'b0;
+        end else if (next_state == NEXT_FETCH && read_sent != 3'(PREFETCH_READS)) begin
+          st_req <= 1'b1;
+          st_addr <= {ENGINE_BIT, next_channel, prefetch_word};
+          next_fetch_op <= 1'b1;
+          read_sent <= read_sent + 3'd1;
+        end
+      end
+      if ((switch_take && run_valid) || release_take) begin
+        writeback_valid <= 1'b1;
+        writeback_channel <= out_channel;
+        writeback_sent <= '0;
+      end
+      if (lock) begin
+        read_sent <= '0;
+      end
+    end
+  end
+
+  assign busy = (request_state != REQUEST_IDLE) | st_req | tag1_valid | tag2_valid | writeback_valid
+                | (next_state != NEXT_FREE) | (acc_state == ACC_WAIT) | (acc_state == ACC_SENT)
+                | acc_load | swap_pending | (swap_guard != 2'd0);
+
+  // a read result always has its tag
+  assert property (@(posedge clk) disable iff (!rst_n) st_rvalid |-> tag2_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) (switch_take && run_valid) |-> writeback_free);
+  assert property (@(posedge clk) disable iff (!rst_n) release_take |-> writeback_free);
+
+endmodule
