@@ -1,0 +1,116 @@
+Ajuga-TRK design review
+=======================
+
+The plan was reviewed against the requirements alone, for faults in ordinary operation,
+at limits, on errors and on mode changes, and against its budgets. Every finding below
+was shown with a failing case, and the specification carries each fix. The last column
+names the testbench run (``+test=NAME``) or the flow step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A channel's boundary falls early in a 128-block turn. The loop processor writes the
+       next rates to the state memory, and the engine's write-back at the end of the turn
+       overwrites them from its copy taken before the turn, so the rates are lost or the
+       engine waits for ever.
+     - high
+     - Every state field has one writer, field writes use the memory's bit mask, next
+       rates carry the integration they apply to, and the state controller forwards loop
+       and port writes into a resident engine copy.
+     - ``turns`` (128-block turns, 64 channels, three integrations each, dumps bit-exact),
+       and the field-ownership assertion in the state controller, active in every run.
+   * - R2
+     - A single enabled channel, or one still in catch-up at the end of its turn, is chosen
+       again and reloads sums and phases from before the turn.
+     - high
+     - A channel that follows itself continues its turn with no save or load.
+     - ``single`` (one channel on each engine, and a channel in catch-up).
+   * - R3
+     - A port write of aiding lands one cycle before or after a loop update, so dumps
+       depend on port timing.
+     - high
+     - The port changes a tracking channel only through word 7, whose values take effect
+       at a stated integration. NCO words are writable only while a channel is parked.
+     - ``staged`` with seeds 1 and 2, whose port timing differs; both bit-exact to the
+       model.
+   * - R4
+     - 32 channels enabled together 450 blocks behind the write counter; the last one's
+       first block is overwritten before its first turn.
+     - high
+     - A start more than 384 blocks old is refused and flagged, and the scheduler serves
+       the oldest block first.
+     - ``turns`` (all 64 channels started 384 blocks behind, no dropped block, and one
+       start beyond the limit refused).
+   * - R5
+     - With ``dump_tready`` low, engines stall while samples are overwritten, and the drop
+       count stays 0.
+     - high
+     - Engines never wait on the dump stream; whole dumps are dropped, counted and
+       flagged, the loop processor is fed ahead of the dump buffer, and every block read
+       is checked against the write counter.
+     - ``backpressure`` (300 us of ``dump_tready`` low, then random ready; counts,
+       sequence gaps, flags, bit-exact dumps after recovery).
+   * - R6
+     - A channel's first turn loads random accumulator memory contents; a re-enabled
+       channel adds stale sums.
+     - high
+     - The first turn loads zeros, and parking discards the partial integration.
+     - ``park`` (park and re-enable in mid-integration) and the gate-level runs of the
+       sign-off from random start states.
+   * - R7
+     - A root clock gate closes while a popped loop update or an accumulator save is still
+       in flight; a rewrite after park is later overwritten by the frozen save.
+     - high
+     - Each gate closes only on its unit's own idle, and park completion is a status bit.
+     - ``park`` (park of an engine's last channel in mid-turn, rewrite after ``ACTIVE``
+       clears, re-enable; idle entry and exit with the loop processor busy).
+   * - R8
+     - A short port reset lets the acknowledge of an old read complete the host's next
+       write.
+     - high
+     - A one-bit tag on request and acknowledge, the port reset synchronized into the
+       core, and a minimum reset of 16 ``port_clk`` cycles.
+     - ``resets`` and ``resets`` from a random start state (each reset alone in
+       mid-traffic, at minimum length, together, swept over every cycle of a transfer,
+       and an access in the first cycle after each).
+   * - R9
+     - No signal layer crosses the SRAM rows north to south except TopMetal1.
+     - medium
+     - A feed-through gap of at least 100 um in every row near the die center, and
+       TopMetal1 tracks left free over the rows.
+     - The floorplan check in CI, and the congestion view of the placed design in
+       ``runs/``.
+   * - R10
+     - The cells may not fit a 56 % outline within 7 mm\ :sup:`2`.
+     - medium
+     - The outline is derived from the trial netlist, and area is recovered in the
+       microarchitecture before ``LANES`` is lowered.
+     - The cell and area inventory of the first synthesis in ``runs/``.
+   * - P1
+     - A port reset clears the crossing's address flops while the core takes a write, so
+       the write lands at a wrong address.
+     - high
+     - The crossing's address, data, write, tag and read-data holding registers have no
+       reset and change only for a new transfer.
+     - ``resets`` (port reset swept over every cycle of a write, with read-back of the
+       memory).
+   * - P2
+     - A second staged aiding value overwrites the first before anyone makes the first
+       current, so the old value comes back.
+     - high
+     - The loop processor owns the active aiding and the engine the active length, each
+       copies the staged value at its integration.
+     - ``staged`` (several staged changes per channel, bit-exact).
+   * - P3
+     - A staged length never reaches an engine that runs a single channel, because only
+       loop writes were forwarded.
+     - high
+     - Port writes of word 7 are forwarded into every engine copy of the channel.
+     - ``staged`` (a staged length on an engine with one channel).

@@ -1,0 +1,1731 @@
+// Ajuga-TRK top-level testbench
+
+module ajuga_trk_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ajuga_model_pkg::ajuga_model;
+  import ajuga_model_pkg::dump_beats_t;
+  import ajuga_tb_pkg::*;
+
+  localparam int PORT_TIMEOUT = 4000;
+  localparam int BEATS_OFF = 0;
+  localparam int BEATS_NOMINAL = 1;
+  localparam int BEATS_EVERY = 2;
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int PRINTED_FAILURES = 40;
+
+  // Ports
+
+  logic clk = 1'b0;
+  logic rst_n;
+  logic ant0_valid;
+  logic [31:0] ant0_data;
+  logic ant1_valid;
+  logic [31:0] ant1_data;
+  logic dump_tvalid;
+  logic [63:0] dump_tdata;
+  logic dump_tlast;
+  logic dump_tready;
+  logic port_clk = 1'b0;
+  logic port_rst_n;
+  logic port_req;
+  logic port_write;
+  logic [15:0] port_addr;
+  logic [31:0] port_wdata;
+  logic port_ack;
+  logic [31:0] port_rdata;
+  logic [31:0] scan_out;
+
+  ajuga_trk dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ant0_valid  (ant0_valid),
+    .ant0_data   (ant0_data),
+    .ant1_valid  (ant1_valid),
+    .ant1_data   (ant1_data),
+    .dump_tvalid (dump_tvalid),
+    .dump_tdata  (dump_tdata),
+    .dump_tlast  (dump_tlast),
+    .dump_tready (dump_tready),
+    .port_clk    (port_clk),
+    .port_rst_n  (port_rst_n),
+    .port_req    (port_req),
+    .port_write  (port_write),
+    .port_addr   (port_addr),
+    .port_wdata  (port_wdata),
+    .port_ack    (port_ack),
+    .port_rdata  (port_rdata),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (32'd0),
+    .scan_out    (scan_out)
+  );
+
+  // Run settings and scoreboard
+
+  string test;
+  int seed;
+  real period_ns;
+  longint period_ps;
+  real port_period_ns;
+  int errors;
+  longint cycle;
+
+  ajuga_model model;
+  tb_satellite satellites [16];
+  tb_channel channels [64];
+  tb_antenna antennas [2];
+  bit [31:0] gains [9];
+  int overlay_lengths [16];
+  bit [31:0] memory_image [4096];
+  bit memory_written [4096];
+
+  bit tracked [64];
+  bit parking [64];
+  int dumps [64];
+  int bad_dumps [64];
+  longint largest_tap [64];
+  bit [15:0] last_sequence [64];
+  int lost_dumps [2];
+  int dumps_total;
+  bit dump_engines [int];
+  int cut_dumps;
+  int mismatch_prints;
+  bit no_dumps_expected;
+  bit monitor_armed;
+  bit port_armed;
+
+  // Failure reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= PRINTED_FAILURES) $display("BENCH FAIL at %t: %s", $realtime, message);
+    else if (errors == PRINTED_FAILURES + 1) $display("BENCH FAIL: later failures are counted only");
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%t] %s: %s", $realtime, test, message);
+  endfunction
+
+  // Antennas
+
+  int beat_mode [2];
+  int beat_interval [2];
+  longint beat_phase [2];
+  longint beats [2];
+  longint beat_limit [2];
+
+  function automatic bit [31:0] wcount(int a);
+    return 32'(beats[a] >> 2);
+  endfunction
+
+  always @(negedge clk) begin : drive_antennas
+    for (int a = 0; a < 2; a++) begin
+      bit due;
+      bit [31:0] data;
+      due = 0;
+      if (beat_mode[a] == BEATS_NOMINAL) begin
+        beat_phase[a] += 1023 * period_ps;
+        if (beat_phase[a] >= 100_000_000) begin
+          beat_phase[a] -= 100_000_000;
+          due = 1;
+        end
+      end else if (beat_mode[a] == BEATS_EVERY) begin
+        beat_phase[a]++;
+        if (beat_phase[a] >= longint'(beat_interval[a])) begin
+          beat_phase[a] = 0;
+          due = 1;
+        end
+      end
+      if (beat_limit[a] >= 0 && beats[a] >= beat_limit[a]) due = 0;
+
+      // send a beat, or noise with valid low
+      if (due) begin
+        data = antennas[a].next_beat();
+        model.beat(a, data);
+        beats[a]++;
+      end else begin
+        data = rng();
+      end
+      if (a == 0) begin
+        ant0_valid = due;
+        ant0_data = data;
+      end else begin
+        ant1_valid = due;
+        ant1_data = data;
+      end
+    end
+  end
+
+  // Dump stream
+
+  logic [63:0] dump_beat [20];
+  int dump_index;
+  bit dump_stalled;
+  logic [63:0] stalled_data;
+  logic stalled_last;
+  int ready_mode;
+  int ready_percent;
+  longint dump_quiet;
+
+  // At each falling edge, dump_tready is chosen for the next rising edge, and a beat that is
+  // valid now moves at that edge if the new dump_tready is high.
+  always @(negedge clk) begin : watch_dumps
+    logic ready;
+    case (ready_mode)
+      READY_LOW: ready = 1'b0;
+      READY_RANDOM: ready = rng_range(0, 99) < ready_percent;
+      default: ready = 1'b1;
+    endcase
+
+    if (rst_n !== 1'b1) begin
+      if (dump_index != 0) cut_dumps++;
+      dump_index = 0;
+      dump_stalled = 0;
+    end else if (monitor_armed) begin
+      if (dump_stalled) begin
+        if (dump_tvalid !== 1'b1) fail("dump_tvalid fell before its beat was taken");
+        else if (dump_tdata !== stalled_data || dump_tlast !== stalled_last)
+          fail("dump beat changed while dump_tready was low");
+      end
+      if (dump_tvalid === 1'b1) begin
+        dump_quiet = 0;
+        if (no_dumps_expected) fail("dump_tvalid rose while no dump was expected");
+        if (ready) begin
+          if ($isunknown(dump_tdata) || $isunknown(dump_tlast))
+            fail($sformatf("dump beat %0d is unknown", dump_index));
+          if (dump_tlast !== (dump_index == 19))
+            fail($sformatf("dump_tlast is %b on beat %0d", dump_tlast, dump_index));
+          dump_beat[dump_index] = dump_tdata;
+          dump_index++;
+          if (dump_index == 20) begin
+            check_dump();
+            dump_index = 0;
+          end
+          dump_stalled = 0;
+        end else begin
+          dump_stalled = 1;
+          stalled_data = dump_tdata;
+          stalled_last = dump_tlast;
+        end
+      end else begin
+        if ($isunknown(dump_tvalid)) fail("dump_tvalid is unknown");
+        if (dump_index != 0) begin
+          fail($sformatf("dump_tvalid fell after beat %0d of a dump", dump_index));
+          dump_index = 0;
+        end
+        dump_stalled = 0;
+        dump_quiet++;
+      end
+    end
+    dump_tready = ready;
+  end
+
+  function automatic string tap_text(logic [63:0] beat);
+    return $sformatf("I %0d Q %0d", $signed(beat[27:0]), $signed(beat[59:32]));
+  endfunction
+
+  function automatic void check_dump();
+    dump_beats_t expected;
+    int ch = int'(dump_beat[0][5:0]);
+    int engine = ch / 32;
+    bit [15:0] number = dump_beat[0][31:16];
+    bit [15:0] gap;
+    int skipped = 0;
+    bit same = 1;
+
+    dump_engines[dumps_total] = 1'(ch / 32);
+    dumps_total++;
+
+    // reserved bits and sign extension
+    if (dump_beat[0][7:6] != 0 || dump_beat[0][15:10] != 0)
+      fail($sformatf("channel %0d dump %0d: reserved header bits set (%h)", ch, number,
+                     dump_beat[0]));
+    for (int b = 2; b < 20; b++)
+      if (dump_beat[b][31:28] != {4{dump_beat[b][27]}} || dump_beat[b][63:60] != {4{dump_beat[b][59]}})
+        fail($sformatf("channel %0d dump %0d beat %0d: sign not repeated (%h)", ch, number, b,
+                       dump_beat[b]));
+
+    if (!tracked[ch]) begin
+      fail($sformatf("dump %0d of channel %0d, which is not enabled", number, ch));
+      return;
+    end
+    // No run drops a block, and the model assumes none, so the flag is a failure.
+    if (dump_beat[0][8]) fail($sformatf("channel %0d dump %0d flags dropped blocks", ch, number));
+
+    // find the model's dump of the same integration
+    forever begin
+      if (!model.next_dump(ch, expected)) begin
+        fail($sformatf("channel %0d dump %0d came before the model has its samples", ch, number));
+        bad_dumps[ch]++;
+        return;
+      end
+      gap = number - expected[0][31:16];
+      if (gap == 0) break;
+      if (gap >= 16'h8000 || skipped >= 64) begin
+        fail($sformatf("channel %0d: dump %0d came, the model expects dump %0d", ch, number,
+                       expected[0][31:16]));
+        bad_dumps[ch]++;
+        dumps[ch]++;
+        return;
+      end
+      skipped++;
+    end
+    lost_dumps[engine] += skipped;
+    if (dump_beat[0][9] != (skipped > 0))
+      fail($sformatf("channel %0d dump %0d: lost flag %b after %0d lost dumps", ch, number,
+                     dump_beat[0][9], skipped));
+
+    // compare all beats, the flags aside
+    for (int b = 0; b < 20; b++) begin
+      logic [63:0] mask = b == 0 ? ~64'h300 : ~64'h0;
+      if ((dump_beat[b] & mask) !== (expected[b] & mask)) begin
+        same = 0;
+        if (mismatch_prints < 24) begin
+          mismatch_prints++;
+          if (b < 2)
+            $display("  channel %0d dump %0d beat %0d: seen %h expected %h", ch, number, b,
+                     dump_beat[b], expected[b]);
+          else
+            $display("  channel %0d dump %0d beat %0d: seen %s expected %s", ch, number, b,
+                     tap_text(dump_beat[b]), tap_text(expected[b]));
+        end
+      end
+    end
+    if (!same) begin
+      bad_dumps[ch]++;
+      fail($sformatf("channel %0d dump %0d differs from the model", ch, number));
+    end
+    for (int b = 2; b < 20; b++) begin
+      longint tap_i = longint'($signed(dump_beat[b][27:0]));
+      longint tap_q = longint'($signed(dump_beat[b][59:32]));
+      if (tap_i < 0) tap_i = -tap_i;
+      if (tap_q < 0) tap_q = -tap_q;
+      if (tap_i > largest_tap[ch]) largest_tap[ch] = tap_i;
+      if (tap_q > largest_tap[ch]) largest_tap[ch] = tap_q;
+    end
+    dumps[ch]++;
+    last_sequence[ch] = number;
+  endfunction
+
+  // Register port
+
+  int port_gap_max;
+  int port_cycles_last;
+  bit port_ack_seen;
+  bit port_req_seen;
+
+  // Sample the handshake a little after the host's edge, where both sides are settled.
+  always @(negedge port_clk) begin : watch_port
+    #1;
+    if (port_armed && port_rst_n === 1'b1) begin
+      if ($isunknown(port_ack)) fail("port_ack is unknown");
+      if (port_ack === 1'b1 && !port_ack_seen && !port_req_seen)
+        fail("port_ack rose with no request");
+      if (port_ack === 1'b0 && port_ack_seen && port_req_seen)
+        fail("port_ack fell while the request was held");
+    end
+    port_ack_seen = port_ack === 1'b1;
+    port_req_seen = port_req === 1'b1;
+    if (port_rst_n !== 1'b1) port_ack_seen = 0;
+  end
+
+  // One process drives the handshake; callers queue a job and wait for it.
+  bit job_write;
+  bit [15:0] job_addr;
+  bit [31:0] job_wdata;
+  bit [31:0] job_rdata;
+  bit job_done;
+  int jobs_issued;
+  int jobs_served;
+
+  // A state access waits at most 40 core cycles; with the synchronizers of both clocks an
+  // access outside resets must end within 20 port cycles.
+  localparam int PORT_LATENCY_LIMIT = 20;
+  int port_latency_max;
+
+  task automatic serve_port();
+    forever begin
+      int waited;
+      bit in_reset;
+      bit reset_seen;
+
+      wait (jobs_issued != jobs_served);
+      job_done = 0;
+      job_rdata = '0;
+      waited = 0;
+      if (port_gap_max > 0) repeat (rng_range(0, port_gap_max)) @(negedge port_clk);
+      @(negedge port_clk);
+      while (port_ack !== 1'b0 && port_rst_n === 1'b1 && waited <= PORT_TIMEOUT) begin
+        @(negedge port_clk);
+        if (++waited > PORT_TIMEOUT) fail("port_ack stays high");
+      end
+
+      // hold the request until the acknowledge, or until a port reset ends it
+      in_reset = port_rst_n !== 1'b1;
+      reset_seen = in_reset || rst_n !== 1'b1;
+      port_write = job_write;
+      port_addr = job_addr;
+      port_wdata = job_write ? job_wdata : rng();
+      port_req = 1'b1;
+      waited = 0;
+      forever begin
+        @(negedge port_clk);
+        waited++;
+        if (port_rst_n !== 1'b1 || rst_n !== 1'b1) reset_seen = 1;
+        if (!in_reset && port_rst_n !== 1'b1) break;
+        if (port_rst_n === 1'b1) in_reset = 0;
+        if (port_ack === 1'b1) begin
+          job_rdata = port_rdata;
+          job_done = 1;
+          break;
+        end
+        if (waited > PORT_TIMEOUT) begin
+          fail($sformatf("no port_ack for %s at %h", job_write ? "write" : "read", job_addr));
+          break;
+        end
+      end
+      port_req = 1'b0;
+      port_cycles_last = waited;
+      if (job_done && !reset_seen) begin
+        if (waited > port_latency_max) port_latency_max = waited;
+        if (waited > PORT_LATENCY_LIMIT)
+          fail($sformatf("port access at %h took %0d port cycles", job_addr, waited));
+      end
+      jobs_served++;
+    end
+  endtask
+
+  function automatic void record_write(bit [15:0] addr, bit [31:0] data);
+    model.port_write(addr, data, wcount(0), wcount(1));
+    if (addr < 16'h1000) begin
+      memory_image[addr] = data;
+      memory_written[addr] = 1;
+    end
+    if (addr >= ADDR_K1 && addr <= ADDR_CODE_BASE) gains[addr - ADDR_K1] = data;
+    if (addr >= ADDR_OVL_LEN && addr < ADDR_OVL_LEN + 16)
+      overlay_lengths[addr - ADDR_OVL_LEN] = int'(data[10:0]);
+  endfunction
+
+  // Resets and scoreboard restarts
+
+  // Start a fresh model after a core reset. The block keeps its memories, so the model gets
+  // them again.
+  function automatic void restart_scoreboard();
+    model = new();
+    for (int addr = 0; addr < 4096; addr++)
+      if (memory_written[addr]) model.port_write(16'(addr), memory_image[addr], 0, 0);
+    for (int ch = 0; ch < 64; ch++) begin
+      tracked[ch] = 0;
+      parking[ch] = 0;
+    end
+    for (int i = 0; i < 9; i++) gains[i] = 0;
+    for (int s = 0; s < 16; s++) overlay_lengths[s] = 0;
+    for (int a = 0; a < 2; a++) begin
+      beats[a] = 0;
+      beat_phase[a] = 0;
+      beat_limit[a] = -1;
+      if (antennas[a] != null) antennas[a].restart();
+    end
+  endfunction
+
+  // Setup
+
+  function automatic bit [31:0] default_gain(int i, bit [31:0] code_base);
+    case (i)
+      GAIN_K1: return 32'h2000;
+      GAIN_K2: return 32'h200;
+      GAIN_K3: return 32'h20;
+      GAIN_F1: return 32'h400;
+      GAIN_F2: return 32'h40;
+      GAIN_KD: return 32'h800;
+      GAIN_KCA: return 32'h40;
+      GAIN_CARRIER_BASE: return CARRIER_IF;
+      default: return code_base;
+    endcase
+  endfunction
+
+  function automatic tb_satellite make_satellite(int id, int overlay_length, bit blank = 0);
+    tb_satellite sat = new(id, overlay_length, blank);
+    return sat;
+  endfunction
+
+  function automatic tb_channel new_channel(int ch, int sat, bit [31:0] rate, bit [31:0] block);
+    tb_channel chan = new(ch, sat, satellites[sat].overlay_length, gains[GAIN_CARRIER_BASE], rate,
+                          block);
+    return chan;
+  endfunction
+
+  // Every enabled channel gave at least the dumps asked for, all equal to the model's.
+  function automatic int count_good_channels(bit [63:0] mask, int min_dumps);
+    int good = 0;
+    for (int ch = 0; ch < 64; ch++)
+      if (mask[ch]) begin
+        if (dumps[ch] >= min_dumps && bad_dumps[ch] == 0) good++;
+        else if (dumps[ch] < min_dumps)
+          fail($sformatf("channel %0d gave %0d dumps, expected at least %0d", ch, dumps[ch], min_dumps));
+      end
+    return good;
+  endfunction
+
+  function automatic bit [63:0] channel_mask(int first, int count);
+    bit [63:0] mask = '0;
+    for (int ch = first; ch < first + count; ch++) mask[ch] = 1;
+    return mask;
+  endfunction
+
+  // Sequences
+
+  // Tasks live in a class so that each is compiled once rather than at every call.
+  class tb_sequences;
+    int sweep_completed;
+    int sweep_dropped;
+    int sat_even;
+    int sat_odd;
+
+    task automatic finish_run();
+      $display("[%t] %s: %0d dumps checked, %0d cycles, longest port access %0d port cycles, %0d failures",
+               $realtime, test, dumps_total, cycle, port_latency_max, errors);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+        $finish;
+      end else begin
+        $display("BENCH FAIL: %0d failures in test %s", errors, test);
+        $fatal(1, "BENCH FAIL");
+      end
+    endtask
+
+    task automatic set_beats(int mode, int interval = 1);
+      for (int a = 0; a < 2; a++) begin
+        beat_mode[a] = mode;
+        beat_interval[a] = interval;
+      end
+    endtask
+
+    task automatic wait_dump_quiet(int quiet_cycles);
+      while (dump_quiet < quiet_cycles || dump_index != 0) @(negedge clk);
+    endtask
+
+    task automatic port_access(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                               output bit [31:0] rdata, output bit done);
+      int ticket;
+      wait (jobs_served == jobs_issued);
+      ticket = jobs_issued;
+      job_write = write;
+      job_addr = addr;
+      job_wdata = wdata;
+      jobs_issued = ticket + 1;
+      wait (jobs_served == ticket + 1);
+      rdata = job_rdata;
+      done = job_done;
+    endtask
+
+    task automatic reg_write(bit [15:0] addr, bit [31:0] data);
+      bit [31:0] unused;
+      bit done;
+      port_access(1, addr, data, unused, done);
+      if (done) record_write(addr, data);
+    endtask
+
+    task automatic reg_read(input bit [15:0] addr, output bit [31:0] data);
+      bit done;
+      port_access(0, addr, 0, data, done);
+      if (!done) fail($sformatf("read at %h did not complete", addr));
+    endtask
+
+    task automatic expect_read(bit [15:0] addr, bit [31:0] expected, string what);
+      bit [31:0] data;
+      reg_read(addr, data);
+      if (data !== expected) fail($sformatf("%s: read %h at %h, expected %h", what, data, addr, expected));
+    endtask
+
+    task automatic read_pair(input bit [15:0] addr, output bit [63:0] value);
+      bit [31:0] low;
+      bit [31:0] high;
+      reg_read(addr, low);
+      reg_read(addr + 1, high);
+      value = {high, low};
+    endtask
+
+    // Waits
+    task automatic wait_cycles(longint count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_dumps(int ch, int count, longint limit, string what);
+      longint start = cycle;
+      while (dumps[ch] < count && cycle - start < limit) @(negedge clk);
+      if (dumps[ch] < count)
+        fail($sformatf("%s: channel %0d has %0d dumps after %0d cycles, expected %0d", what, ch,
+                       dumps[ch], limit, count));
+    endtask
+
+    task automatic power_up();
+      rst_n = 1'b0;
+      port_rst_n = 1'b0;
+      repeat (20) @(posedge port_clk);
+      #5;
+      rst_n = 1'b1;
+      port_rst_n = 1'b1;
+      repeat (4) @(negedge port_clk);
+      monitor_armed = 1;
+      port_armed = 1;
+      note("out of reset");
+    endtask
+
+    // Assert resets from a point between edges, for a number of port_clk cycles.
+    task automatic pulse_reset(bit core, bit port, int port_cycles);
+      @(posedge port_clk);
+      #7;
+      if (core) begin
+        set_beats(BEATS_OFF);
+        rst_n = 1'b0;
+        restart_scoreboard();
+      end
+      if (port) port_rst_n = 1'b0;
+      repeat (port_cycles) @(posedge port_clk);
+      #7;
+      if (core) rst_n = 1'b1;
+      if (port) port_rst_n = 1'b1;
+    endtask
+
+    task automatic write_gains(bit [31:0] code_base, bit [31:0] kd = 32'h800);
+      for (int i = 0; i < 9; i++)
+        reg_write(ADDR_K1 + 16'(i), i == GAIN_KD ? kd : default_gain(i, code_base));
+    endtask
+
+    task automatic load_satellite(tb_satellite sat);
+      for (int mem = MEM_PILOT; mem <= MEM_DATA; mem++)
+        for (int w = 0; w < 32; w++)
+          for (int half = 0; half < 2; half++)
+            reg_write(memory_addr(mem, sat.id, w, half), sat.word(mem, w)[32 * half +: 32]);
+      for (int w = 0; w < sat.overlay_words(); w++)
+        for (int half = 0; half < 2; half++)
+          reg_write(memory_addr(MEM_OVERLAY, sat.id, w, half), sat.word(MEM_OVERLAY, w)[32 * half +: 32]);
+      for (int w = 30; w < 34; w++)
+        for (int half = 0; half < 2; half++)
+          reg_write(memory_addr(MEM_SYMBOL, sat.id, w % 32, half),
+                    sat.word(MEM_SYMBOL, w % 32)[32 * half +: 32]);
+      reg_write(ADDR_OVL_LEN + 16'(sat.id), 32'(sat.overlay_length));
+      satellites[sat.id] = sat;
+    endtask
+
+    task automatic write_channel(tb_channel chan, bit with_spare = 0);
+      for (int word = 0; word < 8; word++)
+        for (int half = 0; half < 2; half++)
+          if (word != 3 || half == 0 || with_spare)
+            reg_write(state_addr(chan.ch, word, half), chan.word(word)[32 * half +: 32]);
+      channels[chan.ch] = chan;
+    endtask
+
+    // Enable, checking the refusals against the start blocks' backlog at the time of the write.
+    task automatic enable_channels(bit [63:0] mask, bit [63:0] refusals, int settle_cycles);
+      bit [31:0] refused [2];
+      bit [31:0] active [2];
+
+      for (int ch = 0; ch < 64; ch++)
+        if (mask[ch] && !refusals[ch] && !tracked[ch]) begin
+          model.enable(ch);
+          tracked[ch] = 1;
+        end
+      if (mask[31:0] != 0) reg_write(ADDR_ENABLE_LO, mask[31:0]);
+      if (mask[63:32] != 0) reg_write(ADDR_ENABLE_HI, mask[63:32]);
+      wait_cycles(settle_cycles);
+
+      reg_read(ADDR_REFUSED_LO, refused[0]);
+      reg_read(ADDR_REFUSED_HI, refused[1]);
+      reg_read(ADDR_ACTIVE_LO, active[0]);
+      reg_read(ADDR_ACTIVE_HI, active[1]);
+      for (int ch = 0; ch < 64; ch++)
+        if (mask[ch]) begin
+          bit is_refused = refused[ch / 32][ch % 32];
+          bit is_active = active[ch / 32][ch % 32];
+          if (is_refused != refusals[ch])
+            fail($sformatf("channel %0d: REFUSED is %b, expected %b", ch, is_refused, refusals[ch]));
+          if (is_active == refusals[ch] && !parking[ch])
+            fail($sformatf("channel %0d: ACTIVE is %b after the enable", ch, is_active));
+          if (is_refused && !refusals[ch]) begin
+            model.park(ch);
+            tracked[ch] = 0;
+          end
+        end
+    endtask
+
+    // Park, wait for ACTIVE to clear and the dumps to leave, then retire the channels.
+    task automatic park_channels(bit [63:0] mask, bit check_state);
+      bit [31:0] active [2];
+      int polls = 0;
+
+      for (int ch = 0; ch < 64; ch++) if (mask[ch]) parking[ch] = 1;
+      if (mask[31:0] != 0) reg_write(ADDR_PARK_LO, mask[31:0]);
+      if (mask[63:32] != 0) reg_write(ADDR_PARK_HI, mask[63:32]);
+      do begin
+        reg_read(ADDR_ACTIVE_LO, active[0]);
+        reg_read(ADDR_ACTIVE_HI, active[1]);
+        polls++;
+      end while ((({active[1], active[0]} & mask) != 0) && polls < 200);
+      if (({active[1], active[0]} & mask) != 0)
+        fail($sformatf("ACTIVE %h still shows parked channels %h", {active[1], active[0]}, mask));
+      wait_dump_quiet(200);
+
+      for (int ch = 0; ch < 64; ch++)
+        if (mask[ch]) begin
+          if (check_state && tracked[ch]) check_parked_state(ch);
+          model.park(ch);
+          tracked[ch] = 0;
+          parking[ch] = 0;
+        end
+    endtask
+
+    // Words 0 to 3 must continue the model's state without a boundary, word 3 keeps its free
+    // half, and words 4 to 6 hold the loop updates of every dump so far.
+    task automatic check_parked_state(int ch);
+      bit [63:0] seen [8];
+      bit [63:0] expected [4];
+      bit [31:0] blocks;
+
+      for (int word = 0; word < 7; word++) read_pair(state_addr(ch, word, 0), seen[word]);
+      for (int word = 0; word < 4; word++) expected[word] = model.state_word(ch, word);
+      blocks = seen[3][31:0] - expected[3][31:0];
+      if (blocks >= 32'h8000_0000) begin
+        fail($sformatf("channel %0d parked at block %0d, before the model's block %0d", ch,
+                       seen[3][31:0], expected[3][31:0]));
+        return;
+      end
+      if (!advance_state(expected, blocks, satellites[channels[ch].sat].overlay_length)) begin
+        fail($sformatf("channel %0d parked at block %0d, past a boundary that gave no dump", ch,
+                       seen[3][31:0]));
+        return;
+      end
+      for (int word = 0; word < 3; word++)
+        if (seen[word] !== expected[word])
+          fail($sformatf("channel %0d parked: word %0d is %h, expected %h", ch, word, seen[word],
+                         expected[word]));
+      if (seen[3][63:32] !== channels[ch].spare)
+        fail($sformatf("channel %0d parked: free half of word 3 is %h, written %h", ch,
+                       seen[3][63:32], channels[ch].spare));
+      for (int word = 4; word < 7; word++)
+        if (seen[word] !== model.state_word(ch, word))
+          fail($sformatf("channel %0d parked: loop word %0d is %h, expected %h", ch, word,
+                         seen[word], model.state_word(ch, word)));
+    endtask
+
+    // Loop words of a running channel, once its dumps have all been taken.
+    task automatic check_loop_words(int ch);
+      bit [63:0] seen;
+      for (int word = 4; word < 7; word++) begin
+        read_pair(state_addr(ch, word, 0), seen);
+        if (seen !== model.state_word(ch, word))
+          fail($sformatf("channel %0d: loop word %0d is %h, expected %h", ch, word, seen,
+                         model.state_word(ch, word)));
+      end
+    endtask
+
+    // Stop the samples, let the engines finish, and look for boundaries that gave no dump.
+    task automatic finish_traffic(int loop_checks);
+      bit [31:0] busy [2];
+      bit [31:0] again [2];
+      int tries = 0;
+      int checked = 0;
+
+      set_beats(BEATS_OFF);
+      ready_mode = READY_HIGH;
+      do begin
+        reg_read(ADDR_BUSY0, busy[0]);
+        reg_read(ADDR_BUSY1, busy[1]);
+        wait_cycles(300);
+        reg_read(ADDR_BUSY0, again[0]);
+        reg_read(ADDR_BUSY1, again[1]);
+        tries++;
+      end while ((busy[0] != again[0] || busy[1] != again[1]) && tries < 50);
+      wait_dump_quiet(300);
+
+      for (int ch = 0; ch < 64; ch++)
+        if (tracked[ch]) begin
+          int a = ch / 32;
+          bit [31:0] next = boundary_block(model.state_word(ch, 1), model.state_word(ch, 2),
+                                           model.state_word(ch, 3));
+          if ($signed(wcount(a) - next) > 33)
+            fail($sformatf("channel %0d: no dump for the boundary in block %0d, write counter %0d",
+                           ch, next, wcount(a)));
+        end
+      for (int ch = 0; ch < 64 && checked < loop_checks; ch++)
+        if (tracked[ch] && dumps[ch] > 0) begin
+          check_loop_words(ch);
+          checked++;
+        end
+      note($sformatf("samples stopped at blocks %0d and %0d, %0d loop states read back", wcount(0),
+                     wcount(1), checked));
+    endtask
+
+    task automatic expect_counters_clear(string what);
+      expect_read(ADDR_DROPPED0, 0, {what, ": DROPPED0"});
+      expect_read(ADDR_DROPPED1, 0, {what, ": DROPPED1"});
+      expect_read(ADDR_LOST0, 0, {what, ": LOST0"});
+      expect_read(ADDR_LOST1, 0, {what, ": LOST1"});
+      expect_read(ADDR_ERROR, 0, {what, ": ERROR"});
+      expect_read(ADDR_REFUSED_LO, 0, {what, ": REFUSED_LO"});
+      expect_read(ADDR_REFUSED_HI, 0, {what, ": REFUSED_HI"});
+    endtask
+
+    task automatic read_status(output bit [2:0] status);
+      bit [31:0] value;
+      reg_read(ADDR_STATUS, value);
+      if (value[31:3] != 0) fail($sformatf("STATUS reads %h", value));
+      status = value[2:0];
+    endtask
+
+    // Sky signals: two satellites per antenna, the first of them wrapping at a chosen sample.
+    task automatic make_sky(int a, tb_satellite first, tb_satellite second, longint wrap_sample,
+                            bit [31:0] rate, int noise);
+      antennas[a] = new(tb_antenna::SKY, noise);
+      antennas[a].add_sky(first, 2, phase_for_wrap(wrap_sample, rate, rng() % rate), rate, rng(),
+                          gains[GAIN_CARRIER_BASE] + rng_signed(1 << 18), first.overlay_length - 3,
+                          2040, 0);
+      antennas[a].add_sky(second, 1, longint'(rng()) * 2046, NOMINAL_RATE + rng_signed(4000), rng(),
+                          gains[GAIN_CARRIER_BASE] + rng_signed(1 << 18), 0, 2044, 1);
+    endtask
+
+    // workload: all 64 channels at the nominal sample rate, throughput figures
+    task automatic run_workload();
+      bit [31:0] busy_start [2];
+      bit [31:0] busy_end [2];
+      longint start_cycle [2];
+      longint end_cycle [2];
+      bit [31:0] value;
+      bit [31:0] dropped = 0;
+      real busy_pct = 0;
+      int good;
+      bit [2:0] status;
+
+      power_up();
+      expect_read(ADDR_ID, ID_VALUE, "ID");
+      write_gains(NOMINAL_RATE);
+      load_satellite(make_satellite(6, 25));
+      load_satellite(make_satellite(9, 100));
+      make_sky(0, satellites[6], satellites[9], 16 * 300 + 5, NOMINAL_RATE + 900, 2);
+      make_sky(1, satellites[9], satellites[6], 16 * 420 + 12, NOMINAL_RATE - 700, 2);
+
+      // channel states, with the first boundaries spread over the run and every lane used
+      for (int ch = 0; ch < 64; ch++) begin
+        int a = ch / 32;
+        int sat = (ch / 2) % 2 == 0 ? 6 : 9;
+        int length = ch % 8 == 5 ? 3 : ch % 8 == 6 ? 50 : 1;
+        tb_channel chan = new_channel(ch, sat, NOMINAL_RATE + rng_signed(3000), rng_range(0, 3));
+        chan.boundary_at_first_wrap(length);
+        chan.place_wrap(chan.block + 40 + (ch % 32) * 23 + rng_range(0, 10), ch % 16 + 1,
+                        ch % 5 == 0 ? 0 : rng());
+        case (ch % 8)
+          0: chan.ovl = satellites[sat].overlay_length - 1;
+          1: begin
+            chan.sym = 2047;
+            chan.sper = 4;
+          end
+          2: begin
+            chan.rate = 32'h3FF0_0000 - 32'(rng_range(0, 1 << 16));
+            chan.chip = 0;
+            chan.frac = 32'(rng_range(0, 3)) * (chan.rate >> 2);
+            chan.ovl = 0;
+            chan.sym = 0;
+            chan.sper = 0;
+          end
+          3: begin
+            chan.k = 16'hFFFF;
+            chan.tag = chan.k + 16'h8000;
+            chan.sfrom = chan.k + 16'h4000;
+          end
+          7: begin
+            chan.ovl = sat == 9 ? 63 : 24;
+            chan.sym = ch % 16 == 7 ? 63 : 1983;
+            chan.sper = 4;
+          end
+          default: ;
+        endcase
+        if (ch == 4 || ch == 36) begin
+          antennas[a].align(chan, 0, 16 * longint'(chan.block));
+          chan.boundary_at_first_wrap(1);
+        end
+        write_channel(chan);
+      end
+      note("setup written");
+
+      // Start blocks are not written yet, so every channel waits for its samples.
+      enable_channels('1, '0, 100);
+      set_beats(BEATS_NOMINAL);
+      wait_cycles(4000);
+
+      // measured window
+      expect_read(ADDR_DROPPED0, 0, "DROPPED0 before the window");
+      reg_read(ADDR_BUSY0, busy_start[0]);
+      start_cycle[0] = cycle;
+      reg_read(ADDR_BUSY1, busy_start[1]);
+      start_cycle[1] = cycle;
+      $display("FIGURE window_start_ns %0d", longint'($realtime));
+      while (cycle < start_cycle[0] + 40000) begin
+        wait_cycles(5000);
+        note($sformatf("%0d dumps, blocks %0d and %0d", dumps_total, wcount(0), wcount(1)));
+        if (cycle < start_cycle[0] + 30000) begin
+          read_status(status);
+          if (status[1:0] != 2'b00) fail($sformatf("STATUS %b with both engines tracking", status));
+        end
+      end
+      reg_read(ADDR_BUSY0, busy_end[0]);
+      end_cycle[0] = cycle;
+      reg_read(ADDR_BUSY1, busy_end[1]);
+      end_cycle[1] = cycle;
+      $display("FIGURE window_end_ns %0d", longint'($realtime));
+      for (int e = 0; e < 2; e++)
+        busy_pct += 50.0 * real'(busy_end[e] - busy_start[e]) / real'(end_cycle[e] - start_cycle[e]);
+      reg_read(ADDR_DROPPED0, value);
+      dropped += value;
+      reg_read(ADDR_DROPPED1, value);
+      dropped += value;
+      if (dropped != 0) fail($sformatf("%0d blocks dropped", dropped));
+      if (busy_pct < 60.0 || busy_pct > 72.0) fail($sformatf("busy %0.2f %% is outside 60 to 72", busy_pct));
+
+      finish_traffic(8);
+      expect_counters_clear("workload");
+      good = count_good_channels('1, 1);
+      $display("FIGURE channels %0d", good);
+      $display("FIGURE dropped_blocks %0d", dropped);
+      $display("FIGURE busy_pct %0.2f", busy_pct);
+      $display("FIGURE cycles %0d", end_cycle[0] - start_cycle[0]);
+      if (good != 64) fail($sformatf("%0d of 64 channels matched", good));
+    endtask
+
+    // idle: no channel enabled, samples streaming, the port reading; registers and memories
+    task automatic run_idle();
+      bit [31:0] value;
+      bit [2:0] status;
+      bit [63:0] word;
+      longint idle_end;
+      int reads = 0;
+      tb_channel chan;
+
+      power_up();
+      no_dumps_expected = 1;
+
+      // reset values
+      expect_read(ADDR_ID, ID_VALUE, "ID");
+      expect_read(ADDR_STATUS, 7, "STATUS after reset");
+      for (bit [15:0] addr = ADDR_ENABLE_LO; addr <= ADDR_BUSY1; addr++)
+        expect_read(addr, 0, "register after reset");
+      for (int s = 0; s < 16; s++) expect_read(ADDR_OVL_LEN + 16'(s), 0, "OVL_LEN after reset");
+
+      // read-write registers
+      for (int i = 0; i < 9; i++) begin
+        value = rng();
+        reg_write(ADDR_K1 + 16'(i), value);
+        expect_read(ADDR_K1 + 16'(i), value, "gain read-back");
+      end
+      for (int s = 0; s < 16; s++) begin
+        value = rng();
+        reg_write(ADDR_OVL_LEN + 16'(s), value);
+        expect_read(ADDR_OVL_LEN + 16'(s), {21'd0, value[10:0]}, "OVL_LEN read-back");
+      end
+      write_gains(NOMINAL_RATE);
+
+      // unmapped and read-only addresses
+      expect_read(16'h3000, 0, "unmapped read");
+      expect_read(ADDR_ERROR, 2, "ERROR after an unmapped read");
+      reg_write(ADDR_ERROR, 2);
+      expect_read(ADDR_ERROR, 0, "ERROR after clearing");
+      reg_write(ADDR_ID, 32'h1234_5678);
+      expect_read(ADDR_ERROR, 2, "ERROR after writing ID");
+      expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+      reg_write(16'h2030, 1);
+      reg_write(ADDR_ERROR, 3);
+      expect_read(ADDR_ERROR, 0, "ERROR after clearing");
+      reg_write(ADDR_WCOUNT0, 5);
+      expect_read(ADDR_WCOUNT0, 0, "WCOUNT0 after a write");
+      reg_write(ADDR_ERROR, 2);
+
+      // memories and a parked channel's state
+      load_satellite(make_satellite(9, 1500));
+      chan = new_channel(17, 9, NOMINAL_RATE, 0);
+      write_channel(chan, 1);
+      for (int w = 0; w < 8; w++) begin
+        read_pair(state_addr(17, w, 0), word);
+        if (word !== chan.word(w)) fail($sformatf("state word %0d reads %h, written %h", w, word, chan.word(w)));
+      end
+      for (int addr = 0; addr < 4096; addr += 37)
+        if (memory_written[addr]) expect_read(16'(addr), memory_image[addr], "memory read-back");
+
+      // the idle window
+      antennas[0] = new(tb_antenna::RANDOM, 0);
+      antennas[1] = new(tb_antenna::RANDOM, 0);
+      set_beats(BEATS_NOMINAL);
+      wait_cycles(2000);
+      $display("FIGURE idle_start_ns %0d", longint'($realtime));
+      idle_end = cycle + 25000;
+      while (cycle < idle_end) begin
+        wait_cycles(rng_range(300, 700));
+        read_status(status);
+        if (status != 3'b111) fail($sformatf("STATUS %b while idle", status));
+        for (int a = 0; a < 2; a++) begin
+          reg_read(a == 0 ? ADDR_WCOUNT0 : ADDR_WCOUNT1, value);
+          if ($signed(wcount(a) - value) < 0 || $signed(wcount(a) - value) > 2)
+            fail($sformatf("WCOUNT%0d reads %0d, %0d blocks were sent", a, value, wcount(a)));
+        end
+        begin
+          int addr = rng_range(0, 4095);
+          if (memory_written[addr]) expect_read(16'(addr), memory_image[addr], "memory read-back");
+        end
+        reads += 4;
+      end
+      $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      note($sformatf("%0d reads in the idle window, no dump", reads));
+
+      set_beats(BEATS_OFF);
+      wait_cycles(100);
+      expect_read(ADDR_WCOUNT0, wcount(0), "WCOUNT0 with the samples stopped");
+      expect_read(ADDR_WCOUNT1, wcount(1), "WCOUNT1 with the samples stopped");
+      expect_read(ADDR_BUSY0, 0, "BUSY0 while idle");
+      expect_read(ADDR_BUSY1, 0, "BUSY1 while idle");
+      expect_read(ADDR_ACTIVE_LO, 0, "ACTIVE_LO while idle");
+      expect_read(ADDR_ACTIVE_HI, 0, "ACTIVE_HI while idle");
+      expect_counters_clear("idle");
+    endtask
+
+    // turns: all 64 channels at the oldest legal start, boundaries early in 128-block turns,
+    // three integrations each with loop updates, and one start beyond the limit
+    task automatic run_turns();
+      bit [31:0] pause_block = 448;
+      bit [31:0] start = pause_block - 384;
+      tb_channel chan;
+
+      power_up();
+      write_gains(BLOCK_ALIGNED_RATE, 32'h100);
+      load_satellite(make_satellite(12, 20));
+      load_satellite(make_satellite(3, 70));
+      make_sky(0, satellites[12], satellites[3], 16 * (longint'(start) + 1) + 7, BLOCK_ALIGNED_RATE, 2);
+      make_sky(1, satellites[3], satellites[12], 16 * (longint'(start) + 2) + 16, BLOCK_ALIGNED_RATE, 2);
+      for (int a = 0; a < 2; a++) beat_limit[a] = 4 * longint'(pause_block);
+      set_beats(BEATS_NOMINAL);
+
+      // A period is 512 blocks, four full turns, so later boundaries stay early in their turn.
+      for (int ch = 0; ch < 64; ch++) begin
+        int a = ch / 32;
+        chan = new_channel(ch, (ch / 4) % 2 == 0 ? 12 : 3, BLOCK_ALIGNED_RATE, start);
+        chan.boundary_at_first_wrap(1);
+        chan.place_wrap(start + 32'(ch % 3), ch % 16 + 1, ch % 7 == 0 ? 0 : rng());
+        if (ch == 10 || ch == 42) antennas[a].align(chan, 0, 16 * longint'(start));
+        if (ch == 31 || ch == 63) chan.block = start - 1;
+        write_channel(chan);
+      end
+      note("setup written");
+      while (beats[0] < beat_limit[0] || beats[1] < beat_limit[1]) wait_cycles(100);
+      expect_read(ADDR_WCOUNT0, pause_block, "WCOUNT0 at the pause");
+      expect_read(ADDR_WCOUNT1, pause_block, "WCOUNT1 at the pause");
+
+      // 385 blocks behind is refused, in either half
+      enable_channels(64'h8000_0000_8000_0000, 64'h8000_0000_8000_0000, 200);
+      expect_read(ADDR_ACTIVE_LO, 0, "ACTIVE_LO after a refusal");
+      reg_write(ADDR_REFUSED_LO, 32'h8000_0000);
+      expect_read(ADDR_REFUSED_LO, 0, "REFUSED_LO after clearing");
+      expect_read(ADDR_REFUSED_HI, 32'h8000_0000, "REFUSED_HI after clearing REFUSED_LO");
+      reg_write(ADDR_REFUSED_HI, 32'h8000_0000);
+      expect_read(ADDR_REFUSED_HI, 0, "REFUSED_HI after clearing");
+      for (int ch = 31; ch < 64; ch += 32) begin
+        reg_write(state_addr(ch, 3, 0), start);
+        channels[ch].block = start;
+      end
+
+      // 384 blocks behind is accepted, all 64 at once
+      enable_channels('1, '0, 1200);
+      for (int a = 0; a < 2; a++) beat_limit[a] = -1;
+      note("64 channels started 384 blocks behind");
+      for (int ch = 0; ch < 64; ch++) wait_dumps(ch, 3, 80000, "three integrations");
+      expect_read(ADDR_DROPPED0, 0, "DROPPED0 after the start");
+      expect_read(ADDR_DROPPED1, 0, "DROPPED1 after the start");
+      finish_traffic(8);
+      expect_read(ADDR_LOST0, 0, "LOST0");
+      expect_read(ADDR_LOST1, 0, "LOST1");
+      void'(count_good_channels('1, 3));
+    endtask
+
+    // single: one channel alone, then one channel catching up among others
+    task automatic run_single();
+      tb_channel chan;
+      bit [2:0] status;
+      bit [31:0] base;
+
+      power_up();
+      write_gains(BLOCK_ALIGNED_RATE);
+      load_satellite(make_satellite(10, 30));
+      load_satellite(make_satellite(5, 7));
+      make_sky(0, satellites[10], satellites[5], 16 * 40 + 16, BLOCK_ALIGNED_RATE + 2000, 2);
+      make_sky(1, satellites[5], satellites[10], 16 * 900 + 3, BLOCK_ALIGNED_RATE - 3000, 2);
+      beat_mode[1] = BEATS_NOMINAL;
+
+      // channel 5 alone, its first boundary on the next block's first sample
+      chan = new_channel(5, 10, BLOCK_ALIGNED_RATE, 0);
+      antennas[0].align(chan, 0, 0);
+      chan.boundary_at_first_wrap(1);
+      write_channel(chan);
+      enable_channels(64'h1 << 5, '0, 100);
+      beat_mode[0] = BEATS_EVERY;
+      beat_interval[0] = 1;
+      wait_cycles(1000);
+      read_status(status);
+      if (status != 3'b110 && status != 3'b010)
+        fail($sformatf("STATUS %b with one channel on engine 0", status));
+      wait_dumps(5, 4, 40000, "single channel");
+      note("single channel gave four dumps");
+
+      // engine 1: seven channels just ahead of the samples, one 370 blocks behind
+      while (wcount(1) < 400) wait_cycles(500);
+      base = wcount(1);
+      for (int ch = 32; ch < 39; ch++) begin
+        chan = new_channel(ch, ch % 2 == 0 ? 10 : 5, BLOCK_ALIGNED_RATE, base + 4);
+        chan.boundary_at_first_wrap(1);
+        chan.place_wrap(base + 4 + 30 + 32'(ch - 32) * 25, rng_range(1, 16), rng());
+        write_channel(chan);
+      end
+      base = wcount(1);
+      chan = new_channel(39, 5, BLOCK_ALIGNED_RATE, base - 370);
+      chan.boundary_at_first_wrap(1);
+      chan.place_wrap(base - 370 + 150, 9, rng());
+      write_channel(chan);
+      enable_channels(channel_mask(32, 8), '0, 200);
+      note("catch-up channel started");
+      read_status(status);
+      if (status[1:0] != 2'b00) fail($sformatf("STATUS %b with both engines tracking", status));
+      wait_dumps(39, 2, 40000, "catch-up channel");
+      for (int ch = 32; ch < 39; ch++) wait_dumps(ch, 1, 20000, "engine 1");
+      finish_traffic(16);
+      expect_counters_clear("single");
+      void'(count_good_channels(channel_mask(32, 8) | (64'h1 << 5), 1));
+    endtask
+
+    // staged: aiding and integration length staged through word 7 at random port timing
+    task automatic run_staged();
+      int chosen [4] = '{0, 1, 32, 33};
+      int staged [4];
+      bit [15:0] awaited [4];
+      bit waiting [4];
+      bit [31:0] value;
+      longint limit;
+      int done;
+
+      power_up();
+      port_gap_max = 12;
+      write_gains(BLOCK_ALIGNED_RATE, 32'h400);
+      load_satellite(make_satellite(14, 140));
+      load_satellite(make_satellite(1, 11));
+      make_sky(0, satellites[14], satellites[1], 16 * 30 + 4, BLOCK_ALIGNED_RATE, 2);
+      make_sky(1, satellites[1], satellites[14], 16 * 50 + 11, BLOCK_ALIGNED_RATE, 2);
+      foreach (chosen[i]) begin
+        tb_channel chan = new_channel(chosen[i], i % 2 == 0 ? 14 : 1, BLOCK_ALIGNED_RATE, 0);
+        chan.boundary_at_first_wrap(1);
+        chan.place_wrap(32'(rng_range(20, 60)), rng_range(1, 16), rng());
+        if (i == 0) antennas[0].align(chan, 0, 0);
+        if (i == 2) antennas[1].align(chan, 0, 0);
+        chan.sfrom = chan.k + 16'h4000;
+        write_channel(chan);
+        staged[i] = 0;
+        waiting[i] = 0;
+      end
+      enable_channels(64'h3_0000_0003, '0, 100);
+      set_beats(BEATS_EVERY, 1);
+
+      // Stage four integrations past the last dump seen, so that both halves are written at
+      // least two integrations before the loop update that first uses them.
+      limit = cycle + 120000;
+      do begin
+        int i = rng_range(0, 3);
+        int ch = chosen[i];
+        done = 0;
+        if (waiting[i] && dumps[ch] > 0 && $signed(16'(last_sequence[ch] - awaited[i])) >= 0) begin
+          waiting[i] = 0;
+          staged[i]++;
+          note($sformatf("channel %0d: staging %0d took effect at integration %0d", ch, staged[i],
+                         awaited[i]));
+        end else if (!waiting[i] && dumps[ch] > 0) begin
+          int replace = rng_range(0, 3) == 0;
+          for (int r = 0; r <= replace; r++) begin
+            tb_channel chan = channels[ch];
+            chan.said = model.state_word(ch, 5)[63:32] + rng_signed(1 << 15);
+            chan.sfrom = last_sequence[ch] + 16'(4 + r);
+            chan.slen = rng_range(1, 3);
+            reg_write(state_addr(ch, 7, 0), chan.said);
+            repeat (rng_range(0, 2)) reg_read(ADDR_STATUS, value);
+            reg_write(state_addr(ch, 7, 1), chan.word(7)[63:32]);
+            awaited[i] = chan.sfrom;
+          end
+          waiting[i] = 1;
+        end
+        case (rng_range(0, 2))
+          0: reg_read(ADDR_WCOUNT0, value);
+          1: expect_read(state_addr(ch, 7, 1), channels[ch].word(7)[63:32], "word 7 read-back");
+          default: wait_cycles(rng_range(10, 400));
+        endcase
+        foreach (staged[j]) if (staged[j] >= 2) done++;
+      end while (done < 4 && cycle < limit);
+      if (done < 4) fail($sformatf("only %0d channels saw two stagings take effect", done));
+      finish_traffic(4);
+      expect_counters_clear("staged");
+      void'(count_good_channels(64'h3_0000_0003, 6));
+    endtask
+
+    // backpressure: dump_tready low for 300 us in mid-workload, then random, then high
+    task automatic run_backpressure();
+      bit [63:0] mask = channel_mask(0, 8) | channel_mask(32, 8);
+      bit [31:0] lost [2];
+      int earlier [64];
+      int first;
+      int flagged = 0;
+
+      power_up();
+      write_gains(BLOCK_ALIGNED_RATE);
+      load_satellite(make_satellite(7, 60));
+      load_satellite(make_satellite(8, 9));
+      make_sky(0, satellites[7], satellites[8], 16 * 100 + 1, BLOCK_ALIGNED_RATE, 2);
+      make_sky(1, satellites[8], satellites[7], 16 * 200 + 8, BLOCK_ALIGNED_RATE, 2);
+
+      // boundaries spread over a period; channels 6 and 7, and 38 and 39, end in one block
+      for (int ch = 0; ch < 64; ch++)
+        if (mask[ch]) begin
+          int slot = ch % 32 < 7 ? ch % 32 : 6;
+          tb_channel chan = new_channel(ch, ch % 2 == 0 ? 7 : 8, BLOCK_ALIGNED_RATE, 0);
+          chan.boundary_at_first_wrap(1);
+          chan.place_wrap(32'(40 + 64 * slot), rng_range(1, 16), rng());
+          write_channel(chan);
+        end
+      enable_channels(mask, '0, 100);
+      set_beats(BEATS_NOMINAL);
+
+      // consecutive turns with boundaries, dump_tready high: no loss
+      wait_dumps(7, 1, 30000, "paired boundary");
+      wait_dumps(39, 1, 30000, "paired boundary");
+      wait_cycles(200);
+      if (dumps[6] < 1 || dumps[38] < 1) fail("a dump of a paired boundary was lost");
+      expect_read(ADDR_LOST0, 0, "LOST0 after paired boundaries");
+      expect_read(ADDR_LOST1, 0, "LOST1 after paired boundaries");
+
+      note("dump_tready low for 300 us");
+      ready_mode = READY_LOW;
+      wait_cycles(longint'(300000.0 / period_ns));
+      // Both dump buffers are full now, and the streamer takes them in turn.
+      first = dumps_total;
+      ready_mode = READY_HIGH;
+      wait (dumps_total >= first + 4);
+      for (int n = 1; n < 4; n++)
+        if (dump_engines[first + n] == dump_engines[first + n - 1])
+          fail($sformatf("dumps %0d and %0d after the stall both came from engine %0d", n - 1, n,
+                         dump_engines[first + n]));
+      note("dump_tready random");
+      ready_mode = READY_RANDOM;
+      ready_percent = 30;
+      wait_cycles(12000);
+      note("dump_tready high");
+      ready_mode = READY_HIGH;
+      foreach (earlier[ch]) earlier[ch] = dumps[ch];
+      for (int ch = 0; ch < 64; ch++)
+        if (mask[ch]) wait_dumps(ch, earlier[ch] + 1, 40000, "recovery");
+      finish_traffic(16);
+      reg_read(ADDR_LOST0, lost[0]);
+      reg_read(ADDR_LOST1, lost[1]);
+      for (int e = 0; e < 2; e++)
+        if (lost[e] != 32'(lost_dumps[e]))
+          fail($sformatf("LOST%0d is %0d, the number gaps show %0d", e, lost[e], lost_dumps[e]));
+      if (lost_dumps[0] == 0 || lost_dumps[1] == 0)
+        fail($sformatf("no dump was lost (%0d, %0d)", lost_dumps[0], lost_dumps[1]));
+      expect_read(ADDR_DROPPED0, 0, "DROPPED0");
+      expect_read(ADDR_DROPPED1, 0, "DROPPED1");
+      note($sformatf("lost dumps %0d and %0d", lost[0], lost[1]));
+      void'(count_good_channels(mask, 2));
+    endtask
+
+    // Write a fresh state whose first boundary is wrap_offset blocks after the start, and set
+    // the start block last, behind blocks behind the samples, so that the backlog is exact.
+    task automatic restart_channel(int ch, int behind, int wrap_offset, int lane);
+      tb_channel chan = new_channel(ch, ch % 2 == 0 ? sat_even : sat_odd, BLOCK_ALIGNED_RATE, 0);
+      chan.boundary_at_first_wrap(1);
+      chan.place_wrap(32'(wrap_offset), lane, rng());
+      write_channel(chan, 1);
+      chan.block = wcount(ch / 32) - 32'(behind);
+      reg_write(state_addr(ch, 3, 0), chan.block);
+    endtask
+
+    // park: parking mid-integration and mid-turn, refused writes, idle entry and exit
+    task automatic run_park();
+      bit [63:0] mask = channel_mask(0, 4) | channel_mask(32, 4);
+      bit [31:0] value;
+      bit [2:0] status;
+      bit [63:0] word;
+      bit loop_busy_seen = 0;
+      int polls;
+
+      power_up();
+      write_gains(BLOCK_ALIGNED_RATE);
+      sat_even = 11;
+      sat_odd = 4;
+      load_satellite(make_satellite(sat_even, 16));
+      load_satellite(make_satellite(sat_odd, 33));
+      make_sky(0, satellites[sat_even], satellites[sat_odd], 16 * 70 + 2, BLOCK_ALIGNED_RATE, 2);
+      make_sky(1, satellites[sat_odd], satellites[sat_even], 16 * 90 + 14, BLOCK_ALIGNED_RATE, 2);
+      for (int ch = 0; ch < 64; ch++)
+        if (mask[ch]) restart_channel(ch, 0, 20 + 30 * (ch % 4), rng_range(1, 16));
+      enable_channels(mask, '0, 100);
+      set_beats(BEATS_EVERY, 2);
+      for (int ch = 0; ch < 64; ch++) if (mask[ch]) wait_dumps(ch, 1, 20000, "first dumps");
+
+      // park two channels mid-integration, rewrite and restart them
+      note("parking channels 1 and 2 mid-integration");
+      park_channels(64'h6, 1);
+      restart_channel(1, 100, 140, 16);
+      restart_channel(2, 300, 100, 1);
+      enable_channels(64'h6, '0, 100);
+
+      // writes of words 0 to 6 of an enabled channel are refused
+      for (int word = 0; word < 7; word++) begin
+        bit [31:0] refused = 32'hDEAD_0000 + 32'(word);
+        reg_write(state_addr(0, word, word % 2), refused);
+        expect_read(ADDR_ERROR, 1, $sformatf("ERROR after writing word %0d of a running channel", word));
+        reg_write(ADDR_ERROR, 1);
+        reg_read(state_addr(0, word, word % 2), value);
+        if (value == refused) fail($sformatf("refused write of word %0d reached the memory", word));
+      end
+      expect_read(ADDR_ERROR, 0, "ERROR after clearing");
+
+      // enable of an enabled channel is ignored
+      reg_write(ADDR_ENABLE_LO, 32'h1);
+
+      // enable and park in one go: the channel starts, then parks
+      restart_channel(4, 10, 410, 5);
+      model.enable(4);
+      tracked[4] = 1;
+      reg_write(ADDR_ENABLE_LO, 32'h10);
+      park_channels(64'h10, 1);
+      reg_write(ADDR_PARK_LO, 32'h10);
+      expect_read(ADDR_ACTIVE_LO, 32'h0F, "ACTIVE_LO after parking a parked channel");
+      restart_channel(4, 50, 70, 12);
+      enable_channels(64'h10, '0, 100);
+
+      // park the last channel of engine 1 while it catches up in 128-block turns
+      note("parking engine 1 down to its last channel");
+      park_channels(channel_mask(32, 3), 1);
+      park_channels(64'h1 << 35, 1);
+      restart_channel(35, 360, 470, 8);
+      enable_channels(64'h1 << 35, '0, 0);
+      wait_cycles(150);
+      park_channels(64'h1 << 35, 1);
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (!status[1] && polls < 50);
+      if (!status[1]) fail("engine 1 is not idle after its last channel parked");
+
+      // idle entry with the loop processor busy: four boundaries together, then park at once
+      for (int ch = 32; ch < 36; ch++) restart_channel(ch, 20, 50, 4);
+      enable_channels(64'hF << 32, '0, 0);
+      while (dump_tvalid !== 1'b1) @(negedge clk);
+      reg_write(ADDR_PARK_HI, 32'hF);
+      read_status(status);
+      loop_busy_seen = !status[2];
+      park_channels(64'hF << 32, 1);
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while ((!status[1] || !status[2]) && polls < 50);
+      if (!status[1] || !status[2]) fail($sformatf("STATUS %b after engine 1 parked", status));
+      if (loop_busy_seen) note("engine 1 idle, the loop processor was busy at the park");
+      else note("engine 1 idle, the loop processor had already finished at the park");
+
+      // idle exit: a start block still in the buffer
+      restart_channel(32, 250, 150, 16);
+      enable_channels(64'h1 << 32, '0, 100);
+      wait_dumps(32, 2, 20000, "after idle exit");
+
+      // park everything: the whole block goes idle
+      park_channels(channel_mask(0, 5) | (64'h1 << 32), 1);
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status != 3'b111 && polls < 50);
+      if (status != 3'b111) fail($sformatf("STATUS %b with every channel parked", status));
+      restart_channel(3, 200, 50, 7);
+      enable_channels(64'h8, '0, 100);
+      wait_dumps(3, dumps[3] + 1, 20000, "after the block was idle");
+      finish_traffic(4);
+      expect_counters_clear("park");
+      void'(count_good_channels(64'h8, 2));
+      for (int ch = 0; ch < 64; ch++)
+        if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
+    endtask
+
+    // long: 50-period integrations on one engine, one of them summing near full scale
+    task automatic run_long();
+      tb_channel chan;
+      longint largest;
+
+      power_up();
+      write_gains(NOMINAL_RATE);
+      load_satellite(make_satellite(15, 1500));
+      load_satellite(make_satellite(0, 1, 1));
+      antennas[0] = new(tb_antenna::FIXED, 0);
+      antennas[0].fixed_beat = 32'h8888_8888;
+
+      // A fixed carrier index and an all-zero code make every tap grow by 80 a sample.
+      chan = new_channel(0, 0, NOMINAL_RATE, 0);
+      chan.boundary_at_first_wrap(50);
+      chan.place_wrap(24, 3, 0);
+      chan.theta = 32'h1000_0000;
+      chan.omega = 0;
+      chan.ovl = 0;
+      write_channel(chan);
+
+      // a random code whose overlay wraps at 1,500 inside the integration
+      chan = new_channel(1, 15, NOMINAL_RATE + 32'd20000, 0);
+      chan.boundary_at_first_wrap(50);
+      chan.place_wrap(40, 16, rng());
+      chan.ovl = 1480;
+      chan.sym = 2045;
+      chan.sper = 2;
+      write_channel(chan);
+      reg_write(ADDR_K1, 0);
+      reg_write(ADDR_K1 + 1, 0);
+      reg_write(ADDR_K1 + 2, 0);
+
+      // Beats come every cycle to shorten the run; two channels keep up easily.
+      enable_channels(64'h3, '0, 100);
+      beat_mode[0] = BEATS_EVERY;
+      beat_interval[0] = 1;
+      while (dumps[0] < 2 || dumps[1] < 2) begin
+        wait_cycles(25000);
+        note($sformatf("block %0d, dumps %0d and %0d", wcount(0), dumps[0], dumps[1]));
+        if (cycle > 400000) begin
+          fail("50-period integrations did not end");
+          break;
+        end
+      end
+      largest = largest_tap[0];
+      note($sformatf("largest tap of channel 0 is %0d, 2^26 is %0d", largest, 64'd1 << 26));
+      if (largest < (64'd1 << 25)) fail("the 50-period sums stayed small");
+      finish_traffic(2);
+      expect_counters_clear("long");
+      void'(count_good_channels(64'h3, 2));
+    endtask
+
+    // Register values after a core reset
+    task automatic check_reset_values(string what, bit [31:0] k1);
+      expect_read(ADDR_ID, ID_VALUE, {what, ": ID"});
+      expect_read(ADDR_ACTIVE_LO, 0, {what, ": ACTIVE_LO"});
+      expect_read(ADDR_ACTIVE_HI, 0, {what, ": ACTIVE_HI"});
+      expect_read(ADDR_WCOUNT0, 0, {what, ": WCOUNT0"});
+      expect_read(ADDR_WCOUNT1, 0, {what, ": WCOUNT1"});
+      expect_read(ADDR_BUSY0, 0, {what, ": BUSY0"});
+      expect_read(ADDR_BUSY1, 0, {what, ": BUSY1"});
+      expect_read(ADDR_K1, k1, {what, ": K1"});
+      expect_read(ADDR_CODE_BASE, 0, {what, ": CODE_BASE"});
+      expect_read(ADDR_OVL_LEN, 0, {what, ": OVL_LEN0"});
+      expect_counters_clear(what);
+    endtask
+
+    task automatic start_traffic();
+      bit [63:0] mask = 64'h3_0000_0003;
+      write_gains(BLOCK_ALIGNED_RATE);
+      reg_write(ADDR_OVL_LEN + 16'(sat_even), 32'(satellites[sat_even].overlay_length));
+      reg_write(ADDR_OVL_LEN + 16'(sat_odd), 32'(satellites[sat_odd].overlay_length));
+      for (int ch = 0; ch < 64; ch++)
+        if (mask[ch]) restart_channel(ch, 0, 10 + 17 * (ch % 4), rng_range(1, 16));
+      enable_channels(mask, '0, 50);
+      set_beats(BEATS_EVERY, 2);
+      for (int ch = 0; ch < 64; ch++) if (mask[ch]) wait_dumps(ch, dumps[ch] + 1, 20000, "traffic");
+    endtask
+
+    // A port reset lands in cycle `offset` of a transfer: the transfer completes or is dropped.
+    task automatic port_reset_in_transfer(int offset, int target, bit write);
+      bit [15:0] addr = target == 0 ? ADDR_OVL_LEN + 15 :
+                        target == 1 ? memory_addr(MEM_PILOT, 15, 3, 1) : state_addr(20, 7, 0);
+      bit [31:0] mask = target == 0 ? 32'h7FF : 32'hFFFF_FFFF;
+      bit [31:0] previous;
+      bit [31:0] after;
+      bit [31:0] value = rng() & mask;
+      bit [31:0] unused;
+      bit done;
+
+      reg_read(addr, previous);
+      fork
+        port_access(write, write ? addr : ADDR_ID, value, unused, done);
+        begin
+          @(posedge port_clk);
+          while (port_req !== 1'b1) @(posedge port_clk);
+          repeat (offset) @(posedge port_clk);
+          #3;
+          port_rst_n = 1'b0;
+          repeat (16) @(posedge port_clk);
+          #3;
+          port_rst_n = 1'b1;
+        end
+      join
+      if (write) begin
+        // the first request after the reset starts in its first cycle
+        reg_read(addr, after);
+        if (after !== previous && after !== value)
+          fail($sformatf("port reset %0d cycles into a write: %h reads %h, old %h, new %h", offset,
+                         addr, after, previous, value));
+        if (offset == 0 && after === value && value !== previous)
+          fail($sformatf("a write to %h took effect although the port reset came before it could cross",
+                         addr));
+        if (done && after !== value)
+          fail($sformatf("a write to %h was acknowledged, then lost to a port reset", addr));
+        if (after === value && value !== previous) begin
+          record_write(addr, value);
+          sweep_completed++;
+        end else if (value !== previous) begin
+          sweep_dropped++;
+        end
+        expect_read(ADDR_ID, ID_VALUE, "ID after a port reset in a write");
+      end else begin
+        // a stale acknowledge of the read must not complete this write
+        reg_write(addr, value);
+        expect_read(addr, value, $sformatf("write after a port reset %0d cycles into a read", offset));
+      end
+    endtask
+
+    // resets: each reset alone in traffic, at minimum length, together, and across a transfer
+    task automatic run_resets();
+      bit [31:0] value;
+      bit [31:0] unused;
+      bit done;
+      int transfer;
+      int cut_before;
+      longint released;
+
+      power_up();
+      check_reset_values("power-up", 0);
+      sat_even = 13;
+      sat_odd = 2;
+      load_satellite(make_satellite(sat_even, 21));
+      load_satellite(make_satellite(sat_odd, 5));
+      antennas[0] = new(tb_antenna::RANDOM, 0);
+      antennas[1] = new(tb_antenna::SKY, 2);
+      antennas[1].add_sky(satellites[sat_odd], 2, 64'd77 << 32, BLOCK_ALIGNED_RATE, 0, CARRIER_IF, 0,
+                          3, 0);
+      start_traffic();
+
+      // port reset alone, at minimum length, in traffic
+      note("port reset alone");
+      pulse_reset(0, 1, 16);
+      expect_read(ADDR_ID, ID_VALUE, "ID in the first cycle after a port reset");
+      fork
+        pulse_reset(0, 1, 16);
+        begin
+          repeat (4) @(negedge port_clk);
+          expect_read(ADDR_ID, ID_VALUE, "ID requested during a port reset");
+          if (port_rst_n !== 1'b1) fail("a request was answered during the port reset");
+        end
+      join
+      expect_read(ADDR_ACTIVE_LO, 32'h3, "ACTIVE_LO after a port reset");
+      expect_read(ADDR_K1 + GAIN_CODE_BASE, BLOCK_ALIGNED_RATE, "CODE_BASE after a port reset");
+      for (int ch = 0; ch < 2; ch++) wait_dumps(ch, dumps[ch] + 1, 20000, "after a port reset");
+      wait_dumps(32, dumps[32] + 1, 20000, "after a port reset");
+
+      // the sweep of a port reset over the cycles of one transfer
+      reg_write(ADDR_OVL_LEN + 15, 5);
+      transfer = port_cycles_last + 4;
+      note($sformatf("port reset swept over %0d cycles of a transfer", transfer));
+      sweep_completed = 0;
+      sweep_dropped = 0;
+      for (int offset = 0; offset <= transfer; offset++)
+        for (int target = 0; target < 3; target++) begin
+          port_reset_in_transfer(offset, target, 1);
+          port_reset_in_transfer(offset, target, 0);
+        end
+      note($sformatf("writes cut by a port reset: %0d completed, %0d dropped", sweep_completed,
+                     sweep_dropped));
+      for (int ch = 0; ch < 2; ch++) wait_dumps(ch, dumps[ch] + 1, 20000, "after the sweep");
+
+      // core reset alone with a dump and a write in flight
+      note("core reset with a dump and a write in flight");
+      ready_mode = READY_LOW;
+      while (dump_tvalid !== 1'b1) @(negedge clk);
+      ready_mode = READY_HIGH;
+      while (dump_index < 5) @(negedge clk);
+      ready_mode = READY_LOW;
+      cut_before = cut_dumps;
+      value = rng();
+      fork
+        port_access(1, ADDR_K1, value, unused, done);
+        begin
+          while (port_req !== 1'b1) @(posedge port_clk);
+          pulse_reset(1, 0, 16);
+        end
+      join
+      ready_mode = READY_HIGH;
+      if (!done) fail("the write in flight at the core reset did not complete");
+      record_write(ADDR_K1, value);
+      if (cut_dumps != cut_before + 1) fail("the dump in flight was not cut at the core reset");
+      wait_cycles(20);
+      check_reset_values("core reset", value);
+
+      // request during a core reset: held until the reset ends
+      note("request during a core reset");
+      value = rng();
+      fork
+        pulse_reset(1, 0, 16);
+        begin
+          repeat (4) @(negedge port_clk);
+          port_access(1, ADDR_K1 + 1, value, unused, done);
+          if (rst_n !== 1'b1) fail("a request was answered during the core reset");
+        end
+      join
+      record_write(ADDR_K1 + 1, value);
+      expect_read(ADDR_K1 + 1, value, "K2 written during a core reset");
+
+      // requests in the first cycle after a core reset
+      note("requests right after a core reset");
+      pulse_reset(1, 0, 16);
+      expect_read(ADDR_ID, ID_VALUE, "ID in the first cycle after a core reset");
+      value = rng();
+      reg_write(ADDR_K1 + 2, value);
+      expect_read(ADDR_K1 + 2, value, "K3 after a core reset");
+
+      // both resets together at minimum length
+      note("both resets together");
+      pulse_reset(1, 1, 16);
+      released = cycle;
+      expect_read(ADDR_ID, ID_VALUE, "ID in the first cycle after both resets");
+      check_reset_values("both resets", 0);
+
+      // memories kept their contents through every reset
+      for (int addr = 0; addr < 4096; addr += 29)
+        if (memory_written[addr]) expect_read(16'(addr), memory_image[addr], "memory after resets");
+
+      // traffic again, with the codes written before the resets
+      start_traffic();
+      note("port reset while the core is in reset");
+      fork
+        pulse_reset(1, 0, 40);
+        begin
+          repeat (10) @(negedge port_clk);
+          pulse_reset(0, 1, 16);
+        end
+      join
+      check_reset_values("overlapping resets", 0);
+      start_traffic();
+      finish_traffic(4);
+      expect_counters_clear("resets");
+      for (int ch = 0; ch < 64; ch++)
+        if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
+    endtask
+
+  endclass
+
+  tb_sequences sequences;
+
+  // Run
+
+  initial begin
+    int port_phase_ps;
+    longint watchdog_cycles;
+
+    $timeformat(-6, 3, " us", 12);
+    clk = 1'b0;
+    port_clk = 1'b0;
+    rst_n = 1'b0;
+    port_rst_n = 1'b0;
+    ant0_valid = 1'b0;
+    ant0_data = '0;
+    ant1_valid = 1'b0;
+    ant1_data = '0;
+    dump_tready = 1'b1;
+    port_req = 1'b0;
+    port_write = 1'b0;
+    port_addr = '0;
+    port_wdata = '0;
+    errors = 0;
+    cycle = 0;
+    dumps_total = 0;
+    cut_dumps = 0;
+    mismatch_prints = 0;
+    no_dumps_expected = 0;
+    monitor_armed = 0;
+    port_armed = 0;
+    port_gap_max = 0;
+    port_cycles_last = 0;
+    port_latency_max = 0;
+    jobs_issued = 0;
+    jobs_served = 0;
+    port_ack_seen = 0;
+    port_req_seen = 0;
+    dump_index = 0;
+    dump_stalled = 0;
+    dump_quiet = 0;
+    ready_mode = READY_HIGH;
+    ready_percent = 50;
+    lost_dumps = '{0, 0};
+    for (int a = 0; a < 2; a++) begin
+      beat_mode[a] = BEATS_OFF;
+      beat_interval[a] = 1;
+      beat_phase[a] = 0;
+      beats[a] = 0;
+      beat_limit[a] = -1;
+    end
+    for (int ch = 0; ch < 64; ch++) begin
+      tracked[ch] = 0;
+      parking[ch] = 0;
+      dumps[ch] = 0;
+      bad_dumps[ch] = 0;
+      largest_tap[ch] = 0;
+      last_sequence[ch] = 0;
+    end
+    for (int addr = 0; addr < 4096; addr++) memory_written[addr] = 0;
+    for (int i = 0; i < 9; i++) gains[i] = 0;
+    for (int s = 0; s < 16; s++) overlay_lengths[s] = 0;
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
+    if (!$value$plusargs("port_period_ns=%f", port_period_ns)) port_period_ns = 40.0;
+    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    rng_seed(seed);
+    port_phase_ps = rng_range(1000, 39000);
+    model = new();
+    sequences = new();
+    $display("BENCH START test=%s seed=%0d period_ns=%0.3f port_period_ns=%0.3f", test, seed,
+             period_ns, port_period_ns);
+
+    // clocks, cycle count and watchdog
+    watchdog_cycles = test == "long" ? 450000 : 250000;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      serve_port();
+      begin
+        #(real'(port_phase_ps) / 1000.0);
+        forever #(port_period_ns / 2.0) port_clk = ~port_clk;
+      end
+      forever begin
+        @(posedge clk);
+        cycle++;
+        if (cycle >= watchdog_cycles || errors > 200) begin
+          fail(cycle >= watchdog_cycles ? "watchdog expired" : "too many failures");
+          sequences.finish_run();
+        end
+      end
+    join_none
+
+    case (test)
+      "workload": sequences.run_workload();
+      "idle": sequences.run_idle();
+      "turns": sequences.run_turns();
+      "single": sequences.run_single();
+      "staged": sequences.run_staged();
+      "backpressure": sequences.run_backpressure();
+      "park": sequences.run_park();
+      "long": sequences.run_long();
+      "resets": sequences.run_resets();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    sequences.finish_run();
+  end
+
+endmodule
