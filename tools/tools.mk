@@ -17,3 +17,6 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "check-tools: all present"
+
+# Simulation in the four-state simulator: file list, top, plusargs
+SIMULATE_BENCH = poppy sim -f $(1) --top $(2) $(3)
