@@ -41,9 +41,11 @@ mode ``scan_en`` and ``scan_mode`` must be 0.
 Antenna inputs
 --------------
 
-A beat is taken in every ``clk`` cycle in which ``antN_valid`` is high. Beats may come in
-consecutive cycles, but the average must stay at or below the sample rate (one beat in
-12.2 cycles). The input never stalls. Sample ``k`` of a beat is in bits ``8k+7:8k``, with
+A beat is taken in every ``clk`` cycle in which ``antN_valid`` is high, and the input
+never stalls. Beats may come in consecutive cycles. At the full load of 32 channels an
+engine keeps up with the nominal rate, one beat in 12.2 cycles on average. With fewer
+channels it also keeps up with faster streams, as long as no channel's backlog passes
+512 blocks. Sample ``k`` of a beat is in bits ``8k+7:8k``, with
 I in bits ``8k+7:8k+4`` and Q in bits ``8k+3:8k``.
 
 Dump stream
