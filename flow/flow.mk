@@ -63,7 +63,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD) build/signoff/ajuga_trk.early build/signoff/ajuga_trk.placed
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci -j $(THREADS)
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) placed-layout

@@ -77,11 +77,10 @@ module ajuga_code_mem (
       end
     end
 
-    // capture the macro output at the end of the cycle after the grant
+    // capture the macro output in every cycle
+    // The macro holds its output between reads, and the 6.42 ns read leaves no room for an enable mux.
     always_ff @(posedge clk) begin
-      if (|read_stage1) begin
-        rdata[64*m +: 64] <= mem_dout[64*m +: 64];
-      end
+      rdata[64*m +: 64] <= mem_dout[64*m +: 64];
     end
 
     assign engine0_rvalid[m] = read_stage2[0];

@@ -78,10 +78,10 @@ module ajuga_state_ctrl
     end
   end
 
+  // capture the macro output in every cycle
+  // The macro holds its output between reads, and the 6.42 ns read leaves no room for an enable mux.
   always_ff @(posedge clk) begin
-    if (|read_stage1) begin
-      rdata <= mem_dout;
-    end
+    rdata <= mem_dout;
   end
 
   assign client_rvalid = read_stage2;
