@@ -250,7 +250,7 @@ module ajuga_code_window (
   end
 
   // a boundary moves the chip by at most three chips, so the offset stays in the row
-  assert property (@(posedge clk) disable iff (!rst_n) run_live |-> (run_offset >= -8'sd8 && run_offset <= 8'sd70));
-  assert property (@(posedge clk) disable iff (!rst_n) run_switch |-> next_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !run_live || (run_offset >= -8'sd8 && run_offset <= 8'sd70));
+  assert property (@(posedge clk) disable iff (!rst_n) !run_switch || next_ready);
 
 endmodule

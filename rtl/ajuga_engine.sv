@@ -64,8 +64,10 @@ module ajuga_engine
   logic [31:0] dropped_clear;
   logic        next_locked;
   logic        next_ready;
+  logic        next_free;
   logic [4:0]  next_channel;
   logic [31:0] next_block;
+  logic [15:0] next_age;
   logic [63:0] next_word0;
   logic [63:0] next_word1;
   logic [63:0] next_word2;
@@ -75,7 +77,6 @@ module ajuga_engine
   logic [5:0]  next_slen;
   logic [3:0]  next_sat;
   logic        next_first_boundary;
-  logic        writeback_free;
   logic        window_start;
   logic        window_stop_next;
   logic        window_ready;
@@ -86,7 +87,6 @@ module ajuga_engine
   logic [4:0]         run_channel;
   logic               switch_take;
   logic               release_take;
-  logic               out_parked;
   logic               out_first_boundary;
   logic [4:0]         out_channel;
   logic [63:0]        out_word0;
@@ -114,6 +114,8 @@ module ajuga_engine
   logic [15:0]        k;
   logic [31:0]        block;
   logic [4:0]         wrap_lane;
+  logic [16:0][33:0]  rate_multiple;
+  logic [16:0][31:0]  omega_multiple;
   logic               header_ready;
   logic [31:0]        header_theta;
   logic [31:0]        header_frac;
@@ -192,8 +194,10 @@ module ajuga_engine
     .switch_issue        (issue & issue_switch),
     .next_locked         (next_locked),
     .next_ready          (next_ready),
+    .next_free           (next_free),
     .next_channel        (next_channel),
     .next_block          (next_block),
+    .next_age            (next_age),
     .next_word0          (next_word0),
     .next_word1          (next_word1),
     .next_word2          (next_word2),
@@ -203,7 +207,6 @@ module ajuga_engine
     .next_slen           (next_slen),
     .next_sat            (next_sat),
     .next_first_boundary (next_first_boundary),
-    .writeback_free      (writeback_free),
     .window_start        (window_start),
     .window_stop         (window_stop_next),
     .window_ready        (window_ready),
@@ -228,6 +231,7 @@ module ajuga_engine
     .next_ready          (next_ready),
     .next_channel        (next_channel),
     .next_block          (next_block),
+    .next_age            (next_age),
     .next_word0          (next_word0),
     .next_word1          (next_word1),
     .next_word2          (next_word2),
@@ -237,13 +241,12 @@ module ajuga_engine
     .next_slen           (next_slen),
     .next_sat            (next_sat),
     .next_first_boundary (next_first_boundary),
-    .writeback_free      (writeback_free),
+    .next_free           (next_free),
     .parking             (parking),
     .run_valid           (run_valid),
     .run_channel         (run_channel),
     .switch_take         (switch_take),
     .release_take        (release_take),
-    .out_parked          (out_parked),
     .out_first_boundary  (out_first_boundary),
     .out_channel         (out_channel),
     .out_word0           (out_word0),
@@ -277,6 +280,8 @@ module ajuga_engine
     .k                   (k),
     .block               (block),
     .wrap_lane           (wrap_lane),
+    .rate_multiple       (rate_multiple),
+    .omega_multiple      (omega_multiple),
     .header_ready        (header_ready),
     .header_theta        (header_theta),
     .header_frac         (header_frac),
@@ -391,7 +396,6 @@ module ajuga_engine
     .issue_switch   (issue_switch),
     .issue_discard  (issue_discard),
     .theta          (theta),
-    .omega          (omega),
     .chip           (chip),
     .frac           (frac),
     .rate           (rate),
@@ -399,6 +403,8 @@ module ajuga_engine
     .k              (k),
     .block          (block),
     .wrap_lane      (wrap_lane),
+    .rate_multiple  (rate_multiple),
+    .omega_multiple (omega_multiple),
     .header_ready   (header_ready),
     .header_theta   (header_theta),
     .header_frac    (header_frac),

@@ -15,6 +15,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   input  logic               next_ready,
   input  logic [4:0]         next_channel,
   input  logic [31:0]        next_block,
+  input  logic [15:0]        next_age,
   input  logic [63:0]        next_word0,
   input  logic [63:0]        next_word1,
   input  logic [63:0]        next_word2,
@@ -24,14 +25,13 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   input  logic [5:0]         next_slen,
   input  logic [3:0]         next_sat,
   input  logic               next_first_boundary,
-  input  logic               writeback_free,
+  input  logic               next_free,
   input  logic [31:0]        parking,
   // running and leaving channel
   output logic               run_valid,
   output logic [4:0]         run_channel,
   output logic               switch_take,
   output logic               release_take,
-  output logic               out_parked,
   output logic               out_first_boundary,
   output logic [4:0]         out_channel,
   output logic [63:0]        out_word0,
@@ -67,6 +67,8 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   output logic [15:0]        k,
   output logic [31:0]        block,
   output logic [4:0]         wrap_lane,
+  output logic [16:0][33:0]  rate_multiple,
+  output logic [16:0][31:0]  omega_multiple,
   output logic               header_ready,
   output logic [31:0]        header_theta,
   output logic [31:0]        header_frac,
@@ -130,8 +132,8 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   logic [31:0]        boundary_theta;
   logic [31:0]        virtual_theta;
 
-  assign lane_rate = 37'(rate) * 37'(wrap_lane);
-  assign lane_omega = omega * 32'(wrap_lane);
+  assign lane_rate = {3'd0, wrap_lane[4] ? rate_multiple[16] : rate_multiple[wrap_lane[3:0]]};
+  assign lane_omega = wrap_lane[4] ? omega_multiple[16] : omega_multiple[wrap_lane[3:0]];
   assign boundary_phase = 44'($signed({phase[43], phase}) + $signed({8'd0, lane_rate}) - PERIOD);
   assign virtual_phase = 44'($signed({phase[43], phase}) - $signed({8'd0, lane_rate}));
   assign boundary_theta = theta + lane_omega;
@@ -151,7 +153,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
 
   // turn state
   logic [31:0] backlog;
-  logic [31:0] next_backlog;
+  logic [15:0] backlog_short;
   logic        available;
   logic        self_eligible;
   logic        self_first;
@@ -162,13 +164,13 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   logic        rates_ok;
 
   assign backlog = wcount - block;
-  assign next_backlog = wcount - next_block;
+  assign backlog_short = ($signed(backlog) > 32'sd32767) ? 16'h7FFF : backlog[15:0];
   assign available = $signed(backlog) > 32'sd0;
   assign park_run = parking[s0_channel];
   assign self_eligible = ~park_run & ($signed(backlog) >= 32'sd32);
   assign self_first = self_eligible & (~next_locked
-                      | ($signed(backlog) > $signed(next_backlog))
-                      | ((backlog == next_backlog) & (s0_channel < next_channel)));
+                      | ($signed(backlog_short) > $signed(next_age))
+                      | ((backlog_short == next_age) & (s0_channel < next_channel)));
   assign need_minus = chip < 12'sd2;
   assign need_plus = chip >= 12'sd2040;
   assign windows_ok = pilot_ready & data_ready & overlay_valid[1] & symbol_valid[1]
@@ -204,10 +206,8 @@ module ajuga_nco #(parameter int ENGINE = 0) (
           do_step = 1'b1;
         end
       end else if (park_run) begin
-        if (writeback_free) begin
-          do_switch = next_ready;
-          do_release = ~next_ready;
-        end
+        do_switch = next_ready;
+        do_release = next_free;
       end else if (turn_count != 8'(TURN_MAX_BLOCKS) && available) begin
         if (slot_free && windows_ok) begin
           if (!boundary) begin
@@ -221,7 +221,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
         end
       end else if (self_first) begin
         do_new_turn = 1'b1;
-      end else if (writeback_free) begin
+      end else begin
         do_switch = next_ready;
       end
     end
@@ -234,7 +234,6 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   // leaving channel
   assign switch_take = do_switch;
   assign release_take = do_release;
-  assign out_parked = park_run;
   assign out_first_boundary = first_boundary;
   assign out_channel = s0_channel;
   assign out_word0 = {omega, theta};
@@ -417,9 +416,73 @@ module ajuga_nco #(parameter int ENGINE = 0) (
     end
   end
 
+  // odd multiples of the rates, kept for the replica positions, the carrier and the boundary
+  logic        load_rates;
+  logic [31:0] rate_in;
+  logic [31:0] omega_in;
+  logic [33:0] rate_odd [8];
+  logic [31:0] omega_odd [8];
+  logic [33:0] rate_new [8];
+  logic [31:0] omega_new [8];
+
+  // the source is chosen by the mode alone, so the multiples do not wait for the turn decision
+  assign load_rates = do_switch | ((mode == MODE_BOUNDARY) & ~first_boundary);
+  assign rate_in = (mode == MODE_BOUNDARY) ? nrate : next_word1[63:32];
+  assign omega_in = (mode == MODE_BOUNDARY) ? nomega : next_word0[63:32];
+
+  always_comb begin
+    logic [33:0] r;
+    logic [31:0] o;
+    r = {2'd0, rate_in};
+    o = omega_in;
+    rate_new[0] = r;
+    rate_new[1] = (r << 1) + r;
+    rate_new[2] = (r << 2) + r;
+    rate_new[3] = (r << 3) - r;
+    rate_new[4] = (r << 3) + r;
+    rate_new[5] = (r << 3) + rate_new[1];
+    rate_new[6] = (r << 4) - rate_new[1];
+    rate_new[7] = (r << 4) - r;
+    omega_new[0] = o;
+    omega_new[1] = (o << 1) + o;
+    omega_new[2] = (o << 2) + o;
+    omega_new[3] = (o << 3) - o;
+    omega_new[4] = (o << 3) + o;
+    omega_new[5] = (o << 3) + omega_new[1];
+    omega_new[6] = (o << 4) - omega_new[1];
+    omega_new[7] = (o << 4) - o;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_rates) begin
+      rate_odd <= rate_new;
+      omega_odd <= omega_new;
+    end
+  end
+
+  // multiple b is an odd multiple shifted left
+  function automatic int odd_part(input int value);
+    int odd;
+    odd = value;
+    while (odd % 2 == 0) begin
+      odd = odd / 2;
+    end
+    return odd;
+  endfunction
+
+  assign rate_multiple[0] = '0;
+  assign omega_multiple[0] = '0;
+
+  for (genvar b = 1; b <= 16; b++) begin : g_multiple
+    localparam int ODD = odd_part(b);
+    localparam int SHIFT = $clog2(b / ODD);
+    assign rate_multiple[b] = rate_odd[ODD / 2] << SHIFT;
+    assign omega_multiple[b] = omega_odd[ODD / 2] << SHIFT;
+  end
+
   // a virtual start lies within four chips of the period start
-  assert property (@(posedge clk) disable iff (!rst_n) (s0_valid && virtual_state) |-> !wrap);
+  assert property (@(posedge clk) disable iff (!rst_n) !(s0_valid && virtual_state && wrap));
   assert property (@(posedge clk) disable iff (!rst_n) credits <= 2'(LOOP_QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) (mode == MODE_LANE) |-> (slot_wrap_lane >= 5'd1 && slot_wrap_lane <= 5'd16));
+  assert property (@(posedge clk) disable iff (!rst_n) mode != MODE_LANE || (slot_wrap_lane >= 5'd1 && slot_wrap_lane <= 5'd16));
 
 endmodule

@@ -12,7 +12,6 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   input  logic               issue_switch,
   input  logic               issue_discard,
   input  logic [31:0]        theta,
-  input  logic [31:0]        omega,
   input  logic signed [11:0] chip,
   input  logic [31:0]        frac,
   input  logic [31:0]        rate,
@@ -20,6 +19,8 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   input  logic [15:0]        k,
   input  logic [31:0]        block,
   input  logic [4:0]         wrap_lane,
+  input  logic [16:0][33:0]  rate_multiple,
+  input  logic [16:0][31:0]  omega_multiple,
   input  logic               header_ready,
   input  logic [31:0]        header_theta,
   input  logic [31:0]        header_frac,
@@ -60,10 +61,19 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   logic [8:0]        below;
   logic [63:0]       carrier;
 
+  // position p is 16a + b lanes from the block start, a in -1 .. 1, b in 0 .. 15
+  logic [37:0] base [3];
+
+  assign base[0] = {6'd0, frac} - {2'd0, rate, 4'd0};
+  assign base[1] = {6'd0, frac};
+  assign base[2] = {6'd0, frac} + {2'd0, rate, 4'd0};
+
   for (genvar i = 0; i < POSITIONS; i++) begin : g_position
     localparam int P = i - 7;
-    logic signed [37:0] position_sum;
-    assign position_sum = $signed({6'd0, frac}) + P * $signed({6'd0, rate});
+    localparam int A = (P < 0) ? 0 : ((P < 16) ? 1 : 2);
+    localparam int B = P + 16 - 16 * A;
+    logic [37:0] position_sum;
+    assign position_sum = base[A] + {4'd0, rate_multiple[B]};
     assign offset[i] = position_sum[35:32];
   end
 
@@ -74,7 +84,7 @@ module ajuga_replica #(parameter int ENGINE = 0) (
 
   for (genvar l = 0; l < LANES; l++) begin : g_carrier
     logic [31:0] lane_theta;
-    assign lane_theta = theta + omega * 32'(l);
+    assign lane_theta = theta + omega_multiple[l];
     assign carrier[4 * l +: 4] = lane_theta[31:28];
   end
 
@@ -154,13 +164,13 @@ module ajuga_replica #(parameter int ENGINE = 0) (
       logic       overlay_bit;
       logic       symbol_bit;
       index = 4'(s1_offset[i] + 4'sd2);
-      up = s1_above[index];
-      down = s1_below[index];
+      up = 1'(16'(s1_above) >> index);
+      down = 1'(16'(s1_below) >> index);
       overlay_bit = up ? s1_overlay[2] : (down ? s1_overlay[0] : s1_overlay[1]);
       symbol_bit = (up & s1_sper_last) ? s1_symbol[2] : ((down & s1_sper_first) ? s1_symbol[0] : s1_symbol[1]);
       epoch_up[i] = up;
-      pilot[i] = s1_pilot_bits[index] ^ overlay_bit;
-      data[i] = s1_data_bits[index] ^ symbol_bit;
+      pilot[i] = 1'(16'(s1_pilot_bits) >> index) ^ overlay_bit;
+      data[i] = 1'(16'(s1_data_bits) >> index) ^ symbol_bit;
     end
   end
 
@@ -263,7 +273,7 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   end
 
   // the sample memories are written in the cycle after write_next
-  assert property (@(posedge clk) disable iff (!rst_n) smp_write_next |=> !smp_rd_en);
-  assert property (@(posedge clk) disable iff (!rst_n) s1_valid |-> (s1_offset[0] >= -4'sd2 && s1_offset[POSITIONS-1] <= 4'sd6));
+  assert property (@(posedge clk) disable iff (!rst_n) !(smp_write_next && s1_go));
+  assert property (@(posedge clk) disable iff (!rst_n) !s1_valid || (s1_offset[0] >= -4'sd2 && s1_offset[POSITIONS-1] <= 4'sd6));
 
 endmodule

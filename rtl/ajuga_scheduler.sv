@@ -42,8 +42,10 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   // next channel
   output logic        next_locked,
   output logic        next_ready,
+  output logic        next_free,
   output logic [4:0]  next_channel,
   output logic [31:0] next_block,
+  output logic [15:0] next_age,
   output logic [63:0] next_word0,
   output logic [63:0] next_word1,
   output logic [63:0] next_word2,
@@ -53,7 +55,6 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   output logic [5:0]  next_slen,
   output logic [3:0]  next_sat,
   output logic        next_first_boundary,
-  output logic        writeback_free,
   output logic        window_start,
   output logic        window_stop,
   input  logic        window_ready,
@@ -72,6 +73,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   localparam logic [1:0] NEXT_FREE = 2'd0;
   localparam logic [1:0] NEXT_FETCH = 2'd1;
   localparam logic [1:0] NEXT_READY = 2'd2;
+  localparam logic [1:0] NEXT_WRITEBACK = 2'd3;
   localparam logic [1:0] ACC_IDLE = 2'd0;
   localparam logic [1:0] ACC_WAIT = 2'd1;
   localparam logic [1:0] ACC_SENT = 2'd2;
@@ -81,24 +83,22 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   localparam logic [1:0] REQUEST_GAP = 2'd2;
   localparam int PREFETCH_READS = 7;
 
-  // channel tables
+  // channel tables; the next block is kept modulo 2^16 for the backlog order
   logic [31:0] first_turn;
   logic [31:0] first_boundary;
-  logic [31:0] block_table [CHANNELS_PER_ENGINE];
+  logic [15:0] block_table [CHANNELS_PER_ENGINE];
 
-  // masks of resident channels
+  // the next copy holds a prefetched channel or the words of a leaving one
+  logic [1:0]  next_state;
+  logic        writeback;
   logic [31:0] run_mask;
   logic [31:0] next_mask;
-  logic [31:0] writeback_mask;
-  logic [1:0]  next_state;
-  logic        writeback_valid;
-  logic [4:0]  writeback_channel;
 
+  assign next_locked = (next_state == NEXT_FETCH) | (next_state == NEXT_READY);
+  assign next_free = next_state == NEXT_FREE;
+  assign writeback = next_state == NEXT_WRITEBACK;
   assign run_mask = run_valid ? (32'd1 << run_channel) : 32'd0;
-  assign next_mask = next_locked ? (32'd1 << next_channel) : 32'd0;
-  assign writeback_mask = writeback_valid ? (32'd1 << writeback_channel) : 32'd0;
-  assign next_locked = next_state != NEXT_FREE;
-  assign writeback_free = ~writeback_valid;
+  assign next_mask = next_free ? 32'd0 : (32'd1 << next_channel);
 
   // lowest pending enable and park
   logic [4:0] enable_channel;
@@ -116,6 +116,12 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       end
     end
   end
+
+  // shadow bank guard and the kind of the request in flight
+  logic       swap_pending;
+  logic [1:0] swap_guard;
+  logic       swap_block;
+  logic       enable_op;
 
   // read tags, in the order of the grants
   logic       tag1_valid;
@@ -136,11 +142,13 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   logic        enable_read_wanted;
   logic [31:0] start_block;
   logic [31:0] start_age;
+  logic        start_taken;
   logic [31:0] settle;
 
   assign start_block = st_rdata[31:0];
   assign start_age = wcount - start_block;
-  assign settle = parking & active & ~run_mask & ~next_mask & ~writeback_mask;
+  assign start_taken = (request_state == REQUEST_READ) & enable_data & ($signed(start_age) <= 32'(START_AGE_LIMIT));
+  assign settle = parking & active & ~run_mask & ~next_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,13 +191,13 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
         end
         REQUEST_READ: begin
           if (enable_data) begin
-            if ($signed(start_age) > 32'(START_AGE_LIMIT)) begin
-              refused[request_channel] <= 1'b1;
-            end else begin
+            if (start_taken) begin
               active[request_channel] <= 1'b1;
               first_turn[request_channel] <= 1'b1;
               first_boundary[request_channel] <= 1'b1;
               dropped_clear[request_channel] <= 1'b1;
+            end else begin
+              refused[request_channel] <= 1'b1;
             end
             request_state <= REQUEST_GAP;
           end
@@ -198,16 +206,13 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
           request_state <= REQUEST_IDLE;
         end
       endcase
-      if (st_req && st_gnt && !st_write && !next_fetch_op) begin
+      if (st_req && st_gnt && enable_op) begin
         enable_read_wanted <= 1'b0;
       end
       if (switch_take) begin
         first_turn[next_channel] <= 1'b0;
       end
-      if (switch_take && run_valid) begin
-        first_boundary[out_channel] <= out_first_boundary;
-      end
-      if (release_take) begin
+      if ((switch_take && run_valid) || release_take) begin
         first_boundary[out_channel] <= out_first_boundary;
       end
     end
@@ -215,24 +220,23 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
 
   // block table
   always_ff @(posedge clk) begin
-    if (request_state == REQUEST_READ && enable_data && $signed(start_age) <= 32'(START_AGE_LIMIT)) begin
-      block_table[request_channel] <= start_block;
+    if (start_taken) begin
+      block_table[request_channel] <= start_block[15:0];
     end
     if ((switch_take && run_valid) || release_take) begin
-      block_table[out_channel] <= out_word3;
+      block_table[out_channel] <= out_word3[15:0];
     end
   end
 
   // scan four channels a cycle for the oldest block with a backlog of 32 or more
   logic [2:0]  scan_group;
-  logic [31:0] scan_wcount;
+  logic [15:0] scan_wcount;
   logic        best_valid;
   logic [4:0]  best_channel;
-  logic [31:0] best_backlog;
+  logic [15:0] best_backlog;
   logic        sweep_valid;
   logic [4:0]  sweep_channel;
-  logic [31:0] sweep_backlog;
-  logic [31:0] sweep_block;
+  logic [15:0] sweep_backlog;
   logic [31:0] candidates;
 
   assign candidates = active & ~parking & ~run_mask & ~next_mask;
@@ -243,22 +247,21 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
     sweep_backlog = best_backlog;
     for (int g = 0; g < 4; g++) begin
       logic [4:0]  channel;
-      logic [31:0] age;
+      logic [15:0] age;
       channel = {scan_group, 2'(g)};
       age = scan_wcount - block_table[channel];
-      if (candidates[channel] && $signed(age) >= 32'sd32 && (!sweep_valid || $signed(age) > $signed(sweep_backlog))) begin
+      if (candidates[channel] && $signed(age) >= 16'sd32 && (!sweep_valid || $signed(age) > $signed(sweep_backlog))) begin
         sweep_valid = 1'b1;
         sweep_channel = channel;
         sweep_backlog = age;
       end
     end
-    sweep_block = scan_wcount - sweep_backlog;
   end
 
   logic lock;
 
-  assign lock = (scan_group == 3'd7) & sweep_valid & (next_state == NEXT_FREE)
-                & ~release_take & ~switch_take & candidates[sweep_channel];
+  assign lock = (scan_group == 3'd7) & sweep_valid & next_free & ~release_take & ~switch_take
+                & candidates[sweep_channel];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,7 +277,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       best_backlog <= sweep_backlog;
       if (scan_group == 3'd7 || switch_take || release_take) begin
         scan_group <= '0;
-        scan_wcount <= wcount;
+        scan_wcount <= wcount[15:0];
         best_valid <= 1'b0;
       end
     end
@@ -290,6 +293,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   logic [5:0]  next_slen_held;
   logic [2:0]  read_sent;
   logic [2:0]  read_done;
+  logic [2:0]  write_sent;
   logic        got_word2;
   logic        got_word7;
   logic        window_started;
@@ -298,13 +302,18 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   logic        next_forward;
   logic [63:0] forward_word5;
   logic [63:0] forward_word7;
+  logic        leave;
+  logic        writeback_done;
 
+  assign leave = (switch_take & run_valid) | release_take;
+  assign writeback_done = writeback & st_req & st_gnt & st_write & (write_sent == 3'd4);
   assign next_forward = fwd_valid & next_locked & (fwd_addr[8:3] == {ENGINE_BIT, next_channel});
   assign next_word0 = next_word0_held;
   assign next_word1 = next_word1_held;
   assign next_word2 = next_word2_held;
+  assign next_age = wcount[15:0] - next_block[15:0];
   assign forward_word5 = ({32'd0, next_tag_held, 16'd0} & ~fwd_mask) | (fwd_data & fwd_mask);
-  assign forward_word7 = ({16'd0, next_sfrom_held, 32'd0} & ~fwd_mask) | ({10'd0, next_slen_held, 48'd0} & ~fwd_mask) | (fwd_data & fwd_mask);
+  assign forward_word7 = ({10'd0, next_slen_held, next_sfrom_held, 32'd0} & ~fwd_mask) | (fwd_data & fwd_mask);
   assign next_word4 = (next_forward && fwd_addr[2:0] == 3'd4) ? ((next_word4_held & ~fwd_mask) | (fwd_data & fwd_mask)) : next_word4_held;
   assign next_tag = (next_forward && fwd_addr[2:0] == 3'd5) ? forward_word5[W5_TAG_LSB +: 16] : next_tag_held;
   assign next_sfrom = (next_forward && fwd_addr[2:0] == 3'd7) ? forward_word7[W7_SFROM_LSB +: 16] : next_sfrom_held;
@@ -368,6 +377,13 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
         next_state <= NEXT_FREE;
         acc_state <= ACC_IDLE;
       end
+      if (writeback_done) begin
+        next_state <= NEXT_FREE;
+      end
+      if (leave) begin
+        next_state <= NEXT_WRITEBACK;
+        next_channel <= out_channel;
+      end
       if (lock) begin
         next_state <= NEXT_FETCH;
         next_channel <= sweep_channel;
@@ -409,16 +425,18 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       endcase
     end
     if (lock) begin
-      next_block <= sweep_block;
+      next_block <= {16'd0, block_table[sweep_channel]};
+    end
+    if (leave) begin
+      next_word0_held <= out_word0;
+      next_word1_held <= out_word1;
+      next_word2_held <= out_word2;
+      next_block <= out_word3;
     end
   end
 
-  // shadow bank loads wait until the last switch has swapped the banks
-  logic       swap_pending;
-  logic [1:0] swap_guard;
-  logic       swap_block;
-
-  assign swap_block = switch_pending | swap_pending | (swap_guard != 2'd0);
+  // a load waits until the last switch has swapped the banks; a parked channel never swaps
+  assign swap_block = (switch_pending & run_valid & ~parking[run_channel]) | swap_pending | (swap_guard != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -438,23 +456,10 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
     end
   end
 
-  // write-back of a leaving channel
-  logic [63:0] writeback_word [4];
-  logic [2:0]  writeback_sent;
-
-  always_ff @(posedge clk) begin
-    if ((switch_take && run_valid) || release_take) begin
-      writeback_word[0] <= out_word0;
-      writeback_word[1] <= out_word1;
-      writeback_word[2] <= out_word2;
-      writeback_word[3] <= {32'd0, out_word3};
-    end
-  end
-
   // state requests, one at a time, write-back first
-  logic       next_fetch_op;
   logic       request_free;
   logic [2:0] prefetch_word;
+  logic [63:0] writeback_data;
 
   assign request_free = ~st_req | st_gnt;
 
@@ -468,6 +473,12 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       3'd5: prefetch_word = 3'd4;
       default: prefetch_word = 3'd5;
     endcase
+    case (write_sent)
+      3'd0: writeback_data = next_word0_held;
+      3'd1: writeback_data = next_word1_held;
+      3'd2: writeback_data = next_word2_held;
+      default: writeback_data = {32'd0, next_block};
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -477,10 +488,8 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       st_addr <= '0;
       st_wdata <= '0;
       st_wmask <= '0;
-      next_fetch_op <= 1'b0;
-      writeback_valid <= 1'b0;
-      writeback_channel <= '0;
-      writeback_sent <= '0;
+      enable_op <= 1'b0;
+      write_sent <= '0;
       read_sent <= '0;
       tag1_valid <= 1'b0;
       tag1_enable <= 1'b0;
@@ -490,40 +499,34 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       tag2_word <= '0;
     end else begin
       tag1_valid <= st_req & st_gnt & ~st_write;
-      tag1_enable <= ~next_fetch_op;
+      tag1_enable <= enable_op;
       tag1_word <= st_addr[2:0];
       tag2_valid <= tag1_valid;
       tag2_enable <= tag1_enable;
       tag2_word <= tag1_word;
-      if (st_req && st_gnt && st_write && writeback_sent == 3'd4) begin
-        writeback_valid <= 1'b0;
-      end
       if (request_free) begin
         st_req <= 1'b0;
         st_write <= 1'b0;
-        if (writeback_valid && writeback_sent != 3'd4) begin
+        enable_op <= 1'b0;
+        if (writeback && write_sent != 3'd4) begin
           st_req <= 1'b1;
           st_write <= 1'b1;
-          st_addr <= {ENGINE_BIT, writeback_channel, writeback_sent[2:0]};
-          st_wdata <= writeback_word[writeback_sent[1:0]];
-          st_wmask <= ENGINE_MASK[writeback_sent];
-          next_fetch_op <= 1'b0;
-          writeback_sent <= writeback_sent + 3'd1;
-        end else if (enable_read_wanted && !(st_req && !st_write && !next_fetch_op)) begin
+          st_addr <= {ENGINE_BIT, next_channel, write_sent};
+          st_wdata <= writeback_data;
+          st_wmask <= ENGINE_MASK[write_sent];
+          write_sent <= write_sent + 3'd1;
+        end else if (enable_read_wanted && !(st_req && enable_op)) begin
           st_req <= 1'b1;
           st_addr <= {ENGINE_BIT, request_channel, 3'd3};
-          next_fetch_op <= 1'b0;
+          enable_op <= 1'b1;
         end else if (next_state == NEXT_FETCH && read_sent != 3'(PREFETCH_READS)) begin
           st_req <= 1'b1;
           st_addr <= {ENGINE_BIT, next_channel, prefetch_word};
-          next_fetch_op <= 1'b1;
           read_sent <= read_sent + 3'd1;
         end
       end
-      if ((switch_take && run_valid) || release_take) begin
-        writeback_valid <= 1'b1;
-        writeback_channel <= out_channel;
-        writeback_sent <= '0;
+      if (leave) begin
+        write_sent <= '0;
       end
       if (lock) begin
         read_sent <= '0;
@@ -531,13 +534,12 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
     end
   end
 
-  assign busy = (request_state != REQUEST_IDLE) | st_req | tag1_valid | tag2_valid | writeback_valid
-                | (next_state != NEXT_FREE) | (acc_state == ACC_WAIT) | (acc_state == ACC_SENT)
-                | acc_load | swap_pending | (swap_guard != 2'd0);
+  assign busy = (request_state != REQUEST_IDLE) | st_req | tag1_valid | tag2_valid | ~next_free
+                | (acc_state == ACC_WAIT) | (acc_state == ACC_SENT) | acc_load | swap_pending | (swap_guard != 2'd0);
 
   // a read result always has its tag
-  assert property (@(posedge clk) disable iff (!rst_n) st_rvalid |-> tag2_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) (switch_take && run_valid) |-> writeback_free);
-  assert property (@(posedge clk) disable iff (!rst_n) release_take |-> writeback_free);
+  assert property (@(posedge clk) disable iff (!rst_n) !st_rvalid || tag2_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !(switch_take && run_valid) || next_state == NEXT_READY);
+  assert property (@(posedge clk) disable iff (!rst_n) !release_take || next_free);
 
 endmodule
