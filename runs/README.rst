@@ -30,9 +30,21 @@ corner with ideal clocks until the clock tree is built. Area is the cell area as
      - 216,943
      - 3.381
      - 8.92
+   * - 02
+     - 237e3f6
+     - placement
+     - -1.171
+     - -27.3
+     - -0.642
+     - not routed
+     - not routed
+     - 206,996
+     - 3.261
+     - 8.92
 
 Records
 -------
 
 * ``01_trial_synthesis.rst``: the first synthesis at full size, its cell and area
   inventory, and the outline that it gives.
+* ``02_scheduler_paths.rst``: the placement after the SRAM capture and scheduler changes.
