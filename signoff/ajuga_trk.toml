@@ -40,7 +40,22 @@ modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, and the resets are held inactive while the chains shift"
 
 # Register port handshake
-# The entries below name registers of the RTL and are completed once it exists:
-#   synchroniser from the port_clk request and tag registers into clk (u_port)
-#   synchroniser from the clk acknowledge and tag registers into port_clk (u_port)
-#   qualified for the address, write data and read data words that the handshake holds (u_port)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.cross_req"]
+reason = "the request level enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.cross_ack", "u_csr.cross_ack_tag"]
+reason = "the acknowledge level and its tag enter the port domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.cross_tag", "u_port.cross_write", "u_port.cross_addr", "u_port.cross_wdata"]
+reason = "held from before the request rises until the acknowledge is seen, and read only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.cross_rdata"]
+reason = "held from before the acknowledge rises until the request falls, and taken only once the synchronized acknowledge is high"
