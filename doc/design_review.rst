@@ -113,4 +113,7 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
        loop writes were forwarded.
      - high
      - Port writes of word 7 are forwarded into every engine copy of the channel.
-     - ``staged`` (a staged length on an engine with one channel).
+     - ``staged`` (engine 1 runs channel 32 alone with staged lengths, bit-exact). A
+       copy of the design without the forward of port writes also passes, because a
+       turn ends when the backlog empties and the next turn reads word 7 again, so no
+       single turn spans a write made two integrations ahead.

@@ -1103,7 +1103,8 @@ module ajuga_trk_tb;
 
     // staged: aiding and integration length staged through word 7 at random port timing
     task automatic run_staged();
-      int chosen [4] = '{0, 1, 32, 33};
+      // Engine 1 runs channel 32 alone, so that its staged length reaches a channel that follows itself.
+      int chosen [4] = '{0, 1, 32, 2};
       int staged [4];
       bit [15:0] awaited [4];
       bit waiting [4];
@@ -1129,7 +1130,7 @@ module ajuga_trk_tb;
         staged[i] = 0;
         waiting[i] = 0;
       end
-      enable_channels(64'h3_0000_0003, '0, 100);
+      enable_channels(64'h1_0000_0007, '0, 100);
       set_beats(BEATS_EVERY, 1);
 
       // Stage four integrations past the last dump seen, so that both halves are written at
@@ -1168,7 +1169,7 @@ module ajuga_trk_tb;
       if (done < 4) fail($sformatf("only %0d channels saw two stagings take effect", done));
       finish_traffic(4);
       expect_counters_clear("staged");
-      void'(count_good_channels(64'h3_0000_0003, 6));
+      void'(count_good_channels(64'h1_0000_0007, 6));
     endtask
 
     // backpressure: dump_tready low for 300 us in mid-workload, then random, then high
