@@ -33,7 +33,11 @@ Integration                 1 to 50 primary periods          400 us to 20 ms
 
 ``LANES`` is the sizing parameter. It is 16. The accepted range is 8 to 16 in steps of 8,
 because a block must be a whole number of 8-sample buffer words, and the channels per
-engine are twice ``LANES``. The first synthesis fixes it (see the run records).
+engine are twice ``LANES``. The first synthesis at 16 lanes gave 195,000 cells (run 01),
+well above the 100,000 first estimated, because every register of this library has a
+reset and no enable and the 576 tap terms of each engine need about 6,000 full adders.
+The planned size is therefore about 190,000 cells. ``LANES`` stays 16, since 8 would
+halve the channels.
 
 Sample stream
 -------------
