@@ -128,7 +128,8 @@ Addr   Name               Access Function
 0x2005 ``PARK_HI``        W1S    park channels 32 to 63
 0x2006 ``ACTIVE_LO``      RO     channels 0 to 31 enabled, until their park is complete
 0x2007 ``ACTIVE_HI``      RO     channels 32 to 63
-0x2008 ``REFUSED_LO``     W1C    enable of channel refused (start block too old), sticky
+0x2008 ``REFUSED_LO``     W1C    enable of channel refused (start block too old or too far ahead),
+                                 sticky
 0x2009 ``REFUSED_HI``     W1C    likewise, channels 32 to 63
 0x200A ``DROPPED0``       RO     blocks dropped by engine 0
 0x200B ``DROPPED1``       RO     blocks dropped by engine 1

@@ -259,18 +259,21 @@ Channel scheduler
 
 Each engine serves its enabled channels in turns. A channel's backlog is ``W - block``.
 A turn goes to the channel with the oldest next block among those with at least 32
-blocks of backlog, the lower channel number first on a tie. It ends after 128 blocks or
-when the backlog is empty. A channel that follows itself continues its turn with no
-save or load.
+blocks of backlog, the lower channel number first on a tie. A backlog of more than 768
+blocks counts as 768 in this order, because such a block has been overwritten anyway. A
+turn ends after 128 blocks or when the backlog is empty. A channel that follows itself
+continues its turn with no save or load.
 
 The engine checks each block that it issues against the write counter. A block with a
 backlog of more than 512 has been overwritten. It is dropped: the engine steps over it
 as if every lane were masked, counts it, and flags the channel's next dump.
 
 Enabling a channel is refused, and flagged, when its ``block`` has a backlog of more
-than 384 blocks (150 us), read as a signed 32-bit number. The limit lets 32 channels of
-one engine, enabled together at the oldest legal start, all begin before their first
-block is overwritten. A start block that is not yet written simply waits.
+than 384 blocks (150 us) or of less than -1,000 blocks (391 us ahead), read as a signed
+32-bit number. The upper limit lets 32 channels of one engine, enabled together at the
+oldest legal start, all begin before their first block is overwritten. The lower limit
+keeps the scheduler's table of next blocks at 11 bits. A start block that is not yet
+written simply waits.
 
 Enable, park and idle
 ---------------------

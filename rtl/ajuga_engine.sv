@@ -61,7 +61,8 @@ module ajuga_engine
 
   // scheduler to NCO
   logic [31:0] parking;
-  logic [31:0] dropped_clear;
+  logic        dropped_clear;
+  logic [4:0]  dropped_clear_channel;
   logic        next_locked;
   logic        next_ready;
   logic        next_free;
@@ -119,6 +120,8 @@ module ajuga_engine
   logic               header_ready;
   logic [31:0]        header_theta;
   logic [31:0]        header_frac;
+  logic [31:0]        header_index;
+  logic [15:0]        header_k;
   logic [1:0]         credits;
 
   // windows
@@ -168,6 +171,7 @@ module ajuga_engine
     .refused             (refused),
     .parking             (parking),
     .dropped_clear       (dropped_clear),
+    .dropped_clear_channel (dropped_clear_channel),
     .st_req              (st_req),
     .st_write            (st_write),
     .st_addr             (st_addr),
@@ -285,6 +289,8 @@ module ajuga_engine
     .header_ready        (header_ready),
     .header_theta        (header_theta),
     .header_frac         (header_frac),
+    .header_index        (header_index),
+    .header_k            (header_k),
     .loop_pop            (loop_pop),
     .credits             (credits)
   );
@@ -400,7 +406,6 @@ module ajuga_engine
     .frac           (frac),
     .rate           (rate),
     .sper           (sper),
-    .k              (k),
     .block          (block),
     .wrap_lane      (wrap_lane),
     .rate_multiple  (rate_multiple),
@@ -408,11 +413,14 @@ module ajuga_engine
     .header_ready   (header_ready),
     .header_theta   (header_theta),
     .header_frac    (header_frac),
+    .header_index   (header_index),
+    .header_k       (header_k),
     .pilot_bits     (pilot_bits),
     .data_bits      (data_bits),
     .overlay_bits   (overlay_bits),
     .symbol_bits    (symbol_bits),
     .dropped_clear  (dropped_clear),
+    .dropped_clear_channel (dropped_clear_channel),
     .slot_free      (slot_free),
     .slot_wrap_lane (slot_wrap_lane),
     .stage_busy     (stage_busy),

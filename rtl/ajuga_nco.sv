@@ -72,6 +72,8 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   output logic               header_ready,
   output logic [31:0]        header_theta,
   output logic [31:0]        header_frac,
+  output logic [31:0]        header_index,
+  output logic [15:0]        header_k,
   // loop credits
   input  logic               loop_pop,
   output logic [1:0]         credits
@@ -79,15 +81,18 @@ module ajuga_nco #(parameter int ENGINE = 0) (
 
   import ajuga_pkg::*;
 
-  localparam logic [1:0] MODE_RUN = 2'd0;
-  localparam logic [1:0] MODE_LANE = 2'd1;
-  localparam logic [1:0] MODE_BOUNDARY = 2'd2;
-  localparam logic [1:0] MODE_VIRTUAL = 2'd3;
+  localparam logic [2:0] MODE_RUN = 3'd0;
+  localparam logic [2:0] MODE_LANE = 3'd1;
+  localparam logic [2:0] MODE_MULTIPLE = 3'd2;
+  localparam logic [2:0] MODE_BOUNDARY = 3'd3;
+  localparam logic [2:0] MODE_RATE = 3'd4;
+  localparam logic [2:0] MODE_VIRTUAL = 3'd5;
   localparam logic [1:0] KIND_NORMAL = 2'd0;
   localparam logic [1:0] KIND_FIRST = 2'd1;
   localparam logic [1:0] KIND_SECOND = 2'd2;
   localparam logic signed [44:0] PERIOD = 45'sd2046 <<< 32;
   localparam logic [0:0] ENGINE_BIT = 1'(ENGINE);
+  localparam int BACKLOG_CAP = 768;
 
   // running channel
   logic        s0_valid;
@@ -103,7 +108,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   logic [5:0]  slen;
   logic        first_boundary;
   logic        virtual_state;
-  logic [1:0]  mode;
+  logic [2:0]  mode;
   logic [7:0]  turn_count;
   logic        discard_pending;
   logic        last_discard;
@@ -125,6 +130,11 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   assign boundary = wrap & ~virtual_state & ({1'b0, iper} + 7'd1 == {1'b0, len});
 
   // boundary and virtual start states
+  // The lane multiples of the rates are registered a cycle ahead of their use to keep the mux
+  // out of the wide phase sums.
+  logic [33:0]        lane_rate_pick;
+  logic [31:0]        lane_omega_pick;
+  logic [33:0]        lane_rate_held;
   logic [36:0]        lane_rate;
   logic [31:0]        lane_omega;
   logic signed [43:0] boundary_phase;
@@ -132,8 +142,17 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   logic [31:0]        boundary_theta;
   logic [31:0]        virtual_theta;
 
-  assign lane_rate = {3'd0, wrap_lane[4] ? rate_multiple[16] : rate_multiple[wrap_lane[3:0]]};
-  assign lane_omega = wrap_lane[4] ? omega_multiple[16] : omega_multiple[wrap_lane[3:0]];
+  assign lane_rate_pick = wrap_lane[4] ? rate_multiple[16] : rate_multiple[wrap_lane[3:0]];
+  assign lane_omega_pick = wrap_lane[4] ? omega_multiple[16] : omega_multiple[wrap_lane[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (mode == MODE_MULTIPLE || mode == MODE_RATE) begin
+      lane_rate_held <= lane_rate_pick;
+      lane_omega <= lane_omega_pick;
+    end
+  end
+
+  assign lane_rate = {3'd0, lane_rate_held};
   assign boundary_phase = 44'($signed({phase[43], phase}) + $signed({8'd0, lane_rate}) - PERIOD);
   assign virtual_phase = 44'($signed({phase[43], phase}) - $signed({8'd0, lane_rate}));
   assign boundary_theta = theta + lane_omega;
@@ -154,6 +173,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   // turn state
   logic [31:0] backlog;
   logic [15:0] backlog_short;
+  logic [15:0] next_short;
   logic        available;
   logic        self_eligible;
   logic        self_first;
@@ -164,19 +184,28 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   logic        rates_ok;
 
   assign backlog = wcount - block;
-  assign backlog_short = ($signed(backlog) > 32'sd32767) ? 16'h7FFF : backlog[15:0];
+  assign backlog_short = ($signed(backlog) > 32'(BACKLOG_CAP)) ? 16'(BACKLOG_CAP) : backlog[15:0];
+  assign next_short = ($signed(next_age) > 16'(BACKLOG_CAP)) ? 16'(BACKLOG_CAP) : next_age;
   assign available = $signed(backlog) > 32'sd0;
   assign park_run = parking[s0_channel];
   assign self_eligible = ~park_run & ($signed(backlog) >= 32'sd32);
   assign self_first = self_eligible & (~next_locked
-                      | ($signed(backlog_short) > $signed(next_age))
-                      | ((backlog_short == next_age) & (s0_channel < next_channel)));
+                      | ($signed(backlog_short) > $signed(next_short))
+                      | ((backlog_short == next_short) & (s0_channel < next_channel)));
   assign need_minus = chip < 12'sd2;
   assign need_plus = chip >= 12'sd2040;
   assign windows_ok = pilot_ready & data_ready & overlay_valid[1] & symbol_valid[1]
                       & (~need_minus | (overlay_valid[0] & symbol_valid[0]))
                       & (~need_plus | (overlay_valid[2] & symbol_valid[2]));
   assign rates_ok = first_boundary | (tag == k + 16'd1);
+
+  // the turn end is settled for a cycle, so the order against the next channel comes from a flop
+  logic turn_end;
+  logic turn_settled;
+  logic self_first_held;
+
+  assign turn_end = (mode == MODE_RUN) & s0_valid & ~virtual_state & ~park_run
+                    & ((turn_count == 8'(TURN_MAX_BLOCKS)) | ~available);
 
   // decide this cycle's action
   logic do_step;
@@ -219,11 +248,22 @@ module ajuga_nco #(parameter int ENGINE = 0) (
             do_first = 1'b1;
           end
         end
-      end else if (self_first) begin
+      end else if (!turn_settled) begin
+      end else if (self_first_held) begin
         do_new_turn = 1'b1;
       end else begin
         do_switch = next_ready;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_settled <= 1'b0;
+      self_first_held <= 1'b0;
+    end else begin
+      turn_settled <= turn_end & ~do_new_turn & ~do_switch;
+      self_first_held <= self_first;
     end
   end
 
@@ -291,11 +331,17 @@ module ajuga_nco #(parameter int ENGINE = 0) (
       end
       if (mode == MODE_LANE) begin
         wrap_lane <= slot_wrap_lane;
+        mode <= MODE_MULTIPLE;
+      end
+      if (mode == MODE_MULTIPLE) begin
         mode <= MODE_BOUNDARY;
       end
       if (mode == MODE_BOUNDARY) begin
         first_boundary <= 1'b0;
         header_ready <= 1'b1;
+        mode <= MODE_RATE;
+      end
+      if (mode == MODE_RATE) begin
         mode <= MODE_VIRTUAL;
       end
       if (mode == MODE_VIRTUAL) begin
@@ -345,6 +391,8 @@ module ajuga_nco #(parameter int ENGINE = 0) (
       run_sat <= '0;
       header_theta <= '0;
       header_frac <= '0;
+      header_index <= '0;
+      header_k <= '0;
     end else begin
       if (forward_hit && fwd_addr[2:0] == 3'd4) begin
         nomega <= forward_word4[31:0];
@@ -387,6 +435,8 @@ module ajuga_nco #(parameter int ENGINE = 0) (
         end
         header_theta <= boundary_theta;
         header_frac <= boundary_phase[31:0];
+        header_index <= {block[27:0], 4'd0} + {27'd0, wrap_lane};
+        header_k <= k;
       end
       if (mode == MODE_VIRTUAL) begin
         theta <= virtual_theta;
@@ -416,48 +466,31 @@ module ajuga_nco #(parameter int ENGINE = 0) (
     end
   end
 
-  // odd multiples of the rates, kept for the replica positions, the carrier and the boundary
-  logic        load_rates;
-  logic [31:0] rate_in;
-  logic [31:0] omega_in;
+  // odd multiples of the rates, for the replica positions, the carrier and the boundary
   logic [33:0] rate_odd [8];
   logic [31:0] omega_odd [8];
-  logic [33:0] rate_new [8];
-  logic [31:0] omega_new [8];
-
-  // the source is chosen by the mode alone, so the multiples do not wait for the turn decision
-  assign load_rates = do_switch | ((mode == MODE_BOUNDARY) & ~first_boundary);
-  assign rate_in = (mode == MODE_BOUNDARY) ? nrate : next_word1[63:32];
-  assign omega_in = (mode == MODE_BOUNDARY) ? nomega : next_word0[63:32];
 
   always_comb begin
     logic [33:0] r;
     logic [31:0] o;
-    r = {2'd0, rate_in};
-    o = omega_in;
-    rate_new[0] = r;
-    rate_new[1] = (r << 1) + r;
-    rate_new[2] = (r << 2) + r;
-    rate_new[3] = (r << 3) - r;
-    rate_new[4] = (r << 3) + r;
-    rate_new[5] = (r << 3) + rate_new[1];
-    rate_new[6] = (r << 4) - rate_new[1];
-    rate_new[7] = (r << 4) - r;
-    omega_new[0] = o;
-    omega_new[1] = (o << 1) + o;
-    omega_new[2] = (o << 2) + o;
-    omega_new[3] = (o << 3) - o;
-    omega_new[4] = (o << 3) + o;
-    omega_new[5] = (o << 3) + omega_new[1];
-    omega_new[6] = (o << 4) - omega_new[1];
-    omega_new[7] = (o << 4) - o;
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_rates) begin
-      rate_odd <= rate_new;
-      omega_odd <= omega_new;
-    end
+    r = {2'd0, rate};
+    o = omega;
+    rate_odd[0] = r;
+    rate_odd[1] = (r << 1) + r;
+    rate_odd[2] = (r << 2) + r;
+    rate_odd[3] = (r << 3) - r;
+    rate_odd[4] = (r << 3) + r;
+    rate_odd[5] = (r << 3) + (r << 1) + r;
+    rate_odd[6] = (r << 4) - (r << 1) - r;
+    rate_odd[7] = (r << 4) - r;
+    omega_odd[0] = o;
+    omega_odd[1] = (o << 1) + o;
+    omega_odd[2] = (o << 2) + o;
+    omega_odd[3] = (o << 3) - o;
+    omega_odd[4] = (o << 3) + o;
+    omega_odd[5] = (o << 3) + (o << 1) + o;
+    omega_odd[6] = (o << 4) - (o << 1) - o;
+    omega_odd[7] = (o << 4) - o;
   end
 
   // multiple b is an odd multiple shifted left

@@ -16,7 +16,6 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   input  logic [31:0]        frac,
   input  logic [31:0]        rate,
   input  logic [2:0]         sper,
-  input  logic [15:0]        k,
   input  logic [31:0]        block,
   input  logic [4:0]         wrap_lane,
   input  logic [16:0][33:0]  rate_multiple,
@@ -24,11 +23,14 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   input  logic               header_ready,
   input  logic [31:0]        header_theta,
   input  logic [31:0]        header_frac,
+  input  logic [31:0]        header_index,
+  input  logic [15:0]        header_k,
   input  logic [8:0]         pilot_bits,
   input  logic [8:0]         data_bits,
   input  logic [2:0]         overlay_bits,
   input  logic [2:0]         symbol_bits,
-  input  logic [31:0]        dropped_clear,
+  input  logic               dropped_clear,
+  input  logic [4:0]         dropped_clear_channel,
   output logic               slot_free,
   output logic [4:0]         slot_wrap_lane,
   output logic               stage_busy,
@@ -93,7 +95,6 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   logic [1:0]        s1_kind;
   logic [4:0]        s1_channel;
   logic [31:0]       s1_block;
-  logic [15:0]       s1_k;
   logic              s1_switch;
   logic              s1_discard;
   logic [4:0]        s1_lane;
@@ -136,7 +137,6 @@ module ajuga_replica #(parameter int ENGINE = 0) (
     if (issue) begin
       s1_channel <= issue_channel;
       s1_block <= block;
-      s1_k <= k;
       s1_lane <= wrap_lane;
       s1_offset <= offset;
       s1_above <= above;
@@ -206,10 +206,8 @@ module ajuga_replica #(parameter int ENGINE = 0) (
       end else if (s1_go && drop) begin
         dropped[s1_channel] <= 1'b1;
       end
-      for (int c = 0; c < CHANNELS_PER_ENGINE; c++) begin
-        if (dropped_clear[c]) begin
-          dropped[c] <= 1'b0;
-        end
+      if (dropped_clear) begin
+        dropped[dropped_clear_channel] <= 1'b0;
       end
     end
   end
@@ -233,11 +231,12 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   end
 
   // dump header
-  logic [63:0] header_beat0;
-  logic [31:0] sample_index;
+  // The boundary fields stay in the NCO's registers until the slot has gone, so only the
+  // dropped flag is held here.
+  logic slot_dropped;
 
-  assign sample_index = {s1_block[27:0], 4'd0} + 32'(mask_lane);
-  assign header_beat0 = {sample_index, s1_k, 6'd0, 1'b0, header_dropped, 2'd0, ENGINE_BIT, s1_channel};
+  assign slot_header = {header_frac, header_theta, header_index, header_k, 6'd0, 1'b0, slot_dropped, 2'd0,
+                        ENGINE_BIT, slot_channel};
 
   // slot stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -268,7 +267,7 @@ module ajuga_replica #(parameter int ENGINE = 0) (
       smp_rd_addr <= s1_block[8:0];
     end
     if (s1_go && s1_kind == KIND_FIRST) begin
-      slot_header <= {header_frac, header_theta, header_beat0};
+      slot_dropped <= header_dropped;
     end
   end
 

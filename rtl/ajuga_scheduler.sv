@@ -12,7 +12,8 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   output logic [31:0] active,
   output logic [31:0] refused,
   output logic [31:0] parking,
-  output logic [31:0] dropped_clear,
+  output logic        dropped_clear,
+  output logic [4:0]  dropped_clear_channel,
   // state controller
   output logic        st_req,
   output logic        st_write,
@@ -82,11 +83,13 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   localparam logic [1:0] REQUEST_READ = 2'd1;
   localparam logic [1:0] REQUEST_GAP = 2'd2;
   localparam int PREFETCH_READS = 7;
+  localparam int TABLE_W = 11;
+  localparam int START_LEAD_LIMIT = 1000;
+  localparam int BACKLOG_CAP = 768;
 
-  // channel tables; the next block is kept modulo 2^16 for the backlog order
+  // channel tables
   logic [31:0] first_turn;
   logic [31:0] first_boundary;
-  logic [15:0] block_table [CHANNELS_PER_ENGINE];
 
   // the next copy holds a prefetched channel or the words of a leaving one
   logic [1:0]  next_state;
@@ -144,10 +147,22 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   logic [31:0] start_age;
   logic        start_taken;
   logic [31:0] settle;
+  logic        enable_pulse;
+  logic        park_pulse;
+  logic        refused_pulse;
+  logic [31:0] request_decode;
+
+  // the pulses name the request channel, which holds through the gap state
+  assign request_decode = 32'd1 << request_channel;
+  assign enable_take = enable_pulse ? request_decode : 32'd0;
+  assign park_take = park_pulse ? request_decode : 32'd0;
+  assign refused = refused_pulse ? request_decode : 32'd0;
+  assign dropped_clear_channel = request_channel;
 
   assign start_block = st_rdata[31:0];
   assign start_age = wcount - start_block;
-  assign start_taken = (request_state == REQUEST_READ) & enable_data & ($signed(start_age) <= 32'(START_AGE_LIMIT));
+  assign start_taken = (request_state == REQUEST_READ) & enable_data & ($signed(start_age) <= 32'(START_AGE_LIMIT))
+                       & ($signed(start_age) >= -32'(START_LEAD_LIMIT));
   assign settle = parking & active & ~run_mask & ~next_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,25 +170,25 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       request_state <= REQUEST_IDLE;
       request_channel <= '0;
       enable_read_wanted <= 1'b0;
-      enable_take <= '0;
-      park_take <= '0;
-      refused <= '0;
-      dropped_clear <= '0;
+      enable_pulse <= 1'b0;
+      park_pulse <= 1'b0;
+      refused_pulse <= 1'b0;
+      dropped_clear <= 1'b0;
       active <= '0;
       parking <= '0;
       first_turn <= '0;
       first_boundary <= '0;
     end else begin
-      enable_take <= '0;
-      park_take <= '0;
-      refused <= '0;
-      dropped_clear <= '0;
+      enable_pulse <= 1'b0;
+      park_pulse <= 1'b0;
+      refused_pulse <= 1'b0;
+      dropped_clear <= 1'b0;
       active <= active & ~settle;
       parking <= parking & ~settle;
       case (request_state)
         REQUEST_IDLE: begin
           if (|enable_req) begin
-            enable_take[enable_channel] <= 1'b1;
+            enable_pulse <= 1'b1;
             request_channel <= enable_channel;
             if (active[enable_channel]) begin
               request_state <= REQUEST_GAP;
@@ -182,7 +197,8 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
               request_state <= REQUEST_READ;
             end
           end else if (|park_req) begin
-            park_take[park_channel] <= 1'b1;
+            park_pulse <= 1'b1;
+            request_channel <= park_channel;
             if (active[park_channel] && !parking[park_channel]) begin
               parking[park_channel] <= 1'b1;
             end
@@ -195,9 +211,9 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
               active[request_channel] <= 1'b1;
               first_turn[request_channel] <= 1'b1;
               first_boundary[request_channel] <= 1'b1;
-              dropped_clear[request_channel] <= 1'b1;
+              dropped_clear <= 1'b1;
             end else begin
-              refused[request_channel] <= 1'b1;
+              refused_pulse <= 1'b1;
             end
             request_state <= REQUEST_GAP;
           end
@@ -218,28 +234,62 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
     end
   end
 
-  // block table
-  always_ff @(posedge clk) begin
-    if (start_taken) begin
-      block_table[request_channel] <= start_block[15:0];
+  // block table, turned by four entries a cycle so that the scan reads fixed entries
+  // Entry e holds the low bits of the next block of channel e + 4 * turn_group (modulo 32).
+  // The scan pulls a backlog above BACKLOG_CAP back to the cap as the entry passes, so that
+  // backlogs stay within the table width.
+  logic [2:0]  turn_group;
+  logic [2:0]  turn_group_next;
+  logic [TABLE_W-1:0] block_table [CHANNELS_PER_ENGINE];
+  logic [3:0]  cap_write;
+  logic [TABLE_W-1:0] cap_block;
+  logic        leave;
+  logic [4:0]  start_entry;
+  logic [4:0]  leave_entry;
+
+  assign turn_group_next = turn_group + 3'd1;
+  assign leave = (switch_take & run_valid) | release_take;
+  assign start_entry = request_channel - {turn_group_next, 2'd0};
+  assign leave_entry = out_channel - {turn_group_next, 2'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_group <= '0;
+    end else begin
+      turn_group <= turn_group_next;
     end
-    if ((switch_take && run_valid) || release_take) begin
-      block_table[out_channel] <= out_word3[15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CHANNELS_PER_ENGINE; e++) begin
+      block_table[e] <= block_table[(e + 4) % CHANNELS_PER_ENGINE];
+      if (e >= CHANNELS_PER_ENGINE - 4 && cap_write[e % 4]) begin
+        block_table[e] <= cap_block;
+      end
+      if (start_taken && start_entry == 5'(e)) begin
+        block_table[e] <= start_block[TABLE_W-1:0];
+      end
+      if (leave && leave_entry == 5'(e)) begin
+        block_table[e] <= out_word3[TABLE_W-1:0];
+      end
     end
   end
 
   // scan four channels a cycle for the oldest block with a backlog of 32 or more
-  logic [2:0]  scan_group;
-  logic [15:0] scan_wcount;
+  // A scan starts at any group, so a tie goes to the lower channel by an explicit compare.
+  logic [2:0]  scan_count;
+  logic        scan_restart;
+  logic [TABLE_W-1:0] scan_wcount;
   logic        best_valid;
   logic [4:0]  best_channel;
-  logic [15:0] best_backlog;
+  logic [TABLE_W-1:0] best_backlog;
   logic        sweep_valid;
   logic [4:0]  sweep_channel;
-  logic [15:0] sweep_backlog;
+  logic [TABLE_W-1:0] sweep_backlog;
   logic [31:0] candidates;
 
   assign candidates = active & ~parking & ~run_mask & ~next_mask;
+  assign cap_block = scan_wcount - TABLE_W'(BACKLOG_CAP);
 
   always_comb begin
     sweep_valid = best_valid;
@@ -247,10 +297,16 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
     sweep_backlog = best_backlog;
     for (int g = 0; g < 4; g++) begin
       logic [4:0]  channel;
-      logic [15:0] age;
-      channel = {scan_group, 2'(g)};
-      age = scan_wcount - block_table[channel];
-      if (candidates[channel] && $signed(age) >= 16'sd32 && (!sweep_valid || $signed(age) > $signed(sweep_backlog))) begin
+      logic [TABLE_W-1:0] age;
+      logic        older;
+      channel = {turn_group, 2'(g)};
+      age = scan_wcount - block_table[g];
+      cap_write[g] = $signed(age) > $signed(TABLE_W'(BACKLOG_CAP));
+      if (cap_write[g]) begin
+        age = TABLE_W'(BACKLOG_CAP);
+      end
+      older = ($signed(age) > $signed(sweep_backlog)) | ((age == sweep_backlog) & (channel < sweep_channel));
+      if (candidates[channel] && $signed(age) >= $signed(TABLE_W'(32)) && (!sweep_valid || older)) begin
         sweep_valid = 1'b1;
         sweep_channel = channel;
         sweep_backlog = age;
@@ -258,26 +314,32 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
     end
   end
 
+  // no lock while the running channel parks, because its release takes the next copy
   logic lock;
+  logic [TABLE_W-1:0] lock_block;
 
-  assign lock = (scan_group == 3'd7) & sweep_valid & next_free & ~release_take & ~switch_take
+  assign lock_block = scan_wcount - sweep_backlog;
+
+  assign lock = (scan_count == 3'd7) & sweep_valid & next_free & ~(run_valid & parking[run_channel])
                 & candidates[sweep_channel];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_group <= '0;
+      scan_count <= '0;
+      scan_restart <= 1'b0;
       scan_wcount <= '0;
       best_valid <= 1'b0;
       best_channel <= '0;
       best_backlog <= '0;
     end else begin
-      scan_group <= scan_group + 3'd1;
+      scan_count <= scan_count + 3'd1;
+      scan_restart <= switch_take | release_take;
       best_valid <= sweep_valid;
       best_channel <= sweep_channel;
       best_backlog <= sweep_backlog;
-      if (scan_group == 3'd7 || switch_take || release_take) begin
-        scan_group <= '0;
-        scan_wcount <= wcount[15:0];
+      if (scan_count == 3'd7 || scan_restart) begin
+        scan_count <= '0;
+        scan_wcount <= wcount[TABLE_W-1:0];
         best_valid <= 1'b0;
       end
     end
@@ -302,10 +364,8 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   logic        next_forward;
   logic [63:0] forward_word5;
   logic [63:0] forward_word7;
-  logic        leave;
   logic        writeback_done;
 
-  assign leave = (switch_take & run_valid) | release_take;
   assign writeback_done = writeback & st_req & st_gnt & st_write & (write_sent == 3'd4);
   assign next_forward = fwd_valid & next_locked & (fwd_addr[8:3] == {ENGINE_BIT, next_channel});
   assign next_word0 = next_word0_held;
@@ -425,7 +485,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       endcase
     end
     if (lock) begin
-      next_block <= {16'd0, block_table[sweep_channel]};
+      next_block <= wcount - 32'(signed'(wcount[TABLE_W-1:0] - lock_block));
     end
     if (leave) begin
       next_word0_held <= out_word0;
@@ -462,6 +522,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   logic [63:0] writeback_data;
 
   assign request_free = ~st_req | st_gnt;
+  assign st_wmask = ENGINE_MASK[st_addr[2:0]];
 
   always_comb begin
     case (read_sent)
@@ -487,7 +548,6 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       st_write <= 1'b0;
       st_addr <= '0;
       st_wdata <= '0;
-      st_wmask <= '0;
       enable_op <= 1'b0;
       write_sent <= '0;
       read_sent <= '0;
@@ -513,7 +573,6 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
           st_write <= 1'b1;
           st_addr <= {ENGINE_BIT, next_channel, write_sent};
           st_wdata <= writeback_data;
-          st_wmask <= ENGINE_MASK[write_sent];
           write_sent <= write_sent + 3'd1;
         end else if (enable_read_wanted && !(st_req && enable_op)) begin
           st_req <= 1'b1;
