@@ -34,8 +34,13 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/read_capture.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/read_capture_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/restore_blockages.tcl
 
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree's leaves too.

@@ -9,7 +9,11 @@ read_def $::env(LAYOUT_DEF)
 # Draw the views inside the viewer, which alone can change what is shown
 proc save_views {folder} {
     set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-    set resolution [expr {$height / 1000.0}]
+    set pixels 1000
+    if {[info exists ::env(PICTURE_PIXELS)]} {
+        set pixels $::env(PICTURE_PIXELS)
+    }
+    set resolution [expr {$height / double($pixels)}]
     gui::fit
 
     # Show cells, macros, blockages and the grid's upper layers

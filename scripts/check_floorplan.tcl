@@ -177,7 +177,7 @@ set scan_flops {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $name]} { lappend scan_flops $inst; continue }
-    if {[regexp {^sg13g2_(df|dl)} $name]} { lappend plain [$inst getName] }
+    if {[regexp {^sg13g2_(df|dl[hl])} $name]} { lappend plain [$inst getName] }
 }
 check scan_swap [expr {![llength $plain] && [llength $scan_flops]}] \
     "[llength $scan_flops] scan flops, [llength $plain] plain flops or latches [lrange $plain 0 4]"
