@@ -92,6 +92,7 @@ module ajuga_csr
 
   typedef enum logic [2:0] {
     IDLE,
+    SETUP,
     MEMORY,
     READ,
     ACK,
@@ -224,16 +225,26 @@ module ajuga_csr
       case (state)
         IDLE: begin
           if (serve) begin
-            if (is_code) begin
-              code_req[cross_addr[11:10]] <= 1'b1;
-              state <= MEMORY;
-            end else if (is_state && !refuse_write) begin
-              st_req <= 1'b1;
-              state <= MEMORY;
+            if (is_code || (is_state && !refuse_write)) begin
+              state <= SETUP;
             end else begin
               cross_ack_tag <= cross_tag;
               state <= ACK;
             end
+          end
+        end
+        // request the memory a cycle after the access is held
+        // The held address, data and mask reach the memories' pins across the die, and are timed
+        // over two cycles to them.
+        SETUP: begin
+          if (!port_ready) begin
+            state <= IDLE;
+          end else if (target_state) begin
+            st_req <= 1'b1;
+            state <= MEMORY;
+          end else begin
+            code_req[target_memory] <= 1'b1;
+            state <= MEMORY;
           end
         end
         MEMORY: begin
@@ -282,6 +293,11 @@ module ajuga_csr
       write_data <= cross_wdata;
     end
   end
+
+  // check that the held access is one cycle old when a memory is requested
+  // The constraints time the held registers to the memories' pins over two cycles.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((st_req && !$past(st_req)) || (|code_req && !$past(|code_req))) || !$past(serve));
 
   assign half_mask = half ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
 
