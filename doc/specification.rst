@@ -410,6 +410,11 @@ between ``clk`` and ``port_clk`` passes a two-stage synchronizer or a holding re
 that a synchronized level qualifies, and is bounded by a maximum delay of 8 ns, one core
 period, so that a qualified word is stable before its qualifier arrives.
 
+The core side of the register port holds the address, data, write flag and mask of a
+memory access one cycle before it requests the memory, and keeps them until the access
+ends. These holding registers reach five memories across the die, so they are timed to
+the memory pins over two cycles. An assertion in the RTL checks the order.
+
 Each engine and the loop processor has a root clock gate next to the clock root at the
 die center. ``scan_en`` opens every clock gate through its test enable. The sample
 buffers, the register port, the state controller, the code memory arbiter and the dump
