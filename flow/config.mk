@@ -10,6 +10,8 @@ export PLATFORM = ihp-sg13g2
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/ajuga_trk/synth/ajuga_trk.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+# The flow unsets SDC_FILE in later steps, and the scan swap reads the constraints again.
+export PROJECT_SDC = $(SDC_FILE)
 
 # Corners
 export CORNERS = slow fast
@@ -40,7 +42,6 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/read_capture_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/legalize.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/restore_blockages.tcl
 
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree's leaves too.

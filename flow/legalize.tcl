@@ -17,17 +17,3 @@ foreach region [$block getRegions] {
     }
 }
 puts "legalize: released $released repair cells from the capture regions"
-
-# Lift the density limits for legalization
-# The legalizer holds these limits strictly, while global placement and repair fill the channels and
-# the gaps a little past them, and it pushed thousands of cells out by up to 500 um. The limits have
-# shaped the global placement, so they are lifted here and put back once the cells are legal.
-set ::lifted_blockages {}
-foreach blockage [$block getBlockages] {
-    set density [$blockage getMaxDensity]
-    if {$density == 0} continue
-    set box [$blockage getBBox]
-    lappend ::lifted_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $density]
-    odb::dbBlockage_destroy $blockage
-}
-puts "legalize: lifted [llength $::lifted_blockages] density-limited blockages"

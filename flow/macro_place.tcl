@@ -24,8 +24,6 @@ set channel 80.0
 set gap 140.0
 set spacing 9.6
 set end_clearance 19.2
-set channel_density 40
-set gap_density 40
 
 # Find the SRAMs by their wrapper instances
 set srams {}
@@ -84,11 +82,14 @@ foreach {row orient names} $rows {
     dict set row_span $row [list [lindex $places 0] [expr {[lindex $places end] + $width}]]
 
     # Keep the gap open for the north-south trunks
-    create_blockage -region [list $gap_x0 $y $gap_x1 [expr {$y + $height}]] -max_density $gap_density
+    # The detailed placer treats a density-limited blockage as a full one, so the gap is kept
+    # free of cells from the start rather than emptied by the legalizer.
+    create_blockage -region [list $gap_x0 $y $gap_x1 [expr {$y + $height}]]
 }
 
-# Thin the channels between edge and inner rows
-# Read-data flops belong at the pins there, but a full channel would jam the readers' wiring.
+# Keep the channels between edge and inner rows for wiring
+# Read-data flops belong at the pins there and get regions of their own. Any other cell would jam
+# the readers' wiring, and the detailed placer treats a density limit as a full blockage anyway.
 foreach {edge inner} {north_edge north_inner south_edge south_inner} {
     lassign [dict get $row_span $edge] x0 x1
     lassign [dict get $row_span $inner] inner_x0 inner_x1
@@ -101,7 +102,7 @@ foreach {edge inner} {north_edge north_inner south_edge south_inner} {
         set y0 [expr {$core_y0 + $height}]
         set y1 [dict get $row_y south_inner]
     }
-    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $channel_density
+    create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 
 # Put the root clock gates at the die's center

@@ -93,13 +93,9 @@ foreach macro [$block getInsts] {
 }
 if {$captured == 0} { error "read capture: no flop found behind an SRAM's read data" }
 
-# Lift the channels' density limit over the boxes
-# A region under a blockage with a density limit gets less room than its box, and the placer then
-# packs it past the target density. Each such blockage keeps its limit only above and below the
-# boxes that it crosses.
+# Open the channel blockages over the boxes
+# Each blockage stays only above and below the boxes that it crosses.
 foreach blockage [$block getBlockages] {
-    set density [$blockage getMaxDensity]
-    if {$density == 0} continue
     set area [$blockage getBBox]
     set cut {}
     foreach box $boxes {
@@ -115,8 +111,8 @@ foreach blockage [$block getBlockages] {
     foreach piece $pieces {
         lassign $piece y0 y1
         if {$y1 <= $y0} continue
-        create_blockage -region [list $x0 [expr {$y0 / double($dbu)}] $x1 [expr {$y1 / double($dbu)}]] -max_density $density
+        create_blockage -region [list $x0 [expr {$y0 / double($dbu)}] $x1 [expr {$y1 / double($dbu)}]]
     }
-    puts [format "read capture: channel limit lifted from %.1f to %.1f um" \
+    puts [format "read capture: channel blockage opened from %.1f to %.1f um" \
         [expr {[lindex $cut 0] / double($dbu)}] [expr {[lindex $cut 1] / double($dbu)}]]
 }

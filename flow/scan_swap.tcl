@@ -74,3 +74,9 @@ foreach inst [$block getInsts] {
     }
 }
 if {$left} { error "scan: $left sequential cells have no scan twin" }
+
+# Read the constraints again
+# The swap replaces each flop by a new instance of the same name, and exceptions that name flops
+# lose them with the old instances, so the flow's constraints are read once more.
+read_sdc $::env(PROJECT_SDC)
+puts "scan: constraints read again"
