@@ -8,17 +8,17 @@ every cycle, without the enable mux that the 6.42 ns read had no room for (commi
 result of the oldest-block search in the same cycle (commit 237e3f6). The run is the
 placement of ``make ci`` on commit 237e3f6, with 8 threads.
 
-=========================== ============ ============
-Figure                      Run 01       Run 02
-=========================== ============ ============
-Synthesized cells           195,028      185,414
-Flops                       25,368       24,812
-Placed cells                216,943      206,996
-Cell area (mm2)             3.381        3.261
-Setup WNS, slow (ns)        -1.617       -1.171
-Setup TNS, slow (ns)        -773.4       -27.3
-Hold WNS, slow / fast (ns)  -0.648/-0.268 -0.642/-0.265
-=========================== ============ ============
+========================== =============== ===============
+Figure                     Run 01          Run 02
+========================== =============== ===============
+Synthesized cells          195,028         185,414
+Flops                      25,368          24,812
+Placed cells               216,943         206,996
+Cell area (mm2)            3.381           3.261
+Setup WNS, slow (ns)       -1.617          -1.171
+Setup TNS, slow (ns)       -773.4          -27.3
+Hold WNS, slow / fast (ns) -0.648 / -0.268 -0.642 / -0.265
+========================== =============== ===============
 
 The worst paths now are::
 

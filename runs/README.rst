@@ -41,6 +41,61 @@ corner with ideal clocks until the clock tree is built. Area is the cell area as
      - 206,996
      - 3.261
      - 8.92
+   * - 03
+     - 533f136
+     - placement
+     - +0.179
+     - 0
+     - -0.601
+     - not routed
+     - not routed
+     - about 207,000
+     - 3.27
+     - 8.92
+   * - 04
+     - e421a8e
+     - placement, illegal
+     - +0.241
+     - 0
+     - -0.609
+     - not routed
+     - not routed
+     - 196,062
+     - 3.081
+     - 8.39
+   * - 05
+     - 959eb2f (blockages only)
+     - placement
+     - -3.345
+     - -112.6
+     - -0.635
+     - not routed
+     - not routed
+     - 195,815
+     - 3.067
+     - 8.39
+   * - 06
+     - 959eb2f (no re-read)
+     - placement
+     - -1.180
+     - -21.9
+     - -0.595
+     - not routed
+     - not routed
+     - 196,914
+     - 3.080
+     - 8.39
+   * - 07
+     - 959eb2f
+     - placement
+     - -0.465
+     - -8.2
+     - -0.637
+     - not routed
+     - not routed
+     - 196,936
+     - 3.082
+     - 8.39
 
 Records
 -------
@@ -48,3 +103,6 @@ Records
 * ``01_trial_synthesis.rst``: the first synthesis at full size, its cell and area
   inventory, and the outline that it gives.
 * ``02_scheduler_paths.rst``: the placement after the SRAM capture and scheduler changes.
+* ``03_capture_and_repair.rst``: read capture at the pins and setup repair at placement.
+* ``04_blockages_and_port_paths.rst``: the illegal placement, full blockages, and the
+  register port's paths to the memories.
