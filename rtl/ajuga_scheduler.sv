@@ -130,6 +130,9 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   logic       tag1_valid;
   logic       tag1_enable;
   logic [2:0] tag1_word;
+  logic       tag_middle_valid;
+  logic       tag_middle_enable;
+  logic [2:0] tag_middle_word;
   logic       tag2_valid;
   logic       tag2_enable;
   logic [2:0] tag2_word;
@@ -554,6 +557,9 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       tag1_valid <= 1'b0;
       tag1_enable <= 1'b0;
       tag1_word <= '0;
+      tag_middle_valid <= 1'b0;
+      tag_middle_enable <= 1'b0;
+      tag_middle_word <= '0;
       tag2_valid <= 1'b0;
       tag2_enable <= 1'b0;
       tag2_word <= '0;
@@ -561,9 +567,12 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       tag1_valid <= st_req & st_gnt & ~st_write;
       tag1_enable <= enable_op;
       tag1_word <= st_addr[2:0];
-      tag2_valid <= tag1_valid;
-      tag2_enable <= tag1_enable;
-      tag2_word <= tag1_word;
+      tag_middle_valid <= tag1_valid;
+      tag_middle_enable <= tag1_enable;
+      tag_middle_word <= tag1_word;
+      tag2_valid <= tag_middle_valid;
+      tag2_enable <= tag_middle_enable;
+      tag2_word <= tag_middle_word;
       if (request_free) begin
         st_req <= 1'b0;
         st_write <= 1'b0;
@@ -593,7 +602,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
     end
   end
 
-  assign busy = (request_state != REQUEST_IDLE) | st_req | tag1_valid | tag2_valid | ~next_free
+  assign busy = (request_state != REQUEST_IDLE) | st_req | tag1_valid | tag_middle_valid | tag2_valid | ~next_free
                 | (acc_state == ACC_WAIT) | (acc_state == ACC_SENT) | acc_load | swap_pending | (swap_guard != 2'd0);
 
   // a read result always has its tag

@@ -31,8 +31,18 @@ module ajuga_state_ctrl
   logic [3:0]  gnt;
   logic [3:0]  read_stage1;
   logic [3:0]  read_stage2;
+  logic [3:0]  read_stage3;
+  logic        pin_men;
+  logic        pin_wen;
+  logic [8:0]  pin_addr;
+  logic [63:0] pin_din;
+  logic [63:0] pin_bm;
   logic        forward;
   logic        forward_stage1;
+  logic        forward_stage2;
+  logic [8:0]  forward_addr2;
+  logic [63:0] forward_data2;
+  logic [63:0] forward_mask2;
   logic [8:0]  forward_addr1;
   logic [63:0] forward_data1;
   logic [63:0] forward_mask1;
@@ -46,25 +56,44 @@ module ajuga_state_ctrl
 
   assign client_gnt = gnt;
 
-  // drive the granted request onto the macro pins
+  // select the granted request
   always_comb begin
-    mem_men = |gnt;
-    mem_wen = 1'b0;
-    mem_addr = client_addr[8:0];
-    mem_din = client_wdata[63:0];
-    mem_bm = client_wmask[63:0];
+    pin_men = |gnt;
+    pin_wen = 1'b0;
+    pin_addr = client_addr[8:0];
+    pin_din = client_wdata[63:0];
+    pin_bm = client_wmask[63:0];
     for (int client = 1; client < 4; client++) begin
       if (gnt[client]) begin
-        mem_addr = client_addr[9*client +: 9];
-        mem_din = client_wdata[64*client +: 64];
-        mem_bm = client_wmask[64*client +: 64];
+        pin_addr = client_addr[9*client +: 9];
+        pin_din = client_wdata[64*client +: 64];
+        pin_bm = client_wmask[64*client +: 64];
       end
     end
     for (int client = 0; client < 4; client++) begin
       if (gnt[client] && client_write[client]) begin
-        mem_wen = 1'b1;
+        pin_wen = 1'b1;
       end
     end
+  end
+
+  // register the granted request at the macro pins
+  // The clients sit across the die from the memory, and the arbitration, the select and that
+  // distance did not fit one cycle ahead of the macro's setup time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_men <= 1'b0;
+      mem_wen <= 1'b0;
+    end else begin
+      mem_men <= pin_men;
+      mem_wen <= pin_wen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_addr <= pin_addr;
+    mem_din <= pin_din;
+    mem_bm <= pin_bm;
   end
 
   // track reads to their data cycle
@@ -72,9 +101,11 @@ module ajuga_state_ctrl
     if (!rst_n) begin
       read_stage1 <= 4'd0;
       read_stage2 <= 4'd0;
+      read_stage3 <= 4'd0;
     end else begin
       read_stage1 <= gnt & ~client_write;
       read_stage2 <= read_stage1;
+      read_stage3 <= read_stage2;
     end
   end
 
@@ -84,31 +115,38 @@ module ajuga_state_ctrl
     rdata <= mem_dout;
   end
 
-  assign client_rvalid = read_stage2;
+  assign client_rvalid = read_stage3;
 
-  // forward loop and port writes two cycles after the grant
+  // forward loop and port writes three cycles after the grant, with the read data
   assign forward = |(gnt[3:2] & client_write[3:2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_stage1 <= 1'b0;
+      forward_stage2 <= 1'b0;
       fwd_valid <= 1'b0;
     end else begin
       forward_stage1 <= forward;
-      fwd_valid <= forward_stage1;
+      forward_stage2 <= forward_stage1;
+      fwd_valid <= forward_stage2;
     end
   end
 
   always_ff @(posedge clk) begin
     if (forward) begin
-      forward_addr1 <= mem_addr;
-      forward_data1 <= mem_din;
-      forward_mask1 <= mem_bm;
+      forward_addr1 <= pin_addr;
+      forward_data1 <= pin_din;
+      forward_mask1 <= pin_bm;
     end
     if (forward_stage1) begin
-      fwd_addr <= forward_addr1;
-      fwd_data <= forward_data1;
-      fwd_mask <= forward_mask1;
+      forward_addr2 <= forward_addr1;
+      forward_data2 <= forward_data1;
+      forward_mask2 <= forward_mask1;
+    end
+    if (forward_stage2) begin
+      fwd_addr <= forward_addr2;
+      fwd_data <= forward_data2;
+      fwd_mask <= forward_mask2;
     end
   end
 
