@@ -43,3 +43,25 @@ the period (-0.4 ns) is missed by 0.065 ns. The next fix is in the RTL: the stat
 controller should register the granted mask, or take the port's mask only from the held
 register, so that no arbitration sits in front of the pins. Hold is not repaired before
 the clock tree. The die is 8.39 mm2, still over the 7 mm2 limit.
+
+Run 08
+------
+
+Commit 60afde4 registers the granted request at u_state's pins, so that the arbitration and
+the select no longer sit in front of the macro's setup time. Read data and forwards
+move one cycle later, and the testbench passes unchanged. The run used 6 threads.
+
+============================ ========== ==========
+Figure                       Run 07     Run 08
+============================ ========== ==========
+Setup WNS, slow (ns)         -0.465     -0.393
+Setup TNS, slow (ns)         -8.2       -3.4
+Hold WNS, slow (ns)          -0.637     -0.658
+Hold WNS, fast (ns)          -0.263     -0.273
+Placed cells                 196,936    196,314
+Die (mm2)                    8.39       8.42
+============================ ========== ==========
+
+Placed setup is now within 5 % of the 8 ns period. The worst paths are the code
+memories' read capture (-0.39 ns), each through the buffer that repair puts on every
+SRAM output pin because the SRAM view's capacitance limit reads as zero.

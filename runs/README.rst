@@ -96,6 +96,17 @@ corner with ideal clocks until the clock tree is built. Area is the cell area as
      - 196,936
      - 3.082
      - 8.39
+   * - 08
+     - 60afde4
+     - placement
+     - -0.393
+     - -3.4
+     - -0.658
+     - not routed
+     - not routed
+     - 196,314
+     - 3.089
+     - 8.42
 
 Records
 -------
@@ -105,4 +116,4 @@ Records
 * ``02_scheduler_paths.rst``: the placement after the SRAM capture and scheduler changes.
 * ``03_capture_and_repair.rst``: read capture at the pins and setup repair at placement.
 * ``04_blockages_and_port_paths.rst``: the illegal placement, full blockages, and the
-  register port's paths to the memories.
+  register port's paths to the memories, and run 08.
