@@ -65,3 +65,7 @@ Die (mm2)                    8.39       8.42
 Placed setup is now within 5 % of the 8 ns period. The worst paths are the code
 memories' read capture (-0.39 ns), each through the buffer that repair puts on every
 SRAM output pin because the SRAM view's capacitance limit reads as zero.
+
+CI ran the same flow on a clean checkout of commit 60afde4 at 8 threads and placed it to
+the same figures (setup WNS -0.393 ns, TNS -3.390 ns), and its floorplan check found 16
+clock gates and 23,289 scan flops.
