@@ -416,10 +416,43 @@ ends. These holding registers reach five memories across the die, so they are ti
 the memory pins over two cycles. An assertion in the RTL checks the order.
 
 Each engine and the loop processor has a root clock gate next to the clock root at the
-die center. ``scan_en`` opens every clock gate through its test enable. The sample
-buffers, the register port, the state controller, the code memory arbiter and the dump
-streamer stay clocked, and synthesis adds clock gates to their registers that load only
-on an enable.
+die center. Outside them, every register group that loads only on an enable has its own
+clock gate in the RTL, so it needs no hold multiplexer. Every gate is an
+``sg13g2_slgcp_1`` behind the ``ajuga_clock_gate`` wrapper. It samples its enable while
+the clock is low, so the enable has a setup time to the rising edge like a register input
+and must come from flops through short logic. ``scan_en`` opens every gate through its
+test enable.
+
+================================================ ========== ================================= ======================================
+Gate                                             Clock      Registers                         Enable
+================================================ ========== ================================= ======================================
+``u_engine0_gate``, ``u_engine1_gate``           ``clk``    the engine                        engine not idle, or an enable or park
+                                                                                              request for one of its channels
+``u_loop_gate``                                  ``clk``    the loop processor                not idle, or an engine pushes an input
+``u_csr.u_access_gate``                          ``clk``    held memory access                a port transfer is served
+``u_csr.u_rdata_gate``                           ``clk``    ``cross_rdata``                   register answer, or memory read data
+``u_csr.g_gain[i].u_gate``                       ``clk``    one gain, ``K1`` to ``CODE_BASE`` port write of that register
+``u_csr.g_overlay_length[s].u_gate``             ``clk``    one overlay length                port write of that register
+``u_csr.g_counter[e]``, three gates              ``clk``    ``DROPPED``, ``LOST``, ``BUSY``   the engine's count event
+``u_state_ctrl.u_forward_gate1`` to ``3``        ``clk``    one forward stage each            a forwarded write enters the stage
+``u_sampleN.g_partial[k].u_gate``                ``clk``    beat ``k`` of the line (0 to 2)   beat ``k`` arrives
+``u_sampleN.u_line_gate``                        ``clk``    line and its address              the fourth beat arrives
+``u_sampleN.u_count_gate``                       ``clk``    write counter                     the line write is announced
+``u_dump.u_out_gate``                            ``clk``    ``dump_tdata``, ``dump_tlast``    output free and a beat to load
+``u_dump.u_spare_gate``                          ``clk``    spare beat                        a beat taken while the output stalls
+``u_port.u_hold_gate``                           port_clk   ``cross_*`` holding registers     a transfer starts
+``u_port.u_rdata_gate``                          port_clk   ``port_rdata``                    the matching acknowledge is seen
+================================================ ========== ================================= ======================================
+
+The gates of the gains, overlay lengths, event counters and write counters are also open
+while the core is in reset. Their registers have an asynchronous reset, but a two-state
+simulation that starts with the reset already low applies it only at a clock edge.
+
+The synchronizers, state machines, valid and request bits, sticky status bits, the
+memory pin registers and the read data captured in every cycle stay on the free clock.
+The target is at least 92 % of the flops behind a gate, and ``make check-gating`` measures
+it on the layout. Never gate a synchronizer flop, and keep each crossing's holding register
+loading on exactly the condition that the handshake qualifies.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-// Root clock gate
+// Clock gate
 
 module ajuga_clock_gate (
   input  logic clk,

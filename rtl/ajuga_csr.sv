@@ -6,6 +6,7 @@ module ajuga_csr
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
   // crossing from the port clock
   input  logic         cross_req,
   input  logic         cross_tag,
@@ -103,6 +104,9 @@ module ajuga_csr
   logic        request_seen;
   logic        port_ready;
   logic        serve;
+  logic        memory_access;
+  logic        answer;
+  logic        read_done;
   logic [5:0]  offset;
   logic        is_code;
   logic        is_state;
@@ -124,6 +128,9 @@ module ajuga_csr
   logic [31:0] write_data;
   logic [63:0] half_mask;
   logic [63:0] read_word;
+  logic        access_clk;
+  logic        rdata_clk;
+  logic        in_reset;
 
   logic [63:0] enable_taken;
   logic [63:0] refused_bits;
@@ -133,7 +140,6 @@ module ajuga_csr
   logic [31:0] lost [2];
   logic [31:0] busy [2];
   logic [31:0] gain [9];
-  logic [3:0]  gain_index;
   logic [10:0] overlay_length [16];
 
   // see the request and the port reset in this clock
@@ -176,6 +182,11 @@ module ajuga_csr
   assign bad_address = is_csr ? (!csr_mapped || (cross_write && csr_read_only))
                               : !(is_code || is_state);
   assign csr_write = serve && is_csr && cross_write && csr_mapped;
+
+  // answer registers and refused or bad accesses at once, the rest after a memory access
+  assign memory_access = is_code || (is_state && !refuse_write);
+  assign answer = serve && !memory_access;
+  assign read_done = state == READ && (st_rvalid || code_rvalid[target_memory]);
 
   // read the control and status registers
   always_comb begin
@@ -224,13 +235,11 @@ module ajuga_csr
     end else begin
       case (state)
         IDLE: begin
-          if (serve) begin
-            if (is_code || (is_state && !refuse_write)) begin
-              state <= SETUP;
-            end else begin
-              cross_ack_tag <= cross_tag;
-              state <= ACK;
-            end
+          if (answer) begin
+            cross_ack_tag <= cross_tag;
+            state <= ACK;
+          end else if (serve) begin
+            state <= SETUP;
           end
         end
         // request the memory a cycle after the access is held
@@ -260,7 +269,7 @@ module ajuga_csr
           end
         end
         READ: begin
-          if (st_rvalid || code_rvalid[target_memory]) begin
+          if (read_done) begin
             cross_ack_tag <= cross_tag;
             state <= ACK;
           end
@@ -283,15 +292,20 @@ module ajuga_csr
   end
 
   // hold the memory access
-  always_ff @(posedge clk) begin
-    if (serve) begin
-      target_state <= is_state;
-      target_memory <= cross_addr[11:10];
-      half <= cross_addr[0];
-      write <= cross_write;
-      word_addr <= cross_addr[9:1];
-      write_data <= cross_wdata;
-    end
+  ajuga_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (serve),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    target_state <= is_state;
+    target_memory <= cross_addr[11:10];
+    half <= cross_addr[0];
+    write <= cross_write;
+    word_addr <= cross_addr[9:1];
+    write_data <= cross_wdata;
   end
 
   // check that the held access is one cycle old when a memory is requested
@@ -313,10 +327,17 @@ module ajuga_csr
   // hold the read data for the port side
   assign read_word = target_state ? st_rdata : code_rdata[64*target_memory +: 64];
 
-  always_ff @(posedge clk) begin
-    if (serve && !(is_code || (is_state && !refuse_write))) begin
+  ajuga_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (answer || read_done),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (answer) begin
       cross_rdata <= (is_csr && !cross_write) ? csr_value : 32'd0;
-    end else if (state == READ && (st_rvalid || code_rvalid[target_memory])) begin
+    end else begin
       cross_rdata <= half ? read_word[63:32] : read_word[31:0];
     end
   end
@@ -356,25 +377,67 @@ module ajuga_csr
     end
   end
 
+  // Open the gates of registers with a reset while the core is in reset. A two-state simulation
+  // can start with the reset already low, and then only a clock edge applies it.
+  assign in_reset = !rst_n;
+
   // count engine events
   for (genvar engine = 0; engine < 2; engine++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        dropped_clk;
+    logic        lost_clk;
+    logic        busy_clk;
+    logic [31:0] dropped_count;
+    logic [31:0] lost_count;
+    logic [31:0] busy_count;
+
+    ajuga_clock_gate u_dropped_gate (
+      .clk         (clk),
+      .enable      (dropped_inc[engine] || in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (dropped_clk)
+    );
+
+    ajuga_clock_gate u_lost_gate (
+      .clk         (clk),
+      .enable      (lost_inc[engine] || in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (lost_clk)
+    );
+
+    ajuga_clock_gate u_busy_gate (
+      .clk         (clk),
+      .enable      (busy_inc[engine] || in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (busy_clk)
+    );
+
+    always_ff @(posedge dropped_clk or negedge rst_n) begin
       if (!rst_n) begin
-        dropped[engine] <= 32'd0;
-        lost[engine] <= 32'd0;
-        busy[engine] <= 32'd0;
+        dropped_count <= 32'd0;
       end else begin
-        if (dropped_inc[engine]) begin
-          dropped[engine] <= dropped[engine] + 32'd1;
-        end
-        if (lost_inc[engine]) begin
-          lost[engine] <= lost[engine] + 32'd1;
-        end
-        if (busy_inc[engine]) begin
-          busy[engine] <= busy[engine] + 32'd1;
-        end
+        dropped_count <= dropped_count + 32'd1;
       end
     end
+
+    always_ff @(posedge lost_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lost_count <= 32'd0;
+      end else begin
+        lost_count <= lost_count + 32'd1;
+      end
+    end
+
+    always_ff @(posedge busy_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy_count <= 32'd0;
+      end else begin
+        busy_count <= busy_count + 32'd1;
+      end
+    end
+
+    assign dropped[engine] = dropped_count;
+    assign lost[engine] = lost_count;
+    assign busy[engine] = busy_count;
 
     // check that an engine sends no event once it reports idle
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -383,25 +446,49 @@ module ajuga_csr
                                 || |refused[32*engine +: 32]));
   end
 
-  // write the configuration registers
-  assign gain_index = 4'(offset - REG_K1);
+  // write the configuration registers, each behind its own gate
+  for (genvar index = 0; index < 9; index++) begin : g_gain
+    logic        gain_clk;
+    logic [31:0] value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 9; index++) begin
-        gain[index] <= 32'd0;
-      end
-      for (int index = 0; index < 16; index++) begin
-        overlay_length[index] <= 11'd0;
-      end
-    end else if (csr_write) begin
-      if (offset >= REG_K1 && offset <= REG_CODE_BASE) begin
-        gain[gain_index] <= cross_wdata;
-      end
-      if (is_ovl_len) begin
-        overlay_length[offset[3:0]] <= cross_wdata[10:0];
+    ajuga_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((csr_write && offset == REG_K1 + 6'(index)) || in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (gain_clk)
+    );
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= 32'd0;
+      end else begin
+        value <= cross_wdata;
       end
     end
+
+    assign gain[index] = value;
+  end
+
+  for (genvar satellite = 0; satellite < 16; satellite++) begin : g_overlay_length
+    logic        length_clk;
+    logic [10:0] length;
+
+    ajuga_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((csr_write && is_ovl_len && offset[3:0] == 4'(satellite)) || in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (length_clk)
+    );
+
+    always_ff @(posedge length_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        length <= 11'd0;
+      end else begin
+        length <= cross_wdata[10:0];
+      end
+    end
+
+    assign overlay_length[satellite] = length;
   end
 
   assign k1 = gain[0];

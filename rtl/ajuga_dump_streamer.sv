@@ -3,6 +3,7 @@
 module ajuga_dump_streamer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   // engine dump buffers, engine e in slice e
   input  logic [1:0]   engine_valid,
   input  logic [127:0] engine_data,
@@ -26,6 +27,10 @@ module ajuga_dump_streamer (
   logic [63:0] spare_data;
   logic        spare_last;
   logic        out_free;
+  logic        out_load;
+  logic        spare_load;
+  logic        out_clk;
+  logic        spare_clk;
 
   // choose the next engine, alternating between the two
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,26 +74,43 @@ module ajuga_dump_streamer (
       end
       if (spare_valid && out_free) begin
         spare_valid <= 1'b0;
-      end else if (take && !out_free) begin
+      end else if (spare_load) begin
         spare_valid <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (spare_valid) begin
-        dump_tdata <= spare_data;
-        dump_tlast <= spare_last;
-      end else if (take) begin
-        dump_tdata <= in_data;
-        dump_tlast <= in_last;
-      end
+  // load the output beat and the spare beat only when they change
+  assign out_load = out_free && (spare_valid || take);
+  assign spare_load = take && !out_free;
+
+  ajuga_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  ajuga_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (spare_valid) begin
+      dump_tdata <= spare_data;
+      dump_tlast <= spare_last;
+    end else begin
+      dump_tdata <= in_data;
+      dump_tlast <= in_last;
     end
-    if (take && !out_free) begin
-      spare_data <= in_data;
-      spare_last <= in_last;
-    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
+    spare_last <= in_last;
   end
 
   // check that an engine holds its beats and sends a dump without gaps

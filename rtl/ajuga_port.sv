@@ -4,6 +4,7 @@ module ajuga_port (
   input  logic        port_clk,
   input  logic        port_rst_n,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   // host handshake
   input  logic        port_req,
   input  logic        port_write,
@@ -36,6 +37,9 @@ module ajuga_port (
   logic   ack_tag_seen;
   logic   start;
   logic   match;
+  logic   finish;
+  logic   hold_clk;
+  logic   rdata_clk;
 
   // see the core reset and the acknowledge in this clock
   ajuga_sync u_core_ready_sync (
@@ -58,6 +62,7 @@ module ajuga_port (
   // start once both domains are out of reset and the last acknowledge is gone
   assign start = state == IDLE && port_req && core_ready && !ack_seen;
   assign match = ack_seen && ack_tag_seen == cross_tag;
+  assign finish = state == WAIT && match;
 
   always_ff @(posedge port_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
@@ -76,7 +81,7 @@ module ajuga_port (
           state <= WAIT;
         end
         WAIT: begin
-          if (match) begin
+          if (finish) begin
             cross_req <= 1'b0;
             port_ack <= 1'b1;
             state <= DONE;
@@ -96,19 +101,30 @@ module ajuga_port (
   end
 
   // hold the transfer, tagged apart from the acknowledge still in the core
-  always_ff @(posedge port_clk) begin
-    if (start) begin
-      cross_tag <= ~ack_tag_seen;
-      cross_write <= port_write;
-      cross_addr <= port_addr;
-      cross_wdata <= port_wdata;
-    end
+  ajuga_clock_gate u_hold_gate (
+    .clk         (port_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    cross_tag <= ~ack_tag_seen;
+    cross_write <= port_write;
+    cross_addr <= port_addr;
+    cross_wdata <= port_wdata;
   end
 
-  always_ff @(posedge port_clk) begin
-    if (state == WAIT && match) begin
-      port_rdata <= cross_rdata;
-    end
+  // take the read data with the matching acknowledge
+  ajuga_clock_gate u_rdata_gate (
+    .clk         (port_clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    port_rdata <= cross_rdata;
   end
 
 endmodule

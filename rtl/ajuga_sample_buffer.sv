@@ -3,6 +3,7 @@
 module ajuga_sample_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         valid,
   input  logic [31:0]  data,
   output logic [31:0]  wcount,
@@ -27,6 +28,9 @@ module ajuga_sample_buffer (
   logic [127:0] line;
   logic [8:0]   line_addr;
   logic         write_now;
+  logic [2:0]   partial_clk;
+  logic         line_clk;
+  logic         count_clk;
 
   // count beats within the block
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,24 +42,34 @@ module ajuga_sample_buffer (
   end
 
   // collect the first three beats
-  always_ff @(posedge clk) begin
-    if (valid && beat == 2'd0) begin
-      partial[31:0] <= data;
+  for (genvar word = 0; word < 3; word++) begin : g_partial
+    logic [31:0] beat_data;
+
+    ajuga_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid && beat == 2'(word)),
+      .test_enable (scan_en),
+      .gated_clk   (partial_clk[word])
+    );
+
+    always_ff @(posedge partial_clk[word]) begin
+      beat_data <= data;
     end
-    if (valid && beat == 2'd1) begin
-      partial[63:32] <= data;
-    end
-    if (valid && beat == 2'd2) begin
-      partial[95:64] <= data;
-    end
+
+    assign partial[32*word +: 32] = beat_data;
   end
 
   // latch the whole line with the fourth beat
-  always_ff @(posedge clk) begin
-    if (valid && beat == 2'd3) begin
-      line <= {data, partial};
-      line_addr <= wcount[8:0];
-    end
+  ajuga_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (valid && beat == 2'd3),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line <= {data, partial};
+    line_addr <= wcount[8:0];
   end
 
   // announce the write one cycle ahead, then write and count
@@ -63,13 +77,26 @@ module ajuga_sample_buffer (
     if (!rst_n) begin
       write_next <= 1'b0;
       write_now <= 1'b0;
-      wcount <= 32'd0;
     end else begin
       write_next <= valid && beat == 2'd3;
       write_now <= write_next;
-      if (write_next) begin
-        wcount <= wcount + 32'd1;
-      end
+    end
+  end
+
+  // Open the count gate in reset too. A two-state simulation can start with the reset already low,
+  // and then only a clock edge applies it.
+  ajuga_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (write_next || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wcount <= 32'd0;
+    end else begin
+      wcount <= wcount + 32'd1;
     end
   end
 

@@ -5,6 +5,7 @@ module ajuga_state_ctrl
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   // clients: 0 engine 0, 1 engine 1, 2 loop processor, 3 register port
   input  logic [3:0]   client_req,
   input  logic [3:0]   client_write,
@@ -46,6 +47,9 @@ module ajuga_state_ctrl
   logic [8:0]  forward_addr1;
   logic [63:0] forward_data1;
   logic [63:0] forward_mask1;
+  logic        forward_clk1;
+  logic        forward_clk2;
+  logic        forward_clk3;
 
   ajuga_round_robin #(.CLIENTS(4)) u_arbiter (
     .clk   (clk),
@@ -132,22 +136,44 @@ module ajuga_state_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (forward) begin
-      forward_addr1 <= pin_addr;
-      forward_data1 <= pin_din;
-      forward_mask1 <= pin_bm;
-    end
-    if (forward_stage1) begin
-      forward_addr2 <= forward_addr1;
-      forward_data2 <= forward_data1;
-      forward_mask2 <= forward_mask1;
-    end
-    if (forward_stage2) begin
-      fwd_addr <= forward_addr2;
-      fwd_data <= forward_data2;
-      fwd_mask <= forward_mask2;
-    end
+  // clock each forward stage only when it takes a write
+  ajuga_clock_gate u_forward_gate1 (
+    .clk         (clk),
+    .enable      (forward),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk1)
+  );
+
+  ajuga_clock_gate u_forward_gate2 (
+    .clk         (clk),
+    .enable      (forward_stage1),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk2)
+  );
+
+  ajuga_clock_gate u_forward_gate3 (
+    .clk         (clk),
+    .enable      (forward_stage2),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk3)
+  );
+
+  always_ff @(posedge forward_clk1) begin
+    forward_addr1 <= pin_addr;
+    forward_data1 <= pin_din;
+    forward_mask1 <= pin_bm;
+  end
+
+  always_ff @(posedge forward_clk2) begin
+    forward_addr2 <= forward_addr1;
+    forward_data2 <= forward_data1;
+    forward_mask2 <= forward_mask1;
+  end
+
+  always_ff @(posedge forward_clk3) begin
+    fwd_addr <= forward_addr2;
+    fwd_data <= forward_data2;
+    fwd_mask <= forward_mask2;
   end
 
   // check field ownership of engine and loop writes

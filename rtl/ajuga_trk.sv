@@ -189,6 +189,7 @@ module ajuga_trk
   ajuga_sample_buffer u_sample0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .valid      (ant0_valid),
     .data       (ant0_data),
     .wcount     (wcount[0]),
@@ -211,6 +212,7 @@ module ajuga_trk
   ajuga_sample_buffer u_sample1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .valid      (ant1_valid),
     .data       (ant1_data),
     .wcount     (wcount[1]),
@@ -464,6 +466,7 @@ module ajuga_trk
   ajuga_state_ctrl u_state_ctrl (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .client_req    (st_req),
     .client_write  (st_write),
     .client_addr   (st_addr),
@@ -525,6 +528,7 @@ module ajuga_trk
   ajuga_dump_streamer u_dump (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .engine_valid (dump_valid),
     .engine_data  (dump_data),
     .engine_last  (dump_last),
@@ -540,6 +544,7 @@ module ajuga_trk
     .port_clk      (port_clk),
     .port_rst_n    (port_domain_rst_n),
     .core_rst_n    (core_rst_n_port),
+    .scan_en       (scan_en),
     .port_req      (port_req),
     .port_write    (port_write),
     .port_addr     (port_addr),
@@ -560,6 +565,7 @@ module ajuga_trk
     .clk           (clk),
     .rst_n         (core_rst_n),
     .port_rst_n    (port_rst_n_core),
+    .scan_en       (scan_en),
     .cross_req     (cross_req),
     .cross_tag     (cross_tag),
     .cross_write   (cross_write),
