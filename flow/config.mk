@@ -14,11 +14,13 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export PROJECT_SDC = $(SDC_FILE)
 
 # Corners
-export CORNERS = slow fast
+# Repair reads the typical corner too, because its slew limits at the SRAM inputs are the tightest.
+export CORNERS = slow fast typ
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+# The SRAM views are run-time copies with the read data pins' capacitance limit in the library's unit.
+export ADDITIONAL_SLOW_LIBS = $(PROJECT_DIR)/build/ajuga_trk/views/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PROJECT_DIR)/build/ajuga_trk/views/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PROJECT_DIR)/build/ajuga_trk/views/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 # Outline
@@ -44,17 +46,24 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/legalize.tcl
 
 # Clock tree
-# The Liberty fanout limit of 8 binds the tree's leaves too.
+# A root buffer at the die center, next to the root gates, takes every sink of clk. The Liberty
+# fanout limit of 8 binds the tree's leaves too. The tool settings add a skew bound and a sink slew.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_root.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Repair runs in the hook, after the constraints are read again with the tree's arrivals.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 
 # Repair
 # Hold at the SRAM pins needs 0.85 ns at the slow corner, which a plain margin did not cover.
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing and fill
+# The routed layout's last violations are repaired on extracted wires, in the detailed route step,
+# by a hook in the tool settings.
 # Decap cells break Metal1 spacing next to some cells, so fill uses plain fillers.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1

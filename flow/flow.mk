@@ -6,6 +6,8 @@ SYNTH_DIR := $(FLOW_BUILD)/synth
 RESULTS_DIR_BASE := $(FLOW_BUILD)/results/ihp-sg13g2/ajuga_trk/base
 PICTURE_DIR := $(FLOW_BUILD)/pictures
 PLACED_DEF := $(FLOW_BUILD)/placed.def
+FINAL_DEF := $(FLOW_BUILD)/final.def
+HANDOFF_DIR := build/handoff
 SIGNOFF_CONFIG := signoff/ajuga_trk.toml
 
 # Sources from the design description
@@ -25,11 +27,26 @@ export OUTLINE_COMMAND = NETLIST=$(SYNTH_DIR)/ajuga_trk.v OUTLINE_MK=$(FLOW_BUIL
 export WRITE_DEF_COMMAND = LAYOUT_ODB=$(RESULTS_DIR_BASE)/3_place.odb LAYOUT_DEF=$(PLACED_DEF) \
 	$(LAYOUT_TCL) flow/write_def.tcl > $(FLOW_BUILD)/placed_def.log
 
+# Run-time SRAM views
+# The kit's SRAM views state the read data pins' capacitance limit as "6.4e-14" in a library whose
+# unit is 1 pF, which reads as no load at all and makes repair put a buffer on every pin. The copies
+# give 0.064 pF, the end of the pins' load tables, and the rest of each view is unchanged.
+SRAM_VIEWS := $(FLOW_BUILD)/views
+SRAM_VIEW_FILES := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
+	$(SRAM_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
+
+$(SRAM_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib flow/flow.mk
+	@mkdir -p $(SRAM_VIEWS)
+	grep -q 'max_capacitance  : "6.4e-14"' $<
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	! grep -q '6.4e-14' $@
+
 # Placement report
 export PLACE_REPORT = $(CURDIR)/$(FLOW_BUILD)/place.rpt
 export PLACE_PATHS = $(CURDIR)/$(FLOW_BUILD)/place_paths.rpt
 
-.PHONY: synth outline floorplan place picture early placed-layout check-floorplan clean-flow ci
+.PHONY: synth outline floorplan place route final picture early placed-layout check-floorplan \
+	routed-layout port-clock handoff clean-flow ci
 
 synth:
 	python3 flow/stages.py synth
@@ -37,11 +54,17 @@ synth:
 outline:
 	python3 flow/stages.py outline
 
-floorplan:
+floorplan: $(SRAM_VIEW_FILES)
 	python3 flow/stages.py 2_4_floorplan_pdn
 
-place:
+place: $(SRAM_VIEW_FILES)
 	python3 flow/stages.py place_report
+
+route: $(SRAM_VIEW_FILES)
+	python3 flow/stages.py 5_3_fillcell
+
+final: $(SRAM_VIEW_FILES)
+	python3 flow/stages.py final_def
 
 picture: place
 	mkdir -p $(PICTURE_DIR)
@@ -58,6 +81,37 @@ placed-layout: place
 
 check-floorplan: place
 	LAYOUT_DEF=$(PLACED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Routing, slack and limits of the final layout, as CI holds them
+routed-layout: final
+	signoff run $(SIGNOFF_CONFIG) --only routing,slack,electrical,clocks -D layout=$(FINAL_DEF) \
+		--out build/signoff/ajuga_trk.routed -j $(THREADS)
+
+# Clock arrival at the port registers, each corner in a session of its own
+port-clock: final
+	@for corner in slow fast; do \
+	  LAYOUT_DEF=$(FINAL_DEF) SPEF=$(RESULTS_DIR_BASE)/6_final.spef CORNER=$$corner \
+	    openroad -no_splash -exit scripts/port_clock.tcl > $(FLOW_BUILD)/port_clock_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/port_clock_$$corner.log; exit 1; }; \
+	  grep -v -e '^\[' -e '^port clock: reading' $(FLOW_BUILD)/port_clock_$$corner.log | grep -v WARNING; \
+	done
+
+# Views for chip integration
+handoff: final
+	@mkdir -p $(HANDOFF_DIR)/constraints
+	@for corner in slow fast typ; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) SRAM_VIEWS=$(SRAM_VIEWS) \
+	  FINAL_ODB=$(RESULTS_DIR_BASE)/6_final.odb FINAL_SPEF=$(RESULTS_DIR_BASE)/6_final.spef \
+	    $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	  grep '^handoff:' $(HANDOFF_DIR)/handoff_$$corner.log; \
+	done
+	cp $(RESULTS_DIR_BASE)/6_final.gds $(HANDOFF_DIR)/ajuga_trk.gds
+	cp $(RESULTS_DIR_BASE)/6_final.v $(HANDOFF_DIR)/ajuga_trk.v
+	cp $(RESULTS_DIR_BASE)/6_final.spef $(HANDOFF_DIR)/ajuga_trk.spef
+	cp constraints/ajuga_trk.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/constraints/
+	cp doc/specification.rst doc/interface.rst doc/integration.rst model/ajuga_model_pkg.sv $(HANDOFF_DIR)/
+	@echo "handoff: views in $(HANDOFF_DIR)"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) build/signoff/ajuga_trk.early build/signoff/ajuga_trk.placed

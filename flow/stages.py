@@ -38,12 +38,20 @@ STAGES = [
     ("3_5_place_dp", "place", ["PRE_DETAIL_PLACE_TCL", "POST_DETAIL_PLACE_TCL"], []),
     ("placed_def", None, [], ["flow/write_def.tcl"]),
     ("place_report", None, [], ["flow/report_place.tcl"]),
+    ("4_1_cts", "cts", ["PRE_CTS_TCL", "POST_CTS_TCL"], []),
+    ("5_1_grt", "grt", ["PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL", "FASTROUTE_TCL"], []),
+    ("5_2_route", "route", ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"], []),
+    ("5_3_fillcell", "route", ["PRE_FILLCELL_TCL", "POST_FILLCELL_TCL"], []),
+    ("6_1_fill", "final", ["PRE_DENSITY_FILL_TCL", "POST_DENSITY_FILL_TCL"], []),
+    ("6_report", "final", ["PRE_FINAL_REPORT_TCL", "POST_FINAL_REPORT_TCL"], []),
+    ("6_gds", "final", [], []),
+    ("final_def", None, [], []),
 ]
 HOOKS = {hook for stage in STAGES for hook in stage[2]}
 
 # Settings that every step of the flow reads, beside those that the flow's list ties to a stage
 COMMON = ["PLATFORM", "DESIGN_NAME", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "LIB_FILES",
-          "SLOW_LIB_FILES", "FAST_LIB_FILES", "CORNERS", "DONT_USE_CELLS", "PLACE_SITE",
+          "SLOW_LIB_FILES", "FAST_LIB_FILES", "TYP_LIB_FILES", "CORNERS", "DONT_USE_CELLS", "PLACE_SITE",
           "SDC_FILE", "DIE_AREA", "CORE_AREA", "TIEHI_CELL_AND_PORT", "TIELO_CELL_AND_PORT",
           "MIN_BUF_CELL_AND_PORTS", "IO_PLACER_H", "IO_PLACER_V", "MIN_ROUTING_LAYER",
           "MAX_ROUTING_LAYER", "FILL_CELLS"]
@@ -111,6 +119,10 @@ def execute(name):
         run(os.environ["OUTLINE_COMMAND"], shell=True)
     elif name == "placed_def":
         run(os.environ["WRITE_DEF_COMMAND"], shell=True)
+    elif name == "6_gds":
+        orfs("do-gds")
+    elif name == "final_def":
+        shutil.copyfile(RESULTS / "6_final.def", BUILD / "final.def")
     elif name == "place_report":
         orfs("run", f"RUN_SCRIPT={ROOT}/flow/report_place.tcl", "RUN_LOG_NAME_STEM=3_report")
     else:
@@ -123,6 +135,12 @@ def execute(name):
             orfs("do-2_floorplan", "do-2_floorplan.sdc")
         if name == "3_5_place_dp":
             orfs("do-3_place", "do-3_place.sdc")
+        if name == "4_1_cts":
+            orfs("do-4_cts")
+        if name == "5_3_fillcell":
+            orfs("do-5_route", "do-5_route.sdc")
+        if name == "6_1_fill":
+            orfs("do-6_1_fill.sdc", "do-6_final.sdc")
 
 
 def output(name):
@@ -134,6 +152,12 @@ def output(name):
         return BUILD / "placed.def"
     if name == "place_report":
         return BUILD / "place.rpt"
+    if name == "6_report":
+        return RESULTS / "6_final.odb"
+    if name == "6_gds":
+        return RESULTS / "6_final.gds"
+    if name == "final_def":
+        return BUILD / "final.def"
     return RESULTS / f"{name}.odb"
 
 

@@ -1,0 +1,98 @@
+# Clock arrival at the port registers
+#
+# openroad -exit scripts/port_clock.tcl, from the project's root. LAYOUT_DEF names the layout,
+# SPEF its parasitics (estimated from placement when unset), CORNER slow or fast, MODE func or shift.
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set layout $::env(LAYOUT_DEF)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set libraries [dict create \
+    slow [list sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]]
+if {![dict exists $libraries $corner]} { error "port clock: unknown corner $corner" }
+
+# Read the layout at one corner
+puts "port clock: reading $layout at the $corner corner, $mode mode"
+foreach library [dict get $libraries $corner] { read_liberty $platform/lib/$library }
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
+read_def $layout
+
+# Time it with the built tree
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# Clock arrival at one register, midway between early and late
+proc arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "port clock: no rising arrival at [get_full_name $pin]:\n$text"
+    }
+    list $clock [expr {($early + $late) / 2.0}]
+}
+
+# Registers behind each interface
+set interfaces {
+    samples   {inputs  {ant*}}
+    dump_in   {inputs  {dump_tready}}
+    dump_out  {outputs {dump_*}}
+    port_in   {inputs  {port_req port_write port_addr* port_wdata*}}
+    port_out  {outputs {port_ack port_rdata*}}
+}
+set failures 0
+puts [format "%-10s %-9s %6s %9s %9s %9s" interface clock flops "min ns" "max ns" "skew ns"]
+dict for {name entry} $interfaces {
+    lassign $entry direction patterns
+    set ports [get_ports $patterns -filter "direction == [string range $direction 0 end-1]"]
+    if {$direction eq "inputs"} {
+        set paths [find_timing_paths -from $ports -group_path_count 100000 -endpoint_path_count 1]
+        set pins [lmap path $paths { get_property $path endpoint }]
+    } else {
+        set paths [find_timing_paths -to $ports -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint]
+        set pins [lmap path $paths { get_property $path startpoint }]
+    }
+    set registers [lsort -unique [lmap pin $pins {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {![llength [get_pins -quiet [get_full_name $cell]/CLK]]} continue
+        get_full_name $cell
+    }]]
+    if {![llength $registers]} {
+        puts "port clock: no registers behind $name"
+        incr failures
+        continue
+    }
+    set times {}
+    set clocks {}
+    foreach register $registers {
+        lassign [arrival [get_pins $register/CLK]] clock time
+        lappend times $time
+        lappend clocks $clock
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "%-10s %-9s %6d %9.3f %9.3f %9.3f" $name [join [lsort -unique $clocks] ,] \
+        [llength $registers] $low $high [expr {$high - $low}]]
+}
+
+# Mean arrival of each clock over its registers
+foreach clock {clk port_clk} {
+    set times [lmap pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        lindex [arrival $pin] 1
+    }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "port clock: %s insertion delay mean %.3f ns, %.3f to %.3f ns over %d registers" \
+        $clock $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+if {$failures} { error "port clock: $failures interfaces could not be measured" }
