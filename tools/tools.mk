@@ -8,6 +8,15 @@ SYNTHESIZE = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL
 export OPENROAD_EXE := $(shell command -v laypnr)
 LAYOUT_TCL = laypnr -threads $(THREADS) -no_splash -exit
 
+# Clock tree options of the layout tool
+# The skew bound keeps the tree builder from spending skew on data paths, and the sink slew aim
+# keeps clock pins near 150 ps at the typical corner. These options replace CTS_CLUSTER_SIZE, so
+# the cluster size of 8, the Liberty fanout limit, is repeated.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -max_sink_slew 0.3
+
+# Repair on the routed layout, run by the detailed route step
+export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/route_repair.tcl
+
 # Installed tools that the build needs
 REQUIRED_TOOLS = gatesyn laypnr openroad signoff verilator python3
 

@@ -1,0 +1,13 @@
+# Timing repair on the routed layout
+
+# Keep the routed layout as it was before the repair
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+
+# Repair setup, hold and limits on extracted wires
+# Slack at global route is an estimate, and a few nets come out of detailed routing far longer
+# than planned. Each round of this repair extracts, repairs and routes its changes again, and a
+# round that makes timing worse is taken back.
+set_propagated_clock [all_clocks]
+repair_routed_timing -hold_margin 0.03 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+report_worst_slack -max
+report_worst_slack -min
