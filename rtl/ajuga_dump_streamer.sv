@@ -101,9 +101,18 @@ module ajuga_dump_streamer (
   always_ff @(posedge out_clk) begin
     if (spare_valid) begin
       dump_tdata <= spare_data;
-      dump_tlast <= spare_last;
     end else begin
       dump_tdata <= in_data;
+    end
+  end
+
+  // Reset the last flag, a control output that must be known from reset on
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_tlast <= 1'b0;
+    end else if (spare_valid) begin
+      dump_tlast <= spare_last;
+    end else begin
       dump_tlast <= in_last;
     end
   end
