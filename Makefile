@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
+include tools/checks.mk
 
 .PHONY: help
 help:

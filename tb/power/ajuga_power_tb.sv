@@ -1,0 +1,36 @@
+// Activity window of a testbench run
+
+module ajuga_power_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  ajuga_trk_tb bench ();
+
+  longint from_ns;
+  longint to_ns;
+  string activity_file;
+  int errors_before;
+
+  // Dump the block's nets over the window alone, then end the run
+  // Depth 1 takes the flat netlist's nets and ports, not the insides of the cell models.
+  initial begin
+    if (!$value$plusargs("power_from_ns=%d", from_ns) || !$value$plusargs("power_to_ns=%d", to_ns) ||
+        !$value$plusargs("power_file=%s", activity_file) || to_ns <= from_ns) begin
+      $display("POWER FAIL: power_from_ns, power_to_ns and power_file must give a window");
+      $fatal(1, "no window");
+    end
+    #(from_ns * 1ns);
+    errors_before = bench.errors;
+    $display("POWER WINDOW START %0d ns, cycle %0d, %0d failures so far", from_ns, bench.cycle, errors_before);
+    $dumpfile(activity_file);
+    $dumpvars(2, bench.dut);
+    #((to_ns - from_ns) * 1ns);
+    $dumpflush;
+    $display("POWER WINDOW END %0d ns, cycle %0d, %0d dumps checked, %0d failures", to_ns,
+             bench.cycle, bench.dumps_total, bench.errors);
+    if (bench.errors == 0) $display("POWER RUN PASS");
+    else $display("POWER RUN FAIL");
+    $finish;
+  end
+
+endmodule
