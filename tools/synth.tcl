@@ -1,7 +1,7 @@
 # Ajuga-TRK synthesis
 #
 # gatesyn tools/synth.tcl OUT_FOLDER RTL_FILES..
-# Reads FLOW_HOME, SIGNOFF_SDC_HELPER and SYNTH_THREADS from the environment.
+# Reads FLOW_HOME, SIGNOFF_SDC_HELPER, SYNTH_THREADS and optionally SYNTH_STAGES from the environment.
 
 set out [lindex $argv 0]
 set sources [lrange $argv 1 end]
@@ -46,8 +46,14 @@ set_clock_gating -cells sg13g2_slgcp_1
 read_sdc -read_dir [file dirname $env(SIGNOFF_SDC_HELPER)] constraints/flow.sdc
 
 # Build
+# SYNTH_STAGES names a folder for the inner stages, which guide the equivalence check and leave
+# the netlist as it is.
+set build_options {-effort medium}
+if {[info exists env(SYNTH_STAGES)]} {
+    lappend build_options -stages $env(SYNTH_STAGES)
+}
 puts "synth: building"
-synthesize -effort medium
+synthesize {*}$build_options
 
 # Write the netlist and reports
 write_netlist $out/ajuga_trk.v
