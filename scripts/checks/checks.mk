@@ -32,11 +32,20 @@ check-gating:
 	@$(RUN_CHECK) --name GATING --quiet "[INFO" --log $(CHECKS_BUILD)/gating.log -- \
 	  env LAYOUT_DEF=$(CHECKS_LAYOUT_DEF) openroad -no_splash -exit scripts/checks/check_gating.tcl
 
-# Idle power against the workload's, SPEF=path once the layout is extracted
-check-power:
+# Idle power against the workload's, on the final netlist with its parasitics
+# An empty SPEF on the command line estimates the parasitics from the placement instead.
+POWER_RESULTS := build/ajuga_trk/results/ihp-sg13g2/ajuga_trk/base
+POWER_NETLIST := $(or $(NETLIST),$(POWER_RESULTS)/6_final.v)
+POWER_SPEF := $(if $(filter undefined,$(origin SPEF)),$(POWER_RESULTS)/6_final.spef,$(SPEF))
+POWER_CYCLES ?= 5000
+
+check-power: $(BENCH_READY)
 	@$(RUN_CHECK) --name POWER --log $(CHECKS_BUILD)/power.log -- \
-	  env LAYOUT_DEF=$(CHECKS_LAYOUT_DEF) SPEF=$(SPEF) CHECKS_BUILD=$(CHECKS_BUILD) \
-	  BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) python3 scripts/checks/check_power.py
+	  env LAYOUT_DEF=$(CHECKS_LAYOUT_DEF) NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
+	  CHECKS_BUILD=$(CHECKS_BUILD) BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) POWER_CYCLES=$(POWER_CYCLES) \
+	  BENCH_COMMAND="$(call bench_command,)" SIMULATE_GATES_OPTIONS="$(SIMULATE_GATES_OPTIONS)" \
+	  SIMULATE_POWER="$(call SIMULATE_POWER,$(CHECKS_BUILD)/power/cache)" \
+	  python3 scripts/checks/check_power.py
 
 # Starting and layout utilization
 check-utilization:

@@ -42,8 +42,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 # Read the activity
+# The simulator dumps each cell's ports under the cell's instance, which is what read_vcd
+# matches pins by; the block's own nets alone would annotate only its ports.
 puts "power: reading $::env(ACTIVITY) under $::env(ACTIVITY_SCOPE)"
-read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
+read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
 report_activity_annotation > $::env(POWER_RESULT).annotation
 report_power -digits 5 > $::env(POWER_RESULT).report
 report_power -digits 5
@@ -57,7 +59,6 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
     }
     puts $result "[string tolower $group] $total"
 }
-set text [read [set channel [open $::env(POWER_RESULT).annotation]]][close $channel]
 puts $result "parasitics $parasitics"
 close $result
 puts "power: wrote $::env(POWER_RESULT)"

@@ -9,10 +9,9 @@ module ajuga_power_tb;
   longint from_ns;
   longint to_ns;
   string activity_file;
-  int errors_before;
 
-  // Dump the block's nets over the window alone, then end the run
-  // Depth 1 takes the flat netlist's nets and ports, not the insides of the cell models.
+  // Dump the block over the window alone, then end the run
+  // Depth 2 takes the ports of each cell of the flat netlist, by which the power tool finds pins.
   initial begin
     if (!$value$plusargs("power_from_ns=%d", from_ns) || !$value$plusargs("power_to_ns=%d", to_ns) ||
         !$value$plusargs("power_file=%s", activity_file) || to_ns <= from_ns) begin
@@ -20,8 +19,7 @@ module ajuga_power_tb;
       $fatal(1, "no window");
     end
     #(from_ns * 1ns);
-    errors_before = bench.errors;
-    $display("POWER WINDOW START %0d ns, cycle %0d, %0d failures so far", from_ns, bench.cycle, errors_before);
+    $display("POWER WINDOW START %0d ns, cycle %0d, %0d failures so far", from_ns, bench.cycle, bench.errors);
     $dumpfile(activity_file);
     $dumpvars(2, bench.dut);
     #((to_ns - from_ns) * 1ns);
