@@ -8,6 +8,10 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 # than planned. Each round of this repair extracts, repairs and routes its changes again, and a
 # round that makes timing worse is taken back.
 set_propagated_clock [all_clocks]
-repair_routed_timing -hold_margin 0.03 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Sign-off's extraction differs a little from the flow's, so setup keeps 50 ps and the limits a
+# tenth in hand.
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.03 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -design_args [list -cap_margin 10 -slew_margin 10]
 report_worst_slack -max
 report_worst_slack -min
