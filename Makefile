@@ -8,6 +8,7 @@ include tools/eqcheck.mk
 include model/model.mk
 include tb/bench.mk
 include tools/checks.mk
+include tools/scan.mk
 
 .PHONY: help
 help:

@@ -41,7 +41,9 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/read_capture.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/read_capture_place.tcl
+# After global placement the SRAM capture cells go back to their pins and the chains are stitched.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_done.tcl
+export SCAN_CHAIN_REPORT = $(PROJECT_DIR)/build/ajuga_trk/scan_chains.rpt
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/legalize.tcl
 
@@ -57,6 +59,10 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 # Repair
 # Hold at the SRAM pins needs 0.85 ns at the slow corner, which a plain margin did not cover.
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off's extraction read up to 7 % more load than the flow's on the read data nets, so
+# electrical repair keeps a tenth of each limit in hand.
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
 
 # Routing and fill
 # The routed layout's last violations are repaired on extracted wires, in the detailed route step,

@@ -44,3 +44,15 @@ puts [format "clock root: buffer at %.1f %.1f um drives %d sinks" \
 
 # Keep the root buffer through the tree's rebuild and repair
 set_dont_touch [get_cells clk_root_buffer]
+
+# Open the read capture regions to the tree's buffers
+# The regions keep other cells out of the channels at placement. Closed to the tree, the leaf
+# buffers of their flops land beyond the next SRAM row, up to 300 um away, and the clock slew at
+# those flops reached 290 ps at the typical corner.
+set opened 0
+foreach region [$block getRegions] {
+    if {![string match read_capture_* [$region getName]]} continue
+    $region setRegionType INCLUSIVE
+    incr opened
+}
+puts "clock root: opened $opened read capture regions to the tree"

@@ -46,7 +46,7 @@ export PLACE_REPORT = $(CURDIR)/$(FLOW_BUILD)/place.rpt
 export PLACE_PATHS = $(CURDIR)/$(FLOW_BUILD)/place_paths.rpt
 
 .PHONY: synth outline floorplan place route final picture early placed-layout check-floorplan \
-	routed-layout port-clock handoff clean-flow ci
+	routed-layout port-clock handoff clean-flow ci signoff
 
 synth:
 	python3 flow/stages.py synth
@@ -84,7 +84,7 @@ check-floorplan: place
 
 # Routing, slack and limits of the final layout, as CI holds them
 routed-layout: final
-	signoff run $(SIGNOFF_CONFIG) --only routing,slack,electrical,clocks -D layout=$(FINAL_DEF) \
+	signoff run $(SIGNOFF_CONFIG) --only grid,routing,slack,electrical,clocks -D layout=$(FINAL_DEF) \
 		--out build/signoff/ajuga_trk.routed -j $(THREADS)
 
 # Clock arrival at the port registers, each corner in a session of its own
@@ -117,8 +117,28 @@ clean-flow:
 	rm -rf $(FLOW_BUILD) build/signoff/ajuga_trk.early build/signoff/ajuga_trk.placed
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) placed-layout
 	$(MAKE) check-floorplan
+	$(MAKE) final
+	$(MAKE) routed-layout
+	$(MAKE) eqcheck
+	$(MAKE) scan-shift
+
+# Whole sign-off of the final layout, then the project's own checks
+# Every check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS := scan-shift check-xprop check-gating check-utilization check-power port-clock
+
+signoff: final handoff
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_DEF) --record --out build/signoff/ajuga_trk -j $(THREADS) \
+	  || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory check-xprop NETLIST=$(RESULTS_DIR_BASE)/6_final.v \
+	  || failed="$$failed check-xprop-netlist"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off command and own checks passed"

@@ -183,10 +183,11 @@ check scan_swap [expr {![llength $plain] && [llength $scan_flops]}] \
     "[llength $scan_flops] scan flops, [llength $plain] plain flops or latches [lrange $plain 0 4]"
 
 # Trace a pin back through buffers and inverter pairs to the port that drives it
+# Timing repair grows the scan_en tree unevenly, up to 45 cells deep, so the trace goes to 64.
 proc source_port {iterm} {
     set net [$iterm getNet]
     set inverted 0
-    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
         if {[llength [$net getBTerms]]} {
             return [expr {$inverted ? "" : [[lindex [$net getBTerms] 0] getName]}]
         }
@@ -214,6 +215,99 @@ foreach inst [$block getInsts] {
     if {[source_port [$inst findITerm SCE]] ne "scan_en"} { incr stray }
 }
 check clock_gate_test [expr {$gates > 0 && $stray == 0}] "$stray of $gates clock gates without scan_en on their test enable"
+
+# Scan chains
+# Each scan_out is followed back through buffers and inverter pairs, flop by flop, to a scan_in.
+# A chain must start at the scan_in of its own index, hold one clock of one edge and not end on a
+# synchronizer's first stage.
+proc scan_source {net} {
+    set inverted 0
+    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+        if {$driver eq ""} {
+            if {[llength [$net getBTerms]] && !$inverted} { return [list port [[lindex [$net getBTerms] 0] getName]] }
+            return [list none [$net getName]]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            return [expr {$inverted ? [list inverted [$inst getName]] : [list flop $inst]}]
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return [list cell [$inst getName]]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list none [expr {$net eq "NULL" ? "unconnected" : "beyond 40 cells"}]]
+}
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    set inverted 0
+    for {set depth 0} {$net ne "NULL" && $depth < 60} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [expr {$inverted ? "~" : ""}][[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            if {[string match sg13g2_inv_* $master]} { set inverted [expr {!$inverted}] }
+            set net [[$inst findITerm A] getNet]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set unlinked {}
+foreach inst $scan_flops {
+    lassign [scan_source [[$inst findITerm SCD] getNet]] kind from
+    if {!($kind eq "flop" && [$from getName] ne [$inst getName]) && !($kind eq "port" && [string match scan_in* $from])} {
+        lappend unlinked [$inst getName]
+    }
+}
+check scan_links [expr {[llength $scan_flops] && ![llength $unlinked]}] \
+    "[llength $unlinked] of [llength $scan_flops] scan flops take SCD from neither another scan flop nor a scan_in [lrange $unlinked 0 2]"
+
+set chain_ports 0
+while {[$block findBTerm "scan_out\[$chain_ports\]"] ne "NULL"} { incr chain_ports }
+set chained {}
+set lengths {}
+set broken {}
+set mixed {}
+set bad_ends {}
+for {set chain 0} {$chain < $chain_ports} {incr chain} {
+    lassign [scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]] kind at
+    if {$kind ne "flop"} { lappend broken "$chain (ends at $kind $at)"; continue }
+    set last [$at getName]
+    set clocks {}
+    set length 0
+    while {$kind eq "flop"} {
+        if {[dict exists $chained [$at getName]]} { set kind loop; set at [$at getName]; break }
+        dict set chained [$at getName] $chain
+        dict set clocks [clock_port [$at findITerm CLK]] 1
+        incr length
+        lassign [scan_source [[$at findITerm SCD] getNet]] kind at
+    }
+    if {$kind ne "port" || $at ne "scan_in\[$chain\]"} { lappend broken "$chain (starts at $kind $at)"; continue }
+    lappend lengths $length
+    if {[dict size $clocks] != 1 || [dict keys $clocks] eq ""} { lappend mixed "$chain ([join [dict keys $clocks] ,])" }
+    if {[string match *sync_stage1* $last]} { lappend bad_ends "$chain ($last)" }
+}
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+check scan_chains [expr {$chain_ports && ![llength $broken] && [dict size $chained] == [llength $scan_flops] && $longest <= 1000}] \
+    "[llength $lengths] of $chain_ports chains whole, [dict size $chained] of [llength $scan_flops] scan flops, lengths $shortest to $longest, at most 1000 [lrange $broken 0 2]"
+check scan_chain_clocks [expr {[llength $lengths] && ![llength $mixed]}] \
+    "[llength $mixed] of [llength $lengths] whole chains with other than one clock [lrange $mixed 0 2]"
+check scan_chain_ends [expr {[llength $lengths] && ![llength $bad_ends]}] \
+    "[llength $bad_ends] of [llength $lengths] whole chains end on a synchronizer first stage [lrange $bad_ends 0 2]"
 
 # TopMetal1 tracks over the SRAMs
 # The grid leaves 42 of every 52 tracks free for signals that cross the rows. A track is taken
