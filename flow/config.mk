@@ -73,3 +73,5 @@ export USE_FILL = 1
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+# The final extraction takes the technology LEF's cut resistance, as sign-off does.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/cut_resistance.tcl

@@ -153,12 +153,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Stitch each chain
-# The last flop drives its scan_out through a buffer beside it, so that the wire to the south
-# edge does not load the functional net of its Q.
+# Each scan_in enters through a buffer at its pin, as every port must. The last flop drives its
+# scan_out through a buffer beside it, so that the wire to the south edge does not load the
+# functional net of its Q.
 set buffer_master [$db findMaster sg13g2_buf_2]
+set core_bottom [[$block getCoreArea] yMin]
 dict for {chain entry} $chains {
     lassign $entry clock order
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm X] connect $previous
+    set pin [$port getBBox]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] $core_bottom
+    $buffer setPlacementStatus PLACED
     foreach flop $order {
         set inst [lindex $flop 0]
         set scan_data [$inst findITerm SCD]

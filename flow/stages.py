@@ -41,7 +41,7 @@ STAGES = [
     ("place_report", None, [], ["flow/report_place.tcl"]),
     ("4_1_cts", "cts", ["PRE_CTS_TCL", "POST_CTS_TCL"], []),
     ("5_1_grt", "grt", ["PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL", "FASTROUTE_TCL"], []),
-    ("5_2_route", "route", ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"], []),
+    ("5_2_route", "route", ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"], ["flow/cut_resistance.tcl"]),
     ("5_3_fillcell", "route", ["PRE_FILLCELL_TCL", "POST_FILLCELL_TCL"], []),
     ("6_1_fill", "final", ["PRE_DENSITY_FILL_TCL", "POST_DENSITY_FILL_TCL"], []),
     ("6_report", "final", ["PRE_FINAL_REPORT_TCL", "POST_FINAL_REPORT_TCL"], []),

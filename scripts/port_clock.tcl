@@ -65,6 +65,8 @@ dict for {name entry} $interfaces {
         set cell [$pin instance]
         if {[get_property $cell is_macro]} continue
         if {![llength [get_pins -quiet [get_full_name $cell]/CLK]]} continue
+        # Skip clock gates, which sit up the tree and are no registers
+        if {[string match *lgcp* [get_property [get_lib_cells -of_objects $cell] name]]} continue
         get_full_name $cell
     }]]
     if {![llength $registers]} {

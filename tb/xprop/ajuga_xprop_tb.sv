@@ -101,13 +101,15 @@ module ajuga_xprop_tb;
     unknown_cycles[name]++;
   endfunction
 
+  // Watch the control outputs
+  // scan_out carries the last flop of each stitched chain, a data register without reset, so it is
+  // no control output and may be unknown in the functional mode.
   always @(negedge clk) begin
     if (watching) begin
       checked_cycles++;
       watch("dump_tvalid", 32'(dump_tvalid), $isunknown(dump_tvalid));
       watch("dump_tlast", 32'(dump_tlast), $isunknown(dump_tlast));
       watch("port_ack", 32'(port_ack), $isunknown(port_ack));
-      if (scan_mode === 1'b0) watch("scan_out", scan_out, $isunknown(scan_out));
       if (dump_tvalid === 1'b1) fail("dump_tvalid rose with no channel enabled");
     end
   end
