@@ -10,18 +10,27 @@ Views
 
 ``make handoff`` builds the views of the routed block into ``build/handoff/``:
 
-================================= ================================================
-View                              Use
-================================= ================================================
-``ajuga_trk.gds``                 layout, merged with the standard cells and SRAMs
-``ajuga_trk.lef``                 abstract for placement and routing at the chip
-``ajuga_trk_slow.lib``            timing at slow_1p08V_125C
-``ajuga_trk_fast.lib``            timing at fast_1p32V_m40C
-``ajuga_trk.v``                   scan-inserted netlist
-``ajuga_trk.spef``                parasitics of the routed block
-``ajuga_trk.sdc``                 functional constraints of the block
-``ajuga_trk.pins``                pin order, by edge
-================================= ================================================
+=================================== ================================================
+View                                Use
+=================================== ================================================
+``ajuga_trk.gds``                   layout, merged with the standard cells and SRAMs
+``ajuga_trk.lef``                   abstract for placement and routing at the chip
+``ajuga_trk_slow.lib``              timing at slow_1p08V_125C
+``ajuga_trk_fast.lib``              timing at fast_1p32V_m40C
+``ajuga_trk_typ.lib``               timing at typ_1p20V_25C
+``ajuga_trk.v``                     scan-inserted netlist
+``ajuga_trk.spef``                  parasitics of the routed block
+``constraints/func.sdc``            functional constraints, with ``ajuga_trk.sdc``
+``constraints/shift.sdc``           scan shift constraints, with ``ajuga_trk.sdc``
+``ajuga_trk.pins.csv``              pin order: name, direction, edge, layer, position
+specification, interface, notes     the documents of ``doc/``
+``ajuga_model_pkg.sv``              the reference model
+=================================== ================================================
+
+Each timing model is written in a session that loads its corner alone, with the driving
+cells taken off the inputs, so that your drivers are not counted twice. The models and
+the SPEF rest on the kit's SRAM views, with the read data pins' capacitance limit read
+as 64 fF.
 
 Supplies and grid
 -----------------

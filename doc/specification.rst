@@ -467,6 +467,17 @@ Register port (north)        port_clk   18 ns    21.75 ns in and out
 Scan (south)                 clk        25 %     of the shift period
 ============================ ========== ======== =========================================
 
+The clock tree of ``clk`` is rooted in one buffer at the die center, next to the three
+root gates, which the south pin reaches over one buffered trunk. Its leaves drive at most
+eight sinks, the library's fanout limit, and the SRAM clock pins hang on the same tree as
+their capture flops. The tree is built to a skew bound of 0.25 ns, so that skew is not
+spent on data paths, and to register clock pins near 150 ps of slew at the typical
+corner. The SRAM read capture flops stand in regions along the pin edges, which the
+tree's buffers may enter. ``port_clk`` has a small tree of its own near the north edge.
+Behind the tree the constraints are read again, so that port budgets count from the
+tree's mean arrival, and setup and hold are repaired at the slow, fast and typical
+corners.
+
 The remaining time is the period less the budget and the setup uncertainty. The budgets
 count from the mean clock arrival at the registers. Every input is taken into a flop
 near its pin and every output leaves from a flop, so each budget holds with margin.
@@ -475,9 +486,12 @@ Scan
 ~~~~
 
 The block has full scan. Every flop is replaced by a scan flop after the floorplan, and
-the chains are stitched by placement, with at most about 1,000 flops each and their ends
-at the south edge. Chains 0 to 30 hold ``clk`` flops and chain 31 the ``port_clk``
-flops. No chain ends on the first stage of a synchronizer. ``scan_mode`` bypasses the
+the chains are stitched after global placement, with at most about 1,000 flops each and
+their ends at the south edge. Chains 0 to 30 hold ``clk`` flops, cut into strips of equal
+count and snaked from the south edge and back, and chain 31 holds the ``port_clk`` flops.
+Each ``scan_in`` enters through a buffer at its pin, and each chain's last flop drives its
+``scan_out`` through a buffer beside it, so that the wire to the pin does not load the
+flop's functional net. No chain ends on the first stage of a synchronizer. ``scan_mode`` bypasses the
 reset synchronizers so that the resets are controllable in test.
 
 Floorplan

@@ -38,7 +38,8 @@ if {$corner eq "slow"} {
     set die [$block getDieArea]
     set channel [open $out/ajuga_trk.pins.csv w]
     puts $channel "pin,direction,edge,layer,x_um,y_um"
-    foreach bterm [lsort -dictionary -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} [$block getBTerms]] {
+    foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+        set bterm [$block findBTerm $name]
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -16,6 +16,28 @@ proc save_views {folder} {
     set resolution [expr {$height / double($pixels)}]
     gui::fit
 
+    # Show the signal routing on Metal2 to Metal4, without fill
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Layers/Metal1" visible false
+    gui::set_display_controls "Layers/Metal5" visible false
+    gui::set_display_controls "Layers/TopMetal1" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    save_image -resolution $resolution $folder/routing.png
+
+    # Show the clock nets alone
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    save_image -resolution $resolution $folder/clock.png
+
     # Show cells, macros, blockages and the grid's upper layers
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true

@@ -10,6 +10,12 @@ synth = "build/ajuga_trk/synth/ajuga_trk.v"
 def = "$layout"
 gds = "build/ajuga_trk/results/ihp-sg13g2/ajuga_trk/base/6_final.gds"
 
+# DRC decks
+# The die holds some 200,000 cells, and the release run leaves the kit's extra rules out at this
+# size, so every run does.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
