@@ -188,6 +188,10 @@ dict for {chain entry} $chains {
 }
 puts "scan: stitched [dict size $chains] chains"
 
+# Keep the port buffers through repair
+# Repair removes buffers that it finds of no use to timing, and took one scan_in's away.
+set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
+
 # Walk each chain back from its scan_out
 # The walk follows the database, not the order above, and finds the chain's clocks, its length
 # and its ends. It fails on a flop reached twice or left out, a mixed chain or a long one.
