@@ -131,9 +131,13 @@ ci:
 # Every check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := scan-shift check-xprop check-gating check-utilization check-power port-clock
 
+# The whole run holds about 20 GB in its own process, and with eight tools beside it a run on a
+# 48 GB machine ran out of memory, so it runs four at a time.
+SIGNOFF_JOBS ?= 4
+
 signoff: final handoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_DEF) --record --out build/signoff/ajuga_trk -j $(THREADS) \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_DEF) --record --out build/signoff/ajuga_trk -j $(SIGNOFF_JOBS) \
 	  || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
