@@ -18,7 +18,7 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -max_sink_slew 0.3
 export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/route_repair.tcl
 
 # Installed tools that the build needs
-REQUIRED_TOOLS = gatesyn laypnr openroad signoff verilator python3
+REQUIRED_TOOLS = gatesyn laypnr poppy eqcheck openroad klayout signoff verilator python3
 
 .PHONY: check-tools
 check-tools:
