@@ -11,10 +11,11 @@ source [file join [file dirname [info script]] .. flow cut_resistance.tcl]
 # than planned. Each round of this repair extracts, repairs and routes its changes again, and a
 # round that makes timing worse is taken back.
 set_propagated_clock [all_clocks]
-# Sign-off times the slow corner with its maximum RC, about a tenth above the extraction here,
-# so setup keeps 150 ps and the limits a tenth in hand.
-repair_routed_timing -setup_margin 0.15 -hold_margin 0.03 \
+# Sign-off times the slow corner with 1.12 times the capacitance that the extraction here reads,
+# so setup keeps 250 ps and the limits 15 % in hand. With 150 ps and 10 %, sign-off still read
+# -0.007 ns and an SRAM input 2.4 % over its slew limit.
+repair_routed_timing -setup_margin 0.25 -hold_margin 0.03 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -design_args [list -cap_margin 10 -slew_margin 10]
+    -design_args [list -cap_margin 15 -slew_margin 15]
 report_worst_slack -max
 report_worst_slack -min
