@@ -2,7 +2,10 @@ Ajuga-TRK runs
 ==============
 
 Each row is a run of the flow at full size on the commit named. Slack is at the slow
-corner with ideal clocks until the clock tree is built. Area is the cell area as placed
+corner, with ideal clocks until the clock tree is built. From run 09 on, it is the slack
+that sign-off read on the routed layout, or, where named, the flow's own after its repair
+on the routed layout. Overflow is in tracks over the global router's adjusted capacity,
+all of which had free tracks, and DRC counts the router's violations. Area is the cell area as placed
 (scan flops included) and the die area that the outline rule gives.
 
 .. list-table::
@@ -107,6 +110,94 @@ corner with ideal clocks until the clock tree is built. Area is the cell area as
      - 196,314
      - 3.089
      - 8.42
+   * - 09
+     - 60afde4 netlist, flow after 6537273
+     - GDS
+     - -1.284 (sign-off)
+     - not read
+     - +0.01
+     - 2,174
+     - 0
+     - not read
+     - not read
+     - 8.42
+   * - 10
+     - 60afde4 netlist, flow before 59c6ec3
+     - GDS
+     - +0.237 (routed repair)
+     - 0
+     - +0.042
+     - 1,468
+     - 0
+     - not read
+     - not read
+     - 8.42
+   * - 11
+     - ff1e767
+     - GDS
+     - -0.004 (sign-off)
+     - -0.004
+     - met
+     - 3,916
+     - 0
+     - not read
+     - not read
+     - 8.36
+   * - 12
+     - 9b85dc3
+     - GDS
+     - -0.165 (sign-off)
+     - -0.355
+     - met
+     - 3,916
+     - 0
+     - 202,497
+     - 3.196
+     - 8.36
+   * - 13
+     - a12c1fb
+     - GDS
+     - met (sign-off)
+     - 0
+     - met
+     - not read
+     - 0
+     - 198,536
+     - 3.169
+     - 8.36
+   * - 14
+     - 36d030d
+     - GDS
+     - -0.007 (sign-off)
+     - -0.007
+     - +0.072
+     - 3,513
+     - 0
+     - 198,786
+     - 3.169
+     - 8.36
+   * - 15
+     - run 14's global route, new routed repair margins
+     - GDS
+     - met (sign-off)
+     - 0
+     - met
+     - 3,513
+     - 0
+     - not read
+     - not read
+     - 8.36
+   * - 16
+     - 5a9f7b2
+     - GDS
+     - met (sign-off)
+     - 0
+     - met
+     - 3,835
+     - 0
+     - not read
+     - not read
+     - 8.36
 
 Records
 -------
@@ -117,3 +208,5 @@ Records
 * ``03_capture_and_repair.rst``: read capture at the pins and setup repair at placement.
 * ``04_blockages_and_port_paths.rst``: the illegal placement, full blockages, and the
   register port's paths to the memories, and run 08.
+* ``05_clock_tree_and_routing.rst``: the clock tree, routing, the SRAM views, the repair on
+  the routed layout, scan chains, and the first whole sign-off (runs 09 to 16).
