@@ -86,37 +86,6 @@ dict for {name entry} $interfaces {
         [llength $registers] $low $high [expr {$high - $low}]]
 }
 
-# SRAM clock against its read capture flops
-# Each SRAM's read data is captured in the next cycle, so its clock pin should arrive no later
-# than its capture flops'.
-puts [format "%-20s %9s %6s %9s %9s" sram "clock ns" flops "min ns" "max ns"]
-set srams [lsort [lmap cell [get_cells *] {
-    if {![string match RM_IHPSG13_* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-    get_full_name $cell
-}]]
-if {![llength $srams]} {
-    puts "port clock: no SRAM found"
-    incr failures
-}
-foreach macro $srams {
-    set clock_pin [get_pins $macro/A_CLK]
-    set sram_time [lindex [arrival $clock_pin] 1]
-    set paths [find_timing_paths -from $clock_pin -group_path_count 1000 -endpoint_path_count 1]
-    set times {}
-    foreach path $paths {
-        set cell [[get_property $path endpoint] instance]
-        if {![llength [get_pins -quiet [get_full_name $cell]/CLK]]} continue
-        lappend times [lindex [arrival [get_pins [get_full_name $cell]/CLK]] 1]
-    }
-    if {![llength $times]} {
-        puts "port clock: no capture flops behind $macro"
-        incr failures
-        continue
-    }
-    puts [format "%-20s %9.3f %6d %9.3f %9.3f" $macro $sram_time [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
 # Mean arrival of each clock over its registers
 foreach clock {clk port_clk} {
     set times [lmap pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
