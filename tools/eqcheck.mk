@@ -13,7 +13,11 @@ EQ_PLACED_NETLIST := $(EQ_DIR)/place/ajuga_trk.v
 EQ_MUTANT := $(EQ_DIR)/mutant/ajuga_trk.v
 EQ_MUTANT_INSTANCE ?=
 
-.PHONY: eqcheck eqcheck-placed-netlist eqcheck-mutant
+.PHONY: equivalence eqcheck eqcheck-placed-netlist eqcheck-mutant
+
+# The project's name for the proof
+equivalence: eqcheck
+
 
 eqcheck:
 	EQ_NETLIST=$(EQ_NETLIST) EQ_DIR=$(EQ_DIR) EQ_RUN=$(EQ_RUN) EQ_THREADS=$(EQ_THREADS) \
