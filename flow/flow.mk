@@ -124,7 +124,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) final
 	$(MAKE) routed-layout
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) scan-shift
 
 # Whole sign-off of the final layout, then the project's own checks
