@@ -10,10 +10,10 @@ module ajuga_accumulator_bank
   input  logic                  add_switch,
   input  logic                  add_discard,
   input  logic                  add_dump,
-  input  logic [SUMS*12-1:0]    add_sums,
+  input  logic [SUMS*SUM_W-1:0] add_sums,
   output logic [SUMS*ACC_W-1:0] totals,
   input  logic                  load,
-  input  logic [4:0]            load_channel,
+  input  logic [CHANNEL_W-1:0]  load_channel,
   input  logic                  load_zero,
   output logic                  ready,
   output logic                  busy,
@@ -33,13 +33,13 @@ module ajuga_accumulator_bank
   logic                active_zero;
   logic                active_owned;
   logic                shadow_zero;
-  logic [4:0]          active_channel;
-  logic [4:0]          shadow_channel;
+  logic [CHANNEL_W-1:0] active_channel;
+  logic [CHANNEL_W-1:0] shadow_channel;
   logic                switch_pending;
   logic                mem_enable;
   logic                mem_write;
   logic [3:0]          mem_word;
-  logic [4:0]          mem_channel;
+  logic [CHANNEL_W-1:0] mem_channel;
   logic                capture;
   logic                capture_last;
   logic                swap;
@@ -60,14 +60,14 @@ module ajuga_accumulator_bank
   always_comb begin
     for (int i = 0; i < SUMS; i++) begin
       logic [ACC_W-1:0] base;
-      logic [11:0]      block_sum;
+      logic [SUM_W-1:0] block_sum;
       if (swap) begin
         base = shadow_zero ? '0 : shadow[ACC_W*i +: ACC_W];
       end else begin
         base = active_zero ? '0 : active[ACC_W*i +: ACC_W];
       end
-      block_sum = add_sums[12*i +: 12];
-      active_next[ACC_W*i +: ACC_W] = base + {{(ACC_W-12){block_sum[11]}}, block_sum};
+      block_sum = add_sums[SUM_W*i +: SUM_W];
+      active_next[ACC_W*i +: ACC_W] = base + {{(ACC_W-SUM_W){block_sum[SUM_W-1]}}, block_sum};
     end
   end
 
@@ -83,8 +83,8 @@ module ajuga_accumulator_bank
       active_zero <= 1'b1;
       active_owned <= 1'b0;
       shadow_zero <= 1'b1;
-      active_channel <= 5'd0;
-      shadow_channel <= 5'd0;
+      active_channel <= '0;
+      shadow_channel <= '0;
     end else begin
       if (add_valid) begin
         active_zero <= add_dump;
@@ -125,7 +125,7 @@ module ajuga_accumulator_bank
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
       mem_word <= 4'd0;
-      mem_channel <= 5'd0;
+      mem_channel <= '0;
       capture <= 1'b0;
       capture_last <= 1'b0;
     end else begin
@@ -149,7 +149,8 @@ module ajuga_accumulator_bank
 
   assign mem_men = mem_enable;
   assign mem_wen = mem_write;
-  assign mem_addr = {mem_channel, mem_word};
+  // CHANNELS_PER_ENGINE channels of 16 words
+  assign mem_addr = 9'({mem_channel, mem_word});
   assign mem_din = shadow[63:0] & {64{~shadow_zero}};
 
   // report the shadow bank to the front

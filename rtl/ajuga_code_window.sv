@@ -1,6 +1,8 @@
 // Code word window
 
-module ajuga_code_window (
+module ajuga_code_window
+  import ajuga_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   // code memory port
@@ -20,7 +22,7 @@ module ajuga_code_window (
   input  logic               run_stop,
   input  logic               run_update,
   input  logic signed [11:0] run_chip,
-  output logic [8:0]         run_bits,
+  output logic [WINDOW_BITS-1:0] run_bits,
   output logic               run_ready,
   output logic               busy
 );
@@ -66,13 +68,18 @@ module ajuga_code_window (
 
   assign cur_length = (run_cur == 5'd31) ? 7'd62 : 7'd64;
   assign advance = run_update & run_live & (run_offset >= $signed({1'b0, cur_length}));
-  assign need_prev = run_offset < 8'sd2;
-  assign need_next = (run_offset + 8'sd6) >= $signed({1'b0, cur_length});
+  assign need_prev = run_offset < $signed(8'(CHIP_BEHIND));
+  assign need_next = (run_offset + $signed(8'(CHIP_AHEAD))) >= $signed({1'b0, cur_length});
   assign run_ready = run_live & run_valid[1] & (run_valid[0] | ~need_prev) & (run_valid[2] | ~need_next);
 
   // chips in a row, chip 64*cur at bit 64; word 31 holds 62 chips
+  // The window takes chips offset - CHIP_BEHIND to offset + CHIP_AHEAD of the row, for offsets
+  // from -8 to 70.
+  localparam int SPAN_LSB = 64 - 8 - CHIP_BEHIND;
+  localparam int SPAN_MSB = 64 + 70 - CHIP_BEHIND + WINDOW_BITS - 1;
+
   logic [191:0] chip_row;
-  logic [86:0]  chip_span;
+  logic [SPAN_MSB-SPAN_LSB:0] chip_span;
   logic [6:0]   span_shift;
 
   always_comb begin
@@ -83,11 +90,11 @@ module ajuga_code_window (
     if (run_cur == 5'd0) begin
       chip_row = {run_word[2], run_word[1], run_word[0][61:0], 2'b00};
     end
-    chip_span = chip_row[140:54];
+    chip_span = chip_row[SPAN_MSB:SPAN_LSB];
     span_shift = 7'(run_offset + 8'sd8);
   end
 
-  assign run_bits = 9'(chip_span >> span_shift);
+  assign run_bits = WINDOW_BITS'(chip_span >> span_shift);
   assign next_ready = next_live & (&next_valid);
   assign busy = fetch_busy;
 

@@ -8,18 +8,19 @@ module ajuga_corr_datapath
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    slot_valid,
-  input  logic [4:0]              slot_channel,
-  input  logic [15:0]             slot_mask,
-  input  logic [63:0]             slot_carrier,
-  input  logic [29:0]             slot_pilot,
-  input  logic [29:0]             slot_data,
+  input  logic [CHANNEL_W-1:0]    slot_channel,
+  input  logic [LANES-1:0]        slot_mask,
+  input  logic [4*LANES-1:0]      slot_carrier,
+  input  logic [POSITIONS-1:0]    slot_pilot,
+  input  logic [POSITIONS-1:0]    slot_data,
   input  logic                    slot_dump,
   input  logic [127:0]            slot_header,
   input  logic                    slot_switch,
   input  logic                    slot_discard,
   input  logic [127:0]            smp_raw,
+  input  logic                    smp_bank,
   input  logic                    acc_load,
-  input  logic [4:0]              acc_load_channel,
+  input  logic [CHANNEL_W-1:0]    acc_load_channel,
   input  logic                    acc_load_zero,
   output logic                    acc_ready,
   output logic                    acc_busy,
@@ -43,7 +44,10 @@ module ajuga_corr_datapath
   localparam int TAP_PROMPT = 7;
   localparam int TAP_EARLY = 3;
   localparam int TAP_LATE = 11;
-  localparam logic [5:0] CHANNEL_BASE = 6'(ENGINE * CHANNELS_PER_ENGINE);
+  localparam logic [CHANNEL_ID_W-1:0] CHANNEL_BASE = CHANNEL_ID_W'(ENGINE * CHANNELS_PER_ENGINE);
+  localparam int DATA_LSB = 3;
+  localparam int DATA_MSB = LANES + 10;
+  localparam int PAIRS = LANES / 2;
 
   // slot control, index s holds the slot s cycles after the read
   logic [STAGES:1] valid;
@@ -53,32 +57,33 @@ module ajuga_corr_datapath
   logic            dump_done;
 
   // slot data, index s as above
-  logic [15:0]     mask_1;
-  logic [15:0]     mask_2;
-  logic [63:0]     carrier_1;
-  logic [63:0]     carrier_2;
-  logic [29:0]     pilot_1;
-  logic [29:0]     pilot_2;
-  logic [29:0]     pilot_3;
-  logic [29:0]     pilot_4;
-  logic [26:3]     data_1;
-  logic [26:3]     data_2;
-  logic [26:3]     data_3;
-  logic [26:3]     data_4;
+  logic [LANES-1:0] mask_1;
+  logic [LANES-1:0] mask_2;
+  logic [4*LANES-1:0] carrier_1;
+  logic [4*LANES-1:0] carrier_2;
+  logic [POSITIONS-1:0] pilot_1;
+  logic [POSITIONS-1:0] pilot_2;
+  logic [POSITIONS-1:0] pilot_3;
+  logic [POSITIONS-1:0] pilot_4;
+  logic [DATA_MSB:DATA_LSB] data_1;
+  logic [DATA_MSB:DATA_LSB] data_2;
+  logic [DATA_MSB:DATA_LSB] data_3;
+  logic [DATA_MSB:DATA_LSB] data_4;
   logic [127:0]    samples;
+  logic [8*LANES-1:0] block_samples;
 
-  logic [127:0]    wiped_i;
-  logic [127:0]    wiped_q;
-  logic [71:0]     pair_sum_i;
-  logic [71:0]     pair_sum_q;
-  logic [71:0]     pair_difference_i;
-  logic [71:0]     pair_difference_q;
-  logic [15:0]     replica [TAPS];
-  logic [SUMS*12-1:0] sums;
+  logic [8*LANES-1:0] wiped_i;
+  logic [8*LANES-1:0] wiped_q;
+  logic [9*PAIRS-1:0] pair_sum_i;
+  logic [9*PAIRS-1:0] pair_sum_q;
+  logic [9*PAIRS-1:0] pair_difference_i;
+  logic [9*PAIRS-1:0] pair_difference_q;
+  logic [LANES-1:0] replica [TAPS];
+  logic [SUMS*SUM_W-1:0] sums;
   logic [PACKED_W-1:0] totals;
 
   logic [15:0]     dump_sequence;
-  logic [4:0]      dump_channel;
+  logic [CHANNEL_W-1:0] dump_channel;
 
   logic            bank_busy;
   logic            buffer_empty;
@@ -101,12 +106,12 @@ module ajuga_corr_datapath
   end
 
   // hold the slot data for its stage
-  // The data taps read replica positions -4 to 19 only.
+  // The data taps read replica positions -4 to LANES + 3 only.
   always_ff @(posedge clk) begin
     mask_1 <= slot_mask;
     carrier_1 <= slot_carrier;
     pilot_1 <= slot_pilot;
-    data_1 <= slot_data[26:3];
+    data_1 <= slot_data[DATA_MSB:DATA_LSB];
     mask_2 <= mask_1;
     carrier_2 <= carrier_1;
     pilot_2 <= pilot_1;
@@ -122,11 +127,29 @@ module ajuga_corr_datapath
     samples <= smp_raw;
   end
 
+  // a block of 16 lanes is the whole line, a block of 8 lanes the half in the bank it was read from
+  if (BLOCKS_PER_LINE == 1) begin : g_line_samples
+    logic unused_bank;
+
+    assign unused_bank = smp_bank;
+    assign block_samples = samples;
+  end else begin : g_bank_samples
+    logic bank_1;
+    logic bank_2;
+
+    always_ff @(posedge clk) begin
+      bank_1 <= smp_bank;
+      bank_2 <= bank_1;
+    end
+
+    assign block_samples = bank_2 ? samples[127:64] : samples[63:0];
+  end
+
   // wipe the carrier lane by lane
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     ajuga_lane u_lane (
       .clk     (clk),
-      .sample  (samples[8*l +: 8]),
+      .sample  (block_samples[8*l +: 8]),
       .carrier (carrier_2[4*l +: 4]),
       .enable  (mask_2[l]),
       .wiped_i (wiped_i[8*l +: 8]),
@@ -137,7 +160,7 @@ module ajuga_corr_datapath
   // add and subtract neighbouring lanes once for all taps
   // This first tree stage halves the terms of every tap, because a pair of
   // lanes adds either its sum or its difference, with one sign.
-  for (genvar m = 0; m < LANES / 2; m++) begin : g_pair
+  for (genvar m = 0; m < PAIRS; m++) begin : g_pair
     logic [8:0] first_i;
     logic [8:0] second_i;
     logic [8:0] first_q;
@@ -173,7 +196,7 @@ module ajuga_corr_datapath
       .pair_difference (pair_difference_i),
       .replica         (replica[t]),
       .enable          (valid[5]),
-      .sum             (sums[12*(2*t) +: 12])
+      .sum             (sums[SUM_W*(2*t) +: SUM_W])
     );
 
     ajuga_tap_tree u_tree_q (
@@ -182,7 +205,7 @@ module ajuga_corr_datapath
       .pair_difference (pair_difference_q),
       .replica         (replica[t]),
       .enable          (valid[5]),
-      .sum             (sums[12*(2*t+1) +: 12])
+      .sum             (sums[SUM_W*(2*t+1) +: SUM_W])
     );
   end
 
@@ -213,7 +236,7 @@ module ajuga_corr_datapath
   assign loop_push = dump_done;
   assign loop_entry = {
     dump_sequence,
-    CHANNEL_BASE | {1'b0, dump_channel},
+    CHANNEL_BASE | CHANNEL_ID_W'(dump_channel),
     totals[ACC_W*(2*TAP_LATE+1) +: ACC_W],
     totals[ACC_W*(2*TAP_LATE) +: ACC_W],
     totals[ACC_W*(2*TAP_EARLY+1) +: ACC_W],

@@ -35,12 +35,12 @@ module ajuga_csr
   input  logic [3:0]   code_rvalid,
   input  logic [255:0] code_rdata,
   // engines, channel c in bit c
-  output logic [63:0]  enable_req,
-  input  logic [63:0]  enable_take,
-  output logic [63:0]  park_req,
-  input  logic [63:0]  park_take,
-  input  logic [63:0]  active,
-  input  logic [63:0]  refused,
+  output logic [CHANNELS-1:0] enable_req,
+  input  logic [CHANNELS-1:0] enable_take,
+  output logic [CHANNELS-1:0] park_req,
+  input  logic [CHANNELS-1:0] park_take,
+  input  logic [CHANNELS-1:0] active,
+  input  logic [CHANNELS-1:0] refused,
   input  logic [1:0]   dropped_inc,
   input  logic [1:0]   lost_inc,
   input  logic [1:0]   busy_inc,
@@ -91,6 +91,9 @@ module ajuga_csr
   localparam logic [5:0] REG_BUSY0 = 6'h1A;
   localparam logic [5:0] REG_BUSY1 = 6'h1B;
 
+  // channels 32 to 63 exist only with 16 lanes
+  localparam bit HI_CHANNELS = CHANNELS > 32;
+
   typedef enum logic [2:0] {
     IDLE,
     SETUP,
@@ -132,8 +135,8 @@ module ajuga_csr
   logic        rdata_clk;
   logic        in_reset;
 
-  logic [63:0] enable_taken;
-  logic [63:0] refused_bits;
+  logic [CHANNELS-1:0] enable_taken;
+  logic [CHANNELS-1:0] refused_bits;
   logic        refused_write;
   logic        bad_address_flag;
   logic [31:0] dropped [2];
@@ -168,15 +171,28 @@ module ajuga_csr
   assign csr_mapped = offset <= REG_BUSY1 || is_ovl_len;
   assign csr_read_only = offset <= REG_STATUS
                       || offset == REG_ACTIVE_LO
-                      || offset == REG_ACTIVE_HI
+                      || (HI_CHANNELS && offset == REG_ACTIVE_HI)
                       || (offset >= REG_DROPPED0 && offset <= REG_WCOUNT1)
                       || offset == REG_BUSY0
                       || offset == REG_BUSY1;
 
+  // The _HI registers cover channels 32 to 63. With fewer channels they stay mapped, read 0 and
+  // take writes without effect or error, and the state words of the missing channels are plain
+  // memory.
+  logic [63:0] active_map;
+  logic [63:0] enable_req_map;
+  logic [63:0] enable_taken_map;
+  logic [63:0] refused_map;
+
+  assign active_map = 64'(active);
+  assign enable_req_map = 64'(enable_req);
+  assign enable_taken_map = 64'(enable_taken);
+  assign refused_map = 64'(refused_bits);
+
   // refuse port writes of engine and loop words of an enabled channel
-  assign enabled_channel = active[cross_addr[9:4]]
-                         | enable_req[cross_addr[9:4]]
-                         | enable_taken[cross_addr[9:4]];
+  assign enabled_channel = active_map[cross_addr[9:4]]
+                         | enable_req_map[cross_addr[9:4]]
+                         | enable_taken_map[cross_addr[9:4]];
   assign refuse_write = is_state && cross_write && cross_addr[3:1] != 3'd7 && enabled_channel;
 
   assign bad_address = is_csr ? (!csr_mapped || (cross_write && csr_read_only))
@@ -197,10 +213,10 @@ module ajuga_csr
       case (offset)
         REG_ID: csr_value = ID_VALUE;
         REG_STATUS: csr_value = {29'd0, loop_idle, engine_idle};
-        REG_ACTIVE_LO: csr_value = active[31:0];
-        REG_ACTIVE_HI: csr_value = active[63:32];
-        REG_REFUSED_LO: csr_value = refused_bits[31:0];
-        REG_REFUSED_HI: csr_value = refused_bits[63:32];
+        REG_ACTIVE_LO: csr_value = active_map[31:0];
+        REG_ACTIVE_HI: csr_value = active_map[63:32];
+        REG_REFUSED_LO: csr_value = refused_map[31:0];
+        REG_REFUSED_HI: csr_value = refused_map[63:32];
         REG_DROPPED0: csr_value = dropped[0];
         REG_DROPPED1: csr_value = dropped[1];
         REG_LOST0: csr_value = lost[0];
@@ -345,30 +361,30 @@ module ajuga_csr
   // keep enable and park requests until the engines take them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_req <= 64'd0;
-      park_req <= 64'd0;
-      enable_taken <= 64'd0;
+      enable_req <= '0;
+      park_req <= '0;
+      enable_taken <= '0;
     end else begin
       enable_taken <= enable_take;
       enable_req <= (enable_req & ~enable_take)
-                  | ((csr_write && offset == REG_ENABLE_LO) ? {32'd0, cross_wdata} : 64'd0)
-                  | ((csr_write && offset == REG_ENABLE_HI) ? {cross_wdata, 32'd0} : 64'd0);
+                  | CHANNELS'((csr_write && offset == REG_ENABLE_LO) ? {32'd0, cross_wdata} : 64'd0)
+                  | CHANNELS'((csr_write && offset == REG_ENABLE_HI) ? {cross_wdata, 32'd0} : 64'd0);
       park_req <= (park_req & ~park_take)
-                | ((csr_write && offset == REG_PARK_LO) ? {32'd0, cross_wdata} : 64'd0)
-                | ((csr_write && offset == REG_PARK_HI) ? {cross_wdata, 32'd0} : 64'd0);
+                | CHANNELS'((csr_write && offset == REG_PARK_LO) ? {32'd0, cross_wdata} : 64'd0)
+                | CHANNELS'((csr_write && offset == REG_PARK_HI) ? {cross_wdata, 32'd0} : 64'd0);
     end
   end
 
   // keep sticky bits, where a new event wins over a clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      refused_bits <= 64'd0;
+      refused_bits <= '0;
       refused_write <= 1'b0;
       bad_address_flag <= 1'b0;
     end else begin
       refused_bits <= (refused_bits
-                       & ~((csr_write && offset == REG_REFUSED_LO) ? {32'd0, cross_wdata} : 64'd0)
-                       & ~((csr_write && offset == REG_REFUSED_HI) ? {cross_wdata, 32'd0} : 64'd0))
+                       & ~CHANNELS'((csr_write && offset == REG_REFUSED_LO) ? {32'd0, cross_wdata} : 64'd0)
+                       & ~CHANNELS'((csr_write && offset == REG_REFUSED_HI) ? {cross_wdata, 32'd0} : 64'd0))
                     | refused;
       refused_write <= (refused_write && !(csr_write && offset == REG_ERROR && cross_wdata[0]))
                      || (serve && refuse_write);
@@ -442,8 +458,9 @@ module ajuga_csr
     // check that an engine sends no event once it reports idle
     assert property (@(posedge clk) disable iff (!rst_n)
       !engine_idle[engine] || !(dropped_inc[engine] || lost_inc[engine] || busy_inc[engine]
-                                || |enable_take[32*engine +: 32] || |park_take[32*engine +: 32]
-                                || |refused[32*engine +: 32]));
+                                || |enable_take[CHANNELS_PER_ENGINE*engine +: CHANNELS_PER_ENGINE]
+                                || |park_take[CHANNELS_PER_ENGINE*engine +: CHANNELS_PER_ENGINE]
+                                || |refused[CHANNELS_PER_ENGINE*engine +: CHANNELS_PER_ENGINE]));
   end
 
   // write the configuration registers, each behind its own gate

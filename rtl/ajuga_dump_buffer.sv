@@ -6,12 +6,12 @@ module ajuga_dump_buffer
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  reserve,
-  input  logic [4:0]            reserve_channel,
+  input  logic [CHANNEL_W-1:0]  reserve_channel,
   input  logic [127:0]          reserve_header,
   input  logic                  fill,
   input  logic [SUMS*ACC_W-1:0] fill_totals,
   output logic [15:0]           fill_sequence,
-  output logic [4:0]            fill_channel,
+  output logic [CHANNEL_W-1:0]  fill_channel,
   output logic                  dump_valid,
   output logic                  dump_last,
   output logic [63:0]           dump_data,
@@ -21,7 +21,7 @@ module ajuga_dump_buffer
 );
 
   localparam int PACKED_W = SUMS * ACC_W;
-  localparam int QUEUE_W = 1 + 16 + 5;
+  localparam int QUEUE_W = 1 + 16 + CHANNEL_W;
 
   logic [127:0]          header_store [2];
   logic [PACKED_W-1:0]   total_store [2];
@@ -32,7 +32,7 @@ module ajuga_dump_buffer
   logic                  fill_slot;
   logic                  read_slot;
   logic [DUMP_BEATS-1:0] beat;
-  logic [31:0]           lost;
+  logic [CHANNELS_PER_ENGINE-1:0] lost;
   logic                  accept;
   logic                  filling;
   logic                  take;
@@ -61,7 +61,7 @@ module ajuga_dump_buffer
   // set the lost flag for a dropped dump, clear it once a dump carries it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lost <= 32'd0;
+      lost <= '0;
       lost_inc <= 1'b0;
     end else begin
       if (reserve) begin

@@ -9,7 +9,7 @@ module ajuga_engine
   input  logic [31:0]  smp_wcount,
   input  logic         smp_write_next,
   output logic         smp_rd_en,
-  output logic [8:0]   smp_rd_addr,
+  output logic [READ_ADDR_W-1:0] smp_rd_addr,
   input  logic [127:0] smp_raw,
   // code memories
   output logic [3:0]   code_req,
@@ -46,12 +46,12 @@ module ajuga_engine
   output logic [63:0]  acc_din,
   input  logic [63:0]  acc_dout,
   // control and status
-  input  logic [31:0]  enable_req,
-  output logic [31:0]  enable_take,
-  input  logic [31:0]  park_req,
-  output logic [31:0]  park_take,
-  output logic [31:0]  active,
-  output logic [31:0]  refused,
+  input  logic [CHANNELS_PER_ENGINE-1:0] enable_req,
+  output logic [CHANNELS_PER_ENGINE-1:0] enable_take,
+  input  logic [CHANNELS_PER_ENGINE-1:0] park_req,
+  output logic [CHANNELS_PER_ENGINE-1:0] park_take,
+  output logic [CHANNELS_PER_ENGINE-1:0] active,
+  output logic [CHANNELS_PER_ENGINE-1:0] refused,
   output logic         dropped_inc,
   output logic         lost_inc,
   output logic         busy_inc,
@@ -60,13 +60,14 @@ module ajuga_engine
 );
 
   // scheduler to NCO
-  logic [31:0] parking;
+  logic [CHANNELS_PER_ENGINE-1:0] parking;
+  logic [STATE_ADDR_W-1:0] scheduler_st_addr;
   logic        dropped_clear;
-  logic [4:0]  dropped_clear_channel;
+  logic [CHANNEL_W-1:0] dropped_clear_channel;
   logic        next_locked;
   logic        next_ready;
   logic        next_free;
-  logic [4:0]  next_channel;
+  logic [CHANNEL_W-1:0] next_channel;
   logic [31:0] next_block;
   logic [15:0] next_age;
   logic [63:0] next_word0;
@@ -85,11 +86,11 @@ module ajuga_engine
 
   // NCO outputs
   logic               run_valid;
-  logic [4:0]         run_channel;
+  logic [CHANNEL_W-1:0] run_channel;
   logic               switch_take;
   logic               release_take;
   logic               out_first_boundary;
-  logic [4:0]         out_channel;
+  logic [CHANNEL_W-1:0] out_channel;
   logic [63:0]        out_word0;
   logic [63:0]        out_word1;
   logic [63:0]        out_word2;
@@ -114,9 +115,9 @@ module ajuga_engine
   logic [2:0]         sper;
   logic [15:0]        k;
   logic [31:0]        block;
-  logic [4:0]         wrap_lane;
-  logic [16:0][33:0]  rate_multiple;
-  logic [16:0][31:0]  omega_multiple;
+  logic [WRAP_W-1:0]  wrap_lane;
+  logic [LANES:0][MULTIPLE_W-1:0] rate_multiple;
+  logic [LANES:0][31:0] omega_multiple;
   logic               header_ready;
   logic [31:0]        header_theta;
   logic [31:0]        header_frac;
@@ -127,8 +128,8 @@ module ajuga_engine
   // windows
   logic       pilot_ready;
   logic       data_ready;
-  logic [8:0] pilot_bits;
-  logic [8:0] data_bits;
+  logic [WINDOW_BITS-1:0] pilot_bits;
+  logic [WINDOW_BITS-1:0] data_bits;
   logic [2:0] overlay_bits;
   logic [2:0] overlay_valid;
   logic [2:0] symbol_bits;
@@ -138,14 +139,14 @@ module ajuga_engine
 
   // slot stages
   logic         slot_free;
-  logic [4:0]   slot_wrap_lane;
+  logic [WRAP_W-1:0] slot_wrap_lane;
   logic         stage_busy;
   logic         slot_valid;
-  logic [4:0]   slot_channel;
-  logic [15:0]  slot_mask;
-  logic [63:0]  slot_carrier;
-  logic [29:0]  slot_pilot;
-  logic [29:0]  slot_data;
+  logic [CHANNEL_W-1:0] slot_channel;
+  logic [LANES-1:0] slot_mask;
+  logic [4*LANES-1:0] slot_carrier;
+  logic [POSITIONS-1:0] slot_pilot;
+  logic [POSITIONS-1:0] slot_data;
   logic         slot_dump;
   logic [127:0] slot_header;
   logic         slot_switch;
@@ -153,7 +154,7 @@ module ajuga_engine
 
   // datapath
   logic       acc_load;
-  logic [4:0] acc_load_channel;
+  logic [CHANNEL_W-1:0] acc_load_channel;
   logic       acc_load_zero;
   logic       acc_ready;
   logic       acc_busy;
@@ -174,7 +175,7 @@ module ajuga_engine
     .dropped_clear_channel (dropped_clear_channel),
     .st_req              (st_req),
     .st_write            (st_write),
-    .st_addr             (st_addr),
+    .st_addr             (scheduler_st_addr),
     .st_wdata            (st_wdata),
     .st_wmask            (st_wmask),
     .st_gnt              (st_gnt),
@@ -221,6 +222,9 @@ module ajuga_engine
     .acc_busy            (acc_busy),
     .busy                (scheduler_busy)
   );
+
+  // the engine addresses its own channels only
+  assign st_addr = 9'(scheduler_st_addr);
 
   ajuga_nco #(.ENGINE(ENGINE)) u_nco (
     .clk                 (clk),
@@ -453,6 +457,7 @@ module ajuga_engine
     .slot_switch      (slot_switch),
     .slot_discard     (slot_discard),
     .smp_raw          (smp_raw),
+    .smp_bank         (smp_rd_addr[0]),
     .acc_load         (acc_load),
     .acc_load_channel (acc_load_channel),
     .acc_load_zero    (acc_load_zero),

@@ -10,7 +10,7 @@ module ajuga_loop
   output logic [1:0]                pop,
   output logic                      st_req,
   output logic                      st_write,
-  output logic [8:0]                st_addr,
+  output logic [STATE_ADDR_W-1:0]   st_addr,
   output logic [63:0]               st_wdata,
   output logic [63:0]               st_wmask,
   input  logic                      st_gnt,
@@ -36,7 +36,7 @@ module ajuga_loop
   localparam int ENTRY_LI_LSB = 4 * ACC_W;
   localparam int ENTRY_LQ_LSB = 5 * ACC_W;
   localparam int ENTRY_CHANNEL_LSB = 6 * ACC_W;
-  localparam int ENTRY_K_LSB = ENTRY_CHANNEL_LSB + 6;
+  localparam int ENTRY_K_LSB = ENTRY_CHANNEL_LSB + CHANNEL_ID_W;
 
   // state requests in issue order, after the read of word 5 that goes out with the start
   localparam logic [2:0] REQUEST_READ_INTEGRATORS = 3'd1;
@@ -70,7 +70,7 @@ module ajuga_loop
   logic                    finish;
   logic [LOOP_ENTRY_W-1:0] head;
 
-  logic [5:0]              channel;
+  logic [CHANNEL_ID_W-1:0] channel;
   logic [15:0]             tag;
   logic [1:0]              read_count;
   logic [2:0]              request;
@@ -155,7 +155,7 @@ module ajuga_loop
   // take channel and tag from the entry
   always_ff @(posedge clk) begin
     if (start) begin
-      channel <= head[ENTRY_CHANNEL_LSB +: 6];
+      channel <= head[ENTRY_CHANNEL_LSB +: CHANNEL_ID_W];
       tag <= head[ENTRY_K_LSB +: 16] + 16'd2;
     end
   end
@@ -201,12 +201,12 @@ module ajuga_loop
     if (!rst_n) begin
       st_req <= 1'b0;
       st_write <= 1'b0;
-      st_addr <= 9'd0;
+      st_addr <= '0;
       request <= REQUEST_NONE;
     end else if (start) begin
       st_req <= 1'b1;
       st_write <= 1'b0;
-      st_addr <= {head[ENTRY_CHANNEL_LSB +: 6], 3'd5};
+      st_addr <= {head[ENTRY_CHANNEL_LSB +: CHANNEL_ID_W], 3'd5};
       request <= REQUEST_READ_INTEGRATORS;
     end else if (busy && request_slot_free) begin
       st_req <= request_ready;

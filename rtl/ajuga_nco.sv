@@ -1,6 +1,8 @@
 // Block NCO and turn control
 
-module ajuga_nco #(parameter int ENGINE = 0) (
+module ajuga_nco
+  import ajuga_pkg::*;
+#(parameter int ENGINE = 0) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic [31:0]        wcount,
@@ -13,7 +15,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   // next channel
   input  logic               next_locked,
   input  logic               next_ready,
-  input  logic [4:0]         next_channel,
+  input  logic [CHANNEL_W-1:0] next_channel,
   input  logic [31:0]        next_block,
   input  logic [15:0]        next_age,
   input  logic [63:0]        next_word0,
@@ -26,14 +28,14 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   input  logic [3:0]         next_sat,
   input  logic               next_first_boundary,
   input  logic               next_free,
-  input  logic [31:0]        parking,
+  input  logic [CHANNELS_PER_ENGINE-1:0] parking,
   // running and leaving channel
   output logic               run_valid,
-  output logic [4:0]         run_channel,
+  output logic [CHANNEL_W-1:0] run_channel,
   output logic               switch_take,
   output logic               release_take,
   output logic               out_first_boundary,
-  output logic [4:0]         out_channel,
+  output logic [CHANNEL_W-1:0] out_channel,
   output logic [63:0]        out_word0,
   output logic [63:0]        out_word1,
   output logic [63:0]        out_word2,
@@ -53,7 +55,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   input  logic [2:0]         symbol_valid,
   // slot issue
   input  logic               slot_free,
-  input  logic [4:0]         slot_wrap_lane,
+  input  logic [WRAP_W-1:0]  slot_wrap_lane,
   output logic               issue,
   output logic [1:0]         issue_kind,
   output logic               issue_switch,
@@ -66,9 +68,9 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   output logic [2:0]         sper,
   output logic [15:0]        k,
   output logic [31:0]        block,
-  output logic [4:0]         wrap_lane,
-  output logic [16:0][33:0]  rate_multiple,
-  output logic [16:0][31:0]  omega_multiple,
+  output logic [WRAP_W-1:0]  wrap_lane,
+  output logic [LANES:0][MULTIPLE_W-1:0] rate_multiple,
+  output logic [LANES:0][31:0] omega_multiple,
   output logic               header_ready,
   output logic [31:0]        header_theta,
   output logic [31:0]        header_frac,
@@ -78,8 +80,6 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   input  logic               loop_pop,
   output logic [1:0]         credits
 );
-
-  import ajuga_pkg::*;
 
   localparam logic [2:0] MODE_RUN = 3'd0;
   localparam logic [2:0] MODE_LANE = 3'd1;
@@ -92,11 +92,10 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   localparam logic [1:0] KIND_SECOND = 2'd2;
   localparam logic signed [44:0] PERIOD = 45'sd2046 <<< 32;
   localparam logic [0:0] ENGINE_BIT = 1'(ENGINE);
-  localparam int BACKLOG_CAP = 768;
 
   // running channel
   logic        s0_valid;
-  logic [4:0]  s0_channel;
+  logic [CHANNEL_W-1:0] s0_channel;
   logic [10:0] ovl;
   logic [10:0] sym;
   logic [5:0]  iper;
@@ -109,7 +108,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   logic        first_boundary;
   logic        virtual_state;
   logic [2:0]  mode;
-  logic [7:0]  turn_count;
+  logic [TURN_COUNT_W-1:0] turn_count;
   logic        discard_pending;
   logic        last_discard;
 
@@ -124,7 +123,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   logic               boundary;
 
   assign phase = {chip, frac};
-  assign step_sum = $signed({phase[43], phase}) + $signed({9'd0, rate, 4'd0});
+  assign step_sum = $signed({phase[43], phase}) + $signed(45'({rate, LANE_SHIFT'(0)}));
   assign wrap = step_sum >= PERIOD;
   assign step_phase = wrap ? 44'(step_sum - PERIOD) : step_sum[43:0];
   assign boundary = wrap & ~virtual_state & ({1'b0, iper} + 7'd1 == {1'b0, len});
@@ -132,18 +131,17 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   // boundary and virtual start states
   // The lane multiples of the rates are registered a cycle ahead of their use to keep the mux
   // out of the wide phase sums.
-  logic [33:0]        lane_rate_pick;
+  logic [MULTIPLE_W-1:0] lane_rate_pick;
   logic [31:0]        lane_omega_pick;
-  logic [33:0]        lane_rate_held;
-  logic [36:0]        lane_rate;
+  logic [MULTIPLE_W-1:0] lane_rate_held;
   logic [31:0]        lane_omega;
   logic signed [43:0] boundary_phase;
   logic signed [43:0] virtual_phase;
   logic [31:0]        boundary_theta;
   logic [31:0]        virtual_theta;
 
-  assign lane_rate_pick = wrap_lane[4] ? rate_multiple[16] : rate_multiple[wrap_lane[3:0]];
-  assign lane_omega_pick = wrap_lane[4] ? omega_multiple[16] : omega_multiple[wrap_lane[3:0]];
+  assign lane_rate_pick = wrap_lane[LANE_SHIFT] ? rate_multiple[LANES] : rate_multiple[wrap_lane[LANE_SHIFT-1:0]];
+  assign lane_omega_pick = wrap_lane[LANE_SHIFT] ? omega_multiple[LANES] : omega_multiple[wrap_lane[LANE_SHIFT-1:0]];
 
   always_ff @(posedge clk) begin
     if (mode == MODE_MULTIPLE || mode == MODE_RATE) begin
@@ -152,9 +150,8 @@ module ajuga_nco #(parameter int ENGINE = 0) (
     end
   end
 
-  assign lane_rate = {3'd0, lane_rate_held};
-  assign boundary_phase = 44'($signed({phase[43], phase}) + $signed({8'd0, lane_rate}) - PERIOD);
-  assign virtual_phase = 44'($signed({phase[43], phase}) - $signed({8'd0, lane_rate}));
+  assign boundary_phase = 44'($signed({phase[43], phase}) + $signed(45'(lane_rate_held)) - PERIOD);
+  assign virtual_phase = 44'($signed({phase[43], phase}) - $signed(45'(lane_rate_held)));
   assign boundary_theta = theta + lane_omega;
   assign virtual_theta = theta - lane_omega;
 
@@ -188,12 +185,12 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   assign next_short = ($signed(next_age) > 16'(BACKLOG_CAP)) ? 16'(BACKLOG_CAP) : next_age;
   assign available = $signed(backlog) > 32'sd0;
   assign park_run = parking[s0_channel];
-  assign self_eligible = ~park_run & ($signed(backlog) >= 32'sd32);
+  assign self_eligible = ~park_run & ($signed(backlog) >= 32'(TURN_MIN_BLOCKS));
   assign self_first = self_eligible & (~next_locked
                       | ($signed(backlog_short) > $signed(next_short))
                       | ((backlog_short == next_short) & (s0_channel < next_channel)));
-  assign need_minus = chip < 12'sd2;
-  assign need_plus = chip >= 12'sd2040;
+  assign need_minus = chip < $signed(12'(CHIP_BEHIND));
+  assign need_plus = chip >= $signed(12'(CODE_CHIPS - CHIP_AHEAD));
   assign windows_ok = pilot_ready & data_ready & overlay_valid[1] & symbol_valid[1]
                       & (~need_minus | (overlay_valid[0] & symbol_valid[0]))
                       & (~need_plus | (overlay_valid[2] & symbol_valid[2]));
@@ -205,7 +202,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   logic self_first_held;
 
   assign turn_end = (mode == MODE_RUN) & s0_valid & ~virtual_state & ~park_run
-                    & ((turn_count == 8'(TURN_MAX_BLOCKS)) | ~available);
+                    & ((turn_count == TURN_COUNT_W'(TURN_MAX_BLOCKS)) | ~available);
 
   // decide this cycle's action
   logic do_step;
@@ -227,7 +224,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
       if (!s0_valid) begin
         do_switch = next_ready;
       end else if (virtual_state) begin
-        if (wrap_lane == 5'd16) begin
+        if (wrap_lane == WRAP_W'(LANES)) begin
           do_step = 1'b1;
         end else if (slot_free && windows_ok) begin
           issue = 1'b1;
@@ -237,7 +234,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
       end else if (park_run) begin
         do_switch = next_ready;
         do_release = next_free;
-      end else if (turn_count != 8'(TURN_MAX_BLOCKS) && available) begin
+      end else if (turn_count != TURN_COUNT_W'(TURN_MAX_BLOCKS) && available) begin
         if (slot_free && windows_ok) begin
           if (!boundary) begin
             issue = 1'b1;
@@ -294,7 +291,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   logic [63:0] forward_word5;
   logic [63:0] forward_word7;
 
-  assign forward_hit = fwd_valid & s0_valid & (fwd_addr[8:3] == {ENGINE_BIT, s0_channel});
+  assign forward_hit = fwd_valid & s0_valid & (fwd_addr[8:3] == 6'({ENGINE_BIT, s0_channel}));
   assign forward_word4 = ({nrate, nomega} & ~fwd_mask) | (fwd_data & fwd_mask);
   assign forward_word5 = ({32'd0, tag, 16'd0} & ~fwd_mask) | (fwd_data & fwd_mask);
   assign forward_word7 = ({6'd0, 4'd0, slen, sfrom, 32'd0} & ~fwd_mask) | (fwd_data & fwd_mask);
@@ -323,7 +320,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
         virtual_state <= 1'b0;
       end
       if (issue && issue_kind != KIND_SECOND) begin
-        turn_count <= turn_count + 8'd1;
+        turn_count <= turn_count + TURN_COUNT_W'(1);
       end
       if (do_first) begin
         mode <= MODE_LANE;
@@ -406,7 +403,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
         slen <= forward_word7[W7_SLEN_LSB +: 6];
       end
       if (do_step) begin
-        theta <= theta + {omega[27:0], 4'd0};
+        theta <= theta + (omega << LANE_SHIFT);
         chip <= step_phase[43:32];
         frac <= step_phase[31:0];
         block <= block + 32'd1;
@@ -435,7 +432,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
         end
         header_theta <= boundary_theta;
         header_frac <= boundary_phase[31:0];
-        header_index <= {block[27:0], 4'd0} + {27'd0, wrap_lane};
+        header_index <= (block << LANE_SHIFT) + 32'(wrap_lane);
         header_k <= k;
       end
       if (mode == MODE_VIRTUAL) begin
@@ -467,30 +464,39 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   end
 
   // odd multiples of the rates, for the replica positions, the carrier and the boundary
-  logic [33:0] rate_odd [8];
-  logic [31:0] omega_odd [8];
+  // Odd multiple m is 2 * index + 1, formed by the shortest shift-and-add for 1 to 15.
+  function automatic logic [MULTIPLE_W-1:0] rate_times(input logic [MULTIPLE_W-1:0] r, input int m);
+    case (m)
+      1: return r;
+      3: return (r << 1) + r;
+      5: return (r << 2) + r;
+      7: return (r << 3) - r;
+      9: return (r << 3) + r;
+      11: return (r << 3) + (r << 1) + r;
+      13: return (r << 4) - (r << 1) - r;
+      default: return (r << 4) - r;
+    endcase
+  endfunction
 
-  always_comb begin
-    logic [33:0] r;
-    logic [31:0] o;
-    r = {2'd0, rate};
-    o = omega;
-    rate_odd[0] = r;
-    rate_odd[1] = (r << 1) + r;
-    rate_odd[2] = (r << 2) + r;
-    rate_odd[3] = (r << 3) - r;
-    rate_odd[4] = (r << 3) + r;
-    rate_odd[5] = (r << 3) + (r << 1) + r;
-    rate_odd[6] = (r << 4) - (r << 1) - r;
-    rate_odd[7] = (r << 4) - r;
-    omega_odd[0] = o;
-    omega_odd[1] = (o << 1) + o;
-    omega_odd[2] = (o << 2) + o;
-    omega_odd[3] = (o << 3) - o;
-    omega_odd[4] = (o << 3) + o;
-    omega_odd[5] = (o << 3) + (o << 1) + o;
-    omega_odd[6] = (o << 4) - (o << 1) - o;
-    omega_odd[7] = (o << 4) - o;
+  function automatic logic [31:0] omega_times(input logic [31:0] o, input int m);
+    case (m)
+      1: return o;
+      3: return (o << 1) + o;
+      5: return (o << 2) + o;
+      7: return (o << 3) - o;
+      9: return (o << 3) + o;
+      11: return (o << 3) + (o << 1) + o;
+      13: return (o << 4) - (o << 1) - o;
+      default: return (o << 4) - o;
+    endcase
+  endfunction
+
+  logic [MULTIPLE_W-1:0] rate_odd [LANES/2];
+  logic [31:0] omega_odd [LANES/2];
+
+  for (genvar i = 0; i < LANES / 2; i++) begin : g_odd
+    assign rate_odd[i] = rate_times(MULTIPLE_W'(rate), 2 * i + 1);
+    assign omega_odd[i] = omega_times(omega, 2 * i + 1);
   end
 
   // multiple b is an odd multiple shifted left
@@ -506,7 +512,7 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   assign rate_multiple[0] = '0;
   assign omega_multiple[0] = '0;
 
-  for (genvar b = 1; b <= 16; b++) begin : g_multiple
+  for (genvar b = 1; b <= LANES; b++) begin : g_multiple
     localparam int ODD = odd_part(b);
     localparam int SHIFT = $clog2(b / ODD);
     assign rate_multiple[b] = rate_odd[ODD / 2] << SHIFT;
@@ -516,6 +522,6 @@ module ajuga_nco #(parameter int ENGINE = 0) (
   // a virtual start lies within four chips of the period start
   assert property (@(posedge clk) disable iff (!rst_n) !(s0_valid && virtual_state && wrap));
   assert property (@(posedge clk) disable iff (!rst_n) credits <= 2'(LOOP_QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) mode != MODE_LANE || (slot_wrap_lane >= 5'd1 && slot_wrap_lane <= 5'd16));
+  assert property (@(posedge clk) disable iff (!rst_n) mode != MODE_LANE || (slot_wrap_lane >= WRAP_W'(1) && slot_wrap_lane <= WRAP_W'(LANES)));
 
 endmodule

@@ -3,24 +3,52 @@
 package ajuga_pkg;
 
   // sizes
-  localparam int LANES = 16;
+  // LANES is 8 or 16. A block is LANES samples, a sample buffer line 16, so a line holds one or
+  // two blocks. Every block count below scales by 16 / LANES, so that the limits keep their time.
+  localparam int LANES = 8;
+  localparam int LANE_SHIFT = $clog2(LANES);
+  localparam int WRAP_W = LANE_SHIFT + 1;
   localparam int CHANNELS_PER_ENGINE = 2 * LANES;
   localparam int CHANNELS = 2 * CHANNELS_PER_ENGINE;
+  localparam int CHANNEL_W = $clog2(CHANNELS_PER_ENGINE);
+  localparam int CHANNEL_ID_W = CHANNEL_W + 1;
+  localparam int STATE_ADDR_W = CHANNEL_ID_W + 3;
   localparam int POSITIONS = LANES + 14;
   localparam int PILOT_TAPS = 15;
   localparam int TAPS = PILOT_TAPS + 3;
   localparam int SUMS = 2 * TAPS;
+  localparam int SUM_W = LANE_SHIFT + 8;
   localparam int ACC_W = 28;
   localparam int SAMPLE_W = 8;
   localparam int SCAN_CHAINS = 32;
 
+  // lane multiples of the code rate, below 2^30 per sample
+  localparam int MULTIPLE_W = LANE_SHIFT + 30;
+
+  // code chips around the block's first chip that the replica positions reach
+  // At under 1/4 chip a sample, position -7 lies at most 2 chips back and position LANES + 6 less
+  // than (LANES + 6) / 4 + 1 chips ahead.
+  localparam int CHIP_BEHIND = 2;
+  localparam int CHIP_AHEAD = (LANES + 9) / 4;
+  localparam int WINDOW_BITS = CHIP_BEHIND + 1 + CHIP_AHEAD;
+
   // code and buffer geometry
   localparam int CODE_CHIPS = 2046;
   localparam int SYMBOLS = 2048;
-  localparam int BUFFER_BLOCKS = 512;
-  localparam int START_AGE_LIMIT = 384;
-  localparam int TURN_MIN_BLOCKS = 32;
-  localparam int TURN_MAX_BLOCKS = 128;
+  localparam int LINE_SAMPLES = 16;
+  localparam int BLOCKS_PER_LINE = LINE_SAMPLES / LANES;
+  localparam int LINE_SHIFT = $clog2(BLOCKS_PER_LINE);
+  localparam int BUFFER_LINES = 512;
+  localparam int BUFFER_BLOCKS = BUFFER_LINES * BLOCKS_PER_LINE;
+  localparam int READ_ADDR_W = 9 + LINE_SHIFT;
+  localparam int START_AGE_LIMIT = 6144 / LANES;
+  localparam int START_LEAD_LIMIT = 16000 / LANES;
+  localparam int BACKLOG_CAP = 12288 / LANES;
+  localparam int TURN_MIN_BLOCKS = 512 / LANES;
+  localparam int TURN_MAX_BLOCKS = 2048 / LANES;
+  localparam int TURN_COUNT_W = $clog2(TURN_MAX_BLOCKS + 1);
+  // the scheduler's table holds backlogs from -START_LEAD_LIMIT to BACKLOG_CAP as signed numbers
+  localparam int TABLE_W = $clog2(START_LEAD_LIMIT) + 1;
   localparam int LOOP_QUEUE_DEPTH = 2;
   localparam int DUMP_BEATS = 2 + TAPS;
 
@@ -63,7 +91,7 @@ package ajuga_pkg;
   };
 
   // loop input entry: {k, channel, LQ, LI, EQ, EI, PQ, PI}
-  localparam int LOOP_ENTRY_W = 16 + 6 + 6 * ACC_W;
+  localparam int LOOP_ENTRY_W = 16 + CHANNEL_ID_W + 6 * ACC_W;
 
   // carrier replica, round(7 cos(2 pi (h + 0.5) / 16)) and the sine alike
   localparam logic signed [3:0] CARRIER_COS [16] = '{

@@ -1,6 +1,8 @@
 // Replica and slot stages
 
-module ajuga_replica #(parameter int ENGINE = 0) (
+module ajuga_replica
+  import ajuga_pkg::*;
+#(parameter int ENGINE = 0) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic [31:0]        wcount,
@@ -8,7 +10,7 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   // block from the NCO
   input  logic               issue,
   input  logic [1:0]         issue_kind,
-  input  logic [4:0]         issue_channel,
+  input  logic [CHANNEL_W-1:0] issue_channel,
   input  logic               issue_switch,
   input  logic               issue_discard,
   input  logic [31:0]        theta,
@@ -17,40 +19,38 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   input  logic [31:0]        rate,
   input  logic [2:0]         sper,
   input  logic [31:0]        block,
-  input  logic [4:0]         wrap_lane,
-  input  logic [16:0][33:0]  rate_multiple,
-  input  logic [16:0][31:0]  omega_multiple,
+  input  logic [WRAP_W-1:0]  wrap_lane,
+  input  logic [LANES:0][MULTIPLE_W-1:0] rate_multiple,
+  input  logic [LANES:0][31:0] omega_multiple,
   input  logic               header_ready,
   input  logic [31:0]        header_theta,
   input  logic [31:0]        header_frac,
   input  logic [31:0]        header_index,
   input  logic [15:0]        header_k,
-  input  logic [8:0]         pilot_bits,
-  input  logic [8:0]         data_bits,
+  input  logic [WINDOW_BITS-1:0] pilot_bits,
+  input  logic [WINDOW_BITS-1:0] data_bits,
   input  logic [2:0]         overlay_bits,
   input  logic [2:0]         symbol_bits,
   input  logic               dropped_clear,
-  input  logic [4:0]         dropped_clear_channel,
+  input  logic [CHANNEL_W-1:0] dropped_clear_channel,
   output logic               slot_free,
-  output logic [4:0]         slot_wrap_lane,
+  output logic [WRAP_W-1:0]  slot_wrap_lane,
   output logic               stage_busy,
   // slot to the datapath
   output logic               slot_valid,
-  output logic [4:0]         slot_channel,
-  output logic [15:0]        slot_mask,
-  output logic [63:0]        slot_carrier,
-  output logic [29:0]        slot_pilot,
-  output logic [29:0]        slot_data,
+  output logic [CHANNEL_W-1:0] slot_channel,
+  output logic [LANES-1:0]   slot_mask,
+  output logic [4*LANES-1:0] slot_carrier,
+  output logic [POSITIONS-1:0] slot_pilot,
+  output logic [POSITIONS-1:0] slot_data,
   output logic               slot_dump,
   output logic [127:0]       slot_header,
   output logic               slot_switch,
   output logic               slot_discard,
   output logic               smp_rd_en,
-  output logic [8:0]         smp_rd_addr,
+  output logic [READ_ADDR_W-1:0] smp_rd_addr,
   output logic               dropped_inc
 );
-
-  import ajuga_pkg::*;
 
   localparam logic [1:0] KIND_NORMAL = 2'd0;
   localparam logic [1:0] KIND_FIRST = 2'd1;
@@ -58,30 +58,33 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   localparam logic [0:0] ENGINE_BIT = 1'(ENGINE);
 
   // chip offsets of the replica positions
-  logic signed [3:0] offset [POSITIONS];
-  logic [8:0]        above;
-  logic [8:0]        below;
-  logic [63:0]       carrier;
+  logic signed [3:0]      offset [POSITIONS];
+  logic [WINDOW_BITS-1:0] above;
+  logic [WINDOW_BITS-1:0] below;
+  logic [4*LANES-1:0]     carrier;
 
-  // position p is 16a + b lanes from the block start, a in -1 .. 1, b in 0 .. 15
+  // position p is LANES * a + b lanes from the block start, a in -1 .. 1, b in 0 .. LANES - 1
   logic [37:0] base [3];
+  logic [37:0] block_rate;
 
-  assign base[0] = {6'd0, frac} - {2'd0, rate, 4'd0};
+  assign block_rate = 38'(rate) << LANE_SHIFT;
+  assign base[0] = {6'd0, frac} - block_rate;
   assign base[1] = {6'd0, frac};
-  assign base[2] = {6'd0, frac} + {2'd0, rate, 4'd0};
+  assign base[2] = {6'd0, frac} + block_rate;
 
   for (genvar i = 0; i < POSITIONS; i++) begin : g_position
     localparam int P = i - 7;
-    localparam int A = (P < 0) ? 0 : ((P < 16) ? 1 : 2);
-    localparam int B = P + 16 - 16 * A;
+    localparam int A = (P < 0) ? 0 : ((P < LANES) ? 1 : 2);
+    localparam int B = P + LANES - LANES * A;
     logic [37:0] position_sum;
-    assign position_sum = base[A] + {4'd0, rate_multiple[B]};
+    assign position_sum = base[A] + 38'(rate_multiple[B]);
     assign offset[i] = position_sum[35:32];
   end
 
-  for (genvar j = 0; j < 9; j++) begin : g_threshold
-    assign above[j] = $signed({chip[11], chip}) >= 13'sd2048 - 13'(j);
-    assign below[j] = $signed({chip[11], chip}) < 13'sd2 - 13'(j);
+  // window bit j is chip - CHIP_BEHIND + j
+  for (genvar j = 0; j < WINDOW_BITS; j++) begin : g_threshold
+    assign above[j] = $signed({chip[11], chip}) >= 13'sd2046 + 13'(CHIP_BEHIND) - 13'(j);
+    assign below[j] = $signed({chip[11], chip}) < 13'(CHIP_BEHIND) - 13'(j);
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_carrier
@@ -93,21 +96,21 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   // first stage
   logic              s1_valid;
   logic [1:0]        s1_kind;
-  logic [4:0]        s1_channel;
+  logic [CHANNEL_W-1:0] s1_channel;
   logic [31:0]       s1_block;
   logic              s1_switch;
   logic              s1_discard;
-  logic [4:0]        s1_lane;
+  logic [WRAP_W-1:0] s1_lane;
   logic signed [3:0] s1_offset [POSITIONS];
-  logic [8:0]        s1_above;
-  logic [8:0]        s1_below;
-  logic [8:0]        s1_pilot_bits;
-  logic [8:0]        s1_data_bits;
+  logic [WINDOW_BITS-1:0] s1_above;
+  logic [WINDOW_BITS-1:0] s1_below;
+  logic [WINDOW_BITS-1:0] s1_pilot_bits;
+  logic [WINDOW_BITS-1:0] s1_data_bits;
   logic [2:0]        s1_overlay;
   logic [2:0]        s1_symbol;
   logic              s1_sper_last;
   logic              s1_sper_first;
-  logic [63:0]       s1_carrier;
+  logic [4*LANES-1:0] s1_carrier;
   logic              s1_go;
 
   assign s1_go = s1_valid & ~smp_write_next & ((s1_kind != KIND_FIRST) | header_ready);
@@ -163,7 +166,7 @@ module ajuga_replica #(parameter int ENGINE = 0) (
       logic       down;
       logic       overlay_bit;
       logic       symbol_bit;
-      index = 4'(s1_offset[i] + 4'sd2);
+      index = 4'(s1_offset[i] + $signed(4'(CHIP_BEHIND)));
       up = 1'(16'(s1_above) >> index);
       down = 1'(16'(s1_below) >> index);
       overlay_bit = up ? s1_overlay[2] : (down ? s1_overlay[0] : s1_overlay[1]);
@@ -174,12 +177,12 @@ module ajuga_replica #(parameter int ENGINE = 0) (
     end
   end
 
-  // wrap lane: first lane 1 to 16 past the period end
+  // wrap lane: first lane 1 to LANES past the period end
   always_comb begin
-    slot_wrap_lane = 5'd16;
-    for (int l = 16; l >= 1; l--) begin
+    slot_wrap_lane = WRAP_W'(LANES);
+    for (int l = LANES; l >= 1; l--) begin
       if (epoch_up[l + 7]) begin
-        slot_wrap_lane = 5'(l);
+        slot_wrap_lane = WRAP_W'(l);
       end
     end
   end
@@ -187,12 +190,12 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   // overwritten blocks
   logic [31:0] backlog;
   logic        drop;
-  logic [31:0] dropped;
+  logic [CHANNELS_PER_ENGINE-1:0] dropped;
   logic        first_dropped;
   logic        header_dropped;
 
   assign backlog = wcount - s1_block;
-  assign drop = $signed(backlog) > 32'sd512;
+  assign drop = $signed(backlog) > 32'(BUFFER_BLOCKS);
   assign header_dropped = dropped[s1_channel] | drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,17 +216,17 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   end
 
   // lane mask
-  logic [4:0]  mask_lane;
-  logic [16:0] below_lane;
-  logic [15:0] mask;
+  logic [WRAP_W-1:0] mask_lane;
+  logic [LANES:0]    below_lane;
+  logic [LANES-1:0]  mask;
 
   always_comb begin
     mask_lane = (s1_kind == KIND_FIRST) ? wrap_lane : s1_lane;
-    below_lane = (17'd1 << mask_lane) - 17'd1;
+    below_lane = ((LANES + 1)'(1) << mask_lane) - (LANES + 1)'(1);
     case (s1_kind)
-      KIND_FIRST: mask = below_lane[15:0];
-      KIND_SECOND: mask = ~below_lane[15:0];
-      default: mask = 16'hFFFF;
+      KIND_FIRST: mask = below_lane[LANES-1:0];
+      KIND_SECOND: mask = ~below_lane[LANES-1:0];
+      default: mask = '1;
     endcase
     if (drop) begin
       mask = '0;
@@ -236,7 +239,7 @@ module ajuga_replica #(parameter int ENGINE = 0) (
   logic slot_dropped;
 
   assign slot_header = {header_frac, header_theta, header_index, header_k, 6'd0, 1'b0, slot_dropped, 2'd0,
-                        ENGINE_BIT, slot_channel};
+                        6'({ENGINE_BIT, slot_channel})};
 
   // slot stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -264,7 +267,7 @@ module ajuga_replica #(parameter int ENGINE = 0) (
       slot_carrier <= s1_carrier;
       slot_pilot <= pilot;
       slot_data <= data;
-      smp_rd_addr <= s1_block[8:0];
+      smp_rd_addr <= s1_block[READ_ADDR_W-1:0];
     end
     if (s1_go && s1_kind == KIND_FIRST) begin
       slot_dropped <= header_dropped;
@@ -273,6 +276,6 @@ module ajuga_replica #(parameter int ENGINE = 0) (
 
   // the sample memories are written in the cycle after write_next
   assert property (@(posedge clk) disable iff (!rst_n) !(smp_write_next && s1_go));
-  assert property (@(posedge clk) disable iff (!rst_n) !s1_valid || (s1_offset[0] >= -4'sd2 && s1_offset[POSITIONS-1] <= 4'sd6));
+  assert property (@(posedge clk) disable iff (!rst_n) !s1_valid || (s1_offset[0] >= -$signed(4'(CHIP_BEHIND)) && s1_offset[POSITIONS-1] <= $signed(4'(CHIP_AHEAD))));
 
 endmodule

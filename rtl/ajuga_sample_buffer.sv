@@ -1,6 +1,8 @@
 // Antenna sample buffer
 
-module ajuga_sample_buffer (
+module ajuga_sample_buffer
+  import ajuga_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -9,7 +11,7 @@ module ajuga_sample_buffer (
   output logic [31:0]  wcount,
   output logic         write_next,
   input  logic         rd_en,
-  input  logic [8:0]   rd_addr,
+  input  logic [READ_ADDR_W-1:0] rd_addr,
   output logic [127:0] rd_raw,
   output logic         lo_men,
   output logic         lo_wen,
@@ -32,7 +34,7 @@ module ajuga_sample_buffer (
   logic         line_clk;
   logic         count_clk;
 
-  // count beats within the block
+  // count beats within the line
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= 2'd0;
@@ -67,9 +69,10 @@ module ajuga_sample_buffer (
     .gated_clk   (line_clk)
   );
 
+  // the write counter counts blocks, BLOCKS_PER_LINE a line
   always_ff @(posedge line_clk) begin
     line <= {data, partial};
-    line_addr <= wcount[8:0];
+    line_addr <= wcount[LINE_SHIFT +: 9];
   end
 
   // announce the write one cycle ahead, then write and count
@@ -96,17 +99,32 @@ module ajuga_sample_buffer (
     if (!rst_n) begin
       wcount <= 32'd0;
     end else begin
-      wcount <= wcount + 32'd1;
+      wcount <= wcount + 32'(BLOCKS_PER_LINE);
     end
   end
 
   // share the memory pins between the line write and engine reads
-  assign lo_men = write_now | rd_en;
-  assign hi_men = write_now | rd_en;
+  // A block of 16 lanes reads both banks of its line. A block of 8 lanes is half a line, in the LO
+  // bank for an even block and the HI bank for an odd one, and reads that bank only.
+  logic       lo_read;
+  logic       hi_read;
+  logic [8:0] read_line;
+
+  if (BLOCKS_PER_LINE == 1) begin : g_line_read
+    assign lo_read = rd_en;
+    assign hi_read = rd_en;
+  end else begin : g_bank_read
+    assign lo_read = rd_en & ~rd_addr[0];
+    assign hi_read = rd_en & rd_addr[0];
+  end
+
+  assign read_line = rd_addr[LINE_SHIFT +: 9];
+  assign lo_men = write_now | lo_read;
+  assign hi_men = write_now | hi_read;
   assign lo_wen = write_now;
   assign hi_wen = write_now;
-  assign lo_addr = write_now ? line_addr : rd_addr;
-  assign hi_addr = write_now ? line_addr : rd_addr;
+  assign lo_addr = write_now ? line_addr : read_line;
+  assign hi_addr = write_now ? line_addr : read_line;
   assign lo_din = line[63:0];
   assign hi_din = line[127:64];
   assign rd_raw = {hi_dout, lo_dout};

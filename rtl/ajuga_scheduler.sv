@@ -1,23 +1,25 @@
 // Channel scheduler and state prefetch
 
-module ajuga_scheduler #(parameter int ENGINE = 0) (
+module ajuga_scheduler
+  import ajuga_pkg::*;
+#(parameter int ENGINE = 0) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] wcount,
   // control and status
-  input  logic [31:0] enable_req,
-  output logic [31:0] enable_take,
-  input  logic [31:0] park_req,
-  output logic [31:0] park_take,
-  output logic [31:0] active,
-  output logic [31:0] refused,
-  output logic [31:0] parking,
+  input  logic [CHANNELS_PER_ENGINE-1:0] enable_req,
+  output logic [CHANNELS_PER_ENGINE-1:0] enable_take,
+  input  logic [CHANNELS_PER_ENGINE-1:0] park_req,
+  output logic [CHANNELS_PER_ENGINE-1:0] park_take,
+  output logic [CHANNELS_PER_ENGINE-1:0] active,
+  output logic [CHANNELS_PER_ENGINE-1:0] refused,
+  output logic [CHANNELS_PER_ENGINE-1:0] parking,
   output logic        dropped_clear,
-  output logic [4:0]  dropped_clear_channel,
+  output logic [CHANNEL_W-1:0] dropped_clear_channel,
   // state controller
   output logic        st_req,
   output logic        st_write,
-  output logic [8:0]  st_addr,
+  output logic [STATE_ADDR_W-1:0] st_addr,
   output logic [63:0] st_wdata,
   output logic [63:0] st_wmask,
   input  logic        st_gnt,
@@ -29,11 +31,11 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   input  logic [63:0] fwd_mask,
   // running and leaving channel
   input  logic        run_valid,
-  input  logic [4:0]  run_channel,
+  input  logic [CHANNEL_W-1:0] run_channel,
   input  logic        switch_take,
   input  logic        release_take,
   input  logic        out_first_boundary,
-  input  logic [4:0]  out_channel,
+  input  logic [CHANNEL_W-1:0] out_channel,
   input  logic [63:0] out_word0,
   input  logic [63:0] out_word1,
   input  logic [63:0] out_word2,
@@ -44,7 +46,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   output logic        next_locked,
   output logic        next_ready,
   output logic        next_free,
-  output logic [4:0]  next_channel,
+  output logic [CHANNEL_W-1:0] next_channel,
   output logic [31:0] next_block,
   output logic [15:0] next_age,
   output logic [63:0] next_word0,
@@ -61,14 +63,12 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   input  logic        window_ready,
   // shadow bank
   output logic        acc_load,
-  output logic [4:0]  acc_load_channel,
+  output logic [CHANNEL_W-1:0] acc_load_channel,
   output logic        acc_load_zero,
   input  logic        acc_ready,
   input  logic        acc_busy,
   output logic        busy
 );
-
-  import ajuga_pkg::*;
 
   localparam logic [0:0] ENGINE_BIT = 1'(ENGINE);
   localparam logic [1:0] NEXT_FREE = 2'd0;
@@ -83,39 +83,39 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   localparam logic [1:0] REQUEST_READ = 2'd1;
   localparam logic [1:0] REQUEST_GAP = 2'd2;
   localparam int PREFETCH_READS = 7;
-  localparam int TABLE_W = 11;
-  localparam int START_LEAD_LIMIT = 1000;
-  localparam int BACKLOG_CAP = 768;
+  localparam int SCAN_GROUPS = CHANNELS_PER_ENGINE / 4;
+  localparam int GROUP_W = $clog2(SCAN_GROUPS);
+  localparam logic [CHANNELS_PER_ENGINE-1:0] ONE_CHANNEL = 1;
 
   // channel tables
-  logic [31:0] first_turn;
-  logic [31:0] first_boundary;
+  logic [CHANNELS_PER_ENGINE-1:0] first_turn;
+  logic [CHANNELS_PER_ENGINE-1:0] first_boundary;
 
   // the next copy holds a prefetched channel or the words of a leaving one
   logic [1:0]  next_state;
   logic        writeback;
-  logic [31:0] run_mask;
-  logic [31:0] next_mask;
+  logic [CHANNELS_PER_ENGINE-1:0] run_mask;
+  logic [CHANNELS_PER_ENGINE-1:0] next_mask;
 
   assign next_locked = (next_state == NEXT_FETCH) | (next_state == NEXT_READY);
   assign next_free = next_state == NEXT_FREE;
   assign writeback = next_state == NEXT_WRITEBACK;
-  assign run_mask = run_valid ? (32'd1 << run_channel) : 32'd0;
-  assign next_mask = next_free ? 32'd0 : (32'd1 << next_channel);
+  assign run_mask = run_valid ? (ONE_CHANNEL << run_channel) : '0;
+  assign next_mask = next_free ? '0 : (ONE_CHANNEL << next_channel);
 
   // lowest pending enable and park
-  logic [4:0] enable_channel;
-  logic [4:0] park_channel;
+  logic [CHANNEL_W-1:0] enable_channel;
+  logic [CHANNEL_W-1:0] park_channel;
 
   always_comb begin
     enable_channel = '0;
     park_channel = '0;
     for (int c = CHANNELS_PER_ENGINE - 1; c >= 0; c--) begin
       if (enable_req[c]) begin
-        enable_channel = 5'(c);
+        enable_channel = CHANNEL_W'(c);
       end
       if (park_req[c]) begin
-        park_channel = 5'(c);
+        park_channel = CHANNEL_W'(c);
       end
     end
   end
@@ -144,22 +144,22 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
 
   // enable and park requests
   logic [1:0]  request_state;
-  logic [4:0]  request_channel;
+  logic [CHANNEL_W-1:0] request_channel;
   logic        enable_read_wanted;
   logic [31:0] start_block;
   logic [31:0] start_age;
   logic        start_taken;
-  logic [31:0] settle;
+  logic [CHANNELS_PER_ENGINE-1:0] settle;
   logic        enable_pulse;
   logic        park_pulse;
   logic        refused_pulse;
-  logic [31:0] request_decode;
+  logic [CHANNELS_PER_ENGINE-1:0] request_decode;
 
   // the pulses name the request channel, which holds through the gap state
-  assign request_decode = 32'd1 << request_channel;
-  assign enable_take = enable_pulse ? request_decode : 32'd0;
-  assign park_take = park_pulse ? request_decode : 32'd0;
-  assign refused = refused_pulse ? request_decode : 32'd0;
+  assign request_decode = ONE_CHANNEL << request_channel;
+  assign enable_take = enable_pulse ? request_decode : '0;
+  assign park_take = park_pulse ? request_decode : '0;
+  assign refused = refused_pulse ? request_decode : '0;
   assign dropped_clear_channel = request_channel;
 
   assign start_block = st_rdata[31:0];
@@ -238,19 +238,19 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   end
 
   // block table, turned by four entries a cycle so that the scan reads fixed entries
-  // Entry e holds the low bits of the next block of channel e + 4 * turn_group (modulo 32).
-  // The scan pulls a backlog above BACKLOG_CAP back to the cap as the entry passes, so that
-  // backlogs stay within the table width.
-  logic [2:0]  turn_group;
-  logic [2:0]  turn_group_next;
+  // Entry e holds the low bits of the next block of channel e + 4 * turn_group (modulo
+  // CHANNELS_PER_ENGINE). The scan pulls a backlog above BACKLOG_CAP back to the cap as the entry
+  // passes, so that backlogs stay within the table width.
+  logic [GROUP_W-1:0] turn_group;
+  logic [GROUP_W-1:0] turn_group_next;
   logic [TABLE_W-1:0] block_table [CHANNELS_PER_ENGINE];
   logic [3:0]  cap_write;
   logic [TABLE_W-1:0] cap_block;
   logic        leave;
-  logic [4:0]  start_entry;
-  logic [4:0]  leave_entry;
+  logic [CHANNEL_W-1:0] start_entry;
+  logic [CHANNEL_W-1:0] leave_entry;
 
-  assign turn_group_next = turn_group + 3'd1;
+  assign turn_group_next = turn_group + GROUP_W'(1);
   assign leave = (switch_take & run_valid) | release_take;
   assign start_entry = request_channel - {turn_group_next, 2'd0};
   assign leave_entry = out_channel - {turn_group_next, 2'd0};
@@ -269,27 +269,27 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       if (e >= CHANNELS_PER_ENGINE - 4 && cap_write[e % 4]) begin
         block_table[e] <= cap_block;
       end
-      if (start_taken && start_entry == 5'(e)) begin
+      if (start_taken && start_entry == CHANNEL_W'(e)) begin
         block_table[e] <= start_block[TABLE_W-1:0];
       end
-      if (leave && leave_entry == 5'(e)) begin
+      if (leave && leave_entry == CHANNEL_W'(e)) begin
         block_table[e] <= out_word3[TABLE_W-1:0];
       end
     end
   end
 
-  // scan four channels a cycle for the oldest block with a backlog of 32 or more
+  // scan four channels a cycle for the oldest block with a backlog of TURN_MIN_BLOCKS or more
   // A scan starts at any group, so a tie goes to the lower channel by an explicit compare.
-  logic [2:0]  scan_count;
+  logic [GROUP_W-1:0] scan_count;
   logic        scan_restart;
   logic [TABLE_W-1:0] scan_wcount;
   logic        best_valid;
-  logic [4:0]  best_channel;
+  logic [CHANNEL_W-1:0] best_channel;
   logic [TABLE_W-1:0] best_backlog;
   logic        sweep_valid;
-  logic [4:0]  sweep_channel;
+  logic [CHANNEL_W-1:0] sweep_channel;
   logic [TABLE_W-1:0] sweep_backlog;
-  logic [31:0] candidates;
+  logic [CHANNELS_PER_ENGINE-1:0] candidates;
 
   assign candidates = active & ~parking & ~run_mask & ~next_mask;
   assign cap_block = scan_wcount - TABLE_W'(BACKLOG_CAP);
@@ -299,7 +299,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
     sweep_channel = best_channel;
     sweep_backlog = best_backlog;
     for (int g = 0; g < 4; g++) begin
-      logic [4:0]  channel;
+      logic [CHANNEL_W-1:0] channel;
       logic [TABLE_W-1:0] age;
       logic        older;
       channel = {turn_group, 2'(g)};
@@ -309,7 +309,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
         age = TABLE_W'(BACKLOG_CAP);
       end
       older = ($signed(age) > $signed(sweep_backlog)) | ((age == sweep_backlog) & (channel < sweep_channel));
-      if (candidates[channel] && $signed(age) >= $signed(TABLE_W'(32)) && (!sweep_valid || older)) begin
+      if (candidates[channel] && $signed(age) >= $signed(TABLE_W'(TURN_MIN_BLOCKS)) && (!sweep_valid || older)) begin
         sweep_valid = 1'b1;
         sweep_channel = channel;
         sweep_backlog = age;
@@ -323,7 +323,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
 
   assign lock_block = scan_wcount - sweep_backlog;
 
-  assign lock = (scan_count == 3'd7) & sweep_valid & next_free & ~(run_valid & parking[run_channel])
+  assign lock = (scan_count == GROUP_W'(SCAN_GROUPS - 1)) & sweep_valid & next_free & ~(run_valid & parking[run_channel])
                 & candidates[sweep_channel];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -335,12 +335,12 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
       best_channel <= '0;
       best_backlog <= '0;
     end else begin
-      scan_count <= scan_count + 3'd1;
+      scan_count <= scan_count + GROUP_W'(1);
       scan_restart <= switch_take | release_take;
       best_valid <= sweep_valid;
       best_channel <= sweep_channel;
       best_backlog <= sweep_backlog;
-      if (scan_count == 3'd7 || scan_restart) begin
+      if (scan_count == GROUP_W'(SCAN_GROUPS - 1) || scan_restart) begin
         scan_count <= '0;
         scan_wcount <= wcount[TABLE_W-1:0];
         best_valid <= 1'b0;
@@ -370,7 +370,7 @@ module ajuga_scheduler #(parameter int ENGINE = 0) (
   logic        writeback_done;
 
   assign writeback_done = writeback & st_req & st_gnt & st_write & (write_sent == 3'd4);
-  assign next_forward = fwd_valid & next_locked & (fwd_addr[8:3] == {ENGINE_BIT, next_channel});
+  assign next_forward = fwd_valid & next_locked & (fwd_addr[8:3] == 6'({ENGINE_BIT, next_channel}));
   assign next_word0 = next_word0_held;
   assign next_word1 = next_word1_held;
   assign next_word2 = next_word2_held;

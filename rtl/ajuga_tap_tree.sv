@@ -1,77 +1,104 @@
 // Ajuga-TRK tap reduction
 
-module ajuga_tap_tree (
-  input  logic        clk,
-  input  logic [71:0] pair_sum,
-  input  logic [71:0] pair_difference,
-  input  logic [15:0] replica,
-  input  logic        enable,
-  output logic [11:0] sum
+module ajuga_tap_tree
+  import ajuga_pkg::*;
+(
+  input  logic                   clk,
+  input  logic [9*LANES/2-1:0]   pair_sum,
+  input  logic [9*LANES/2-1:0]   pair_difference,
+  input  logic [LANES-1:0]       replica,
+  input  logic                   enable,
+  output logic [SUM_W-1:0]       sum
 );
 
-  typedef logic [11:0] row_t;
+  localparam int TERMS = LANES / 2;
+
+  typedef logic [SUM_W-1:0] row_t;
+
+  localparam row_t OFFSET_FLIP = row_t'(1) << (SUM_W - 1);
 
   // one 3:2 compressor level, the free carry LSB takes one correction bit
-  function automatic logic [23:0] compress(row_t a, row_t b, row_t c, logic inject);
+  function automatic logic [2*SUM_W-1:0] compress(row_t a, row_t b, row_t c, logic inject);
     row_t half;
     row_t carry;
     half = a ^ b;
     carry = (a & b) | (c & half);
-    return {carry[10:0], inject, half ^ c};
+    return {carry[SUM_W-2:0], inject, half ^ c};
   endfunction
 
-  row_t       term [8];
-  logic [7:0] correction;
-  row_t       level1 [6];
-  row_t       level2 [4];
-  row_t       level3 [3];
-  row_t       level4 [2];
-  row_t       level5 [2];
-  row_t       carry_save_sum;
-  row_t       carry_save_carry;
+  row_t             term [TERMS];
+  logic [TERMS-1:0] correction;
+  row_t             carry_save_sum;
+  row_t             carry_save_carry;
 
   // pick the pair term, invert it when its second lane is negated
   // A pair of lanes with equal factors adds the pair sum, otherwise the
   // second lane less the first, each with the sign of the second lane.
-  // Each term is offset by 256 to keep it a 9-bit unsigned row. The eight
-  // offsets add -2048, which is 2048 modulo 4096, so the final add flips
-  // bit 11.
-  for (genvar m = 0; m < 8; m++) begin : g_term
+  // Each term is offset by 256 to keep it a 9-bit unsigned row. The
+  // LANES / 2 offsets add 128 * LANES, half of 2^SUM_W, so taking them off
+  // again modulo 2^SUM_W flips the top bit of the final add.
+  for (genvar m = 0; m < TERMS; m++) begin : g_term
     logic [8:0] chosen;
     logic [8:0] signed_term;
     assign chosen = (replica[2*m] == replica[2*m+1]) ? pair_sum[9*m +: 9] : pair_difference[9*m +: 9];
     assign signed_term = chosen ^ {9{replica[2*m+1]}};
-    assign term[m] = {3'd0, ~signed_term[8], signed_term[7:0]};
+    assign term[m] = row_t'({~signed_term[8], signed_term[7:0]});
     assign correction[m] = replica[2*m+1];
   end
 
-  // reduce 8 rows to 6
-  for (genvar g = 0; g < 2; g++) begin : g_level1
-    assign {level1[2*g+1], level1[2*g]} = compress(term[3*g], term[3*g+1], term[3*g+2], correction[g]);
-  end
-  assign level1[4] = term[6];
-  assign level1[5] = term[7];
+  if (TERMS == 8) begin : g_tree16
+    row_t level1 [6];
+    row_t level2 [4];
+    row_t level3 [3];
+    row_t level4 [2];
+    row_t level5 [2];
 
-  // reduce 6 rows to 4
-  for (genvar g = 0; g < 2; g++) begin : g_level2
-    assign {level2[2*g+1], level2[2*g]} = compress(level1[3*g], level1[3*g+1], level1[3*g+2], correction[2+g]);
-  end
+    // reduce 8 rows to 6
+    for (genvar g = 0; g < 2; g++) begin : g_level1
+      assign {level1[2*g+1], level1[2*g]} = compress(term[3*g], term[3*g+1], term[3*g+2], correction[g]);
+    end
+    assign level1[4] = term[6];
+    assign level1[5] = term[7];
 
-  // reduce 4 rows to 2, then add the last two correction bits
-  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2], correction[4]);
-  assign level3[2] = level2[3];
-  assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2], correction[5]);
-  assign {level5[1], level5[0]} = compress(level4[0], level4[1], {11'd0, correction[7]}, correction[6]);
+    // reduce 6 rows to 4
+    for (genvar g = 0; g < 2; g++) begin : g_level2
+      assign {level2[2*g+1], level2[2*g]} = compress(level1[3*g], level1[3*g+1], level1[3*g+2], correction[2+g]);
+    end
 
-  // register the carry-save pair
-  always_ff @(posedge clk) begin
-    carry_save_sum <= level5[0];
-    carry_save_carry <= level5[1];
+    // reduce 4 rows to 2, then add the last two correction bits
+    assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2], correction[4]);
+    assign level3[2] = level2[3];
+    assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2], correction[5]);
+    assign {level5[1], level5[0]} = compress(level4[0], level4[1], row_t'(correction[7]), correction[6]);
+
+    // register the carry-save pair
+    always_ff @(posedge clk) begin
+      carry_save_sum <= level5[0];
+      carry_save_carry <= level5[1];
+    end
+  end else begin : g_tree8
+    row_t level1 [3];
+    row_t level2 [2];
+    row_t level3 [2];
+
+    // reduce 4 rows to 3
+    assign {level1[1], level1[0]} = compress(term[0], term[1], term[2], correction[0]);
+    assign level1[2] = term[3];
+
+    // reduce 3 rows to 2, then add the last two correction bits
+    assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2], correction[1]);
+    assign {level3[1], level3[0]} = compress(level2[0], level2[1], row_t'(correction[3]), correction[2]);
+
+    // register the carry-save pair
+    always_ff @(posedge clk) begin
+      carry_save_sum <= level3[0];
+      carry_save_carry <= level3[1];
+    end
   end
 
   // resolve the carry-save pair, zero without a block
   always_ff @(posedge clk) begin
-    sum <= enable ? (carry_save_sum + carry_save_carry) ^ 12'h800 : 12'd0;
+    sum <= enable ? (carry_save_sum + carry_save_carry) ^ OFFSET_FLIP : '0;
   end
 
 endmodule

@@ -44,7 +44,7 @@ module ajuga_trk
   logic [31:0]  wcount [2];
   logic [1:0]   write_next;
   logic [1:0]   smp_rd_en;
-  logic [8:0]   smp_rd_addr [2];
+  logic [READ_ADDR_W-1:0] smp_rd_addr [2];
   logic [127:0] smp_raw [2];
   logic [1:0]   smp_lo_men;
   logic [1:0]   smp_lo_wen;
@@ -98,6 +98,7 @@ module ajuga_trk
   logic [63:0]  state_dout;
 
   // loop processor
+  logic [STATE_ADDR_W-1:0]       loop_st_addr;
   logic [1:0]                    loop_push;
   logic [2*LOOP_ENTRY_W-1:0]     loop_entry;
   logic [1:0]                    loop_pop;
@@ -125,13 +126,13 @@ module ajuga_trk
   logic [63:0]  acc_din [2];
   logic [63:0]  acc_dout [2];
 
-  // control and status
-  logic [63:0]  enable_req;
-  logic [63:0]  enable_take;
-  logic [63:0]  park_req;
-  logic [63:0]  park_take;
-  logic [63:0]  active;
-  logic [63:0]  refused;
+  // control and status, channel c in bit c
+  logic [CHANNELS-1:0] enable_req;
+  logic [CHANNELS-1:0] enable_take;
+  logic [CHANNELS-1:0] park_req;
+  logic [CHANNELS-1:0] park_take;
+  logic [CHANNELS-1:0] active;
+  logic [CHANNELS-1:0] refused;
   logic [1:0]   dropped_inc;
   logic [1:0]   lost_inc;
   logic [1:0]   busy_inc;
@@ -166,14 +167,14 @@ module ajuga_trk
   // open each root gate on work or a pending request
   ajuga_clock_gate u_engine0_gate (
     .clk         (clk),
-    .enable      (~engine_idle[0] | (|enable_req[31:0]) | (|park_req[31:0])),
+    .enable      (~engine_idle[0] | (|enable_req[CHANNELS_PER_ENGINE-1:0]) | (|park_req[CHANNELS_PER_ENGINE-1:0])),
     .test_enable (scan_en),
     .gated_clk   (engine0_clk)
   );
 
   ajuga_clock_gate u_engine1_gate (
     .clk         (clk),
-    .enable      (~engine_idle[1] | (|enable_req[63:32]) | (|park_req[63:32])),
+    .enable      (~engine_idle[1] | (|enable_req[CHANNELS-1:CHANNELS_PER_ENGINE]) | (|park_req[CHANNELS-1:CHANNELS_PER_ENGINE])),
     .test_enable (scan_en),
     .gated_clk   (engine1_clk)
   );
@@ -310,12 +311,12 @@ module ajuga_trk
     .acc_addr       (acc_addr[0]),
     .acc_din        (acc_din[0]),
     .acc_dout       (acc_dout[0]),
-    .enable_req     (enable_req[31:0]),
-    .enable_take    (enable_take[31:0]),
-    .park_req       (park_req[31:0]),
-    .park_take      (park_take[31:0]),
-    .active         (active[31:0]),
-    .refused        (refused[31:0]),
+    .enable_req     (enable_req[CHANNELS_PER_ENGINE-1:0]),
+    .enable_take    (enable_take[CHANNELS_PER_ENGINE-1:0]),
+    .park_req       (park_req[CHANNELS_PER_ENGINE-1:0]),
+    .park_take      (park_take[CHANNELS_PER_ENGINE-1:0]),
+    .active         (active[CHANNELS_PER_ENGINE-1:0]),
+    .refused        (refused[CHANNELS_PER_ENGINE-1:0]),
     .dropped_inc    (dropped_inc[0]),
     .lost_inc       (lost_inc[0]),
     .busy_inc       (busy_inc[0]),
@@ -360,12 +361,12 @@ module ajuga_trk
     .acc_addr       (acc_addr[1]),
     .acc_din        (acc_din[1]),
     .acc_dout       (acc_dout[1]),
-    .enable_req     (enable_req[63:32]),
-    .enable_take    (enable_take[63:32]),
-    .park_req       (park_req[63:32]),
-    .park_take      (park_take[63:32]),
-    .active         (active[63:32]),
-    .refused        (refused[63:32]),
+    .enable_req     (enable_req[CHANNELS-1:CHANNELS_PER_ENGINE]),
+    .enable_take    (enable_take[CHANNELS-1:CHANNELS_PER_ENGINE]),
+    .park_req       (park_req[CHANNELS-1:CHANNELS_PER_ENGINE]),
+    .park_take      (park_take[CHANNELS-1:CHANNELS_PER_ENGINE]),
+    .active         (active[CHANNELS-1:CHANNELS_PER_ENGINE]),
+    .refused        (refused[CHANNELS-1:CHANNELS_PER_ENGINE]),
     .dropped_inc    (dropped_inc[1]),
     .lost_inc       (lost_inc[1]),
     .busy_inc       (busy_inc[1]),
@@ -506,7 +507,7 @@ module ajuga_trk
     .pop          (loop_pop),
     .st_req       (st_req[2]),
     .st_write     (st_write[2]),
-    .st_addr      (st_addr[26:18]),
+    .st_addr      (loop_st_addr),
     .st_wdata     (st_wdata[191:128]),
     .st_wmask     (st_wmask[191:128]),
     .st_gnt       (st_gnt[2]),
@@ -523,6 +524,9 @@ module ajuga_trk
     .code_base    (code_base),
     .idle         (loop_idle)
   );
+
+  // the loop processor addresses the channels of the engines only
+  assign st_addr[26:18] = 9'(loop_st_addr);
 
   // dump stream
   ajuga_dump_streamer u_dump (
