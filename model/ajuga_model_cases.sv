@@ -13,8 +13,9 @@ module ajuga_model_cases;
   int errors;
   longint beats_fed [2];
 
+  // The buffer writes 16-sample lines of four beats, and W counts blocks.
   function automatic bit [31:0] wcount(int a);
-    return 32'(beats_fed[a] / 4);
+    return 32'(beats_fed[a] / 4) * BLOCKS_PER_LINE;
   endfunction
 
   function automatic void feed(int a, bit [31:0] data);
@@ -41,6 +42,11 @@ module ajuga_model_cases;
     while ($fscanf(file, "%s", command) == 1) begin
       if (command.substr(0, 0) == "#") begin
         void'($fgets(rest, file));
+      end else if (command == "lanes") begin
+        int lanes;
+        void'($fscanf(file, "%d", lanes));
+        if (lanes != LANES)
+          $fatal(1, "%s: written for %0d lanes, the model has %0d", path, lanes, LANES);
       end else if (command == "write") begin
         bit [31:0] addr;
         bit [31:0] data;

@@ -9,6 +9,23 @@ package ajuga_model_pkg;
 
   typedef logic [63:0] dump_beats_t [20];
 
+  // sizing parameter of the block, 8 or 16 samples a block
+  localparam int LANES = 8;
+
+  // channels, positions and sample counts that follow from LANES
+  localparam int CHANNELS_PER_ENGINE = 2 * LANES;
+  localparam int CHANNELS = 4 * LANES;
+  localparam int POSITIONS = LANES + 14;
+  localparam int BEATS_PER_BLOCK = LANES / 4;
+  localparam int BLOCKS_PER_LINE = 16 / LANES;
+
+  // Scheduler limits in blocks scale with 16 / LANES, so that each keeps its time.
+  localparam int TURN_BACKLOG = 512 / LANES;
+  localparam int START_BACKLOG_MAX = 6144 / LANES;
+
+  // channel slots of the state memory map, whatever LANES is
+  localparam int STATE_SLOTS = 64;
+
   // code phase of one primary period, 2046 chips in units of 2^-32 chip
   localparam longint PERIOD = 64'd2046 << 32;
 
@@ -54,7 +71,7 @@ package ajuga_model_pkg;
     // register port image
     local bit [63:0] code_word [4][16][32];
     local bit [10:0] overlay_length [16];
-    local bit [63:0] state_image [64][8];
+    local bit [63:0] state_image [STATE_SLOTS][8];
     local gain_set_t gain_history [$];
 
     // samples
@@ -66,34 +83,37 @@ package ajuga_model_pkg;
     local int wipe_q [16][256];
 
     // engine copy of each channel
-    local bit running [64];
-    local bit first_boundary [64];
-    local bit [31:0] theta [64];
-    local bit [31:0] omega [64];
-    local longint phase [64];
-    local bit [31:0] rate [64];
-    local int ovl [64];
-    local int sym [64];
-    local int sper [64];
-    local int iper [64];
-    local int len [64];
-    local bit [15:0] k [64];
-    local bit [31:0] block [64];
-    local int acc_i [64][TAPS];
-    local int acc_q [64][TAPS];
+    local bit running [CHANNELS];
+    local bit first_boundary [CHANNELS];
+    local bit [31:0] theta [CHANNELS];
+    local bit [31:0] omega [CHANNELS];
+    local longint phase [CHANNELS];
+    local bit [31:0] rate [CHANNELS];
+    local int ovl [CHANNELS];
+    local int sym [CHANNELS];
+    local int sper [CHANNELS];
+    local int iper [CHANNELS];
+    local int len [CHANNELS];
+    local bit [15:0] k [CHANNELS];
+    local bit [31:0] block [CHANNELS];
+    local int acc_i [CHANNELS][TAPS];
+    local int acc_q [CHANNELS][TAPS];
 
     // satellite tables copied at enable: pilot, data, overlay, symbols
-    local bit [63:0] table_word [64][4][32];
-    local int table_overlay_length [64];
+    local bit [63:0] table_word [CHANNELS][4][32];
+    local int table_overlay_length [CHANNELS];
 
     // word 7 and gain writes seen while enabled
-    local bit [63:0] stage_base [64];
-    local bit [31:0] stage_wcount [64][$];
-    local bit [63:0] stage_value [64][$];
-    local int gain_floor [64];
+    local bit [63:0] stage_base [CHANNELS];
+    local bit [31:0] stage_wcount [CHANNELS][$];
+    local bit [63:0] stage_value [CHANNELS][$];
+    local int gain_floor [CHANNELS];
 
     function new();
       gain_set_t reset_gains;
+
+      // A block must be a whole number of 8-sample buffer words within one 16-sample line.
+      if (LANES != 8 && LANES != 16) $fatal(1, "ajuga_model: LANES is %0d, not 8 or 16", LANES);
 
       // fill wipe tables
       for (int h = 0; h < 16; h++) begin
@@ -129,11 +149,12 @@ package ajuga_model_pkg;
       if (a < 16'h1400) begin
         int ch = int'(a[9:4]);
         int word = int'(a[3:1]);
-        if (running[ch] && word != 7) return;
+        bit engaged = ch < CHANNELS && running[ch];
+        if (engaged && word != 7) return;
         if (a[0]) state_image[ch][word][63:32] = d;
         else state_image[ch][word][31:0] = d;
-        if (running[ch]) begin
-          stage_wcount[ch].push_back(ch < 32 ? wcount0 : wcount1);
+        if (engaged) begin
+          stage_wcount[ch].push_back(ch < CHANNELS_PER_ENGINE ? wcount0 : wcount1);
           stage_value[ch].push_back(state_image[ch][7]);
         end
         return;
@@ -166,6 +187,10 @@ package ajuga_model_pkg;
       bit [63:0] w2;
       int sat;
 
+      if (ch >= CHANNELS) begin
+        $warning("ajuga_model: channel %0d does not exist with %0d lanes", ch, LANES);
+        return;
+      end
       if (running[ch]) return;
       w2 = state_image[ch][2];
       theta[ch] = state_image[ch][0][31:0];
@@ -207,7 +232,7 @@ package ajuga_model_pkg;
     endfunction
 
     function void park(int ch);
-      if (!running[ch]) return;
+      if (ch >= CHANNELS || !running[ch]) return;
       running[ch] = 0;
       for (int word = 0; word < 4; word++) state_image[ch][word] = engine_word(ch, word);
     endfunction
@@ -217,7 +242,7 @@ package ajuga_model_pkg;
     // Words 0 to 3 are the state after the last dump's boundary block, also after a park,
     // because the block at which the engine stops depends on timing.
     function logic [63:0] state_word(int ch, int word);
-      if (running[ch] && word < 4) return engine_word(ch, word);
+      if (ch < CHANNELS && running[ch] && word < 4) return engine_word(ch, word);
       return state_image[ch][word];
     endfunction
 
@@ -235,22 +260,22 @@ package ajuga_model_pkg;
     // Dumps
 
     function bit next_dump(int ch, output dump_beats_t beats);
-      int a = ch / 32;
+      int a = ch / CHANNELS_PER_ENGINE;
       int wraps;
       longint to_boundary;
       longint lanes_to_boundary;
       bit [31:0] last_block;
 
       for (int i = 0; i < 20; i++) beats[i] = '0;
-      if (!running[ch] || rate[ch] == 0) return 0;
+      if (ch >= CHANNELS || !running[ch] || rate[ch] == 0) return 0;
 
       // find the block holding the boundary
       wraps = ((len[ch] - 1 - iper[ch]) & 63) + 1;
       to_boundary = longint'(wraps) * PERIOD - phase[ch];
       lanes_to_boundary = (to_boundary + longint'(rate[ch]) - 1) / longint'(rate[ch]);
-      last_block = block[ch] + 32'((lanes_to_boundary - 1) >> 4);
-      if (longint'(last_block) >= beats_given[a] / 4) return 0;
-      if (longint'(block[ch]) < beats_given[a] / 4 - RING_BEATS / 4)
+      last_block = block[ch] + 32'((lanes_to_boundary - 1) / LANES);
+      if (longint'(last_block) >= beats_given[a] / longint'(BEATS_PER_BLOCK)) return 0;
+      if (longint'(block[ch]) < (beats_given[a] - RING_BEATS) / longint'(BEATS_PER_BLOCK))
         $fatal(1, "ajuga_model: samples of channel %0d at block %0d are no longer held", ch,
                block[ch]);
 
@@ -262,9 +287,9 @@ package ajuga_model_pkg;
 
     local function void run_block(int ch, bit [31:0] n);
       correlate(ch, n, theta[ch], omega[ch], phase[ch], rate[ch], ovl[ch], sym[ch], sper[ch], 0,
-                15);
-      theta[ch] += omega[ch] << 4;
-      phase[ch] += longint'(rate[ch]) << 4;
+                LANES - 1);
+      theta[ch] += omega[ch] * LANES;
+      phase[ch] += longint'(rate[ch]) * LANES;
       if (phase[ch] >= PERIOD) begin
         if (((iper[ch] + 1) & 63) == len[ch])
           $fatal(1, "ajuga_model: channel %0d passed a boundary in block %0d", ch, n);
@@ -283,7 +308,7 @@ package ajuga_model_pkg;
       bit [63:0] staged;
 
       wrap_lane = int'((PERIOD - phase[ch] + longint'(rate[ch]) - 1) / longint'(rate[ch]));
-      if (wrap_lane < 1 || wrap_lane > 16 || ((iper[ch] + 1) & 63) != len[ch])
+      if (wrap_lane < 1 || wrap_lane > LANES || ((iper[ch] + 1) & 63) != len[ch])
         $fatal(1, "ajuga_model: channel %0d has no boundary in block %0d", ch, n);
 
       // first cycle completes the integration
@@ -294,7 +319,7 @@ package ajuga_model_pkg;
       ended = k[ch];
 
       // build the dump
-      beats[0] = {(n << 4) + 32'(wrap_lane), ended, 10'd0, 6'(ch)};
+      beats[0] = {n * LANES + 32'(wrap_lane), ended, 10'd0, 6'(ch)};
       beats[1] = {phase_b[31:0], theta_b};
       for (int t = 0; t < TAPS; t++)
         beats[2 + t] = {{4{acc_q[ch][t][27]}}, acc_q[ch][t][27:0], {4{acc_i[ch][t][27]}},
@@ -326,12 +351,12 @@ package ajuga_model_pkg;
         acc_i[ch][t] = 0;
         acc_q[ch][t] = 0;
       end
-      if (wrap_lane < 16)
+      if (wrap_lane < LANES)
         correlate(ch, n, theta_b - omega[ch] * 32'(wrap_lane), omega[ch],
                   phase_b - longint'(rate[ch]) * longint'(wrap_lane), rate[ch], ovl[ch],
-                  sym[ch], sper[ch], wrap_lane, 15);
-      theta[ch] = theta_b + omega[ch] * 32'(16 - wrap_lane);
-      phase[ch] = phase_b + longint'(rate[ch]) * (64'sd16 - longint'(wrap_lane));
+                  sym[ch], sper[ch], wrap_lane, LANES - 1);
+      theta[ch] = theta_b + omega[ch] * 32'(LANES - wrap_lane);
+      phase[ch] = phase_b + longint'(rate[ch]) * (longint'(LANES) - longint'(wrap_lane));
       block[ch] = n + 1;
     endfunction
 
@@ -349,17 +374,17 @@ package ajuga_model_pkg;
     local function void correlate(int ch, bit [31:0] n, bit [31:0] theta_s, bit [31:0] omega_s,
                                   longint phase_s, bit [31:0] rate_s, int ovl_s, int sym_s,
                                   int sper_s, int first, int last);
-      int a = ch / 32;
+      int a = ch / CHANNELS_PER_ENGINE;
       int length = table_overlay_length[ch];
-      bit [29:0] pilot_bits;
-      bit [29:0] data_bits;
-      int wiped_i [16];
-      int wiped_q [16];
-      bit [31:0] samples [4];
+      bit [POSITIONS-1:0] pilot_bits;
+      bit [POSITIONS-1:0] data_bits;
+      int wiped_i [LANES];
+      int wiped_q [LANES];
+      bit [31:0] samples [BEATS_PER_BLOCK];
       longint base;
 
-      // replica bits at positions -7 to 22
-      for (int p = -7; p <= 22; p++) begin
+      // replica bits at positions -7 to LANES + 6
+      for (int p = -7; p <= LANES + 6; p++) begin
         longint position = phase_s + longint'(p) * longint'(rate_s);
         int epoch = 0;
         int chip;
@@ -388,8 +413,8 @@ package ajuga_model_pkg;
       end
 
       // wipe the carrier
-      base = longint'(n) * 4;
-      for (int b = 0; b < 4; b++) samples[b] = ring[a][int'((base + longint'(b)) % RING_BEATS)];
+      base = longint'(n) * BEATS_PER_BLOCK;
+      for (int b = 0; b < BEATS_PER_BLOCK; b++) samples[b] = ring[a][int'((base + longint'(b)) % RING_BEATS)];
       for (int l = first; l <= last; l++) begin
         bit [31:0] carrier = theta_s + omega_s * 32'(l);
         bit [7:0] sample = samples[l >> 2][8 * (l & 3) +: 8];
@@ -445,7 +470,8 @@ package ajuga_model_pkg;
 
     local function gain_set_t gains_at(int ch, bit [31:0] n);
       for (int i = gain_history.size() - 1; i > gain_floor[ch]; i--) begin
-        bit [31:0] wcount = ch < 32 ? gain_history[i].wcount0 : gain_history[i].wcount1;
+        bit [31:0] wcount = ch < CHANNELS_PER_ENGINE ? gain_history[i].wcount0
+                                                     : gain_history[i].wcount1;
         if ($signed(wcount - n) <= 0) return gain_history[i];
       end
       return gain_history[gain_floor[ch]];

@@ -2,10 +2,12 @@
 
 package ajuga_tb_pkg;
 
+  import ajuga_model_pkg::LANES;
+
   // code phase of one primary period, in units of 2^-32 chip
   localparam longint PERIOD = 64'd2046 << 32;
 
-  // code rates: nominal, and the one that makes a period exactly 512 blocks
+  // code rates: nominal, and the one that makes a period 8192 samples, one buffer span
   localparam bit [31:0] NOMINAL_RATE = 32'h2000_0000;
   localparam bit [31:0] BLOCK_ALIGNED_RATE = 32'd2046 << 19;
   localparam bit [31:0] CARRIER_IF = 32'h0640_0000;
@@ -212,11 +214,13 @@ package ajuga_tb_pkg;
       endcase
     endfunction
 
-    // Set the code phase so that the first wrap falls in lane 1 to 16 of block wrap_block.
+    // Set the code phase so that the first wrap falls in lane 1 to LANES of block wrap_block.
     function void place_wrap(bit [31:0] wrap_block, int lane, bit [31:0] excess);
       bit [31:0] blocks = wrap_block - block;
-      longint distance = longint'(blocks) * 16 + longint'(lane);
+      longint distance = longint'(blocks) * LANES + longint'(lane);
       longint phase = PERIOD - distance * longint'(rate) + longint'(excess % rate);
+      if (lane < 1 || lane > LANES)
+        $fatal(1, "channel %0d: wrap lane %0d is outside 1 to %0d", ch, lane, LANES);
       if (phase < 0 || distance < 1)
         $fatal(1, "channel %0d: wrap %0d samples after the start is beyond one period", ch,
                distance);
@@ -363,7 +367,7 @@ package ajuga_tb_pkg;
     longint rate = longint'(word1[63:32]);
     int wraps = ((int'(word2[47:42]) - 1 - int'(word2[41:36])) & 63) + 1;
     longint lanes = (longint'(wraps) * PERIOD - phase + rate - 1) / rate;
-    return word3[31:0] + 32'((lanes - 1) >> 4);
+    return word3[31:0] + 32'((lanes - 1) / longint'(LANES));
   endfunction
 
   // Step state words 0 to 3 over whole blocks that hold no boundary; 0 if one does.
@@ -380,8 +384,8 @@ package ajuga_tb_pkg;
     int len = int'(words[2][47:42]);
 
     for (bit [31:0] n = 0; n < blocks; n++) begin
-      theta += omega << 4;
-      phase += rate << 4;
+      theta += omega * LANES;
+      phase += rate * LANES;
       if (phase >= PERIOD) begin
         phase -= PERIOD;
         ovl = (ovl + 1) % overlay_length;

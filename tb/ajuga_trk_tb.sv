@@ -6,6 +6,14 @@ module ajuga_trk_tb;
 
   import ajuga_model_pkg::ajuga_model;
   import ajuga_model_pkg::dump_beats_t;
+  import ajuga_model_pkg::LANES;
+  import ajuga_model_pkg::CHANNELS;
+  import ajuga_model_pkg::CHANNELS_PER_ENGINE;
+  import ajuga_model_pkg::BEATS_PER_BLOCK;
+  import ajuga_model_pkg::BLOCKS_PER_LINE;
+  import ajuga_model_pkg::TURN_BACKLOG;
+  import ajuga_model_pkg::START_BACKLOG_MAX;
+  import ajuga_model_pkg::STATE_SLOTS;
   import ajuga_tb_pkg::*;
 
   localparam int PORT_TIMEOUT = 4000;
@@ -76,19 +84,19 @@ module ajuga_trk_tb;
 
   ajuga_model model;
   tb_satellite satellites [16];
-  tb_channel channels [64];
+  tb_channel channels [CHANNELS];
   tb_antenna antennas [2];
   bit [31:0] gains [9];
   int overlay_lengths [16];
   bit [31:0] memory_image [4096];
   bit memory_written [4096];
 
-  bit tracked [64];
-  bit parking [64];
-  int dumps [64];
-  int bad_dumps [64];
-  longint largest_tap [64];
-  bit [15:0] last_sequence [64];
+  bit tracked [CHANNELS];
+  bit parking [CHANNELS];
+  int dumps [CHANNELS];
+  int bad_dumps [CHANNELS];
+  longint largest_tap [CHANNELS];
+  bit [15:0] last_sequence [CHANNELS];
   int lost_dumps [2];
   int dumps_total;
   bit dump_engines [int];
@@ -110,6 +118,18 @@ module ajuga_trk_tb;
     $display("[%t] %s: %s", $realtime, test, message);
   endfunction
 
+  // Channels and block counts
+
+  // Block counts in the runs are given in 16-sample lines, so that each run keeps its timing
+  // at any LANES.
+  function automatic int lines(int count);
+    return count * BLOCKS_PER_LINE;
+  endfunction
+
+  function automatic int engine_of(int ch);
+    return ch / CHANNELS_PER_ENGINE;
+  endfunction
+
   // Antennas
 
   int beat_mode [2];
@@ -118,8 +138,9 @@ module ajuga_trk_tb;
   longint beats [2];
   longint beat_limit [2];
 
+  // The buffer writes 16-sample lines of four beats, and W counts blocks.
   function automatic bit [31:0] wcount(int a);
-    return 32'(beats[a] >> 2);
+    return 32'(beats[a] >> 2) * BLOCKS_PER_LINE;
   endfunction
 
   always @(negedge clk) begin : drive_antennas
@@ -231,13 +252,13 @@ module ajuga_trk_tb;
   function automatic void check_dump();
     dump_beats_t expected;
     int ch = int'(dump_beat[0][5:0]);
-    int engine = ch / 32;
+    int engine = engine_of(ch);
     bit [15:0] number = dump_beat[0][31:16];
     bit [15:0] gap;
     int skipped = 0;
     bit same = 1;
 
-    dump_engines[dumps_total] = 1'(ch / 32);
+    dump_engines[dumps_total] = 1'(engine);
     dumps_total++;
 
     // reserved bits and sign extension
@@ -249,6 +270,11 @@ module ajuga_trk_tb;
         fail($sformatf("channel %0d dump %0d beat %0d: sign not repeated (%h)", ch, number, b,
                        dump_beat[b]));
 
+    if (ch >= CHANNELS) begin
+      fail($sformatf("dump %0d of channel %0d, which does not exist with %0d lanes", number, ch,
+                     LANES));
+      return;
+    end
     if (!tracked[ch]) begin
       fail($sformatf("dump %0d of channel %0d, which is not enabled", number, ch));
       return;
@@ -418,7 +444,7 @@ module ajuga_trk_tb;
     model = new();
     for (int addr = 0; addr < 4096; addr++)
       if (memory_written[addr]) model.port_write(16'(addr), memory_image[addr], 0, 0);
-    for (int ch = 0; ch < 64; ch++) begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
       tracked[ch] = 0;
       parking[ch] = 0;
     end
@@ -462,7 +488,8 @@ module ajuga_trk_tb;
   // Every enabled channel gave at least the dumps asked for, all equal to the model's.
   function automatic int count_good_channels(bit [63:0] mask, int min_dumps);
     int good = 0;
-    for (int ch = 0; ch < 64; ch++)
+    if (mask >> CHANNELS != 0) fail($sformatf("mask %h names channels beyond %0d", mask, CHANNELS - 1));
+    for (int ch = 0; ch < CHANNELS; ch++)
       if (mask[ch]) begin
         if (dumps[ch] >= min_dumps && bad_dumps[ch] == 0) good++;
         else if (dumps[ch] < min_dumps)
@@ -475,6 +502,10 @@ module ajuga_trk_tb;
     bit [63:0] mask = '0;
     for (int ch = first; ch < first + count; ch++) mask[ch] = 1;
     return mask;
+  endfunction
+
+  function automatic bit [63:0] all_channels();
+    return channel_mask(0, CHANNELS);
   endfunction
 
   // Sequences
@@ -498,6 +529,8 @@ module ajuga_trk_tb;
       end
     endtask
 
+    // Fast streams give a beat every interval cycles. The runs scale the interval with
+    // 16 / LANES, so that an engine meets the blocks at the same rate whatever LANES is.
     task automatic set_beats(int mode, int interval = 1);
       for (int a = 0; a < 2; a++) begin
         beat_mode[a] = mode;
@@ -626,7 +659,8 @@ module ajuga_trk_tb;
       bit [31:0] refused [2];
       bit [31:0] active [2];
 
-      for (int ch = 0; ch < 64; ch++)
+      if (mask >> CHANNELS != 0) fail($sformatf("enable of %h names channels beyond %0d", mask, CHANNELS - 1));
+      for (int ch = 0; ch < CHANNELS; ch++)
         if (mask[ch] && !refusals[ch] && !tracked[ch]) begin
           model.enable(ch);
           tracked[ch] = 1;
@@ -639,7 +673,7 @@ module ajuga_trk_tb;
       reg_read(ADDR_REFUSED_HI, refused[1]);
       reg_read(ADDR_ACTIVE_LO, active[0]);
       reg_read(ADDR_ACTIVE_HI, active[1]);
-      for (int ch = 0; ch < 64; ch++)
+      for (int ch = 0; ch < CHANNELS; ch++)
         if (mask[ch]) begin
           bit is_refused = refused[ch / 32][ch % 32];
           bit is_active = active[ch / 32][ch % 32];
@@ -654,14 +688,18 @@ module ajuga_trk_tb;
         end
     endtask
 
+    task automatic request_park(bit [63:0] mask);
+      if (mask[31:0] != 0) reg_write(ADDR_PARK_LO, mask[31:0]);
+      if (mask[63:32] != 0) reg_write(ADDR_PARK_HI, mask[63:32]);
+    endtask
+
     // Park, wait for ACTIVE to clear and the dumps to leave, then retire the channels.
     task automatic park_channels(bit [63:0] mask, bit check_state);
       bit [31:0] active [2];
       int polls = 0;
 
-      for (int ch = 0; ch < 64; ch++) if (mask[ch]) parking[ch] = 1;
-      if (mask[31:0] != 0) reg_write(ADDR_PARK_LO, mask[31:0]);
-      if (mask[63:32] != 0) reg_write(ADDR_PARK_HI, mask[63:32]);
+      for (int ch = 0; ch < CHANNELS; ch++) if (mask[ch]) parking[ch] = 1;
+      request_park(mask);
       do begin
         reg_read(ADDR_ACTIVE_LO, active[0]);
         reg_read(ADDR_ACTIVE_HI, active[1]);
@@ -671,7 +709,7 @@ module ajuga_trk_tb;
         fail($sformatf("ACTIVE %h still shows parked channels %h", {active[1], active[0]}, mask));
       wait_dump_quiet(200);
 
-      for (int ch = 0; ch < 64; ch++)
+      for (int ch = 0; ch < CHANNELS; ch++)
         if (mask[ch]) begin
           if (check_state && tracked[ch]) check_parked_state(ch);
           model.park(ch);
@@ -743,16 +781,17 @@ module ajuga_trk_tb;
       end while ((busy[0] != again[0] || busy[1] != again[1]) && tries < 50);
       wait_dump_quiet(300);
 
-      for (int ch = 0; ch < 64; ch++)
+      // A channel whose backlog is below TURN_BACKLOG gets no turn, so its last blocks may wait.
+      for (int ch = 0; ch < CHANNELS; ch++)
         if (tracked[ch]) begin
-          int a = ch / 32;
+          int a = engine_of(ch);
           bit [31:0] next = boundary_block(model.state_word(ch, 1), model.state_word(ch, 2),
                                            model.state_word(ch, 3));
-          if ($signed(wcount(a) - next) > 33)
+          if ($signed(wcount(a) - next) > TURN_BACKLOG + 1)
             fail($sformatf("channel %0d: no dump for the boundary in block %0d, write counter %0d",
                            ch, next, wcount(a)));
         end
-      for (int ch = 0; ch < 64 && checked < loop_checks; ch++)
+      for (int ch = 0; ch < CHANNELS && checked < loop_checks; ch++)
         if (tracked[ch] && dumps[ch] > 0) begin
           check_loop_words(ch);
           checked++;
@@ -789,7 +828,50 @@ module ajuga_trk_tb;
                           gains[GAIN_CARRIER_BASE] + rng_signed(1 << 18), 0, 2044, 1);
     endtask
 
-    // workload: all 64 channels at the nominal sample rate, throughput figures
+    // Registers and state memory of the channels that a smaller build leaves out
+
+    // The _HI registers read 0 and ignore writes without an error bit, and the state
+    // addresses of the missing channels are plain memory.
+    task automatic check_absent_channels(string what);
+      bit [15:0] high [4] = '{ADDR_ENABLE_HI, ADDR_PARK_HI, ADDR_ACTIVE_HI, ADDR_REFUSED_HI};
+      int slots [3] = '{CHANNELS, CHANNELS + 21, STATE_SLOTS - 1};
+      bit [31:0] written [3][16];
+      bit [31:0] active;
+      bit [31:0] refused;
+
+      if (CHANNELS > 32) begin
+        note($sformatf("%0d channels, the _HI registers are in use", CHANNELS));
+        return;
+      end
+      expect_read(ADDR_ERROR, 0, {what, ": ERROR before the _HI writes"});
+      reg_read(ADDR_ACTIVE_LO, active);
+      reg_read(ADDR_REFUSED_LO, refused);
+
+      // write ones to every _HI register
+      foreach (high[i]) begin
+        reg_write(high[i], 32'hFFFF_FFFF);
+        expect_read(high[i], 0, $sformatf("%s: _HI register after a write", what));
+      end
+      expect_read(ADDR_ERROR, 0, {what, ": ERROR after the _HI writes"});
+      expect_read(ADDR_ACTIVE_LO, active, {what, ": ACTIVE_LO after the _HI writes"});
+      expect_read(ADDR_REFUSED_LO, refused, {what, ": REFUSED_LO after the _HI writes"});
+
+      // fill and read back the state words of missing channels
+      foreach (slots[j])
+        for (int i = 0; i < 16; i++) begin
+          written[j][i] = rng();
+          reg_write(state_addr(slots[j], i / 2, i % 2), written[j][i]);
+        end
+      foreach (slots[j])
+        for (int i = 0; i < 16; i++)
+          expect_read(state_addr(slots[j], i / 2, i % 2), written[j][i],
+                      $sformatf("%s: state of missing channel %0d", what, slots[j]));
+      expect_read(ADDR_ERROR, 0, {what, ": ERROR after the missing channels' state writes"});
+      note($sformatf("%s: _HI registers read 0, channels %0d to %0d are plain memory", what,
+                     CHANNELS, STATE_SLOTS - 1));
+    endtask
+
+    // workload: every channel at the nominal sample rate, throughput figures
     task automatic run_workload();
       bit [31:0] busy_start [2];
       bit [31:0] busy_end [2];
@@ -806,17 +888,18 @@ module ajuga_trk_tb;
       write_gains(NOMINAL_RATE);
       load_satellite(make_satellite(6, 25));
       load_satellite(make_satellite(9, 100));
-      make_sky(0, satellites[6], satellites[9], 16 * 300 + 5, NOMINAL_RATE + 900, 2);
-      make_sky(1, satellites[9], satellites[6], 16 * 420 + 12, NOMINAL_RATE - 700, 2);
+      make_sky(0, satellites[6], satellites[9], 4805, NOMINAL_RATE + 900, 2);
+      make_sky(1, satellites[9], satellites[6], 6732, NOMINAL_RATE - 700, 2);
 
-      // channel states, with the first boundaries spread over the run and every lane used
-      for (int ch = 0; ch < 64; ch++) begin
-        int a = ch / 32;
+      // channel states, with the first boundaries spread over the run and every wrap lane used
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        int a = engine_of(ch);
         int sat = (ch / 2) % 2 == 0 ? 6 : 9;
         int length = ch % 8 == 5 ? 3 : ch % 8 == 6 ? 50 : 1;
+        int spread = lines(40 + (ch % CHANNELS_PER_ENGINE) * 23 * (32 / CHANNELS_PER_ENGINE));
         tb_channel chan = new_channel(ch, sat, NOMINAL_RATE + rng_signed(3000), rng_range(0, 3));
         chan.boundary_at_first_wrap(length);
-        chan.place_wrap(chan.block + 40 + (ch % 32) * 23 + rng_range(0, 10), ch % 16 + 1,
+        chan.place_wrap(chan.block + 32'(spread) + rng_range(0, 10), ch % LANES + 1,
                         ch % 5 == 0 ? 0 : rng());
         case (ch % 8)
           0: chan.ovl = satellites[sat].overlay_length - 1;
@@ -844,8 +927,8 @@ module ajuga_trk_tb;
           end
           default: ;
         endcase
-        if (ch == 4 || ch == 36) begin
-          antennas[a].align(chan, 0, 16 * longint'(chan.block));
+        if (ch % CHANNELS_PER_ENGINE == 4) begin
+          antennas[a].align(chan, 0, LANES * longint'(chan.block));
           chan.boundary_at_first_wrap(1);
         end
         write_channel(chan);
@@ -853,7 +936,7 @@ module ajuga_trk_tb;
       note("setup written");
 
       // Start blocks are not written yet, so every channel waits for its samples.
-      enable_channels('1, '0, 100);
+      enable_channels(all_channels(), '0, 100);
       set_beats(BEATS_NOMINAL);
       wait_cycles(4000);
 
@@ -888,12 +971,12 @@ module ajuga_trk_tb;
 
       finish_traffic(8);
       expect_counters_clear("workload");
-      good = count_good_channels('1, 1);
+      good = count_good_channels(all_channels(), 1);
       $display("FIGURE channels %0d", good);
       $display("FIGURE dropped_blocks %0d", dropped);
       $display("FIGURE busy_pct %0.2f", busy_pct);
       $display("FIGURE cycles %0d", end_cycle[0] - start_cycle[0]);
-      if (good != 64) fail($sformatf("%0d of 64 channels matched", good));
+      if (good != CHANNELS) fail($sformatf("%0d of %0d channels matched", good, CHANNELS));
     endtask
 
     // idle: no channel enabled, samples streaming, the port reading; registers and memories
@@ -953,6 +1036,7 @@ module ajuga_trk_tb;
       end
       for (int addr = 0; addr < 4096; addr += 37)
         if (memory_written[addr]) expect_read(16'(addr), memory_image[addr], "memory read-back");
+      check_absent_channels("idle");
 
       // the idle window
       antennas[0] = new(tb_antenna::RANDOM, 0);
@@ -967,8 +1051,10 @@ module ajuga_trk_tb;
         if (status != 3'b111) fail($sformatf("STATUS %b while idle", status));
         for (int a = 0; a < 2; a++) begin
           reg_read(a == 0 ? ADDR_WCOUNT0 : ADDR_WCOUNT1, value);
-          if ($signed(wcount(a) - value) < 0 || $signed(wcount(a) - value) > 2)
+          if ($signed(wcount(a) - value) < 0 || $signed(wcount(a) - value) > lines(2))
             fail($sformatf("WCOUNT%0d reads %0d, %0d blocks were sent", a, value, wcount(a)));
+          if (value % BLOCKS_PER_LINE != 0)
+            fail($sformatf("WCOUNT%0d reads %0d, not a whole number of lines", a, value));
         end
         begin
           int addr = rng_range(0, 4095);
@@ -990,30 +1076,42 @@ module ajuga_trk_tb;
       expect_counters_clear("idle");
     endtask
 
-    // turns: all 64 channels at the oldest legal start, boundaries early in 128-block turns,
-    // three integrations each with loop updates, and one start beyond the limit
+    // Both REFUSED registers against the refusals expected of the channels
+    task automatic expect_refused(bit [63:0] expected, string what);
+      expect_read(ADDR_REFUSED_LO, expected[31:0], {what, ": REFUSED_LO"});
+      expect_read(ADDR_REFUSED_HI, expected[63:32], {what, ": REFUSED_HI"});
+    endtask
+
+    task automatic clear_refused(int ch);
+      reg_write(ch < 32 ? ADDR_REFUSED_LO : ADDR_REFUSED_HI, 32'h1 << (ch % 32));
+    endtask
+
+    // turns: every channel at the oldest legal start, boundaries early in their turns, three
+    // integrations each with loop updates, and one start beyond the limit on each engine
     task automatic run_turns();
-      bit [31:0] pause_block = 448;
-      bit [31:0] start = pause_block - 384;
+      bit [31:0] pause_block = 32'(lines(448));
+      bit [31:0] start = pause_block - START_BACKLOG_MAX;
+      int last [2] = '{CHANNELS_PER_ENGINE - 1, CHANNELS - 1};
+      bit [63:0] late = (64'h1 << last[0]) | (64'h1 << last[1]);
       tb_channel chan;
 
       power_up();
       write_gains(BLOCK_ALIGNED_RATE, 32'h100);
       load_satellite(make_satellite(12, 20));
       load_satellite(make_satellite(3, 70));
-      make_sky(0, satellites[12], satellites[3], 16 * (longint'(start) + 1) + 7, BLOCK_ALIGNED_RATE, 2);
-      make_sky(1, satellites[3], satellites[12], 16 * (longint'(start) + 2) + 16, BLOCK_ALIGNED_RATE, 2);
-      for (int a = 0; a < 2; a++) beat_limit[a] = 4 * longint'(pause_block);
+      make_sky(0, satellites[12], satellites[3], LANES * (longint'(start) + 1) + 7, BLOCK_ALIGNED_RATE, 2);
+      make_sky(1, satellites[3], satellites[12], LANES * (longint'(start) + 3), BLOCK_ALIGNED_RATE, 2);
+      for (int a = 0; a < 2; a++) beat_limit[a] = BEATS_PER_BLOCK * longint'(pause_block);
       set_beats(BEATS_NOMINAL);
 
-      // A period is 512 blocks, four full turns, so later boundaries stay early in their turn.
-      for (int ch = 0; ch < 64; ch++) begin
-        int a = ch / 32;
+      // A period is one buffer span, four full turns, so later boundaries stay early in their turn.
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        int a = engine_of(ch);
         chan = new_channel(ch, (ch / 4) % 2 == 0 ? 12 : 3, BLOCK_ALIGNED_RATE, start);
         chan.boundary_at_first_wrap(1);
-        chan.place_wrap(start + 32'(ch % 3), ch % 16 + 1, ch % 7 == 0 ? 0 : rng());
-        if (ch == 10 || ch == 42) antennas[a].align(chan, 0, 16 * longint'(start));
-        if (ch == 31 || ch == 63) chan.block = start - 1;
+        chan.place_wrap(start + 32'(ch % 3), ch % LANES + 1, ch % 7 == 0 ? 0 : rng());
+        if (ch % CHANNELS_PER_ENGINE == 10) antennas[a].align(chan, 0, LANES * longint'(start));
+        if (late[ch]) chan.block = start - 1;
         write_channel(chan);
       end
       note("setup written");
@@ -1021,30 +1119,31 @@ module ajuga_trk_tb;
       expect_read(ADDR_WCOUNT0, pause_block, "WCOUNT0 at the pause");
       expect_read(ADDR_WCOUNT1, pause_block, "WCOUNT1 at the pause");
 
-      // 385 blocks behind is refused, in either half
-      enable_channels(64'h8000_0000_8000_0000, 64'h8000_0000_8000_0000, 200);
+      // one block beyond the oldest legal start is refused, on either engine
+      enable_channels(late, late, 200);
       expect_read(ADDR_ACTIVE_LO, 0, "ACTIVE_LO after a refusal");
-      reg_write(ADDR_REFUSED_LO, 32'h8000_0000);
-      expect_read(ADDR_REFUSED_LO, 0, "REFUSED_LO after clearing");
-      expect_read(ADDR_REFUSED_HI, 32'h8000_0000, "REFUSED_HI after clearing REFUSED_LO");
-      reg_write(ADDR_REFUSED_HI, 32'h8000_0000);
-      expect_read(ADDR_REFUSED_HI, 0, "REFUSED_HI after clearing");
-      for (int ch = 31; ch < 64; ch += 32) begin
-        reg_write(state_addr(ch, 3, 0), start);
-        channels[ch].block = start;
+      check_absent_channels("after a refusal");
+      clear_refused(last[0]);
+      expect_refused(late & ~(64'h1 << last[0]), "after clearing engine 0's refusal");
+      clear_refused(last[1]);
+      expect_refused(0, "after clearing both refusals");
+      foreach (last[e]) begin
+        reg_write(state_addr(last[e], 3, 0), start);
+        channels[last[e]].block = start;
       end
 
-      // 384 blocks behind is accepted, all 64 at once
-      enable_channels('1, '0, 1200);
+      // the oldest legal start is accepted, every channel at once
+      enable_channels(all_channels(), '0, 1200);
       for (int a = 0; a < 2; a++) beat_limit[a] = -1;
-      note("64 channels started 384 blocks behind");
-      for (int ch = 0; ch < 64; ch++) wait_dumps(ch, 3, 80000, "three integrations");
+      note($sformatf("%0d channels started %0d blocks behind", CHANNELS, START_BACKLOG_MAX));
+      check_absent_channels("all channels running");
+      for (int ch = 0; ch < CHANNELS; ch++) wait_dumps(ch, 3, 80000, "three integrations");
       expect_read(ADDR_DROPPED0, 0, "DROPPED0 after the start");
       expect_read(ADDR_DROPPED1, 0, "DROPPED1 after the start");
       finish_traffic(8);
       expect_read(ADDR_LOST0, 0, "LOST0");
       expect_read(ADDR_LOST1, 0, "LOST1");
-      void'(count_good_channels('1, 3));
+      void'(count_good_channels(all_channels(), 3));
     endtask
 
     // single: one channel alone, then one channel catching up among others
@@ -1057,8 +1156,8 @@ module ajuga_trk_tb;
       write_gains(BLOCK_ALIGNED_RATE);
       load_satellite(make_satellite(10, 30));
       load_satellite(make_satellite(5, 7));
-      make_sky(0, satellites[10], satellites[5], 16 * 40 + 16, BLOCK_ALIGNED_RATE + 2000, 2);
-      make_sky(1, satellites[5], satellites[10], 16 * 900 + 3, BLOCK_ALIGNED_RATE - 3000, 2);
+      make_sky(0, satellites[10], satellites[5], LANES * lines(41), BLOCK_ALIGNED_RATE + 2000, 2);
+      make_sky(1, satellites[5], satellites[10], 14403, BLOCK_ALIGNED_RATE - 3000, 2);
       beat_mode[1] = BEATS_NOMINAL;
 
       // channel 5 alone, its first boundary on the next block's first sample
@@ -1068,43 +1167,46 @@ module ajuga_trk_tb;
       write_channel(chan);
       enable_channels(64'h1 << 5, '0, 100);
       beat_mode[0] = BEATS_EVERY;
-      beat_interval[0] = 1;
+      beat_interval[0] = lines(1);
       wait_cycles(1000);
       read_status(status);
       if (status != 3'b110 && status != 3'b010)
         fail($sformatf("STATUS %b with one channel on engine 0", status));
-      wait_dumps(5, 4, 40000, "single channel");
+      wait_dumps(5, 4, lines(40000), "single channel");
       note("single channel gave four dumps");
 
-      // engine 1: seven channels just ahead of the samples, one 370 blocks behind
-      while (wcount(1) < 400) wait_cycles(500);
+      // engine 1: seven channels just ahead of the samples, one far behind
+      while (wcount(1) < lines(400)) wait_cycles(500);
       base = wcount(1);
-      for (int ch = 32; ch < 39; ch++) begin
-        chan = new_channel(ch, ch % 2 == 0 ? 10 : 5, BLOCK_ALIGNED_RATE, base + 4);
+      for (int i = 0; i < 7; i++) begin
+        int ch = CHANNELS_PER_ENGINE + i;
+        chan = new_channel(ch, ch % 2 == 0 ? 10 : 5, BLOCK_ALIGNED_RATE, base + lines(4));
         chan.boundary_at_first_wrap(1);
-        chan.place_wrap(base + 4 + 30 + 32'(ch - 32) * 25, rng_range(1, 16), rng());
+        chan.place_wrap(base + lines(4 + 30 + i * 25), rng_range(1, LANES), rng());
         write_channel(chan);
       end
       base = wcount(1);
-      chan = new_channel(39, 5, BLOCK_ALIGNED_RATE, base - 370);
+      chan = new_channel(CHANNELS_PER_ENGINE + 7, 5, BLOCK_ALIGNED_RATE, base - lines(370));
       chan.boundary_at_first_wrap(1);
-      chan.place_wrap(base - 370 + 150, 9, rng());
+      chan.place_wrap(base - lines(370 - 150), LANES / 2 + 1, rng());
       write_channel(chan);
-      enable_channels(channel_mask(32, 8), '0, 200);
+      enable_channels(channel_mask(CHANNELS_PER_ENGINE, 8), '0, 200);
       note("catch-up channel started");
       read_status(status);
       if (status[1:0] != 2'b00) fail($sformatf("STATUS %b with both engines tracking", status));
-      wait_dumps(39, 2, 40000, "catch-up channel");
-      for (int ch = 32; ch < 39; ch++) wait_dumps(ch, 1, 20000, "engine 1");
+      wait_dumps(CHANNELS_PER_ENGINE + 7, 2, 40000, "catch-up channel");
+      for (int i = 0; i < 7; i++) wait_dumps(CHANNELS_PER_ENGINE + i, 1, 20000, "engine 1");
       finish_traffic(16);
       expect_counters_clear("single");
-      void'(count_good_channels(channel_mask(32, 8) | (64'h1 << 5), 1));
+      void'(count_good_channels(channel_mask(CHANNELS_PER_ENGINE, 8) | (64'h1 << 5), 1));
     endtask
 
     // staged: aiding and integration length staged through word 7 at random port timing
     task automatic run_staged();
-      // Engine 1 runs channel 32 alone, so that its staged length reaches a channel that follows itself.
-      int chosen [4] = '{0, 1, 32, 2};
+      // Engine 1 runs one channel alone, so that its staged length reaches a channel that follows
+      // itself.
+      int chosen [4] = '{0, 1, CHANNELS_PER_ENGINE, 2};
+      bit [63:0] mask = 64'h7 | (64'h1 << CHANNELS_PER_ENGINE);
       int staged [4];
       bit [15:0] awaited [4];
       bit waiting [4];
@@ -1117,12 +1219,12 @@ module ajuga_trk_tb;
       write_gains(BLOCK_ALIGNED_RATE, 32'h400);
       load_satellite(make_satellite(14, 140));
       load_satellite(make_satellite(1, 11));
-      make_sky(0, satellites[14], satellites[1], 16 * 30 + 4, BLOCK_ALIGNED_RATE, 2);
-      make_sky(1, satellites[1], satellites[14], 16 * 50 + 11, BLOCK_ALIGNED_RATE, 2);
+      make_sky(0, satellites[14], satellites[1], 484, BLOCK_ALIGNED_RATE, 2);
+      make_sky(1, satellites[1], satellites[14], 811, BLOCK_ALIGNED_RATE, 2);
       foreach (chosen[i]) begin
         tb_channel chan = new_channel(chosen[i], i % 2 == 0 ? 14 : 1, BLOCK_ALIGNED_RATE, 0);
         chan.boundary_at_first_wrap(1);
-        chan.place_wrap(32'(rng_range(20, 60)), rng_range(1, 16), rng());
+        chan.place_wrap(32'(lines(rng_range(20, 60))), rng_range(1, LANES), rng());
         if (i == 0) antennas[0].align(chan, 0, 0);
         if (i == 2) antennas[1].align(chan, 0, 0);
         chan.sfrom = chan.k + 16'h4000;
@@ -1130,12 +1232,12 @@ module ajuga_trk_tb;
         staged[i] = 0;
         waiting[i] = 0;
       end
-      enable_channels(64'h1_0000_0007, '0, 100);
-      set_beats(BEATS_EVERY, 1);
+      enable_channels(mask, '0, 100);
+      set_beats(BEATS_EVERY, lines(1));
 
       // Stage four integrations past the last dump seen, so that both halves are written at
       // least two integrations before the loop update that first uses them.
-      limit = cycle + 120000;
+      limit = cycle + lines(120000);
       do begin
         int i = rng_range(0, 3);
         int ch = chosen[i];
@@ -1169,14 +1271,14 @@ module ajuga_trk_tb;
       if (done < 4) fail($sformatf("only %0d channels saw two stagings take effect", done));
       finish_traffic(4);
       expect_counters_clear("staged");
-      void'(count_good_channels(64'h1_0000_0007, 6));
+      void'(count_good_channels(mask, 6));
     endtask
 
     // backpressure: dump_tready low for 300 us in mid-workload, then random, then high
     task automatic run_backpressure();
-      bit [63:0] mask = channel_mask(0, 8) | channel_mask(32, 8);
+      bit [63:0] mask = channel_mask(0, 8) | channel_mask(CHANNELS_PER_ENGINE, 8);
       bit [31:0] lost [2];
-      int earlier [64];
+      int earlier [CHANNELS];
       int first;
       int flagged = 0;
 
@@ -1184,16 +1286,16 @@ module ajuga_trk_tb;
       write_gains(BLOCK_ALIGNED_RATE);
       load_satellite(make_satellite(7, 60));
       load_satellite(make_satellite(8, 9));
-      make_sky(0, satellites[7], satellites[8], 16 * 100 + 1, BLOCK_ALIGNED_RATE, 2);
-      make_sky(1, satellites[8], satellites[7], 16 * 200 + 8, BLOCK_ALIGNED_RATE, 2);
+      make_sky(0, satellites[7], satellites[8], 1601, BLOCK_ALIGNED_RATE, 2);
+      make_sky(1, satellites[8], satellites[7], 3208, BLOCK_ALIGNED_RATE, 2);
 
-      // boundaries spread over a period; channels 6 and 7, and 38 and 39, end in one block
-      for (int ch = 0; ch < 64; ch++)
+      // boundaries spread over a period; channels 6 and 7 of each engine end in one block
+      for (int ch = 0; ch < CHANNELS; ch++)
         if (mask[ch]) begin
-          int slot = ch % 32 < 7 ? ch % 32 : 6;
+          int slot = ch % CHANNELS_PER_ENGINE < 7 ? ch % CHANNELS_PER_ENGINE : 6;
           tb_channel chan = new_channel(ch, ch % 2 == 0 ? 7 : 8, BLOCK_ALIGNED_RATE, 0);
           chan.boundary_at_first_wrap(1);
-          chan.place_wrap(32'(40 + 64 * slot), rng_range(1, 16), rng());
+          chan.place_wrap(32'(lines(40 + 64 * slot)), rng_range(1, LANES), rng());
           write_channel(chan);
         end
       enable_channels(mask, '0, 100);
@@ -1201,9 +1303,9 @@ module ajuga_trk_tb;
 
       // consecutive turns with boundaries, dump_tready high: no loss
       wait_dumps(7, 1, 30000, "paired boundary");
-      wait_dumps(39, 1, 30000, "paired boundary");
+      wait_dumps(CHANNELS_PER_ENGINE + 7, 1, 30000, "paired boundary");
       wait_cycles(200);
-      if (dumps[6] < 1 || dumps[38] < 1) fail("a dump of a paired boundary was lost");
+      if (dumps[6] < 1 || dumps[CHANNELS_PER_ENGINE + 6] < 1) fail("a dump of a paired boundary was lost");
       expect_read(ADDR_LOST0, 0, "LOST0 after paired boundaries");
       expect_read(ADDR_LOST1, 0, "LOST1 after paired boundaries");
 
@@ -1225,7 +1327,7 @@ module ajuga_trk_tb;
       note("dump_tready high");
       ready_mode = READY_HIGH;
       foreach (earlier[ch]) earlier[ch] = dumps[ch];
-      for (int ch = 0; ch < 64; ch++)
+      for (int ch = 0; ch < CHANNELS; ch++)
         if (mask[ch]) wait_dumps(ch, earlier[ch] + 1, 40000, "recovery");
       finish_traffic(16);
       reg_read(ADDR_LOST0, lost[0]);
@@ -1241,20 +1343,21 @@ module ajuga_trk_tb;
       void'(count_good_channels(mask, 2));
     endtask
 
-    // Write a fresh state whose first boundary is wrap_offset blocks after the start, and set
-    // the start block last, behind blocks behind the samples, so that the backlog is exact.
+    // Write a fresh state whose first boundary is wrap_offset lines after the start, and set
+    // the start block last, behind lines behind the samples, so that the backlog is exact.
     task automatic restart_channel(int ch, int behind, int wrap_offset, int lane);
       tb_channel chan = new_channel(ch, ch % 2 == 0 ? sat_even : sat_odd, BLOCK_ALIGNED_RATE, 0);
       chan.boundary_at_first_wrap(1);
-      chan.place_wrap(32'(wrap_offset), lane, rng());
+      chan.place_wrap(32'(lines(wrap_offset)), lane, rng());
       write_channel(chan, 1);
-      chan.block = wcount(ch / 32) - 32'(behind);
+      chan.block = wcount(engine_of(ch)) - 32'(lines(behind));
       reg_write(state_addr(ch, 3, 0), chan.block);
     endtask
 
     // park: parking mid-integration and mid-turn, refused writes, idle entry and exit
     task automatic run_park();
-      bit [63:0] mask = channel_mask(0, 4) | channel_mask(32, 4);
+      bit [63:0] mask = channel_mask(0, 4) | channel_mask(CHANNELS_PER_ENGINE, 4);
+      int second = CHANNELS_PER_ENGINE;
       bit [31:0] value;
       bit [2:0] status;
       bit [63:0] word;
@@ -1267,18 +1370,18 @@ module ajuga_trk_tb;
       sat_odd = 4;
       load_satellite(make_satellite(sat_even, 16));
       load_satellite(make_satellite(sat_odd, 33));
-      make_sky(0, satellites[sat_even], satellites[sat_odd], 16 * 70 + 2, BLOCK_ALIGNED_RATE, 2);
-      make_sky(1, satellites[sat_odd], satellites[sat_even], 16 * 90 + 14, BLOCK_ALIGNED_RATE, 2);
-      for (int ch = 0; ch < 64; ch++)
-        if (mask[ch]) restart_channel(ch, 0, 20 + 30 * (ch % 4), rng_range(1, 16));
+      make_sky(0, satellites[sat_even], satellites[sat_odd], 1122, BLOCK_ALIGNED_RATE, 2);
+      make_sky(1, satellites[sat_odd], satellites[sat_even], 1454, BLOCK_ALIGNED_RATE, 2);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch]) restart_channel(ch, 0, 20 + 30 * (ch % 4), rng_range(1, LANES));
       enable_channels(mask, '0, 100);
-      set_beats(BEATS_EVERY, 2);
-      for (int ch = 0; ch < 64; ch++) if (mask[ch]) wait_dumps(ch, 1, 20000, "first dumps");
+      set_beats(BEATS_EVERY, lines(2));
+      for (int ch = 0; ch < CHANNELS; ch++) if (mask[ch]) wait_dumps(ch, 1, lines(20000), "first dumps");
 
       // park two channels mid-integration, rewrite and restart them
       note("parking channels 1 and 2 mid-integration");
       park_channels(64'h6, 1);
-      restart_channel(1, 100, 140, 16);
+      restart_channel(1, 100, 140, LANES);
       restart_channel(2, 300, 100, 1);
       enable_channels(64'h6, '0, 100);
 
@@ -1303,18 +1406,18 @@ module ajuga_trk_tb;
       reg_write(ADDR_ENABLE_LO, 32'h10);
       park_channels(64'h10, 1);
       reg_write(ADDR_PARK_LO, 32'h10);
-      expect_read(ADDR_ACTIVE_LO, 32'h0F, "ACTIVE_LO after parking a parked channel");
-      restart_channel(4, 50, 70, 12);
+      expect_read(ADDR_ACTIVE_LO, mask[31:0], "ACTIVE_LO after parking a parked channel");
+      restart_channel(4, 50, 70, LANES - 4);
       enable_channels(64'h10, '0, 100);
 
-      // park the last channel of engine 1 while it catches up in 128-block turns
+      // park the last channel of engine 1 while it catches up in full turns
       note("parking engine 1 down to its last channel");
-      park_channels(channel_mask(32, 3), 1);
-      park_channels(64'h1 << 35, 1);
-      restart_channel(35, 360, 470, 8);
-      enable_channels(64'h1 << 35, '0, 0);
+      park_channels(channel_mask(second, 3), 1);
+      park_channels(64'h1 << (second + 3), 1);
+      restart_channel(second + 3, 360, 470, LANES / 2);
+      enable_channels(64'h1 << (second + 3), '0, 0);
       wait_cycles(150);
-      park_channels(64'h1 << 35, 1);
+      park_channels(64'h1 << (second + 3), 1);
       polls = 0;
       do begin
         read_status(status);
@@ -1323,13 +1426,13 @@ module ajuga_trk_tb;
       if (!status[1]) fail("engine 1 is not idle after its last channel parked");
 
       // idle entry with the loop processor busy: four boundaries together, then park at once
-      for (int ch = 32; ch < 36; ch++) restart_channel(ch, 20, 50, 4);
-      enable_channels(64'hF << 32, '0, 0);
+      for (int ch = second; ch < second + 4; ch++) restart_channel(ch, 20, 50, 4);
+      enable_channels(64'hF << second, '0, 0);
       while (dump_tvalid !== 1'b1) @(negedge clk);
-      reg_write(ADDR_PARK_HI, 32'hF);
+      request_park(64'hF << second);
       read_status(status);
       loop_busy_seen = !status[2];
-      park_channels(64'hF << 32, 1);
+      park_channels(64'hF << second, 1);
       polls = 0;
       do begin
         read_status(status);
@@ -1340,12 +1443,12 @@ module ajuga_trk_tb;
       else note("engine 1 idle, the loop processor had already finished at the park");
 
       // idle exit: a start block still in the buffer
-      restart_channel(32, 250, 150, 16);
-      enable_channels(64'h1 << 32, '0, 100);
-      wait_dumps(32, 2, 20000, "after idle exit");
+      restart_channel(second, 250, 150, LANES);
+      enable_channels(64'h1 << second, '0, 100);
+      wait_dumps(second, 2, lines(20000), "after idle exit");
 
       // park everything: the whole block goes idle
-      park_channels(channel_mask(0, 5) | (64'h1 << 32), 1);
+      park_channels(channel_mask(0, 5) | (64'h1 << second), 1);
       polls = 0;
       do begin
         read_status(status);
@@ -1354,11 +1457,11 @@ module ajuga_trk_tb;
       if (status != 3'b111) fail($sformatf("STATUS %b with every channel parked", status));
       restart_channel(3, 200, 50, 7);
       enable_channels(64'h8, '0, 100);
-      wait_dumps(3, dumps[3] + 1, 20000, "after the block was idle");
+      wait_dumps(3, dumps[3] + 1, lines(20000), "after the block was idle");
       finish_traffic(4);
       expect_counters_clear("park");
       void'(count_good_channels(64'h8, 2));
-      for (int ch = 0; ch < 64; ch++)
+      for (int ch = 0; ch < CHANNELS; ch++)
         if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
     endtask
 
@@ -1377,7 +1480,7 @@ module ajuga_trk_tb;
       // A fixed carrier index and an all-zero code make every tap grow by 80 a sample.
       chan = new_channel(0, 0, NOMINAL_RATE, 0);
       chan.boundary_at_first_wrap(50);
-      chan.place_wrap(24, 3, 0);
+      chan.place_wrap(32'(lines(24)), 3, 0);
       chan.theta = 32'h1000_0000;
       chan.omega = 0;
       chan.ovl = 0;
@@ -1386,7 +1489,7 @@ module ajuga_trk_tb;
       // a random code whose overlay wraps at 1,500 inside the integration
       chan = new_channel(1, 15, NOMINAL_RATE + 32'd20000, 0);
       chan.boundary_at_first_wrap(50);
-      chan.place_wrap(40, 16, rng());
+      chan.place_wrap(32'(lines(40)), LANES, rng());
       chan.ovl = 1480;
       chan.sym = 2045;
       chan.sper = 2;
@@ -1395,14 +1498,14 @@ module ajuga_trk_tb;
       reg_write(ADDR_K1 + 1, 0);
       reg_write(ADDR_K1 + 2, 0);
 
-      // Beats come every cycle to shorten the run; two channels keep up easily.
+      // Beats come a block a channel every other cycle to shorten the run, so both keep up.
       enable_channels(64'h3, '0, 100);
       beat_mode[0] = BEATS_EVERY;
-      beat_interval[0] = 1;
+      beat_interval[0] = lines(1);
       while (dumps[0] < 2 || dumps[1] < 2) begin
         wait_cycles(25000);
         note($sformatf("block %0d, dumps %0d and %0d", wcount(0), dumps[0], dumps[1]));
-        if (cycle > 400000) begin
+        if (cycle > lines(400000)) begin
           fail("50-period integrations did not end");
           break;
         end
@@ -1431,16 +1534,26 @@ module ajuga_trk_tb;
     endtask
 
     task automatic start_traffic();
-      bit [63:0] mask = 64'h3_0000_0003;
+      bit [63:0] mask = traffic_channels();
       write_gains(BLOCK_ALIGNED_RATE);
       reg_write(ADDR_OVL_LEN + 16'(sat_even), 32'(satellites[sat_even].overlay_length));
       reg_write(ADDR_OVL_LEN + 16'(sat_odd), 32'(satellites[sat_odd].overlay_length));
-      for (int ch = 0; ch < 64; ch++)
-        if (mask[ch]) restart_channel(ch, 0, 10 + 17 * (ch % 4), rng_range(1, 16));
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch]) restart_channel(ch, 0, 10 + 17 * (ch % 4), rng_range(1, LANES));
       enable_channels(mask, '0, 50);
-      set_beats(BEATS_EVERY, 2);
-      for (int ch = 0; ch < 64; ch++) if (mask[ch]) wait_dumps(ch, dumps[ch] + 1, 20000, "traffic");
+      set_beats(BEATS_EVERY, lines(2));
+      for (int ch = 0; ch < CHANNELS; ch++) if (mask[ch]) wait_dumps(ch, dumps[ch] + 1, lines(20000), "traffic");
     endtask
+
+    // the first two channels of each engine
+    function automatic bit [63:0] traffic_channels();
+      return 64'h3 | (64'h3 << CHANNELS_PER_ENGINE);
+    endfunction
+
+    function automatic bit [31:0] traffic_channels_half(int half);
+      bit [63:0] mask = traffic_channels();
+      return mask[32 * half +: 32];
+    endfunction
 
     // A port reset lands in cycle `offset` of a transfer: the transfer completes or is dropped.
     task automatic port_reset_in_transfer(int offset, int target, bit write);
@@ -1525,10 +1638,11 @@ module ajuga_trk_tb;
           if (port_rst_n !== 1'b1) fail("a request was answered during the port reset");
         end
       join
-      expect_read(ADDR_ACTIVE_LO, 32'h3, "ACTIVE_LO after a port reset");
+      expect_read(ADDR_ACTIVE_LO, traffic_channels_half(0), "ACTIVE_LO after a port reset");
+      expect_read(ADDR_ACTIVE_HI, traffic_channels_half(1), "ACTIVE_HI after a port reset");
       expect_read(ADDR_K1 + GAIN_CODE_BASE, BLOCK_ALIGNED_RATE, "CODE_BASE after a port reset");
-      for (int ch = 0; ch < 2; ch++) wait_dumps(ch, dumps[ch] + 1, 20000, "after a port reset");
-      wait_dumps(32, dumps[32] + 1, 20000, "after a port reset");
+      for (int ch = 0; ch < 2; ch++) wait_dumps(ch, dumps[ch] + 1, lines(20000), "after a port reset");
+      wait_dumps(CHANNELS_PER_ENGINE, dumps[CHANNELS_PER_ENGINE] + 1, lines(20000), "after a port reset");
 
       // the sweep of a port reset over the cycles of one transfer
       reg_write(ADDR_OVL_LEN + 15, 5);
@@ -1543,7 +1657,7 @@ module ajuga_trk_tb;
         end
       note($sformatf("writes cut by a port reset: %0d completed, %0d dropped", sweep_completed,
                      sweep_dropped));
-      for (int ch = 0; ch < 2; ch++) wait_dumps(ch, dumps[ch] + 1, 20000, "after the sweep");
+      for (int ch = 0; ch < 2; ch++) wait_dumps(ch, dumps[ch] + 1, lines(20000), "after the sweep");
 
       // core reset alone with a dump and a write in flight
       note("core reset with a dump and a write in flight");
@@ -1615,7 +1729,7 @@ module ajuga_trk_tb;
       start_traffic();
       finish_traffic(4);
       expect_counters_clear("resets");
-      for (int ch = 0; ch < 64; ch++)
+      for (int ch = 0; ch < CHANNELS; ch++)
         if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
     endtask
 
@@ -1671,7 +1785,7 @@ module ajuga_trk_tb;
       beats[a] = 0;
       beat_limit[a] = -1;
     end
-    for (int ch = 0; ch < 64; ch++) begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
       tracked[ch] = 0;
       parking[ch] = 0;
       dumps[ch] = 0;
@@ -1696,7 +1810,7 @@ module ajuga_trk_tb;
              period_ns, port_period_ns);
 
     // clocks, cycle count and watchdog
-    watchdog_cycles = test == "long" ? 450000 : 250000;
+    watchdog_cycles = lines(test == "long" ? 450000 : 250000);
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       serve_port();

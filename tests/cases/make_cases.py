@@ -4,15 +4,35 @@
 # This generator works sample by sample, with one NCO that steps every sample and
 # evaluates each tap at the NCO phase minus the tap delay. The model works block by
 # block with a virtual start state, so the two only agree if both follow the
-# specification. Run it from any folder; it rewrites every *.case beside itself.
+# specification. Run it from any folder; it rewrites every *.case beside itself, for the
+# LANES of the model package.
 
 import math
 import os
 import random
+import re
 from fractions import Fraction
 
 MASK32 = (1 << 32) - 1
 PERIOD = 2046 << 32
+
+
+def model_lanes():
+    """LANES as the model package sets it"""
+    folder = os.path.dirname(os.path.abspath(__file__))
+    package = os.path.join(folder, "..", "..", "model", "ajuga_model_pkg.sv")
+    with open(package) as source:
+        found = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", source.read())
+    assert found, "no LANES in " + package
+    return int(found.group(1))
+
+
+LANES = model_lanes()
+assert LANES in (8, 16), LANES
+CHANNELS_PER_ENGINE = 2 * LANES
+CHANNELS = 4 * LANES
+BEATS_PER_BLOCK = LANES // 4
+BLOCKS_PER_LINE = 16 // LANES
 
 # tables as printed in the specification
 COS = [7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1, 1, 4, 6, 7]
@@ -48,6 +68,11 @@ def xorshift(state):
     state ^= state >> 17
     state ^= (state << 5) & MASK32
     return state
+
+
+def write_count(time):
+    """W once time beats are in, the buffer writing lines of four beats"""
+    return (time // 4) * BLOCKS_PER_LINE
 
 
 # Loop arithmetic
@@ -127,7 +152,7 @@ def state_words(theta=0, omega=0, chip=0, frac=0, rate=1 << 29, ovl=0, sym=0, sp
 
 class Channel:
     def __init__(self, case, ch, words, start_time):
-        self.case, self.ch, self.antenna = case, ch, ch // 32
+        self.case, self.ch, self.antenna = case, ch, ch // CHANNELS_PER_ENGINE
         self.words = list(words)
         self.start_time = start_time
         sat = (words[7] >> 54) & 15
@@ -138,7 +163,7 @@ class Channel:
     def staged_at(self, block):
         value = self.words[7]
         for time, word in self.case.word7_writes[self.ch]:
-            if time > self.start_time and time // 4 <= block:
+            if time > self.start_time and write_count(time) <= block:
                 value = word
         return value
 
@@ -149,7 +174,7 @@ class Channel:
         phase, rate = (w[2] & 0x7FF) << 32 | (w[1] & MASK32), w[1] >> 32
         ovl, sym, sper = (w[2] >> 11) & 0x7FF, (w[2] >> 22) & 0x7FF, (w[2] >> 33) & 7
         iper, length, k = (w[2] >> 36) & 63, (w[2] >> 42) & 63, w[2] >> 48
-        j = 16 * (w[3] & MASK32)
+        j = LANES * (w[3] & MASK32)
         image = list(w)
         stream = self.case.stream[self.antenna]
         sums = [[0, 0] for _ in range(18)]
@@ -203,7 +228,7 @@ class Channel:
                 sper = (sper + 1) % 5
                 epoch_bits = None
                 if (iper + 1) & 63 == length:
-                    block = (j - 1) // 16
+                    block = (j - 1) // LANES
                     totals = [[signed(s[0], 28), signed(s[1], 28)] for s in sums]
                     beats = [self.ch | k << 16 | (j & MASK32) << 32, theta | (phase & MASK32) << 32]
                     beats += [(t[0] & MASK32) | (t[1] & MASK32) << 32 for t in totals]
@@ -224,11 +249,11 @@ class Channel:
                     iper = (iper + 1) & 63
 
             # the model holds the state of the block after the boundary
-            if pending is not None and j == 16 * (pending[0] + 1):
+            if pending is not None and j == LANES * (pending[0] + 1):
                 words = [theta | omega << 32, (phase & MASK32) | rate << 32,
                          (phase >> 32) | ovl << 11 | sym << 22 | sper << 33 | iper << 36
                          | length << 42 | k << 48,
-                         (j // 16) & MASK32 | (image[3] >> 32) << 32] + pending[2]
+                         (j // LANES) & MASK32 | (image[3] >> 32) << 32] + pending[2]
                 dumps.append((pending[0], pending[1], words))
                 pending = None
         return dumps
@@ -240,7 +265,7 @@ class Case:
     def __init__(self, name, title, seed=1):
         self.name = name
         self.lines = ["# Written by make_cases.py from the specification, do not edit",
-                      "# " + title]
+                      "# " + title, "lanes %d" % LANES]
         self.random = random.Random(seed)
         self.satellites = {}
         self.overlay_length = {}
@@ -336,9 +361,9 @@ class Case:
 
     def expect_dump(self, ch, block, beats, words):
         """Checks that the dump waits for its last beat, then the dump and the words."""
-        self.feed_to(4 * block + 3)
+        self.feed_to(BEATS_PER_BLOCK * (block + 1) - 1)
         self.lines.append("nodump %d" % ch)
-        self.feed_to(4 * block + 4)
+        self.feed_to(BEATS_PER_BLOCK * (block + 1))
         self.lines.append("dump %d" % ch)
         for row in range(0, 20, 4):
             self.lines.append("  " + " ".join("%016x" % b for b in beats[row:row + 4]))
@@ -365,7 +390,7 @@ def run_dumps(case, channels, count, writes=()):
             break
     case.truncate_stream()
     events = [(time, 0, ("write", addr, data)) for time, addr, data in writes]
-    events += [(4 * block + 3, 1, ("dump", ch, block, beats, words))
+    events += [(BEATS_PER_BLOCK * (block + 1) - 1, 1, ("dump", ch, block, beats, words))
                for ch, dumps in results.items() for block, beats, words in dumps[:count]]
     for time, _, event in sorted(events):
         if event[0] == "write":
@@ -422,29 +447,34 @@ def loop_units():
 
 
 def wipe_one_block():
-    case = Case("wipe_one_block", "one block at chip 2044 ends the integration at lane 16", 2)
+    # The period ends with the block, so the integration ends after its last lane.
+    chip = 2046 - LANES // 8
+    case = Case("wipe_one_block", "one block at chip %d ends the integration at its last lane" % chip,
+                2)
     case.satellite(3, 1500)
     case.set_gains(NOMINAL_GAINS)
-    # carrier index h equals the lane, samples run over all I and Q extremes
-    words = state_words(theta=0x0800_0000, omega=1 << 28, chip=2044, frac=0, ovl=7, sym=100,
+    # carrier index h steps by 16 / LANES from lane to lane, samples run over I and Q extremes
+    step = BLOCKS_PER_LINE
+    words = state_words(theta=0x0800_0000, omega=step << 28, chip=chip, frac=0, ovl=7, sym=100,
                         sper=2, iper=0, length=1, k=0x1234, block=2, sat=3, pd=0x0123, aid=5,
                         i1=7, i2=-3)
     case.set_words(9, words)
     samples = [0x78, 0x87, 0x88, 0x77, 0x80, 0x08, 0x70, 0x07, 0x00, 0xFF, 0x1F, 0xF1, 0x9A,
                0x3C, 0xC3, 0x65]
-    block = [sum(samples[4 * b + i] << (8 * i) for i in range(4)) for b in range(4)]
-    case.comment("wipe sample h WI WQ, lane by lane of block 2")
-    for lane, sample in enumerate(samples):
+    case.comment("wipe sample h WI WQ at every carrier index")
+    for h, sample in enumerate(samples):
         value_i, value_q = signed(sample >> 4, 4), signed(sample, 4)
-        h = ((0x0800_0000 + lane * (1 << 28)) & MASK32) >> 28
         case.lines.append("wipe %02x %d %d %d" % (sample, h, value_i * COS[h] + value_q * SIN[h],
                                                   value_q * COS[h] - value_i * SIN[h]))
+    # block 2 meets each of these samples at its own carrier index
+    lanes = samples[::step]
+    block = [sum(lanes[4 * b + i] << (8 * i) for i in range(4)) for b in range(BEATS_PER_BLOCK)]
     channel = enable(case, 9)
     case.lines.append("nodump 9")
-    case.feed_noise(8)
-    case.feed_beats([block[:3], [0x11111111] * 3])
+    case.feed_noise(2 * BEATS_PER_BLOCK)
+    case.feed_beats([block[:-1], [0x11111111] * (BEATS_PER_BLOCK - 1)])
     case.lines.append("nodump 9")
-    case.feed_beats([block[3:], [0x11111111]])
+    case.feed_beats([block[-1:], [0x11111111]])
     dumps = channel.run(len(case.stream[0]))
     assert len(dumps) == 1 and dumps[0][0] == 2
     _, beats, words = dumps[0]
@@ -457,9 +487,8 @@ def wipe_one_block():
     return case
 
 
-def boundary_lane(lane, seed):
-    name = "boundary_lane%d" % lane
-    case = Case(name, "first boundary in lane %d, then a full period and a rate switch" % lane,
+def boundary_lane(name, lane, seed):
+    case = Case(name, "first boundary at wrap lane %d, then a full period and a rate switch" % lane,
                 seed)
     case.satellite(1, 1500)
     gains = [0, 0, 0, 0, 0, 0, 0, 0x0100_0000, (1 << 29) + 0x0123_4567]
@@ -506,6 +535,7 @@ def overlay_wrap():
 
 
 def symbol_wrap():
+    ch = CHANNELS_PER_ENGINE + 1
     case = Case("symbol_wrap", "symbol 2047 at period 4 wraps to symbol 0", 6)
     case.satellite(2, 700, {("symbols", 2047): 1, ("symbols", 0): 0, ("symbols", 2046): 0,
                             ("symbols", 1): 1})
@@ -515,12 +545,13 @@ def symbol_wrap():
     words = state_words(theta=0x4000_0000, omega=0x0001_0000, chip=phase >> 32,
                         frac=phase & MASK32, rate=rate, ovl=699, sym=2047, sper=4, iper=0,
                         length=1, k=3, block=7, sat=2)
-    case.set_words(33, words)
-    run_dumps(case, {33: enable(case, 33)}, 3)
+    case.set_words(ch, words)
+    run_dumps(case, {ch: enable(case, ch)}, 3)
     return case
 
 
 def rate_switch():
+    ch = CHANNELS - 1
     case = Case("rate_switch", "virtual start states with negative code phase after rate switches",
                 7)
     case.satellite(9, 1500)
@@ -533,13 +564,14 @@ def rate_switch():
                         frac=phase & MASK32, rate=rate, ovl=0, sym=1, sper=3, iper=0,
                         length=1, k=100, block=4, sat=9, aid=0x0010_0000, i1=0x0001_0000,
                         i2=0x0000_1000, nomega=0xDEAD_BEEF, nrate=0x3000_0000)
-    case.set_words(63, words)
-    run_dumps(case, {63: enable(case, 63)}, 4)
+    case.set_words(ch, words)
+    run_dumps(case, {ch: enable(case, ch)}, 4)
     return case
 
 
 def loop_gains():
-    case = Case("loop_gains", "loop update with every gain set, channel 40 on antenna 1", 8)
+    ch = CHANNELS_PER_ENGINE + 8
+    case = Case("loop_gains", "loop update with every gain set, channel %d on antenna 1" % ch, 8)
     case.satellite(11, 1000)
     case.set_gains(NOMINAL_GAINS)
     rate = 1 << 29
@@ -548,13 +580,14 @@ def loop_gains():
                         frac=phase & MASK32, rate=rate, ovl=999, sym=300, sper=0, iper=0,
                         length=1, k=0x7FFF, block=3, sat=11, pd=0xF000, aid=-0x1000,
                         i1=-0x0002_0000, i2=0x100)
-    case.set_words(40, words)
-    run_dumps(case, {40: enable(case, 40)}, 4)
+    case.set_words(ch, words)
+    run_dumps(case, {ch: enable(case, ch)}, 4)
     return case
 
 
 def two_antennas():
-    case = Case("two_antennas", "channels 0 and 32 run at once on their own antennas", 9)
+    second_ch = CHANNELS_PER_ENGINE
+    case = Case("two_antennas", "channels 0 and %d run at once on their own antennas" % second_ch, 9)
     case.satellite(0, 1500)
     case.satellite(15, 1499)
     case.set_gains(NOMINAL_GAINS)
@@ -563,8 +596,8 @@ def two_antennas():
     second = state_words(theta=2, omega=0x0150_0000, chip=2040, frac=5, rate=(1 << 29) + 99,
                          ovl=1, sym=2, sper=3, iper=1, length=2, k=9, block=1, sat=0)
     case.set_words(0, first)
-    case.set_words(32, second)
-    channels = {0: enable(case, 0), 32: enable(case, 32)}
+    case.set_words(second_ch, second)
+    channels = {0: enable(case, 0), second_ch: enable(case, second_ch)}
     run_dumps(case, channels, 3)
     return case
 
@@ -593,10 +626,15 @@ def staged():
 
     # length 2 from integration 22, replaced before it starts, so it never applies
     writes = [(4 * 200, addr, data) for addr, data in word7(0x7777, 22, 2)]
-    # length 3 from 23 and aiding from 23, in force at the boundary of 21 written at W = block
-    writes += [(4 * blocks[1], addr, data) for addr, data in word7(0x0002_0000, 23, 3)]
+    # length 3 from 23 and aiding from 23, in force at the boundary of 21, written with W at
+    # that block or the line below it
+    time = BEATS_PER_BLOCK * blocks[1]
+    assert blocks[1] - BLOCKS_PER_LINE < write_count(time) <= blocks[1]
+    writes += [(time, addr, data) for addr, data in word7(0x0002_0000, 23, 3)]
     # written once the boundary block of 22 is in, so the update of 22 keeps its aiding
-    writes += [(4 * blocks[2] + 4, addr, data) for addr, data in word7(0x0003_0000, 24, 1)]
+    time = 4 * (blocks[2] // BLOCKS_PER_LINE + 1)
+    assert write_count(time) == blocks[2] + 1 or write_count(time) == blocks[2] + 2
+    writes += [(time, addr, data) for addr, data in word7(0x0003_0000, 24, 1)]
     run_dumps(case, {17: channel}, 5, writes)
     return case
 
@@ -606,9 +644,10 @@ def main():
     for old in os.listdir(folder):
         if old.endswith(".case"):
             os.remove(os.path.join(folder, old))
-    cases = [loop_units(), wipe_one_block(), boundary_lane(1, 11), boundary_lane(15, 12),
-             boundary_lane(16, 13), code_wrap(), overlay_wrap(), symbol_wrap(), rate_switch(),
-             loop_gains(), two_antennas(), staged()]
+    cases = [loop_units(), wipe_one_block(), boundary_lane("boundary_lane1", 1, 11),
+             boundary_lane("boundary_last_lane", LANES - 1, 12),
+             boundary_lane("boundary_next_block", LANES, 13), code_wrap(), overlay_wrap(),
+             symbol_wrap(), rate_switch(), loop_gains(), two_antennas(), staged()]
     for case in cases:
         case.save(folder)
         print("wrote %s.case, %d lines" % (case.name, len(case.lines)))
