@@ -16,7 +16,7 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
      - Fix
      - Covered by
    * - R1
-     - A channel's boundary falls early in a 128-block turn. The loop processor writes the
+     - A channel's boundary falls early in a 256-block turn. The loop processor writes the
        next rates to the state memory, and the engine's write-back at the end of the turn
        overwrites them from its copy taken before the turn, so the rates are lost or the
        engine waits for ever.
@@ -24,7 +24,7 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
      - Every state field has one writer, field writes use the memory's bit mask, next
        rates carry the integration they apply to, and the state controller forwards loop
        and port writes into a resident engine copy.
-     - ``turns`` (128-block turns, 64 channels, three integrations each, dumps bit-exact),
+     - ``turns`` (256-block turns, 32 channels, three integrations each, dumps bit-exact),
        and the field-ownership assertion in the state controller, active in every run.
    * - R2
      - A single enabled channel, or one still in catch-up at the end of its turn, is chosen
@@ -41,12 +41,12 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
      - ``staged`` with seeds 1 and 2, whose port timing differs; both bit-exact to the
        model.
    * - R4
-     - 32 channels enabled together 450 blocks behind the write counter; the last one's
+     - 16 channels of one engine enabled together 900 blocks behind the write counter; the last one's
        first block is overwritten before its first turn.
      - high
-     - A start more than 384 blocks old is refused and flagged, and the scheduler serves
+     - A start more than 768 blocks old is refused and flagged, and the scheduler serves
        the oldest block first.
-     - ``turns`` (all 64 channels started 384 blocks behind, no dropped block, and one
+     - ``turns`` (all 32 channels started 768 blocks behind, no dropped block, and one
        start beyond the limit refused).
    * - R5
      - With ``dump_tready`` low, engines stall while samples are overwritten, and the drop
@@ -91,8 +91,9 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
      - The cells may not fit a 56 % outline within 7 mm\ :sup:`2`.
      - medium
      - The outline is derived from the trial netlist, and area is recovered in the
-       microarchitecture before ``LANES`` is lowered.
-     - The cell and area inventory of the first synthesis in ``runs/``.
+       microarchitecture before ``LANES`` is lowered. Three rounds of recovery at 16 lanes
+       left the die at 8.36 mm\ :sup:`2`, so ``LANES`` is 8.
+     - The cell and area inventory of the first synthesis in ``runs/``, and run 17.
    * - P1
      - A port reset clears the crossing's address flops while the core takes a write, so
        the write lands at a wrong address.
@@ -113,7 +114,46 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
        loop writes were forwarded.
      - high
      - Port writes of word 7 are forwarded into every engine copy of the channel.
-     - ``staged`` (engine 1 runs channel 32 alone with staged lengths, bit-exact). A
+     - ``staged`` (engine 1 runs one channel alone with staged lengths, bit-exact). A
        copy of the design without the forward of port writes also passes, because a
        turn ends when the backlog empties and the next turn reads word 7 again, so no
        single turn spans a write made two integrations ahead.
+
+The change to 8 lanes was reviewed in the same way. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - At 8 lanes the flops of the dump buffers, accumulator banks, loop processor and
+       registers stay, so the cells fall by about a sixth, not a third. With the die rule
+       (placed area over 0.56), the die stays above 7 mm\ :sup:`2`.
+     - high
+     - None within the lane count. The die area stays open with its figure, and the
+       dump buffer's move into the free half of each accumulator memory is the next
+       area step.
+     - The outline report of run 17 and ``signoff/pending``.
+   * - L2
+     - The exit criteria and the idle target name a 64-channel workload, which does not
+       exist at 8 lanes.
+     - medium
+     - The workload of this build is all 32 channels, and idle power is judged against
+       it. The channel goal of 64 stays open.
+     - ``workload`` (``FIGURE channels``), ``make check-power``.
+   * - L3
+     - The stated block-sum range was that of 16 lanes.
+     - low
+     - The range is 8 lanes of 112.
+     - ``workload`` and every bit-exact run.
+   * - L4
+     - The memory table left the port-only half of the state memory undefined, against
+       the interface's plain memory at channels 32 to 63.
+     - low
+     - The table names that half.
+     - ``idle`` and ``turns`` (read-back of the state slots of channels 32, 53 and 63).

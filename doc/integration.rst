@@ -57,17 +57,17 @@ Starting a channel
 1. Write the codes, overlays and symbols of the satellites in use, and their overlay
    lengths (``OVL_LEN``).
 2. Write the loop gains and the base rates (``K1`` to ``CODE_BASE``).
-3. Read ``WCOUNT`` of the channel's antenna and choose a start block no more than 384
+3. Read ``WCOUNT`` of the channel's antenna and choose a start block no more than 768
    blocks behind it.
 4. Write the eight state words of the parked channel, with ``tag`` set to a value that
    cannot match, for example ``k + 0x8000``.
-5. Set the channel's bit in ``ENABLE_LO`` or ``ENABLE_HI``, then read ``ACTIVE`` and
+5. Set the channel's bit in ``ENABLE_LO``, then read ``ACTIVE`` and
    ``REFUSED`` to see whether it started.
 
 To change the aiding rate or the integration length of a tracking channel, write word 7:
 the low half first and the high half last, at least two integrations before ``sfrom``.
 
-To stop a channel, set its bit in ``PARK_LO`` or ``PARK_HI`` and wait until its
+To stop a channel, set its bit in ``PARK_LO`` and wait until its
 ``ACTIVE`` bit clears before you rewrite its state.
 
 Dump stream

@@ -42,10 +42,10 @@ Antenna inputs
 --------------
 
 A beat is taken in every ``clk`` cycle in which ``antN_valid`` is high, and the input
-never stalls. Beats may come in consecutive cycles. At the full load of 32 channels an
+never stalls. Beats may come in consecutive cycles. At the full load of 16 channels an
 engine keeps up with the nominal rate, one beat in 12.2 cycles on average. With fewer
 channels it also keeps up with faster streams, as long as no channel's backlog passes
-512 blocks. Sample ``k`` of a beat is in bits ``8k+7:8k``, with
+1,024 blocks. Sample ``k`` of a beat is in bits ``8k+7:8k``, with
 I in bits ``8k+7:8k+4`` and Q in bits ``8k+3:8k``.
 
 Dump stream
@@ -59,7 +59,7 @@ of a dump and the data stay stable until taken, except on a core reset.
 ==== ========= =========================================================================
 Beat Bits      Content
 ==== ========= =========================================================================
-0    5:0       channel
+0    5:0       channel, 0 to 31
 0    7:6       0
 0    8         one or more blocks of this integration were dropped
 0    9         one or more earlier dumps of this channel were lost
@@ -109,7 +109,8 @@ read and written at any time. A write to the code, overlay or symbol of a satell
 an enabled channel uses takes effect at an unspecified block, so write them only for
 satellites with no enabled channel.
 
-Channel state words are laid out in the Ajuga-TRK specification. A read returns the memory,
+Channel state words are laid out in the Ajuga-TRK specification. The addresses of channels 32 to
+63 (0x1200 to 0x13FF) are plain memory that no engine uses. A read returns the memory,
 which may be older than the engine's copy of an enabled channel. A write of words 0 to 6
 of an enabled channel is ignored and sets ``ERROR.REFUSED_WRITE``. Word 7 may be written
 at any time.
@@ -123,14 +124,14 @@ Addr   Name               Access Function
 0x2000 ``ID``             RO     0x414A5401
 0x2001 ``STATUS``         RO     bit 0 engine 0 idle, bit 1 engine 1 idle, bit 2 loop processor idle
 0x2002 ``ENABLE_LO``      W1S    enable channels 0 to 31, one bit a channel
-0x2003 ``ENABLE_HI``      W1S    enable channels 32 to 63
+0x2003 ``ENABLE_HI``      W1S    channels 32 to 63, reads 0 (see below)
 0x2004 ``PARK_LO``        W1S    park channels 0 to 31
-0x2005 ``PARK_HI``        W1S    park channels 32 to 63
+0x2005 ``PARK_HI``        W1S    channels 32 to 63, reads 0
 0x2006 ``ACTIVE_LO``      RO     channels 0 to 31 enabled, until their park is complete
-0x2007 ``ACTIVE_HI``      RO     channels 32 to 63
+0x2007 ``ACTIVE_HI``      RO     channels 32 to 63, reads 0
 0x2008 ``REFUSED_LO``     W1C    enable of channel refused (start block too old or too far ahead),
                                  sticky
-0x2009 ``REFUSED_HI``     W1C    likewise, channels 32 to 63
+0x2009 ``REFUSED_HI``     W1C    channels 32 to 63, reads 0
 0x200A ``DROPPED0``       RO     blocks dropped by engine 0
 0x200B ``DROPPED1``       RO     blocks dropped by engine 1
 0x200C ``LOST0``          RO     dumps lost by engine 0
@@ -152,6 +153,10 @@ Addr   Name               Access Function
 0x2020 ``OVL_LEN0``       RW     overlay length of satellite 0, 1 to 1,500 (bits 10:0); satellite
                                  ``s`` at 0x2020 + ``s``, up to 0x202F
 ====== ================== ====== ==================================================================
+
+The block is built with 32 channels. The ``_HI`` registers serve channels 32 to 63, which
+exist only in the 64-channel build (``LANES`` = 16). Here they read 0, and a write to them
+has no effect and sets no error bit.
 
 Every register resets to 0 on a core reset. Counters wrap. W1S and W1C registers read
 as 0 (W1S) or as their state (W1C). A write to an unmapped address or to a read-only

@@ -2,7 +2,7 @@ Ajuga-TRK specification
 =======================
 
 Ajuga-TRK is the tracking array of the lunar navigation receiver. It correlates two
-antenna sample streams against memory-held codes for 64 channels, closes each
+antenna sample streams against memory-held codes for 32 channels, closes each
 channel's carrier and code loops, and streams correlation dumps to the navigation
 processor. It is one flat hard block, ``ajuga_trk``, in IHP SG13G2, closed at 125 MHz
 on the core clock ``clk``. A register port on its own clock ``port_clk`` loads codes,
@@ -24,20 +24,22 @@ Primary period              400 us, 16,368 samples           2,046 chips
 Symbol                      2 ms, 5 primary periods          500 symbols/s
 Overlay                     up to 1,500 bits                 one bit per primary period
 Beat                        4 samples, 10.23 Mbeat/s         one beat per 12.2 cycles
-Block                       16 samples (``LANES``)           one cycle of one engine
-Blocks per channel          2.5575 M/s                       40.92 M / 16
-Engine load                 32 x 2.5575 M / 125 M = 65.5 %   32 channels per engine
-Sample buffer span          512 blocks = 8,192 samples       200.2 us
+Block                       8 samples (``LANES``)            one cycle of one engine
+Blocks per channel          5.115 M/s                        40.92 M / 8
+Engine load                 16 x 5.115 M / 125 M = 65.5 %    16 channels per engine
+Sample buffer span          1,024 blocks = 8,192 samples     200.2 us
 Integration                 1 to 50 primary periods          400 us to 20 ms
 =========================== ================================ ==============================
 
-``LANES`` is the sizing parameter. It is 16. The accepted range is 8 to 16 in steps of 8,
-because a block must be a whole number of 8-sample buffer words, and the channels per
-engine are twice ``LANES``. The first synthesis at 16 lanes gave 195,000 cells (run 01),
-well above the 100,000 first estimated, because every register of this library has a
-reset and no enable and the 576 tap terms of each engine need about 6,000 full adders.
-The planned size is therefore about 190,000 cells. ``LANES`` stays 16, since 8 would
-halve the channels.
+``LANES`` is the sizing parameter, and the block is built with 8. The accepted range is 8
+to 16 in steps of 8, because a block must be a whole number of 8-sample buffer words. The
+channels per engine are twice ``LANES``, and every count of blocks in this document scales
+with 16 / ``LANES``, so that the limits keep their times. The first synthesis at 16 lanes
+gave 195,000 cells (run 01), and the die would have taken 8.4 mm\ :sup:`2` against the
+7 mm\ :sup:`2` limit (run 14), because every register of this library has a reset and no
+enable and the 576 tap terms of each engine need about 6,000 full adders. Three rounds of
+area recovery at 16 lanes did not close the gap, so ``LANES`` is 8, which halves the
+channels to 32. The planned size is about 145,000 cells.
 
 Sample stream
 -------------
@@ -48,14 +50,15 @@ which ``antN_valid`` is high. Sample ``k`` of a beat (``k`` = 0 first) is in bit
 complement number.
 
 Samples are numbered from 0, the first sample of the first beat after the core reset.
-Block ``n`` holds samples ``16n`` to ``16n+15``. The write counter ``W`` of an antenna is
+Block ``n`` holds samples ``8n`` to ``8n+7``. The write counter ``W`` of an antenna is
 the number of whole blocks written since the reset, modulo 2\ :sup:`32`. Block ``n`` is
-held by the sample buffer while ``0 < W - n <= 512`` (modulo 2\ :sup:`32`).
+held by the sample buffer while ``0 < W - n <= 1024`` (modulo 2\ :sup:`32`). The buffer
+writes 16-sample lines, so ``W`` steps by two at each line.
 
 Channel state
 -------------
 
-A channel ``c`` (0 to 63) is served by engine ``c / 32`` on antenna ``c / 32``. Its state
+A channel ``c`` (0 to 31) is served by engine ``c / 16`` on antenna ``c / 16``. Its state
 is held in eight 64-bit words of the channel state memory. Each field has exactly one
 writer while the channel is enabled: the engine (E), the loop processor (L), or the
 register port (P). While a channel is parked, only the register port writes its words.
@@ -98,12 +101,12 @@ length, 2,048 and 5.
 Correlation of one block
 ------------------------
 
-Let the state at the first sample ``s = 16n`` of block ``n`` be as in the table, and let
+Let the state at the first sample ``s = 8n`` of block ``n`` be as in the table, and let
 ``L`` be the overlay length of satellite ``sat``. The code phase is the integer
 ``PHI = chip * 2^32 + frac`` with ``0 <= PHI < 2046 * 2^32``.
 
 Replica positions
-  The replica is evaluated at the 30 positions ``p = -7 .. 22`` relative to ``s``.
+  The replica is evaluated at the 22 positions ``p = -7 .. 14`` relative to ``s``.
   Position ``p`` has the code phase ``PHI_p = PHI + p * rate``, computed exactly. Its epoch
   offset ``e_p`` is +1 if ``PHI_p >= 2046 * 2^32``, -1 if ``PHI_p < 0``, and 0 otherwise,
   and its chip is ``c_p = floor(PHI_p / 2^32) - 2046 * e_p``.
@@ -116,7 +119,7 @@ Replica bits
   the data code chip ``c_p`` XOR the predicted symbol bit.
 
 Carrier wipe
-  Lane ``l`` (0 to 15) takes sample ``s + l`` with components ``I`` and ``Q``. Its carrier
+  Lane ``l`` (0 to 7) takes sample ``s + l`` with components ``I`` and ``Q``. Its carrier
   index ``h`` is bits 31:28 of ``theta + l * omega`` (modulo 2\ :sup:`32`). With the tables
   below, the wiped sample is ``WI = I*C[h] + Q*S[h]`` and ``WQ = Q*C[h] - I*S[h]``, each
   within -112 to 112.
@@ -135,14 +138,14 @@ Taps
   with the replica bit ``b`` of position ``p = l - d``, as the factor ``1 - 2b``. A tap's
   block sum is the sum over the unmasked lanes of that factor times ``WI`` (or ``WQ``).
   Negative delays lead the prompt replica, so pilot delay -4 is the early tap and +4 the
-  late one. Every sum is exact, within -1,792 to 1,792.
+  late one. Every sum is exact, within -896 to 896 (8 lanes of 112).
 
 Accumulation
   Each of the 36 accumulators adds its block sums over an integration in 28 bits. The
   longest integration adds at most 112 x 818,400 < 2\ :sup:`27`, so no sum overflows.
 
 Stepping the state
-  A block moves ``theta`` by ``16 * omega`` and ``PHI`` by ``16 * rate``. Each time
+  A block moves ``theta`` by ``8 * omega`` and ``PHI`` by ``8 * rate``. Each time
   ``PHI`` reaches 2046 * 2\ :sup:`32` it is reduced by that amount, and one primary period
   ends: ``ovl`` steps modulo ``L``, ``sper`` steps modulo 5 (``sym`` steps when it wraps),
   and ``iper`` steps. When ``iper`` reaches ``len``, the integration ends at that sample.
@@ -150,13 +153,13 @@ Stepping the state
 Integration boundary
 --------------------
 
-The wrap lane ``w`` of a block is the least ``l`` in 1 to 16 with
+The wrap lane ``w`` of a block is the least ``l`` in 1 to 8 with
 ``PHI + l * rate >= 2046 * 2^32``, if there is one. If ``iper + 1 = len`` at that wrap,
 the block holds the boundary at sample ``b = s + w``, which ends integration ``k``.
-``w = 16`` puts the boundary exactly at the next block's first sample.
+``w = 8`` puts the boundary exactly at the next block's first sample.
 
 Such a block is correlated in two cycles. The first uses the state above with lanes
-``w`` to 15 masked. Its sums complete integration ``k``, whose 36 totals are dumped, and
+``w`` to 7 masked. Its sums complete integration ``k``, whose 36 totals are dumped, and
 the accumulators restart from zero. At the boundary the state becomes:
 
 * ``theta_b = theta + w * omega`` and ``PHI_b = PHI + w * rate - 2046 * 2^32``, with the
@@ -171,9 +174,9 @@ The second cycle correlates lanes 0 to ``w - 1`` masked, from the virtual start 
 ``rate'`` are the rates after the switch. ``PHI_v`` may be negative, and its positions are
 classified by the epoch offset rule above, with the period counters of the new epoch.
 Every lane thus sees exactly the replica that a sample-by-sample NCO gives it. With
-``w = 16`` the second cycle has no lane and may be left out.
+``w = 8`` the second cycle has no lane and may be left out.
 
-The next block starts from ``theta_b + (16 - w) * omega'`` and ``PHI_b + (16 - w) * rate'``.
+The next block starts from ``theta_b + (8 - w) * omega'`` and ``PHI_b + (8 - w) * rate'``.
 
 Dumps
 -----
@@ -258,21 +261,21 @@ Channel scheduler
 -----------------
 
 Each engine serves its enabled channels in turns. A channel's backlog is ``W - block``.
-A turn goes to the channel with the oldest next block among those with at least 32
-blocks of backlog, the lower channel number first on a tie. A backlog of more than 768
-blocks counts as 768 in this order, because such a block has been overwritten anyway. A
-turn ends after 128 blocks or when the backlog is empty. A channel that follows itself
+A turn goes to the channel with the oldest next block among those with at least 64
+blocks of backlog, the lower channel number first on a tie. A backlog of more than 1,536
+blocks counts as 1,536 in this order, because such a block has been overwritten anyway. A
+turn ends after 256 blocks or when the backlog is empty. A channel that follows itself
 continues its turn with no save or load.
 
 The engine checks each block that it issues against the write counter. A block with a
-backlog of more than 512 has been overwritten. It is dropped: the engine steps over it
+backlog of more than 1,024 has been overwritten. It is dropped: the engine steps over it
 as if every lane were masked, counts it, and flags the channel's next dump.
 
 Enabling a channel is refused, and flagged, when its ``block`` has a backlog of more
-than 384 blocks (150 us) or of less than -1,000 blocks (391 us ahead), read as a signed
-32-bit number. The upper limit lets 32 channels of one engine, enabled together at the
+than 768 blocks (150 us) or of less than -2,000 blocks (391 us ahead), read as a signed
+32-bit number. The upper limit lets 16 channels of one engine, enabled together at the
 oldest legal start, all begin before their first block is overwritten. The lower limit
-keeps the scheduler's table of next blocks at 11 bits. A start block that is not yet
+keeps the scheduler's table of next blocks at 12 bits. A start block that is not yet
 written simply waits.
 
 Enable, park and idle
@@ -293,6 +296,10 @@ its queues are empty and no update is in progress. Each closes its own root cloc
 when idle, and an enable or a queued loop input opens it again within two cycles. A
 channel enabled after idle starts at a programmed block that is still in the buffer, so
 tracking resumes within one buffer span.
+
+Idle power is judged against the sustained workload of this build: all 32 channels,
+16 on each engine at 65.5 % busy, over 40,000 cycles with no dropped block. The idle
+standard-cell power must stay within 15 % of that workload's.
 
 Dump stream
 -----------
@@ -340,8 +347,8 @@ Units
 =================== ====== ===================================================================
 Unit                Copies Function
 =================== ====== ===================================================================
-Sample buffer       2      Assembles 16-sample lines, writes them to its LO and HI banks at
-                           address ``n mod 512``, keeps the write counter.
+Sample buffer       2      Assembles 16-sample lines, writes each to its LO and HI banks at
+                           the line's address modulo 512, keeps the write counter.
 Correlator engine   2      Scheduler, channel context, NCO and replica, lane array, tap
                            reduction network, accumulator banks and dump buffer.
 Code readers        2      Fetch pilot and data code, overlay and symbol words for the
@@ -382,13 +389,14 @@ data go straight into flops at the memory pins.
 ============================ =========================================== ====================
 Instance                     Contents                                    Access
 ============================ =========================================== ====================
-``u_smp0_lo``, ``u_smp0_hi`` antenna 0, samples 0-7 and 8-15 of a block  line write, engine 0
+``u_smp0_lo``, ``u_smp0_hi`` antenna 0, even and odd blocks              line write, engine 0
 ``u_smp1_lo``, ``u_smp1_hi`` antenna 1 likewise                          line write, engine 1
-``u_acc0``, ``u_acc1``       saved accumulators, 32 channels x 16 words  shadow bank
+``u_acc0``, ``u_acc1``       saved accumulators, 16 channels x 16 words  shadow bank
 ``u_pcode``, ``u_dcode``     pilot and data codes, 16 satellites x 32    readers, port
 ``u_ovl``                    overlays, 16 satellites x 32 words          readers, port
 ``u_sym``                    predicted symbols, 16 satellites x 32 words readers, port
-``u_state``                  channel state, 64 channels x 8 words        state controller
+``u_state``                  channel state, 32 channels x 8 words, and   state controller
+                             256 words that only the port uses
 ============================ =========================================== ====================
 
 Clocking
