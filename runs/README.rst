@@ -198,6 +198,17 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - not read
      - not read
      - 8.36
+   * - 17
+     - 9247b52 (8 lanes)
+     - GDS
+     - -0.066 (sign-off)
+     - -0.066
+     - met
+     - 5,176
+     - 0
+     - 151,551 (placed)
+     - 2.546 (placed)
+     - 7.45
 
 Records
 -------
@@ -210,3 +221,5 @@ Records
   register port's paths to the memories, and run 08.
 * ``05_clock_tree_and_routing.rst``: the clock tree, routing, the SRAM views, the repair on
   the routed layout, scan chains, and the first whole sign-off (runs 09 to 16).
+* ``06_eight_lanes.rst``: the change to 8 lanes, its size against 16 lanes, and the
+  routed checks of run 17.
