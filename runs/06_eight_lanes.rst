@@ -73,7 +73,11 @@ lock,design,bench,mutants,coverage``). Seven mutants survive::
     survivor 100: rtl/ajuga_nco.sv:284: 'do_step | (mode == MODE_BOUNDARY)' stuck at 1, in the logic of u_engine1.u_nco.code_update
     survivor 106: rtl/ajuga_cordic.sv:81: 'running && step[4]' inverted, in the logic of u_loop.u_cordic.phase
 
-Survivors 21, 22, 27, 30 and 106 survived at 16 lanes too, with the reasons in the README.
+Survivors 21, 22, 27, 30 and 106 survived at 16 lanes too. Survivor 21 is equivalent under
+the specified reset length, 22 and 106 are equivalent by argument with identical traces in
+every run, 27 holds the loop processor's root gate open and costs only power (the sign-off
+design check forbids a testbench that looks inside the design), and 30 changes cycle timing
+only, which the specification does not bound. No test was added for them.
 Survivor 92 is new: it inverts the match of the start entry in engine 1's table of next
 blocks, and no run notices. No test has been added for it yet, and it is listed as a
 weakness of the testbench. Survivor 100 updates the code phase register in more cycles
