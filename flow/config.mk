@@ -60,9 +60,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 # Hold at the SRAM pins needs 0.85 ns at the slow corner, which a plain margin did not cover.
 export HOLD_SLACK_MARGIN = 0.1
 # Sign-off's extraction read up to 7 % more load than the flow's on the read data nets, so
-# electrical repair keeps a tenth of each limit in hand.
+# electrical repair keeps a tenth of each capacitance limit in hand. The slew limit of most cells
+# is 2.5 ns at the slow corner, and the only setup miss of run 17 passed two long nets at 1.4 and
+# 2.2 ns, so repair holds slews to 1.5 ns (102 nets of run 17 were slower).
 export CAP_MARGIN = 10
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 40
 
 # Routing and fill
 # The routed layout's last violations are repaired on extracted wires, in the detailed route step,

@@ -45,14 +45,21 @@ puts [format "clock root: buffer at %.1f %.1f um drives %d sinks" \
 # Keep the root buffer through the tree's rebuild and repair
 set_dont_touch [get_cells clk_root_buffer]
 
-# Open the read capture regions to the tree's buffers
-# The regions keep other cells out of the channels at placement. Closed to the tree, the leaf
-# buffers of their flops land beyond the next SRAM row, up to 300 um away, and the clock slew at
-# those flops reached 290 ps at the typical corner.
-set opened 0
+# Remove the read capture regions
+# The regions keep other cells out of the channels at placement, and the capture cells stay where
+# placement left them. The legalizer keeps every other cell out of a region of either type, so
+# with the regions in place the tree's buffers for the channels between SRAM rows landed beyond
+# the next row. Their wires round the row gave capture flops up to 250 ps of clock slew, made
+# SRAM reads miss setup and brought sample port registers 0.67 ns after the mean arrival.
+set removed 0
 foreach region [$block getRegions] {
     if {![string match read_capture_* [$region getName]]} continue
-    $region setRegionType INCLUSIVE
-    incr opened
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr removed
 }
-puts "clock root: opened $opened read capture regions to the tree"
+if {$removed == 0} { error "clock root: no read capture region found" }
+puts "clock root: removed $removed read capture regions"
