@@ -480,8 +480,10 @@ root gates, which the south pin reaches over one buffered trunk. Its leaves driv
 eight sinks, the library's fanout limit, and the SRAM clock pins hang on the same tree as
 their capture flops. The tree is built to a skew bound of 0.25 ns, so that skew is not
 spent on data paths, and to register clock pins near 150 ps of slew at the typical
-corner. The SRAM read capture flops stand in regions along the pin edges, which the
-tree's buffers may enter. ``port_clk`` has a small tree of its own near the north edge.
+corner. The SRAM read capture flops are placed in regions along the pin edges, and the
+regions are removed once placement ends, so that the tree's buffers can stand in the
+channels between SRAM rows. A region keeps every other cell out, and with the regions in
+place the channels' clock wires ran round the next SRAM row. ``port_clk`` has a small tree of its own near the north edge.
 Behind the tree the constraints are read again, so that port budgets count from the
 tree's mean arrival, and setup and hold are repaired at the slow, fast and typical
 corners.
