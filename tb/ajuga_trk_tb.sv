@@ -1146,11 +1146,14 @@ module ajuga_trk_tb;
       void'(count_good_channels(all_channels(), 3));
     endtask
 
-    // single: one channel alone, then one channel catching up among others
+    // single: one channel alone, then one channel catching up among others, then one starting
+    // ahead of the samples among them
     task automatic run_single();
       tb_channel chan;
       bit [2:0] status;
       bit [31:0] base;
+      bit [31:0] ahead;
+      int earlier [8];
 
       power_up();
       write_gains(BLOCK_ALIGNED_RATE);
@@ -1196,9 +1199,32 @@ module ajuga_trk_tb;
       if (status[1:0] != 2'b00) fail($sformatf("STATUS %b with both engines tracking", status));
       wait_dumps(CHANNELS_PER_ENGINE + 7, 2, 40000, "catch-up channel");
       for (int i = 0; i < 7; i++) wait_dumps(CHANNELS_PER_ENGINE + i, 1, 20000, "engine 1");
+
+      // engine 1: a ninth channel starting far ahead of the samples
+      base = wcount(1);
+      ahead = base + lines(900);
+      chan = new_channel(CHANNELS_PER_ENGINE + 8, 10, BLOCK_ALIGNED_RATE, ahead);
+      chan.boundary_at_first_wrap(1);
+      chan.place_wrap(ahead + lines(40), rng_range(1, LANES), rng());
+      write_channel(chan);
+      enable_channels(64'h1 << (CHANNELS_PER_ENGINE + 8), '0, 200);
+      for (int i = 0; i < 8; i++) earlier[i] = dumps[CHANNELS_PER_ENGINE + i];
+      note($sformatf("channel %0d started at block %0d, %0d blocks ahead of the samples",
+                     CHANNELS_PER_ENGINE + 8, ahead, ahead - base));
+
+      // A waiting start must not hold up the turns of the others. Each has a boundary in every
+      // code period (8,192 samples), and a turn serves it long before the drop limit, so each
+      // running channel gives a dump before the new start block is written.
+      while ($signed(wcount(1) - ahead) < 0) wait_cycles(100);
+      for (int i = 0; i < 8; i++)
+        if (dumps[CHANNELS_PER_ENGINE + i] == earlier[i])
+          fail($sformatf("channel %0d gave no dump while channel %0d waited for block %0d",
+                         CHANNELS_PER_ENGINE + i, CHANNELS_PER_ENGINE + 8, ahead));
+      wait_dumps(CHANNELS_PER_ENGINE + 8, 1, 20000, "channel started ahead");
+      expect_read(ADDR_DROPPED1, 0, "DROPPED1 after a start ahead of the samples");
       finish_traffic(16);
       expect_counters_clear("single");
-      void'(count_good_channels(channel_mask(CHANNELS_PER_ENGINE, 8) | (64'h1 << 5), 1));
+      void'(count_good_channels(channel_mask(CHANNELS_PER_ENGINE, 9) | (64'h1 << 5), 1));
     endtask
 
     // staged: aiding and integration length staged through word 7 at random port timing
