@@ -276,7 +276,9 @@ than 768 blocks (150 us) or of less than -2,000 blocks (391 us ahead), read as a
 32-bit number. The upper limit lets 16 channels of one engine, enabled together at the
 oldest legal start, all begin before their first block is overwritten. The lower limit
 keeps the scheduler's table of next blocks at 12 bits. A start block that is not yet
-written simply waits.
+written simply waits. A start block below 0 (read as signed) is accepted within these
+limits, but it reads buffer lines that no sample has written since the core reset, so its
+dumps are undefined. Software must not start a channel there.
 
 Enable, park and idle
 ---------------------

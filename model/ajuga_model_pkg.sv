@@ -204,6 +204,9 @@ package ajuga_model_pkg;
       len[ch] = int'(w2[47:42]);
       k[ch] = w2[63:48];
       block[ch] = state_image[ch][3][31:0];
+      if ($signed(block[ch]) < 0)
+        $fatal(1, "ajuga_model: channel %0d starts at block %0d, before the first sample since reset",
+               ch, $signed(block[ch]));
       for (int t = 0; t < TAPS; t++) begin
         acc_i[ch][t] = 0;
         acc_q[ch][t] = 0;

@@ -1376,6 +1376,9 @@ module ajuga_trk_tb;
       chan.boundary_at_first_wrap(1);
       chan.place_wrap(32'(lines(wrap_offset)), lane, rng());
       write_channel(chan, 1);
+      // A start before block 0 would read lines never written since reset, so the restart waits
+      // until the buffer holds the lines to start behind.
+      while (wcount(engine_of(ch)) < 32'(lines(behind))) @(negedge clk);
       chan.block = wcount(engine_of(ch)) - 32'(lines(behind));
       reg_write(state_addr(ch, 3, 0), chan.block);
     endtask
