@@ -28,7 +28,9 @@ module ajuga_trk_tb;
   // Ports
 
   logic clk = 1'b0;
-  logic rst_n;
+  // Start the resets released, so that asserting them gives the asynchronous resets an edge
+  // even when the simulator starts every flop at a random value.
+  logic rst_n = 1'b1;
   logic ant0_valid;
   logic [31:0] ant0_data;
   logic ant1_valid;
@@ -38,7 +40,7 @@ module ajuga_trk_tb;
   logic dump_tlast;
   logic dump_tready;
   logic port_clk = 1'b0;
-  logic port_rst_n;
+  logic port_rst_n = 1'b1;
   logic port_req;
   logic port_write;
   logic [15:0] port_addr;
