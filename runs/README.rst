@@ -209,6 +209,28 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - 151,551 (placed)
      - 2.546 (placed)
      - 7.45
+   * - 18
+     - tree changes, not kept
+     - GDS
+     - -0.313 (flow)
+     - not read
+     - +0.04 (flow)
+     - not read
+     - 0
+     - not read
+     - not read
+     - 7.45
+   * - 19
+     - 3c64927, rebuilt on 3ba37da
+     - GDS
+     - +0.225 (sign-off)
+     - 0
+     - +0.040
+     - 2,025
+     - 0
+     - 155,275
+     - 2.618
+     - 7.45
 
 Records
 -------
@@ -223,3 +245,5 @@ Records
   the routed layout, scan chains, and the first whole sign-off (runs 09 to 16).
 * ``06_eight_lanes.rst``: the change to 8 lanes, its size against 16 lanes, and the
   routed checks of run 17.
+* ``07_clock_channels.rst``: the clock wires round the SRAM rows (runs 18 and 19), the
+  park run at gate level, and the whole sign-off of run 19.
