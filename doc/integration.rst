@@ -58,7 +58,8 @@ Starting a channel
    lengths (``OVL_LEN``).
 2. Write the loop gains and the base rates (``K1`` to ``CODE_BASE``).
 3. Read ``WCOUNT`` of the channel's antenna and choose a start block no more than 768
-   blocks behind it.
+   blocks behind it, and not below 0. Soon after a core reset, a start block below 0
+   reads buffer lines that no sample has written, and its dumps are undefined.
 4. Write the eight state words of the parked channel, with ``tag`` set to a value that
    cannot match, for example ``k + 0x8000``.
 5. Set the channel's bit in ``ENABLE_LO``, then read ``ACTIVE`` and
