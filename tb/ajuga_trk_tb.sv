@@ -1148,14 +1148,37 @@ module ajuga_trk_tb;
       void'(count_good_channels(all_channels(), 3));
     endtask
 
-    // single: one channel alone, then one channel catching up among others, then one starting
-    // ahead of the samples among them
+    // Wait until the engine's busy count stops, which it does once no channel has the backlog
+    // for a turn.
+    task automatic wait_engine_quiet(int engine, string what);
+      bit [15:0] addr = engine == 0 ? ADDR_BUSY0 : ADDR_BUSY1;
+      bit [31:0] first_count;
+      bit [31:0] second_count;
+      int tries = 0;
+      do begin
+        reg_read(addr, first_count);
+        wait_cycles(300);
+        reg_read(addr, second_count);
+        tries++;
+      end while (first_count != second_count && tries < 50);
+      if (first_count != second_count)
+        fail($sformatf("%s: engine %0d still correlates blocks %0d cycles on", what, engine,
+                       tries * 300));
+    endtask
+
+    // single: one channel alone, then one channel catching up among others, then every channel
+    // of engine 1 restarted with the last one far ahead of the samples
     task automatic run_single();
+      int catch_up = CHANNELS_PER_ENGINE + 7;
+      int far_channel = CHANNELS - 1;
+      bit [63:0] others = channel_mask(CHANNELS_PER_ENGINE, CHANNELS_PER_ENGINE - 1);
       tb_channel chan;
       bit [2:0] status;
       bit [31:0] base;
       bit [31:0] ahead;
-      int earlier [8];
+      bit [31:0] latest_wrap;
+      int earlier [CHANNELS];
+      int served;
 
       power_up();
       write_gains(BLOCK_ALIGNED_RATE);
@@ -1180,53 +1203,83 @@ module ajuga_trk_tb;
       wait_dumps(5, 4, lines(40000), "single channel");
       note("single channel gave four dumps");
 
-      // engine 1: seven channels just ahead of the samples, one far behind
+      // engine 1: every channel but the last just ahead of the samples, one of them far behind
+      // Each start is taken from the write counter at its own write, as the writes take a while.
       while (wcount(1) < lines(400)) wait_cycles(500);
-      base = wcount(1);
-      for (int i = 0; i < 7; i++) begin
-        int ch = CHANNELS_PER_ENGINE + i;
+      for (int ch = CHANNELS_PER_ENGINE; ch < far_channel; ch++) begin
+        int offset = (ch - CHANNELS_PER_ENGINE) * 360 / CHANNELS_PER_ENGINE;
+        if (ch == catch_up) continue;
+        base = wcount(1);
         chan = new_channel(ch, ch % 2 == 0 ? 10 : 5, BLOCK_ALIGNED_RATE, base + lines(4));
         chan.boundary_at_first_wrap(1);
-        chan.place_wrap(base + lines(4 + 30 + i * 25), rng_range(1, LANES), rng());
-        write_channel(chan);
+        chan.place_wrap(base + lines(4 + 30 + offset), rng_range(1, LANES), rng());
+        write_channel(chan, 1);
       end
       base = wcount(1);
-      chan = new_channel(CHANNELS_PER_ENGINE + 7, 5, BLOCK_ALIGNED_RATE, base - lines(370));
+      chan = new_channel(catch_up, 5, BLOCK_ALIGNED_RATE, base - lines(370));
       chan.boundary_at_first_wrap(1);
       chan.place_wrap(base - lines(370 - 150), LANES / 2 + 1, rng());
-      write_channel(chan);
-      enable_channels(channel_mask(CHANNELS_PER_ENGINE, 8), '0, 200);
-      note("catch-up channel started");
+      write_channel(chan, 1);
+      enable_channels(others, '0, 200);
+      note($sformatf("catch-up channel started among %0d others", CHANNELS_PER_ENGINE - 2));
       read_status(status);
       if (status[1:0] != 2'b00) fail($sformatf("STATUS %b with both engines tracking", status));
-      wait_dumps(CHANNELS_PER_ENGINE + 7, 2, 40000, "catch-up channel");
-      for (int i = 0; i < 7; i++) wait_dumps(CHANNELS_PER_ENGINE + i, 1, 20000, "engine 1");
+      wait_dumps(catch_up, 2, 40000, "catch-up channel");
+      for (int ch = CHANNELS_PER_ENGINE; ch < far_channel; ch++)
+        wait_dumps(ch, 1, 20000, "engine 1");
 
-      // engine 1: a ninth channel starting far ahead of the samples
+      // engine 1: pause the samples at a line, drain the backlogs and park every channel
+      beat_limit[1] = (beats[1] + 3) / 4 * 4;
+      while (beats[1] < beat_limit[1]) wait_cycles(10);
+      wait_engine_quiet(1, "paused samples");
+      park_channels(others, 1);
       base = wcount(1);
+      note($sformatf("engine 1 parked with the samples paused at block %0d", base));
+
+      // restart them all in one enable, the last channel far ahead of the samples
+      // The write counter stands until the enable is done, so no channel has the backlog for a
+      // turn before all of them have started.
       ahead = base + lines(900);
-      chan = new_channel(CHANNELS_PER_ENGINE + 8, 10, BLOCK_ALIGNED_RATE, ahead);
+      latest_wrap = base;
+      for (int ch = CHANNELS_PER_ENGINE; ch < far_channel; ch++) begin
+        int offset = (ch - CHANNELS_PER_ENGINE) * 300 / CHANNELS_PER_ENGINE;
+        bit [31:0] wrap = base + lines(4 + 30 + offset);
+        chan = new_channel(ch, ch % 2 == 0 ? 10 : 5, BLOCK_ALIGNED_RATE, base + lines(4));
+        chan.boundary_at_first_wrap(1);
+        chan.place_wrap(wrap, rng_range(1, LANES), rng());
+        write_channel(chan);
+        if (wrap > latest_wrap) latest_wrap = wrap;
+      end
+      chan = new_channel(far_channel, 10, BLOCK_ALIGNED_RATE, ahead);
       chan.boundary_at_first_wrap(1);
       chan.place_wrap(ahead + lines(40), rng_range(1, LANES), rng());
       write_channel(chan);
-      enable_channels(64'h1 << (CHANNELS_PER_ENGINE + 8), '0, 200);
-      for (int i = 0; i < 8; i++) earlier[i] = dumps[CHANNELS_PER_ENGINE + i];
+      for (int ch = 0; ch < CHANNELS; ch++) earlier[ch] = dumps[ch];
+      enable_channels(others | (64'h1 << far_channel), '0, 200);
+      beat_limit[1] = -1;
       note($sformatf("channel %0d started at block %0d, %0d blocks ahead of the samples",
-                     CHANNELS_PER_ENGINE + 8, ahead, ahead - base));
+                     far_channel, ahead, ahead - base));
 
-      // A waiting start must not hold up the turns of the others. Each has a boundary in every
-      // code period (8,192 samples), and a turn serves it long before the drop limit, so each
-      // running channel gives a dump before the new start block is written.
+      // A waiting start must not hold up the turns of the others. With no dropped block, each
+      // first boundary is correlated before its backlog passes the buffer span of 1,024 blocks.
+      // The boundaries lie a further 64 blocks before the far start block, time for the dumps.
+      if (latest_wrap + 32'(lines(512)) + 32'(TURN_BACKLOG) >= ahead)
+        fail($sformatf("first boundaries up to block %0d leave no time before block %0d",
+                       latest_wrap, ahead));
       while ($signed(wcount(1) - ahead) < 0) wait_cycles(100);
-      for (int i = 0; i < 8; i++)
-        if (dumps[CHANNELS_PER_ENGINE + i] == earlier[i])
-          fail($sformatf("channel %0d gave no dump while channel %0d waited for block %0d",
-                         CHANNELS_PER_ENGINE + i, CHANNELS_PER_ENGINE + 8, ahead));
-      wait_dumps(CHANNELS_PER_ENGINE + 8, 1, 20000, "channel started ahead");
+      served = 0;
+      for (int ch = CHANNELS_PER_ENGINE; ch < far_channel; ch++)
+        if (dumps[ch] == earlier[ch])
+          fail($sformatf("channel %0d gave no dump while channel %0d waited for block %0d", ch,
+                         far_channel, ahead));
+        else served++;
+      note($sformatf("%0d of %0d channels gave a dump before block %0d was written", served,
+                     CHANNELS_PER_ENGINE - 1, ahead));
+      wait_dumps(far_channel, 1, 20000, "channel started ahead");
       expect_read(ADDR_DROPPED1, 0, "DROPPED1 after a start ahead of the samples");
       finish_traffic(16);
       expect_counters_clear("single");
-      void'(count_good_channels(channel_mask(CHANNELS_PER_ENGINE, 9) | (64'h1 << 5), 1));
+      void'(count_good_channels(others | (64'h1 << far_channel) | (64'h1 << 5), 1));
     endtask
 
     // staged: aiding and integration length staged through word 7 at random port timing
