@@ -134,5 +134,13 @@ Both DRC runs left out the kit's extra rules and density (``[decks] extra_rules 
 in a design of over 10,000 cells), and both checked the SRAMs as black boxes in DRC and
 LVS. The static drop takes every TopMetal1 supply pin as an ideal source. The mutation
 check passed its bars in both runs with the same seven survivors, so the scheduler
-survivor was still not caught by the test that was added for it, whose start can land
-while the corrupted table entry belongs to a channel that is not enabled.
+survivor (the start match inverted for one entry of engine 1's table of next blocks) was
+still not caught by the test that was added for it: its start could land while the
+corrupted entry belonged to a channel that was not enabled, or to one whose next turn
+wrote the entry again.
+
+Commit 084db29 restarts every engine-1 channel in one enable, with the samples paused,
+around the start far ahead of the samples. On commit 084db29, ``signoff run --only
+bench,mutants,coverage`` caught that mutant, with 18 of 20 control mutants caught against
+17 before and six survivors, and ``signoff run --only gatesim`` on run 19's layout passed
+22 of 22. The rest of the whole sign-off does not read the testbench.
