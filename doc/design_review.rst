@@ -135,10 +135,12 @@ The change to 8 lanes was reviewed in the same way. Its findings:
        registers stay, so the cells fall by about a sixth, not a third. With the die rule
        (placed area over 0.56), the die stays above 7 mm\ :sup:`2`.
      - high
-     - None within the lane count. The die area stays open with its figure, and the
-       dump buffer's move into the free half of each accumulator memory is the next
-       area step.
-     - The outline report of run 17 and ``signoff/pending``.
+     - None within the lane count. The die area stays open with its figure. The dump
+       buffers must stay in flops, because two dumps of one engine can end two cycles
+       apart during a channel switch, and inferred clock gates would save only half of
+       the area needed.
+     - The outline report of run 17, ``runs/08_area_options.rst`` and
+       ``signoff/pending``.
    * - L2
      - The exit criteria and the idle target name a 64-channel workload, which does not
        exist at 8 lanes.

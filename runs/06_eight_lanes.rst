@@ -27,8 +27,8 @@ The cells fell by 22 %, not the third that the plan expected, because the flops 
 dump buffers, the double-banked accumulators, the loop processor and the registers do not
 scale with the lanes. The outline is 3452.64 x 2158.38 um (aspect 1.600), 6.5 % over the
 7 mm2 limit. The die area stays open in ``signoff/pending``. At 8 lanes each accumulator
-memory uses only 256 of its 512 words, so the dump buffers (about 4,500 flops) could move
-there; that is the next area step, and it is not done.
+memory uses only 256 of its 512 words, but the dump buffers (about 4,500 flops) cannot move
+there, as ``08_area_options.rst`` shows.
 
 Placement and routing
 ---------------------

@@ -247,3 +247,5 @@ Records
   routed checks of run 17.
 * ``07_clock_channels.rst``: the clock wires round the SRAM rows (runs 18 and 19), the
   park run at gate level, and the whole sign-off of run 19.
+* ``08_area_options.rst``: the area that the dump buffers and inferred clock gates could
+  save at 8 lanes, measured by synthesis alone.
