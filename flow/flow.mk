@@ -1,6 +1,7 @@
 # Layout flow targets
 
 THREADS ?= 8
+CHECK_JOBS ?= $(THREADS)
 FLOW_BUILD := build/ajuga_trk
 SYNTH_DIR := $(FLOW_BUILD)/synth
 RESULTS_DIR_BASE := $(FLOW_BUILD)/results/ihp-sg13g2/ajuga_trk/base
@@ -46,7 +47,7 @@ export PLACE_REPORT = $(CURDIR)/$(FLOW_BUILD)/place.rpt
 export PLACE_PATHS = $(CURDIR)/$(FLOW_BUILD)/place_paths.rpt
 
 .PHONY: synth outline floorplan place route final picture early placed-layout check-floorplan \
-	routed-layout port-clock handoff clean-flow ci signoff
+	routed-layout port-clock handoff clean-flow ci ci-rtl signoff
 
 synth:
 	python3 flow/stages.py synth
@@ -73,11 +74,11 @@ picture: place
 	@echo "picture: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/density.png $(PICTURE_DIR)/congestion.png"
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ajuga_trk.early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ajuga_trk.early -j $(CHECK_JOBS)
 
 placed-layout: place
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -D layout=$(PLACED_DEF) \
-		--out build/signoff/ajuga_trk.placed -j $(THREADS)
+		--out build/signoff/ajuga_trk.placed -j $(CHECK_JOBS)
 
 check-floorplan: place
 	LAYOUT_DEF=$(PLACED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -85,7 +86,7 @@ check-floorplan: place
 # Routing, slack and limits of the final layout, as CI holds them
 routed-layout: final
 	signoff run $(SIGNOFF_CONFIG) --only grid,routing,slack,electrical,clocks -D layout=$(FINAL_DEF) \
-		--out build/signoff/ajuga_trk.routed -j $(THREADS)
+		--out build/signoff/ajuga_trk.routed -j $(CHECK_JOBS)
 
 # Clock arrival at the port registers, each corner in a session of its own
 port-clock: final
@@ -116,16 +117,18 @@ handoff: final
 clean-flow:
 	rm -rf $(FLOW_BUILD) build/signoff/ajuga_trk.early build/signoff/ajuga_trk.placed
 
+# Continuous integration, in three rounds of parallel targets
+# The RTL checks run beside synthesis and placement, the placed checks beside the clock tree and
+# routing, and the routed checks beside the proof and the scan shift. Each round holds about 14
+# threads, and each target's output is shown when it ends. The -o flags keep a round from starting
+# the layout stages that the round before has finished.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) placed-layout
-	$(MAKE) check-floorplan
-	$(MAKE) final
-	$(MAKE) routed-layout
-	$(MAKE) equivalence
-	$(MAKE) scan-shift
+	$(MAKE) -j 2 --output-sync=target ci-rtl place
+	$(MAKE) -j 4 --output-sync=target -o place CHECK_JOBS=3 early placed-layout check-floorplan final
+	$(MAKE) -j 3 --output-sync=target -o final CHECK_JOBS=6 routed-layout equivalence scan-shift
+
+ci-rtl:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 6
 
 # Whole sign-off of the final layout, then the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
