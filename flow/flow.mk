@@ -47,7 +47,7 @@ export PLACE_REPORT = $(CURDIR)/$(FLOW_BUILD)/place.rpt
 export PLACE_PATHS = $(CURDIR)/$(FLOW_BUILD)/place_paths.rpt
 
 .PHONY: synth outline floorplan place route final picture early placed-layout check-floorplan \
-	routed-layout port-clock handoff clean-flow ci ci-rtl signoff
+	routed-layout port-clock handoff clean-flow ci signoff
 
 synth:
 	python3 flow/stages.py synth
@@ -84,9 +84,12 @@ check-floorplan: place
 	LAYOUT_DEF=$(PLACED_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # Routing, slack and limits of the final layout, as CI holds them
+ROUTED_CHECKS ?= grid,routing,slack,electrical,clocks
+ROUTED_OUT ?= build/signoff/ajuga_trk.routed
+
 routed-layout: final
-	signoff run $(SIGNOFF_CONFIG) --only grid,routing,slack,electrical,clocks -D layout=$(FINAL_DEF) \
-		--out build/signoff/ajuga_trk.routed -j $(CHECK_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) -D layout=$(FINAL_DEF) \
+		--out $(ROUTED_OUT) -j $(CHECK_JOBS)
 
 # Clock arrival at the port registers, each corner in a session of its own
 port-clock: final
@@ -117,18 +120,49 @@ handoff: final
 clean-flow:
 	rm -rf $(FLOW_BUILD) build/signoff/ajuga_trk.early build/signoff/ajuga_trk.placed
 
-# Continuous integration, in three rounds of parallel targets
-# The RTL checks run beside synthesis and placement, the placed checks beside the clock tree and
-# routing, and the routed checks beside the proof and the scan shift. Each round holds about 14
-# threads, and each target's output is shown when it ends. The -o flags keep a round from starting
-# the layout stages that the round before has finished.
+# Continuous integration
+# The layout stages run in line, and each check starts beside them as soon as its input is built.
+# The routed layout is checked in two runs, so that the routing check, whose tiles run one at a
+# time, starts at once. The -o flags keep a check from starting the layout stages itself, and each
+# target's output is shown when it ends.
+CI_MAKE = $(MAKE) --no-print-directory
+CI_TARGETS := ci-rtl ci-early ci-placed ci-floorplan ci-routing ci-routed ci-equivalence ci-scan
+
+.PHONY: ci-place ci-final $(CI_TARGETS)
+
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-rtl place
-	$(MAKE) -j 4 --output-sync=target -o place CHECK_JOBS=3 early placed-layout check-floorplan final
-	$(MAKE) -j 3 --output-sync=target -o final CHECK_JOBS=6 routed-layout equivalence scan-shift
+	$(MAKE) -j 8 --output-sync=target $(CI_TARGETS)
 
 ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 6
+
+ci-place:
+	$(CI_MAKE) place
+
+ci-early: ci-place
+	$(CI_MAKE) -o place CHECK_JOBS=2 early
+
+ci-placed: ci-place
+	$(CI_MAKE) -o place CHECK_JOBS=2 placed-layout
+
+ci-floorplan: ci-place
+	$(CI_MAKE) -o place check-floorplan
+
+ci-final: ci-place
+	$(CI_MAKE) final
+
+ci-routing: ci-final
+	$(CI_MAKE) -o final CHECK_JOBS=2 ROUTED_CHECKS=routing ROUTED_OUT=build/signoff/ajuga_trk.routing \
+		routed-layout
+
+ci-routed: ci-final
+	$(CI_MAKE) -o final CHECK_JOBS=6 ROUTED_CHECKS=grid,slack,electrical,clocks routed-layout
+
+ci-equivalence: ci-final
+	$(CI_MAKE) equivalence
+
+ci-scan: ci-final
+	$(CI_MAKE) scan-shift
 
 # Whole sign-off of the final layout, then the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
