@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include model/model.mk
 include tb/bench.mk
 include tools/checks.mk
