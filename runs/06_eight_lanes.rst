@@ -54,7 +54,7 @@ fix. The port skew misses are the antenna partial-beat registers, which sit behi
 own clock gates at the west edge, deeper in the tree than the other port registers. The
 slew misses are SRAM read capture flops, as at 16 lanes. All three stand in
 ``signoff/pending``. The early sign-off, the floorplan and scan check, the equivalence
-proof (EQCHECK PASS) and the scan shift (SCAN PASS, 32 chains of 96 to 685 flops) passed.
+proof and the scan shift (SCAN PASS, 32 chains of 96 to 685 flops) passed.
 The whole sign-off, with DRC, LVS, power, IR drop and gate-level simulation, was not run at
 8 lanes.
 
