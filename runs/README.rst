@@ -221,7 +221,7 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - not read
      - 7.45
    * - 19
-     - 3c64927, rebuilt on 3ba37da
+     - 3c64927, rebuilt on 3ba37da and 02d50c1
      - GDS
      - +0.225 (sign-off)
      - 0
