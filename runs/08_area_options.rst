@@ -54,8 +54,37 @@ engines, and perhaps 0.13 mm2 with the loop processor. That is half of the 0.25 
 needed, so the die would still be about 7.2 mm2. It would also add some 2,200 gates to
 the clock tree, each with its scan enable to connect. It was not taken into the flow.
 
+Why the whole design gets no gates
+----------------------------------
+
+The engine alone kept its 1,091 gates at the 8 ns clock, and the whole design got none at 12
+or 24 ns, so timing is not the cause. The difference is the reset. Alone, the engine's
+registers are cleared by the reset input itself. In the whole design they are cleared by the
+reset block, where ``scan_mode`` selects the reset input in place of the synchronizer's
+release, so that the chains can shift with the resets held off. The synthesis keeps the enable
+multiplexer of every register whose clear depends on an input other than a reset, and it
+does so whether ``scan_mode`` is timed, cut by a false path or held by case analysis.
+
+Copies of the RTL of commit 5da6485 with the reset block changed were synthesized with a constraint file that
+defines the two clocks alone. They are experiments, and none of them is a design option as it
+stands, because each one loses the direct control of the resets while the chains shift.
+
+================================= ============ ============ ============
+Clear of the core registers       Bypass       Release      Release AND
+                                  (as built)   alone        reset input
+================================= ============ ============ ============
+Cells                             131,924      110,173      110,344
+Clock gates inferred              0            2,474        2,476
+Bits behind inferred gates        0            12,080       12,086
+Area with the SRAMs (um2)         3,755,973    3,621,717    3,619,311
+================================= ============ ============ ============
+
+A clear of the form ``scan_mode ? 1 : release`` also got no gates. On the whole design the
+gates would save about 0.134 mm2 of synthesized area, which confirms the estimate above. The
+die would then be about 7.2 mm2, still over the limit, so the reset bypass stays as it is.
+
 Result
 ------
 
-The two options together save about 0.13 mm2, half of what the limit needs. The die area
+The two options together save about 0.13 mm2, about half of what the limit needs. The die area
 stays open in ``signoff/pending`` at 7.452 mm2, the figure of run 19.
