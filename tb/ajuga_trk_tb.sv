@@ -657,7 +657,10 @@ module ajuga_trk_tb;
     endtask
 
     // Enable, checking the refusals against the start blocks' backlog at the time of the write.
-    task automatic enable_channels(bit [63:0] mask, bit [63:0] refusals, int settle_cycles);
+    // A probe channel gets a write of word 0 probe_delay cycles behind the enable write, which
+    // must be refused even while its load is still running.
+    task automatic enable_channels(bit [63:0] mask, bit [63:0] refusals, int settle_cycles,
+                                   int probe = -1, int probe_delay = 0);
       bit [31:0] refused [2];
       bit [31:0] active [2];
 
@@ -669,6 +672,14 @@ module ajuga_trk_tb;
         end
       if (mask[31:0] != 0) reg_write(ADDR_ENABLE_LO, mask[31:0]);
       if (mask[63:32] != 0) reg_write(ADDR_ENABLE_HI, mask[63:32]);
+
+      // write word 0 of the probe channel as it loads
+      if (probe >= 0) begin
+        wait_cycles(probe_delay);
+        reg_write(state_addr(probe, 0, 0), ~channels[probe].word(0)[31:0]);
+        expect_read(ADDR_ERROR, 1, $sformatf("ERROR after writing word 0 of channel %0d as it is enabled", probe));
+        reg_write(ADDR_ERROR, 1);
+      end
       wait_cycles(settle_cycles);
 
       reg_read(ADDR_REFUSED_LO, refused[0]);
@@ -1456,6 +1467,18 @@ module ajuga_trk_tb;
       load_satellite(make_satellite(sat_odd, 33));
       make_sky(0, satellites[sat_even], satellites[sat_odd], 1122, BLOCK_ALIGNED_RATE, 2);
       make_sky(1, satellites[sat_odd], satellites[sat_even], 1454, BLOCK_ALIGNED_RATE, 2);
+
+      // Enable the channels of engine 0 without samples, so that they load one after another and
+      // then wait with no backlog. Write word 0 of each in turn at delays of 0 to 6 port cycles
+      // behind the enable write, so that some writes meet the load of their channel.
+      for (int ch = 0; ch < CHANNELS_PER_ENGINE; ch++) restart_channel(ch, 0, 20, 1);
+      for (int delay = 0; delay < 7; delay++)
+        for (int ch = 0; ch < CHANNELS_PER_ENGINE; ch++) begin
+          enable_channels(channel_mask(0, CHANNELS_PER_ENGINE), '0, 50, ch, 5 * delay);
+          park_channels(channel_mask(0, CHANNELS_PER_ENGINE), delay == 6 && ch == CHANNELS_PER_ENGINE - 1);
+        end
+      note($sformatf("writes behind %0d enables refused", 7 * CHANNELS_PER_ENGINE));
+
       for (int ch = 0; ch < CHANNELS; ch++)
         if (mask[ch]) restart_channel(ch, 0, 20 + 30 * (ch % 4), rng_range(1, LANES));
       enable_channels(mask, '0, 100);
