@@ -159,3 +159,40 @@ The change to 8 lanes was reviewed in the same way. Its findings:
      - low
      - The table names that half.
      - ``idle`` and ``turns`` (read-back of the state slots of channels 32, 53 and 63).
+
+A comparison of the interface and the specification with the frozen RTL found three more
+faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Sixteen channels of one engine are enabled at once, and software writes word 0 of
+       one of them while its load is still running. The write lands, because the register
+       block protected a channel only until one cycle after its enable was taken, and
+       the channel then runs from the written word.
+     - high
+     - The register block holds a taken enable until the load sets the channel active or
+       refuses it.
+     - ``park`` (word 0 of each channel of engine 0 written at delays of 0 to 6 port
+       cycles behind an enable of all sixteen, 112 writes; two of them landed before the
+       fix).
+   * - D2
+     - An enable written while a park of the same channel is still in progress is
+       dropped, where the interface promised the order written.
+     - low
+     - The interface states that such an enable is ignored and that software waits for
+       ``ACTIVE`` to clear.
+     - No testbench run. The outcome is taken from the scheduler's RTL.
+   * - D3
+     - The two-cycle exception for the register port's holding registers named the state
+       memory, which they reach only through the state controller's pin registers.
+     - low
+     - The exception names the four code memories alone.
+     - Sign-off timing of run 20.

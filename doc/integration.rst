@@ -16,7 +16,7 @@ View                                Use
 ``ajuga_trk.gds``                   layout, merged with the standard cells and SRAMs
 ``ajuga_trk.lef``                   abstract for placement and routing at the chip
 ``ajuga_trk_slow.lib``              timing at slow_1p08V_125C
-``ajuga_trk_fast.lib``              timing at fast_1p32V_m40C
+``ajuga_trk_fast.lib``              timing at fast_1p32V_m40C (SRAMs at 1.32 V, -55 C)
 ``ajuga_trk_typ.lib``               timing at typ_1p20V_25C
 ``ajuga_trk.v``                     scan-inserted netlist
 ``ajuga_trk.spef``                  parasitics of the routed block

@@ -111,9 +111,10 @@ satellites with no enabled channel.
 
 Channel state words are laid out in the Ajuga-TRK specification. The addresses of channels 32 to
 63 (0x1200 to 0x13FF) are plain memory that no engine uses. A read returns the memory,
-which may be older than the engine's copy of an enabled channel. A write of words 0 to 6
-of an enabled channel is ignored and sets ``ERROR.REFUSED_WRITE``. Word 7 may be written
-at any time.
+which may be older than the engine's copy of an enabled channel. A channel counts as
+enabled from the write of its ``ENABLE`` bit until its load refuses it or, after a park,
+until its ``ACTIVE`` bit clears. A write of words 0 to 6 of an enabled channel is ignored
+and sets ``ERROR.REFUSED_WRITE``. Word 7 may be written at any time.
 
 Control and status registers
 ----------------------------
@@ -158,7 +159,8 @@ The block is built with 32 channels. The ``_HI`` registers serve channels 32 to 
 exist only in the 64-channel build (``LANES`` = 16). Here they read 0, and a write to them
 has no effect and sets no error bit.
 
-Every register resets to 0 on a core reset. Counters wrap. W1S and W1C registers read
+Every register but ``ID`` resets to 0 on a core reset. ``STATUS`` reads 7 from the
+first cycles after the reset, as the engines and the loop processor are idle. Counters wrap. W1S and W1C registers read
 as 0 (W1S) or as their state (W1C). A write to an unmapped address or to a read-only
 register has no effect and sets ``ERROR.BAD_ADDRESS``. A read of an unmapped address
 returns 0 and sets it too.
@@ -169,9 +171,11 @@ Requests that meet
 =============================================== ============================================
 Case                                            Outcome
 =============================================== ============================================
-Enable of an enabled channel                    ignored
+Enable of an enabled channel                    ignored, also while a park of the channel
+                                                is in progress, so wait for ``ACTIVE`` to
+                                                clear before enabling it again
 Park of a parked channel                        ignored
-Enable and park of one channel                  carried out in the order written; a park
+Enable, then park of one channel                carried out in the order written; a park
                                                 before the enable's load ends parks the
                                                 channel after it starts
 Hardware sets a sticky bit as software clears   the bit stays set

@@ -59,7 +59,7 @@ Channel state
 -------------
 
 A channel ``c`` (0 to 31) is served by engine ``c / 16`` on antenna ``c / 16``. Its state
-is held in eight 64-bit words of the channel state memory. Each field has exactly one
+is held in eight 64-bit words of the channel state memory. Each field has at most one
 writer while the channel is enabled: the engine (E), the loop processor (L), or the
 register port (P). While a channel is parked, only the register port writes its words.
 
@@ -78,7 +78,7 @@ Word Bits     Field        Owner Meaning
 2    47:42    ``len``      E     integration length in primary periods, 1 to 50
 2    63:48    ``k``        E     integration number
 3    31:0     ``block``    E     next block to correlate
-3    63:32    (free)       P     not used by the block
+3    63:32    (free)       none  not used by the block, written only while parked
 4    31:0     ``nomega``   L     next carrier rate
 4    63:32    ``nrate``    L     next code rate
 5    15:0     ``pd``       L     last phase discriminator, unit 2\ :sup:`-16` cycle
@@ -415,15 +415,17 @@ Clock        Source            ``func``          ``shift``
 
 The two sign-off modes are ``func`` and ``shift``. Setup uncertainty is 0.25 ns and hold
 uncertainty 0.05 ns in both. Timing is closed at slow_1p08V_125C with maximum RC and
-fast_1p32V_m40C with minimum RC, with 5 % on-chip variation early and late. Every path
+fast_1p32V_m40C with minimum RC, with 5 % on-chip variation early and late. The SRAM has
+no fast view at -40 C, so the fast corner takes its view at 1.32 V and -55 C. Every path
 between ``clk`` and ``port_clk`` passes a two-stage synchronizer or a holding register
 that a synchronized level qualifies, and is bounded by a maximum delay of 8 ns, one core
 period, so that a qualified word is stable before its qualifier arrives.
 
 The core side of the register port holds the address, data, write flag and mask of a
 memory access one cycle before it requests the memory, and keeps them until the access
-ends. These holding registers reach five memories across the die, so they are timed to
-the memory pins over two cycles. An assertion in the RTL checks the order.
+ends. These holding registers reach the pins of the four code memories across the die, so
+they are timed to those pins over two cycles. The state memory takes them through the
+state controller's pin registers in one cycle. An assertion in the RTL checks the order.
 
 Each engine and the loop processor has a root clock gate next to the clock root at the
 die center. Outside them, every register group that loads only on an enable has its own
@@ -474,7 +476,7 @@ Samples in (west)            ``clk``    3.2 ns   4.55 ns to the first flop
 ``dump_tready`` in (east)    ``clk``    4.0 ns   3.75 ns
 Dumps out (east)             ``clk``    4.4 ns   3.35 ns from the last flop
 Register port (north)        port_clk   18 ns    21.75 ns in and out
-Scan (south)                 clk        25 %     of the shift period
+Scan (south)                 both       25 %     of the period of the chain's clock
 ============================ ========== ======== =========================================
 
 The clock tree of ``clk`` is rooted in one buffer at the die center, next to the three
@@ -491,8 +493,10 @@ tree's mean arrival, and setup and hold are repaired at the slow, fast and typic
 corners.
 
 The remaining time is the period less the budget and the setup uncertainty. The budgets
-count from the mean clock arrival at the registers. Every input is taken into a flop
-near its pin and every output leaves from a flop, so each budget holds with margin.
+count from the mean clock arrival at the registers. Every output leaves from a flop, and
+every input is taken into a flop near its pin, except that ``ant0_valid``, ``ant1_valid``,
+``dump_tready`` and ``port_req`` also drive clock gate enables, and ``dump_tready`` the
+dump streamer's load decision, through a few gates.
 
 Scan
 ~~~~
@@ -535,7 +539,8 @@ where the clock trunk, the state bus, code words and port writes pass north and 
 Metal2 and Metal4 with buffers. Elsewhere only TopMetal1 crosses a row, and the supply
 straps over the rows leave part of its tracks free.
 
-The power grid has Metal1 rails, Metal5 straps that also cross the SRAMs' Metal4 supply
-pins, and TopMetal1 straps that are the block's supply pins. TopMetal2 is left to the
-chip. The static drop must stay within 2 % on each rail. Signals route on Metal1 to
-TopMetal1.
+The power grid has Metal1 rails, Metal5 straps across the SRAMs that meet their Metal4
+supply pins, and TopMetal1 straps that are the block's supply pins. Over the cell rows the
+rails join the TopMetal1 straps directly. TopMetal2 is left to the chip. The static drop
+must stay within 2 % on each rail. Signals route on Metal2 to TopMetal1, and Metal1
+carries the cells' own pins and the rails.

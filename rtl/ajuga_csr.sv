@@ -135,7 +135,7 @@ module ajuga_csr
   logic        rdata_clk;
   logic        in_reset;
 
-  logic [CHANNELS-1:0] enable_taken;
+  logic [CHANNELS-1:0] enabling;
   logic [CHANNELS-1:0] refused_bits;
   logic        refused_write;
   logic        bad_address_flag;
@@ -181,18 +181,18 @@ module ajuga_csr
   // memory.
   logic [63:0] active_map;
   logic [63:0] enable_req_map;
-  logic [63:0] enable_taken_map;
+  logic [63:0] enabling_map;
   logic [63:0] refused_map;
 
   assign active_map = 64'(active);
   assign enable_req_map = 64'(enable_req);
-  assign enable_taken_map = 64'(enable_taken);
+  assign enabling_map = 64'(enabling);
   assign refused_map = 64'(refused_bits);
 
   // refuse port writes of engine and loop words of an enabled channel
   assign enabled_channel = active_map[cross_addr[9:4]]
                          | enable_req_map[cross_addr[9:4]]
-                         | enable_taken_map[cross_addr[9:4]];
+                         | enabling_map[cross_addr[9:4]];
   assign refuse_write = is_state && cross_write && cross_addr[3:1] != 3'd7 && enabled_channel;
 
   assign bad_address = is_csr ? (!csr_mapped || (cross_write && csr_read_only))
@@ -359,13 +359,15 @@ module ajuga_csr
   end
 
   // keep enable and park requests until the engines take them
+  // A taken enable is held until its load sets the channel active or refuses it, so that the
+  // channel's words stay protected while the engine reads them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_req <= '0;
       park_req <= '0;
-      enable_taken <= '0;
+      enabling <= '0;
     end else begin
-      enable_taken <= enable_take;
+      enabling <= (enabling | enable_take) & ~active & ~refused;
       enable_req <= (enable_req & ~enable_take)
                   | CHANNELS'((csr_write && offset == REG_ENABLE_LO) ? {32'd0, cross_wdata} : 64'd0)
                   | CHANNELS'((csr_write && offset == REG_ENABLE_HI) ? {cross_wdata, 32'd0} : 64'd0);
