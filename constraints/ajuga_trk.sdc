@@ -23,13 +23,14 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks port_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks port_clk]
 set_false_path -hold -from [get_clocks port_clk] -to [get_clocks clk]
 
-# Register port accesses to the memories
+# Register port accesses to the code memories
 # The core side of the register port holds the address, data, write flag and mask of an access one
 # cycle before it requests a memory and keeps them until the access ends, as an assertion in the
-# register block checks. They reach five memories across the die, so they are timed to the pins
-# over two cycles, with hold kept at the launching edge.
+# register block checks. They reach the four code memories across the die, so they are timed to
+# those pins over two cycles, with hold kept at the launching edge. The state memory takes them
+# through the state controller's pin registers, in one cycle.
 set port_access [get_cells {u_csr.half* u_csr.write* u_csr.word_addr*}]
-set port_memories [get_cells {u_pcode.u_macro u_dcode.u_macro u_ovl.u_macro u_sym.u_macro u_state.u_macro}]
+set port_memories [get_cells {u_pcode.u_macro u_dcode.u_macro u_ovl.u_macro u_sym.u_macro}]
 set port_memory_pins [get_pins -of_objects $port_memories -filter "direction == input"]
 set_multicycle_path 2 -setup -from $port_access -to $port_memory_pins
 set_multicycle_path 1 -hold -from $port_access -to $port_memory_pins
