@@ -231,6 +231,17 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - 155,275
      - 2.618
      - 7.45
+   * - 20
+     - f56eebd
+     - GDS
+     - +0.333 (sign-off)
+     - 0
+     - +0.066
+     - 1,500
+     - 0
+     - 155,402
+     - 2.621
+     - 7.45
 
 Records
 -------
@@ -248,4 +259,7 @@ Records
 * ``07_clock_channels.rst``: the clock wires round the SRAM rows (runs 18 and 19), the
   park run at gate level, and the whole sign-off of run 19.
 * ``08_area_options.rst``: the area that the dump buffers and inferred clock gates could
-  save at 8 lanes, measured by synthesis alone.
+  save at 8 lanes, measured by synthesis alone, and why the whole design gets no inferred
+  gates.
+* ``09_enable_protection.rst``: the port writes that reached a channel during its enable
+  load, the fix, and run 20 with its whole sign-off.
