@@ -1662,8 +1662,9 @@ module ajuga_trk_tb;
       return mask[32 * half +: 32];
     endfunction
 
-    // A port reset lands in cycle `offset` of a transfer: the transfer completes or is dropped.
-    task automatic port_reset_in_transfer(int offset, int target, bit write);
+    // A port reset lands in cycle `offset` of a transfer, `phase` ns after the port clock edge:
+    // the transfer completes or is dropped.
+    task automatic port_reset_in_transfer(int offset, int phase, int target, bit write);
       bit [15:0] addr = target == 0 ? ADDR_OVL_LEN + 15 :
                         target == 1 ? memory_addr(MEM_PILOT, 15, 3, 1) : state_addr(20, 7, 0);
       bit [31:0] mask = target == 0 ? 32'h7FF : 32'hFFFF_FFFF;
@@ -1680,7 +1681,7 @@ module ajuga_trk_tb;
           @(posedge port_clk);
           while (port_req !== 1'b1) @(posedge port_clk);
           repeat (offset) @(posedge port_clk);
-          #3;
+          #(phase);
           port_rst_n = 1'b0;
           repeat (16) @(posedge port_clk);
           #3;
@@ -1751,19 +1752,33 @@ module ajuga_trk_tb;
       for (int ch = 0; ch < 2; ch++) wait_dumps(ch, dumps[ch] + 1, lines(20000), "after a port reset");
       wait_dumps(CHANNELS_PER_ENGINE, dumps[CHANNELS_PER_ENGINE] + 1, lines(20000), "after a port reset");
 
-      // the sweep of a port reset over the cycles of one transfer
+      // The sweep of a port reset over the cycles of one transfer, in each core cycle of a port
+      // cycle. Address 0 is written first, where cleared address flops would send a write.
       reg_write(ADDR_OVL_LEN + 15, 5);
+      reg_write(16'h0000, 32'h0F1E_2D3C);
       transfer = port_cycles_last + 4;
       note($sformatf("port reset swept over %0d cycles of a transfer", transfer));
       sweep_completed = 0;
       sweep_dropped = 0;
       for (int offset = 0; offset <= transfer; offset++)
-        for (int target = 0; target < 3; target++) begin
-          port_reset_in_transfer(offset, target, 1);
-          port_reset_in_transfer(offset, target, 0);
-        end
+        for (int phase = 3; phase < 40; phase += 8)
+          for (int target = 0; target < 3; target++) begin
+            port_reset_in_transfer(offset, phase, target, 1);
+            port_reset_in_transfer(offset, phase, target, 0);
+          end
       note($sformatf("writes cut by a port reset: %0d completed, %0d dropped", sweep_completed,
                      sweep_dropped));
+
+      // read back every memory word written so far, so that a cut write that went astray shows
+      begin
+        int words = 0;
+        for (int addr = 0; addr < 16'h1000; addr++)
+          if (memory_written[addr]) begin
+            expect_read(16'(addr), memory_image[addr], "memory after the port reset sweep");
+            words++;
+          end
+        note($sformatf("%0d memory words read back after the sweep", words));
+      end
       for (int ch = 0; ch < 2; ch++) wait_dumps(ch, dumps[ch] + 1, lines(20000), "after the sweep");
 
       // core reset alone with a dump and a write in flight
