@@ -20,12 +20,17 @@ View                                Use
 ``ajuga_trk_typ.lib``               timing at typ_1p20V_25C
 ``ajuga_trk.v``                     scan-inserted netlist
 ``ajuga_trk.spef``                  parasitics of the routed block
-``constraints/func.sdc``            functional constraints, with ``ajuga_trk.sdc``
-``constraints/shift.sdc``           scan shift constraints, with ``ajuga_trk.sdc``
+``ajuga_trk_func.sdc``              functional constraints, every value resolved
+``ajuga_trk_shift.sdc``             scan shift constraints, every value resolved
+``constraints/``                    the constraint sources of both modes
 ``ajuga_trk.pins.csv``              pin order: name, direction, edge, layer, position
 specification, interface, notes     the documents of ``doc/``
 ``ajuga_model_pkg.sv``              the reference model
 =================================== ================================================
+
+The constraint sources take the mean clock arrival from a helper of the sign-off tools
+(``at_mean_arrival``), which your tools may not have. The resolved files carry its result
+as a ``-reference_pin`` on a register clock pin, so they read on their own.
 
 Each timing model is written in a session that loads its corner alone, with the driving
 cells taken off the inputs, so that your drivers are not counted twice. The models and

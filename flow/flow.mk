@@ -103,12 +103,13 @@ port-clock: final
 # Views for chip integration
 handoff: final
 	@mkdir -p $(HANDOFF_DIR)/constraints
-	@for corner in slow fast typ; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) SRAM_VIEWS=$(SRAM_VIEWS) \
+	@for session in func:slow func:fast func:typ shift:slow; do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) SRAM_VIEWS=$(SRAM_VIEWS) \
 	  FINAL_ODB=$(RESULTS_DIR_BASE)/6_final.odb FINAL_SPEF=$(RESULTS_DIR_BASE)/6_final.spef \
-	    $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
-	  grep '^handoff:' $(HANDOFF_DIR)/handoff_$$corner.log; \
+	    $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/handoff_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^handoff:' $(HANDOFF_DIR)/handoff_$${mode}_$$corner.log; \
 	done
 	cp $(RESULTS_DIR_BASE)/6_final.gds $(HANDOFF_DIR)/ajuga_trk.gds
 	cp $(RESULTS_DIR_BASE)/6_final.v $(HANDOFF_DIR)/ajuga_trk.v

@@ -2,6 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_DIR)
 set libraries [dict create \
     slow sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -16,8 +17,20 @@ read_liberty $platform/lib/[dict get $libraries $corner]
 read_liberty $::env(SRAM_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $views $corner].lib
 read_db $::env(FINAL_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Write the mode's constraints with every value resolved, once
+# The constraint files take the mean clock arrival from a helper of the sign-off tools, which
+# the chip's own tools need not have.
+if {$corner eq "slow"} {
+    write_sdc -no_timestamp $out/ajuga_trk_$mode.sdc
+    puts "handoff: wrote $out/ajuga_trk_$mode.sdc"
+}
+if {$mode ne "func"} {
+    exit
+}
+
 read_spef $::env(FINAL_SPEF)
 
 # Take the driving cells off the inputs
