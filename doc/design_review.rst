@@ -31,7 +31,8 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
        again and reloads sums and phases from before the turn.
      - high
      - A channel that follows itself continues its turn with no save or load.
-     - ``single`` (one channel on each engine, and a channel in catch-up).
+     - ``single`` (one channel alone on engine 0, and a channel in catch-up) and
+       ``staged`` (one channel alone on engine 1).
    * - R3
      - A port write of aiding lands one cycle before or after a loop update, so dumps
        depend on port timing.
@@ -39,7 +40,8 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
      - The port changes a tracking channel only through word 7, whose values take effect
        at a stated integration. NCO words are writable only while a channel is parked.
      - ``staged`` with seeds 1 and 2, whose port timing differs; both bit-exact to the
-       model.
+       model. In neither seed does a word 7 write come within 34 core cycles of a loop
+       access to its channel, so the failing case itself is not created.
    * - R4
      - 16 channels of one engine enabled together 900 blocks behind the write counter; the last one's
        first block is overwritten before its first turn.
@@ -70,7 +72,9 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
      - high
      - Each gate closes only on its unit's own idle, and park completion is a status bit.
      - ``park`` (park of an engine's last channel in mid-turn, rewrite after ``ACTIVE``
-       clears, re-enable; idle entry and exit with the loop processor busy).
+       clears, re-enable). The run reports whether the loop processor was busy as the
+       engine went idle but does not require it, and it does not arrange an idle exit with
+       the loop processor busy.
    * - R8
      - A short port reset lets the acknowledge of an old read complete the host's next
        write.
@@ -100,8 +104,9 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
      - high
      - The crossing's address, data, write, tag and read-data holding registers have no
        reset and change only for a new transfer.
-     - ``resets`` (port reset swept over every cycle of a write, with read-back of the
-       memory).
+     - ``resets`` (port reset swept over every cycle of a write, in each core cycle of
+       the port cycle, then every memory word written so far read back). A copy of the
+       design whose port reset clears the held address fails it.
    * - P2
      - A second staged aiding value overwrites the first before anyone makes the first
        current, so the old value comes back.
@@ -114,10 +119,11 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
        loop writes were forwarded.
      - high
      - Port writes of word 7 are forwarded into every engine copy of the channel.
-     - ``staged`` (engine 1 runs one channel alone with staged lengths, bit-exact). A
-       copy of the design without the forward of port writes also passes, because a
-       turn ends when the backlog empties and the next turn reads word 7 again, so no
-       single turn spans a write made two integrations ahead.
+     - No run shows the failing case. ``staged`` runs engine 1 with one channel alone
+       through staged lengths, bit-exact, but a copy of the design without the forward
+       of port writes also passes, because a turn ends when the backlog empties and the
+       next turn reads word 7 again, so no single turn spans a write made two
+       integrations ahead.
 
 The change to 8 lanes was reviewed in the same way. Its findings:
 
