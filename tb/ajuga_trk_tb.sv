@@ -1479,6 +1479,38 @@ module ajuga_trk_tb;
         end
       note($sformatf("writes behind %0d enables refused", 7 * CHANNELS_PER_ENGINE));
 
+      // Park the last of the sixteen right behind their enable, while its load still waits for
+      // the others: it must start, then park, and the others keep running.
+      begin
+        bit [63:0] group = channel_mask(0, CHANNELS_PER_ENGINE);
+        bit [63:0] last = 64'h1 << (CHANNELS_PER_ENGINE - 1);
+        bit [31:0] expected = 32'(group & ~last);
+        bit [31:0] active;
+        int polls = 0;
+
+        for (int ch = 0; ch < CHANNELS_PER_ENGINE; ch++) begin
+          model.enable(ch);
+          tracked[ch] = 1;
+        end
+        reg_write(ADDR_ENABLE_LO, group[31:0]);
+        parking[CHANNELS_PER_ENGINE - 1] = 1;
+        request_park(last);
+        do begin
+          reg_read(ADDR_ACTIVE_LO, active);
+          polls++;
+        end while (active !== expected && polls < 50);
+        if (active !== expected)
+          fail($sformatf("ACTIVE_LO %h after an enable and a park during its load, expected %h", active,
+                         expected));
+        expect_refused(0, "after an enable and a park during its load");
+        model.park(CHANNELS_PER_ENGINE - 1);
+        tracked[CHANNELS_PER_ENGINE - 1] = 0;
+        parking[CHANNELS_PER_ENGINE - 1] = 0;
+        check_parked_state(CHANNELS_PER_ENGINE - 1);
+        park_channels(group & ~last, 1);
+      end
+      note("a park during the enable's load parks the channel after it starts");
+
       for (int ch = 0; ch < CHANNELS; ch++)
         if (mask[ch]) restart_channel(ch, 0, 20 + 30 * (ch % 4), rng_range(1, LANES));
       enable_channels(mask, '0, 100);
