@@ -31,6 +31,31 @@ The same comparison corrected several statements of the documents (design review
 to D3), and the two-cycle exception for the register port's accesses now names the four
 code memories alone, since the state memory takes them through its pin registers.
 
+Coverage claims
+---------------
+
+A second comparison held every "covered by" entry of the design review and every case of
+the interface's table of requests that meet against the testbench. Two runs gained checks
+(commits 228a2f3 and b9afa56), both seen to fail on a changed copy of the RTL:
+
+* ``resets`` cut writes with a port reset 3 ns after a port clock edge only and read back
+  the target address alone, so a copy whose port reset cleared the held address passed
+  (review row P1). The reset now lands in each of the five core cycles of a port cycle,
+  address 0 holds a known word, and all 278 memory words written so far are read back
+  after the sweep. The copy now fails on address 0.
+* ``park`` now parks the last of sixteen channels right behind their enable, while its
+  load still waits for the others, and expects it to start and then park. A copy of the
+  scheduler that serves parks ahead of enables fails.
+
+The review rows R2, R3, R7 and P3 now say what their runs cover and what they don't.
+These cases of the interface's table are created by no run:
+
+* an enable written while a park of the channel is still in progress (review row D2),
+* hardware setting a sticky bit in the cycle that software clears it,
+* the engine reading a code word in the cycle that the port writes it,
+* a word 7 write in the cycle of a loop access to the same channel (row R3),
+* a turn that spans a forwarded word 7 write (row P3).
+
 Run 20
 ------
 
@@ -77,3 +102,8 @@ Gated flops                       96.8 %                96.8 %
 The idle and workload runs are the same as for run 19, so the rise of the idle share from
 5.1 to 5.6 % comes from the new netlist and layout. Its cause was not looked into, and it
 stays well within the 15 % target.
+
+After the new checks of commit b9afa56, ``signoff run --only
+lock,design,bench,mutants,coverage`` passed with lines at 98.2 % and branches at 96.4 %
+(98.1 % and 96.3 % before) and the same six surviving mutants, and ``--only gatesim`` on
+run 20's synthesized and final netlists passed 22 of 22 runs.
