@@ -107,3 +107,8 @@ After the new checks of commit b9afa56, ``signoff run --only
 lock,design,bench,mutants,coverage`` passed with lines at 98.2 % and branches at 96.4 %
 (98.1 % and 96.3 % before) and the same six surviving mutants, and ``--only gatesim`` on
 run 20's synthesized and final netlists passed 22 of 22 runs.
+
+``make signoff`` in a clean checkout of commit f375c4c, which holds both new checks and the
+hand-off's resolved constraints, then rebuilt run 20's layout unchanged and gave SIGNOFF
+OPEN with only the goals open, every own check passed and the same recorded figures, in 67
+minutes.

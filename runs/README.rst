@@ -232,7 +232,7 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - 2.618
      - 7.45
    * - 20
-     - f56eebd
+     - f56eebd, rebuilt on f375c4c
      - GDS
      - +0.333 (sign-off)
      - 0
