@@ -70,9 +70,11 @@ driver = "sg13g2_buf_4"
 load_ff = 20.0
 
 # Throughput of the 40,000-cycle workload
+# LANES is 8, the size that the first synthesis called for, and the specification halves the
+# channels at 8 lanes: 16 per engine, 32 in all.
 [[goal]]
 figure = "bench_channels"
-min = 64
+min = 32
 
 [[goal]]
 figure = "bench_dropped_blocks"
