@@ -34,7 +34,7 @@ STAGES = [
     ("3_1_place_gp_skip_io", "place", ["PRE_GLOBAL_PLACE_SKIP_IO_TCL", "POST_GLOBAL_PLACE_SKIP_IO_TCL"], []),
     ("3_2_place_iop", "place", ["PRE_IO_PLACEMENT_TCL", "POST_IO_PLACEMENT_TCL"], []),
     ("3_3_place_gp", "place", ["PRE_GLOBAL_PLACE_TCL", "POST_GLOBAL_PLACE_TCL"],
-     ["flow/read_capture_place.tcl", "flow/scan_stitch.tcl"]),
+     ["flow/read_capture_place.tcl", "flow/scan_stitch.tcl", "flow/scan_enable_tree.tcl"]),
     ("3_4_place_resized", "place", ["PRE_RESIZE_TCL", "POST_RESIZE_TCL"], []),
     ("3_5_place_dp", "place", ["PRE_DETAIL_PLACE_TCL", "POST_DETAIL_PLACE_TCL"], []),
     ("placed_def", None, [], ["flow/write_def.tcl"]),
