@@ -1,4 +1,4 @@
-# Clock arrival at the port registers
+# Clock arrival at the port registers and SRAMs
 #
 # openroad -exit scripts/port_clock.tcl, from the project's root. LAYOUT_DEF names the layout,
 # SPEF its parasitics (estimated from placement when unset), CORNER slow or fast, MODE func or shift.
@@ -86,6 +86,85 @@ dict for {name entry} $interfaces {
         [llength $registers] $low $high [expr {$high - $low}]]
 }
 
+# Follow the netlist from SRAM pins to registers
+# Forward from read data pins, the registers are those whose D pin the data reaches through logic.
+# Backward from input pins, they are those whose outputs reach the pin. The netlist is followed
+# instead of the timing paths, because a path query on the SRAM clock crashed the timer.
+proc sram_registers {iterms direction} {
+    set registers {}
+    set seen {}
+    set front [lmap iterm $iterms { $iterm getNet }]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[$master isSequential]} {
+                    if {$direction eq "backward" || [[$iterm getMTerm] getName] eq "D"} {
+                        dict set registers [$inst getName] 1
+                    }
+                    continue
+                }
+                foreach term [$inst getITerms] {
+                    if {$direction eq "forward" ? [$term isOutputSignal] : [$term isInputSignal]} {
+                        lappend next [$term getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    dict keys $registers
+}
+
+# Clock arrival at each SRAM and at its registers
+# Capture flops take the read data (A_DOUT) and launch flops drive the address (A_ADDR) and the write
+# data (A_DIN). An SRAM without either, or a clock pin without an arrival, fails the report.
+set block [ord::get_db_block]
+set srams [lsort [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getName
+}]]
+if {![llength $srams]} {
+    puts "port clock: no SRAM found"
+    incr failures
+}
+puts [format "%-18s %-5s %9s %7s %9s %9s %7s %9s %9s" sram clock "clock ns" capture "min ns" "max ns" \
+    launch "min ns" "max ns"]
+foreach name $srams {
+    set inst [$block findInst $name]
+    set outputs {}
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[string match A_DOUT* $pin]} { lappend outputs $iterm }
+        if {[string match A_ADDR* $pin] || [string match A_DIN* $pin]} { lappend inputs $iterm }
+    }
+    set sides [dict create capture [sram_registers $outputs forward] launch [sram_registers $inputs backward]]
+    if {[catch {
+        lassign [arrival [get_pins $name/A_CLK]] clock sram_time
+        set columns {}
+        dict for {side registers} $sides {
+            if {![llength $registers]} { error "no $side flops" }
+            set times [lmap register $registers {
+                set pin [get_pins -quiet $register/CLK]
+                if {![llength $pin]} { error "$register has no pin CLK" }
+                lindex [arrival $pin] 1
+            }]
+            lappend columns [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+        }
+        puts [format "%-18s %-5s %9.3f %7d %9.3f %9.3f %7d %9.3f %9.3f" $name $clock $sram_time {*}$columns]
+    } message]} {
+        puts "port clock: $name: [string map {"port clock: " ""} $message]"
+        incr failures
+    }
+}
+
 # Mean arrival of each clock over its registers
 foreach clock {clk port_clk} {
     set times [lmap pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
@@ -96,4 +175,4 @@ foreach clock {clk port_clk} {
     puts [format "port clock: %s insertion delay mean %.3f ns, %.3f to %.3f ns over %d registers" \
         $clock $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
 }
-if {$failures} { error "port clock: $failures interfaces could not be measured" }
+if {$failures} { error "port clock: $failures interfaces or SRAMs could not be measured" }
