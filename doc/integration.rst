@@ -2,59 +2,197 @@ Ajuga-TRK integration notes
 ===========================
 
 These notes are for you if you place Ajuga-TRK in the receiver chip and write the
-software that drives it. The block's behaviour is defined in the Ajuga-TRK specification
-and its ports and registers in the Ajuga-TRK interface.
+software that drives it. Ajuga-TRK is one flat hard block, ``ajuga_trk``, of 3452.16 x
+2158.38 um in IHP SG13G2. It holds about 155,000 standard cells and eleven
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, and runs on two asynchronous clocks, ``clk`` at
+125 MHz and ``port_clk`` at 25 MHz. Its behaviour is defined in the Ajuga-TRK
+specification and its ports and registers in the Ajuga-TRK interface.
 
 Views
 -----
 
-``make handoff`` builds the views of the routed block into ``build/handoff/``:
+``make handoff`` builds the views of the routed block into ``build/handoff/`` from the
+final database:
 
 =================================== ================================================
-View                                Use
+View                                Contents
 =================================== ================================================
 ``ajuga_trk.gds``                   layout, merged with the standard cells and SRAMs
-``ajuga_trk.lef``                   abstract for placement and routing at the chip
-``ajuga_trk_slow.lib``              timing at slow_1p08V_125C
-``ajuga_trk_fast.lib``              timing at fast_1p32V_m40C (SRAMs at 1.32 V, -55 C)
-``ajuga_trk_typ.lib``               timing at typ_1p20V_25C
+``ajuga_trk.lef``                   abstract with pins, supply pins and obstructions
+``ajuga_trk_slow.lib``              timing model at slow_1p08V_125C
+``ajuga_trk_fast.lib``              timing model at fast_1p32V_m40C (SRAMs at -55 C)
+``ajuga_trk_typ.lib``               timing model at typ_1p20V_25C
+``ajuga_trk_<corner>.spef``         parasitics at each corner
+``ajuga_trk_<corner>.ports.rpt``    the model's port slacks against the block's
 ``ajuga_trk.v``                     scan-inserted netlist
-``ajuga_trk.spef``                  parasitics of the routed block
 ``ajuga_trk_func.sdc``              functional constraints, every value resolved
 ``ajuga_trk_shift.sdc``             scan shift constraints, every value resolved
 ``constraints/``                    the constraint sources of both modes
-``ajuga_trk.pins.csv``              pin order: name, direction, edge, layer, position
+``ajuga_trk.pins.csv``              pin order, with direction, edge, layer, position
+``ajuga_trk.scan.csv``              scan chains, with clock, length, ports, end flops
+``ajuga_trk.scan_order.csv``        every scan flop in shift order
 specification, interface, notes     the documents of ``doc/``
 ``ajuga_model_pkg.sv``              the reference model
 =================================== ================================================
 
-The constraint sources take the mean clock arrival from a helper of the sign-off tools
+Each timing model is written in a session that loads its corner alone, from the
+functional constraints without their driving cells, so that your drivers are not
+counted twice. The slow and fast SPEF take the nominal extraction's capacitance times
+1.12 and 0.88, as sign-off does, because the kit's extraction rules are nominal only.
+The models and the SPEF rest on the kit's SRAM views, with the read data pins'
+capacitance limit read as 64 fF.
+
+The constraint sources take the mean clock arrival from a procedure of the sign-off tools
 (``at_mean_arrival``), which your tools may not have. The resolved files carry its result
 as a ``-reference_pin`` on a register clock pin, so they read on their own.
 
-Each timing model is written in a session that loads its corner alone, with the driving
-cells taken off the inputs, so that your drivers are not counted twice. The models and
-the SPEF rest on the kit's SRAM views, with the read data pins' capacitance limit read
-as 64 fF.
+The target checks what it wrote and fails at the end if a check fails: every signal pin
+on its planned edge, the obstructions and supply pins of the LEF, every scan flop on a
+chain from its ``scan_in`` to its ``scan_out`` in the order that the stitching step
+reported, and each model's port slacks against the block's own at that corner.
+
+Outline, pins and keep-outs
+---------------------------
+
+The LEF obstructs the whole outline on Metal1 to TopMetal1, so you place nothing under
+the block and route nothing across it below TopMetal2. Signal pins lie on the outline,
+as the interface plans them:
+
+====== ========= ===== ======================================= ===========================
+Edge   Layer     Pins  Ports                                   Span
+====== ========= ===== ======================================= ===========================
+West   Metal3    66    ``ant0_*``, ``ant1_*``                  y = 485 to 1646 um
+East   Metal3    67    ``dump_*``                              y = 676 to 1009 um
+North  Metal2    85    ``port_*``, with ``port_clk`` and       x = 1666 to 1747 um
+                       ``port_rst_n``
+South  Metal2    68    ``clk``, ``rst_n``, ``scan_*``          x = 1666 to 1785 um
+====== ========= ===== ======================================= ===========================
+
+The pin order file gives each pin's position. Leave room for the pins' wires outside
+each of these spans.
 
 Supplies and grid
 -----------------
 
-The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. Connect them from
-TopMetal2, which the block leaves free. The block's own static drop is budgeted at 2 %
-of each rail, so the chip grid must hold its own drop to what remains of the chip's
-budget, because the two add.
+The block's supply pins are its TopMetal1 straps, 6 um wide and vertical, with each net
+at a 120 um pitch and ``VDD`` and ``VSS`` 60 um apart. ``VDD`` has 31 pin shapes and
+``VSS`` 29. Run your TopMetal2 straps of both nets horizontally across the block, and
+via them down to every TopMetal1 strap they cross.
 
-Clocks and resets
------------------
+The block's static drop is budgeted at 2 % of each rail. Sign-off computes it with every
+TopMetal1 pin shape as an ideal source, since your bumps are not yet known. Your grid's
+drop, and the drop along each TopMetal1 strap between your TopMetal2 straps, add to the
+block's figure, so hold them to what remains of the chip's budget. The block's figure
+is taken at sign-off's workload power, which is below the full load (see Results).
 
-``clk`` is the 125 MHz core clock and ``port_clk`` the 25 MHz register port clock. They
-are asynchronous. Drive both from the south and north edges as the pin order shows.
-Assert ``rst_n`` and ``port_rst_n`` for at least 16 ``port_clk`` cycles (640 ns), with
-both clocks running. Either reset may be asserted alone. The memories keep their
-contents through every reset.
+Clocks
+------
+
+============ ======= ======= ==============================================
+Clock        Pin     Period  Use
+============ ======= ======= ==============================================
+``clk``      south   8 ns    core, 40 ns in scan shift
+``port_clk`` north   40 ns   register port, asynchronous to ``clk``
+============ ======= ======= ==============================================
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on both clocks. Every path
+between the two clocks passes a synchronizer or a qualified holding register and is
+bounded to 8 ns.
+
+The port budgets of the specification count from the block's mean clock arrival (see
+Results), so clock the chip registers that face the block at that arrival, by balancing
+your tree to the block's insertion delay. The models carry that delay as clock tree path
+arcs on ``clk`` and ``port_clk``.
+
+Timing models
+-------------
+
+Time the block with its model at each corner, and add what the models leave out:
+
+* Drivers. The model's inputs are ideal. The budgets assume an ``sg13g2_buf_4`` at each
+  input, and your own driver and wire replace it.
+* Loads. The budgets assume 20 fF on each output. Every output leaves through an
+  ``sg13g2_buf_1`` or ``sg13g2_buf_2``, so keep the wire to the first receiver short.
+* Clock arrival. Clock the facing registers at the block's mean arrival, as above.
+* Derates. The setup and hold arcs already hold the block's 5 % derate, and the
+  clock-to-output arcs do not. Derate the block's cell delays by 0.95 and 1.05 as your
+  own (``set_timing_derate -cell_delay``), and not its checks.
+* Hold margin. Keep 20 ps of hold margin on the block's inputs. On run 20 a model read
+  up to 17 ps more hold slack there than sign-off.
+
+The table compares the worst port slack that sign-off read on run 20 with the slack that
+the model of the same corner reads in a netlist that instantiates it, with the budgets'
+drivers and loads and the chip registers clocked at the block's reference arrival
+(``ajuga_trk_<corner>.ports.rpt``). Slacks are in ns, in the functional mode.
+
+=============== ======= ======== ======== ======== ======== ======== ========
+Interface       Check   Slow     Slow     Typical  Typical  Fast     Fast
+                        sign-off model    sign-off model    sign-off model
+=============== ======= ======== ======== ======== ======== ======== ========
+Samples in      setup   1.173    0.977    2.545    2.433    3.320    3.250
+Samples in      hold    0.434    0.409    0.238    0.223    0.126    0.119
+``dump_tready`` setup   1.030    0.942    2.139    2.087    2.750    2.719
+``dump_tready`` hold    0.638    0.623    0.361    0.352    0.212    0.207
+Dumps out       setup   2.113    1.780    2.618    2.415    2.918    2.781
+Dumps out       hold    0.590    0.402    0.334    0.214    0.183    0.100
+Port in         setup   18.862   18.673   20.003   19.880   20.652   20.585
+Port in         hold    0.349    0.357    0.185    0.193    0.096    0.098
+Port out        setup   19.167   19.011   20.246   20.149   20.854   20.789
+Port out        hold    0.905    0.832    0.516    0.467    0.314    0.289
+Scan in         setup   3.459    3.415    4.415    4.384    4.948    4.928
+Scan in         hold    0.400    0.375    0.232    0.215    0.113    0.130
+Scan out        setup   3.744    3.388    4.582    4.366    5.066    4.939
+Scan out        hold    0.673    0.509    0.396    0.286    0.247    0.170
+=============== ======= ======== ======== ======== ======== ======== ========
+
+The models read less slack than sign-off almost everywhere. Sign-off times an output
+against the reference register's late arrival for setup and its early arrival for hold,
+while the model takes a chip register with arrivals of its own, which costs the derate
+spread of the reference arrival (0.22 ns at slow). The model also cannot credit the
+clock reconvergence pessimism of the block's paths. The layout tool that writes the
+models counts the reference arrival about 0.09 ns later than sign-off at slow, which
+takes that much from the input setup slacks. The port inputs' hold, by up to 8 ps, and
+the scan inputs' hold at fast, by 17 ps, read more slack in the model.
+
+``make handoff`` holds each model to the block as the layout tool times it. A model may
+read less slack by up to the derate spread of the reference arrival, and more by 10 ps at
+most.
+
+Resets
+------
+
+``rst_n`` resets the core and ``port_rst_n`` the register port. Each is asserted
+asynchronously and released through two-flop synchronizers, and carries no port budget.
+
+* Assert each reset for at least 16 ``port_clk`` cycles (640 ns), with both clocks
+  running. At power-up, hold both low while the clocks start.
+* Release them in either order. Either may also be asserted alone. The register port
+  holds a new request until both domains are out of reset.
+* The memories keep their contents through every reset. A core reset cuts a dump that
+  is leaving the block short, without ``dump_tlast``.
 
 In functional mode hold ``scan_en`` and ``scan_mode`` at 0.
+
+Scan
+----
+
+Every flop is on one of 32 chains, which ``ajuga_trk.scan.csv`` lists and
+``ajuga_trk.scan_order.csv`` gives flop by flop. No link of a chain inverts.
+
+======== ============ ================ ==========================================
+Chains   Clock        Flops each       Ports
+======== ============ ================ ==========================================
+0 to 30  ``clk``      684 or 685       ``scan_in[n]`` and ``scan_out[n]``, south
+31       ``port_clk`` 96               ``scan_in[31]`` and ``scan_out[31]``, south
+======== ============ ================ ==========================================
+
+To shift, set ``scan_mode`` and ``scan_en`` to 1, hold both resets inactive, and run
+``clk`` at 40 ns and ``port_clk`` at 40 ns. ``scan_en`` opens every clock gate, and
+``scan_mode`` takes the resets past their synchronizers so that they are controllable.
+The scan ports' budgets are a quarter of their chain clock's period, in
+``ajuga_trk_shift.sdc``. Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is no
+sign-off mode of its own. Its data paths are the functional ones, and the reset pins then
+reach the flops directly.
 
 Starting a channel
 ------------------
@@ -79,9 +217,54 @@ To stop a channel, set its bit in ``PARK_LO`` and wait until its
 Dump stream
 -----------
 
-Keep ``dump_tready`` high whenever you can. The block never waits for the stream. A
-dump that finds the dump buffer full is lost, counted in ``LOST0`` or ``LOST1``, and
-flagged in the channel's next dump, whose sequence number shows the gap. The loop
-processor is fed either way, so the loops keep tracking.
+Keep ``dump_tready`` high whenever you can. The block never waits for the stream. Each
+engine holds two finished dumps for it, and the streamer sends whole dumps from the two
+engines in turn. A dump that finds its engine's two places still full is lost, counted
+in ``LOST0`` or ``LOST1``, and flagged in bit 9 of the channel's next dump, whose
+sequence number shows the gap. The loop processor is fed either way, so the loops keep
+tracking through a stalled consumer. The two places cover two dumps of one engine that
+end close together, as close as two cycles, so a consumer that stalls while a third dump
+of that engine ends loses it.
 
 After a core reset, discard a dump that ended without ``dump_tlast``.
+
+Results
+-------
+
+Each figure is from the run named beside it.
+
+============================== ============================== ===================== ===
+Figure                         Value                          Source                Run
+============================== ============================== ===================== ===
+Power, idle                    9.46 mW, SRAMs 0.11 mW         ``make check-power``  20
+Power, full load (32 channels) 177.8 mW, SRAMs 9.9 mW, clock  ``make check-power``  20
+                               tree 40.6 mW
+Power, whole workload run      105.0 mW                       sign-off              20
+Static drop, ``VDD``           0.21 % at the workload power   sign-off              20
+Mean clock arrival, slow       ``clk`` 2.233 ns,              sign-off              20
+                               ``port_clk`` 1.084 ns
+Mean clock arrival, typical    ``clk`` 1.404 ns,              sign-off              20
+                               ``port_clk`` 0.678 ns
+Mean clock arrival, fast       ``clk`` 0.931 ns,              sign-off              20
+                               ``port_clk`` 0.443 ns
+============================== ============================== ===================== ===
+
+Power is at the typical corner with extracted parasitics. The idle and full load figures
+are 5,000-cycle windows of the idle and 32-channel workload runs on the final netlist.
+Sign-off averages its workload run from reset on, idle start included, and takes the
+static drop at that power, so the drop at full load is about 1.7 times its figure.
+
+Open items
+----------
+
+* The die is 7.451 mm\ :sup:`2`, over the 7 mm\ :sup:`2` limit (``signoff/pending``,
+  ``floorplan.die_area`` and the die area goal).
+* The final layout's metal fill puts 70,488 shapes on TopMetal2, so the LEF obstructs
+  TopMetal2 and ``make handoff`` fails its TopMetal2 check. TopMetal2 is free for your
+  straps only once the fill leaves that layer out.
+* DRC ran without the kit's extra rules and without density, and the SRAMs were black
+  boxes in DRC and LVS.
+* The static drop rests on ideal sources at the block's pins, until your bumps and grid
+  are known.
+* The models describe the functional mode. Scan shift is timed only by the block's own
+  shift constraints, and no test patterns are delivered.

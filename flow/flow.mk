@@ -18,8 +18,11 @@ export RTL_FILES
 # Flow environment
 export NUM_CORES = $(THREADS)
 export SIGNOFF_SDC_HELPER := $(realpath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
+# The platform sets the fill rules unconditionally, so the run-time copy without TopMetal2 is
+# given on the command line.
 export ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	FILL_CONFIG=$(CURDIR)/$(FLOW_BUILD)/views/fill.json
 
 # Step commands for the stage runner
 export SYNTH_COMMAND = mkdir -p $(SYNTH_DIR) && $(SYNTHESIZE)
@@ -41,6 +44,16 @@ $(SRAM_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib flow/flow.mk
 	grep -q 'max_capacitance  : "6.4e-14"' $<
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 	! grep -q '6.4e-14' $@
+
+# Run-time metal fill rules
+# TopMetal2 belongs to the chip, which runs its straps over the block, so the copy of the kit's
+# fill rules leaves that layer out.
+FILL_RULES := $(SRAM_VIEWS)/fill.json
+SRAM_VIEW_FILES += $(FILL_RULES)
+
+$(FILL_RULES): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json flow/flow.mk
+	@mkdir -p $(SRAM_VIEWS)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=1)' $< $@
 
 # Placement report
 export PLACE_REPORT = $(CURDIR)/$(FLOW_BUILD)/place.rpt
@@ -91,32 +104,41 @@ routed-layout: final
 	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) -D layout=$(FINAL_DEF) \
 		--out $(ROUTED_OUT) -j $(CHECK_JOBS)
 
-# Clock arrival at the port registers, each corner in a session of its own
+# Clock arrival at the port registers and the SRAMs, each corner in a session of its own
 port-clock: final
 	@for corner in slow fast; do \
 	  LAYOUT_DEF=$(FINAL_DEF) SPEF=$(RESULTS_DIR_BASE)/6_final.spef CORNER=$$corner \
 	    openroad -no_splash -exit scripts/port_clock.tcl > $(FLOW_BUILD)/port_clock_$$corner.log 2>&1 \
 	    || { tail -n 20 $(FLOW_BUILD)/port_clock_$$corner.log; exit 1; }; \
+	  echo "port clock: $$corner corner"; \
 	  grep -v -e '^\[' -e '^port clock: reading' $(FLOW_BUILD)/port_clock_$$corner.log | grep -v WARNING; \
 	done
 
 # Views for chip integration
-handoff: final
-	@mkdir -p $(HANDOFF_DIR)/constraints
-	@for session in func:slow func:fast func:typ shift:slow; do \
-	  mode=$${session%:*}; corner=$${session#*:}; \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) SRAM_VIEWS=$(SRAM_VIEWS) \
-	  FINAL_ODB=$(RESULTS_DIR_BASE)/6_final.odb FINAL_SPEF=$(RESULTS_DIR_BASE)/6_final.spef \
-	    $(LAYOUT_TCL) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$${mode}_$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/handoff_$${mode}_$$corner.log; exit 1; }; \
-	  grep '^handoff:' $(HANDOFF_DIR)/handoff_$${mode}_$$corner.log; \
+# The sessions write each mode's constraints, then each corner's model, and then time each model
+# against the block. Every view is written before the target fails on a check.
+HANDOFF_SESSIONS := constraints:func constraints:shift model:slow model:fast model:typ \
+	check:slow check:fast check:typ
+
+handoff: final $(SRAM_VIEW_FILES)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/constraints
+	@for session in $(HANDOFF_SESSIONS); do \
+	  step=$${session%:*}; case=$${session#*:}; log=$(HANDOFF_DIR)/work/$${step}_$$case.log; \
+	  HANDOFF_STEP=$$step HANDOFF_MODE=$$case HANDOFF_CORNER=$$case HANDOFF_DIR=$(HANDOFF_DIR) \
+	  SRAM_VIEWS=$(SRAM_VIEWS) FINAL_ODB=$(RESULTS_DIR_BASE)/6_final.odb \
+	  FINAL_SPEF=$(RESULTS_DIR_BASE)/6_final.spef SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.rpt \
+	    $(LAYOUT_TCL) flow/handoff.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  grep '^handoff:' $$log; \
 	done
 	cp $(RESULTS_DIR_BASE)/6_final.gds $(HANDOFF_DIR)/ajuga_trk.gds
 	cp $(RESULTS_DIR_BASE)/6_final.v $(HANDOFF_DIR)/ajuga_trk.v
-	cp $(RESULTS_DIR_BASE)/6_final.spef $(HANDOFF_DIR)/ajuga_trk.spef
 	cp constraints/ajuga_trk.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/constraints/
 	cp doc/specification.rst doc/interface.rst doc/integration.rst model/ajuga_model_pkg.sv $(HANDOFF_DIR)/
-	@echo "handoff: views in $(HANDOFF_DIR)"
+	@ls -l $(HANDOFF_DIR) | awk 'NR > 1 && $$1 !~ /^d/ {printf "handoff: %-34s %12d bytes\n", $$9, $$5}'
+	@failed=$$(cat $(HANDOFF_DIR)/work/*.log | grep -c '^handoff: FAIL'); \
+	if [ $$failed -ne 0 ]; then echo "handoff: views in $(HANDOFF_DIR), failed checks: $$failed"; exit 1; fi; \
+	echo "handoff: views in $(HANDOFF_DIR), every check passed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) build/signoff/ajuga_trk.early build/signoff/ajuga_trk.placed
