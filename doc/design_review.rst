@@ -40,8 +40,12 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
      - The port changes a tracking channel only through word 7, whose values take effect
        at a stated integration. NCO words are writable only while a channel is parked.
      - ``staged`` with seeds 1 and 2, whose port timing differs; both bit-exact to the
-       model. In neither seed does a word 7 write come within 34 core cycles of a loop
-       access to its channel, so the failing case itself is not created.
+       model. Each run then writes word 7 of its lone channel on engine 1 from the first
+       beat of each dump, at delays swept over 40 core cycles, so that the writes meet
+       the loop update's own state accesses (five and three meetings, served in both
+       orders). Both halves of word 7 and the loop words are read back. Copies of the
+       state controller that drop the port's or the loop processor's write at such a
+       meeting fail both seeds.
    * - R4
      - 16 channels of one engine enabled together 900 blocks behind the write counter; the last one's
        first block is overwritten before its first turn.
@@ -119,11 +123,11 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
        loop writes were forwarded.
      - high
      - Port writes of word 7 are forwarded into every engine copy of the channel.
-     - No run shows the failing case. ``staged`` runs engine 1 with one channel alone
-       through staged lengths, bit-exact, but a copy of the design without the forward
-       of port writes also passes, because a turn ends when the backlog empties and the
-       next turn reads word 7 again, so no single turn spans a write made two
-       integrations ahead.
+     - ``staged`` runs engine 1 with one channel alone through staged lengths,
+       bit-exact. The channel stays resident, so each staged length reaches it only
+       through the forward of the port write, and a copy of the design without that
+       forward fails both seeds. The run counts the turns that span a forwarded word 7
+       write and take its length.
 
 The change to 8 lanes was reviewed in the same way. Its findings:
 
@@ -195,7 +199,10 @@ faults:
      - low
      - The interface states that such an enable is ignored and that software waits for
        ``ACTIVE`` to clear.
-     - No testbench run. The outcome is taken from the scheduler's RTL.
+     - ``park`` (an enable of a resident channel, written at delays swept over the
+       cycles around its park; seven of them reach the scheduler while the channel parks
+       and are ignored). A copy of the scheduler that holds such an enable until the park
+       ends fails it.
    * - D3
      - The two-cycle exception for the register port's holding registers named the state
        memory, which they reach only through the state controller's pin registers.

@@ -173,7 +173,9 @@ Case                                            Outcome
 =============================================== ============================================
 Enable of an enabled channel                    ignored, also while a park of the channel
                                                 is in progress, so wait for ``ACTIVE`` to
-                                                clear before enabling it again
+                                                clear before enabling it again. An enable
+                                                written in the cycle that ``ACTIVE`` clears
+                                                may start the channel.
 Park of a parked channel                        ignored
 Enable, then park of one channel                carried out in the order written; a park
                                                 before the enable's load ends parks the

@@ -81,6 +81,7 @@ module ajuga_trk_tb;
   real period_ns;
   longint period_ps;
   real port_period_ns;
+  real port_stretch_ns;
   int errors;
   longint cycle;
 
@@ -187,6 +188,8 @@ module ajuga_trk_tb;
 
   logic [63:0] dump_beat [20];
   int dump_index;
+  int dump_starts;
+  int dump_start_channel;
   bit dump_stalled;
   logic [63:0] stalled_data;
   logic stalled_last;
@@ -222,6 +225,10 @@ module ajuga_trk_tb;
             fail($sformatf("dump beat %0d is unknown", dump_index));
           if (dump_tlast !== (dump_index == 19))
             fail($sformatf("dump_tlast is %b on beat %0d", dump_tlast, dump_index));
+          if (dump_index == 0) begin
+            dump_start_channel = int'(dump_tdata[5:0]);
+            dump_starts++;
+          end
           dump_beat[dump_index] = dump_tdata;
           dump_index++;
           if (dump_index == 20) begin
@@ -438,6 +445,107 @@ module ajuga_trk_tb;
       overlay_lengths[addr - ADDR_OVL_LEN] = int'(data[10:0]);
   endfunction
 
+  // Requests that meet
+
+  // The checks of requests that meet count, for each, the cycles in which both requests really
+  // came together. The counts look inside the design, so only the testbench's own build
+  // (RTL_PROBES) has them. The sign-off builds the bench without it, also for the netlists, and
+  // there the checks still run and judge their outcomes at the ports, but count nothing.
+  int probe_channel;
+  int probe_enable_class;
+  int meetings_enable_parking;
+  int meetings_refused_clear;
+  int meetings_code_write;
+  int meetings_word7_loop;
+  int meetings_forward_span;
+
+  localparam int ENABLE_NOT_TAKEN = 0;
+  localparam int ENABLE_TAKEN_ACTIVE = 1;
+  localparam int ENABLE_TAKEN_PARKING = 2;
+  localparam int ENABLE_TAKEN_PARKED = 3;
+
+`ifdef RTL_PROBES
+  localparam bit PROBES = 1;
+
+  logic [CHANNELS-1:0] probe_active;
+  logic [CHANNELS-1:0] probe_parking;
+  logic [CHANNELS-1:0] probe_enable_take;
+  logic [CHANNELS-1:0] probe_refused;
+  logic                probe_refused_clear;
+  logic [31:0]         probe_clear_bits;
+  logic [3:0]          probe_code_meet;
+  logic                probe_word7_loop;
+  logic [1:0]          probe_forward7;
+  logic [1:0]          probe_staged_boundary;
+  logic [1:0]          probe_leave;
+  logic [CHANNELS-1:0] active_before;
+  logic [CHANNELS-1:0] parking_before;
+  bit [1:0]            forward_resident;
+
+  assign probe_active = dut.active;
+  assign probe_parking = {dut.u_engine1.parking, dut.u_engine0.parking};
+  assign probe_enable_take = dut.enable_take;
+  assign probe_refused = dut.refused;
+  assign probe_refused_clear = dut.u_csr.csr_write && dut.u_csr.offset == 6'(ADDR_REFUSED_LO);
+  assign probe_clear_bits = dut.u_csr.cross_wdata;
+
+  // the port writes a code memory word that an engine asks for in the same cycle
+  for (genvar m = 0; m < 4; m++) begin : g_code_probe
+    assign probe_code_meet[m] = dut.u_code_mem.port_req[m] && dut.u_code_mem.port_write
+      && ((dut.u_code_mem.engine0_req[m] && dut.u_code_mem.engine0_addr[9*m +: 9] == dut.u_code_mem.port_addr)
+       || (dut.u_code_mem.engine1_req[m] && dut.u_code_mem.engine1_addr[9*m +: 9] == dut.u_code_mem.port_addr));
+  end
+
+  // the port writes word 7 of a channel that the loop processor asks for in the same cycle
+  assign probe_word7_loop = dut.st_req[3] && dut.st_write[3] && dut.st_addr[29:27] == 3'd7
+                            && dut.st_req[2] && dut.st_addr[35:30] == dut.st_addr[26:21];
+
+  // a forwarded word 7 reaches the running copy, and a boundary takes a staged length
+  assign probe_forward7 = {dut.u_engine1.u_nco.forward_hit && dut.u_engine1.u_nco.fwd_addr[2:0] == 3'd7,
+                           dut.u_engine0.u_nco.forward_hit && dut.u_engine0.u_nco.fwd_addr[2:0] == 3'd7};
+  assign probe_staged_boundary = {
+    dut.u_engine1.u_nco.mode == 3'd3 && dut.u_engine1.u_nco.slen != 0
+      && dut.u_engine1.u_nco.sfrom == dut.u_engine1.u_nco.k + 16'd1,
+    dut.u_engine0.u_nco.mode == 3'd3 && dut.u_engine0.u_nco.slen != 0
+      && dut.u_engine0.u_nco.sfrom == dut.u_engine0.u_nco.k + 16'd1};
+  assign probe_leave = {dut.u_engine1.u_nco.switch_take || dut.u_engine1.u_nco.release_take,
+                        dut.u_engine0.u_nco.switch_take || dut.u_engine0.u_nco.release_take};
+
+  always @(negedge clk) begin : watch_meetings
+    // an enable of the probed channel is taken in the cycle after the scheduler decides on it
+    if (probe_enable_take[probe_channel]) begin
+      probe_enable_class = !active_before[probe_channel] ? ENABLE_TAKEN_PARKED :
+                           parking_before[probe_channel] ? ENABLE_TAKEN_PARKING : ENABLE_TAKEN_ACTIVE;
+      if (probe_enable_class == ENABLE_TAKEN_PARKING) meetings_enable_parking++;
+    end
+    active_before = probe_active;
+    parking_before = probe_parking;
+
+    if (probe_refused[probe_channel] && probe_refused_clear && probe_clear_bits[probe_channel % 32])
+      meetings_refused_clear++;
+    if (|probe_code_meet) meetings_code_write++;
+    if (probe_word7_loop) meetings_word7_loop++;
+
+    for (int e = 0; e < 2; e++) begin
+      if (probe_staged_boundary[e] && forward_resident[e]) meetings_forward_span++;
+      if (probe_leave[e]) forward_resident[e] = 0;
+      if (probe_forward7[e]) forward_resident[e] = 1;
+    end
+  end
+`else
+  localparam bit PROBES = 0;
+`endif
+
+  // Report the meetings of one check, which must have happened at least once.
+  function automatic void report_meetings(string what, int count);
+    if (!PROBES) begin
+      note($sformatf("%s: meetings not counted, the build has no RTL probes", what));
+      return;
+    end
+    note($sformatf("%s: %0d meetings", what, count));
+    if (count == 0) fail($sformatf("%s: the requests never met", what));
+  endfunction
+
   // Resets and scoreboard restarts
 
   // Start a fresh model after a core reset. The block keeps its memories, so the model gets
@@ -588,6 +696,154 @@ module ajuga_trk_tb;
     // Waits
     task automatic wait_cycles(longint count);
       repeat (count) @(negedge clk);
+    endtask
+
+    // Delay the next port request by a number of core cycles beyond the shortest spacing of two
+    // requests. The port clock's low phase is stretched by the part of a port cycle, and the
+    // whole port cycles are waited.
+    task automatic port_delay(int core_cycles);
+      int whole = int'($floor(real'(core_cycles) * period_ns / port_period_ns));
+      port_stretch_ns = real'(core_cycles) * period_ns - real'(whole) * port_period_ns;
+      @(negedge port_clk);
+      wait (port_stretch_ns == 0.0);
+      repeat (whole) @(negedge port_clk);
+    endtask
+
+    // Channels of engine 1 whose loads queue ahead of a probed channel. Their start blocks are
+    // far behind the samples, so every one of them is refused.
+    function automatic bit [63:0] refused_queue(int count);
+      return channel_mask(CHANNELS_PER_ENGINE, count);
+    endfunction
+
+    task automatic write_refused_queue(int count);
+      for (int ch = CHANNELS_PER_ENGINE; ch < CHANNELS_PER_ENGINE + count; ch++)
+        reg_write(state_addr(ch, 3, 0), wcount(1) - 32'd5000);
+    endtask
+
+    // An enable written while a park of the same channel is still in progress. The park waits
+    // behind the loads of a queue of refused channels, so that the scheduler takes it close to the
+    // enable, whose delay behind the park's write is swept over the cycles around the park. A read
+    // of ACTIVE one cycle later, in a trial of its own, tells whether the channel still counted as
+    // enabled.
+    task automatic check_enable_during_park();
+      int queued = 12;
+      int probed = CHANNELS - 1;
+      bit [63:0] group = refused_queue(queued);
+      bit still_active [int];
+      bit restarted [int];
+      int classes [4] = '{0, 0, 0, 0};
+      int in_park = 0;
+      tb_channel chan;
+
+      probe_channel = probed;
+      meetings_enable_parking = 0;
+      write_refused_queue(queued);
+      beat_mode[1] = BEATS_EVERY;
+      beat_interval[1] = lines(2);
+
+      // the probed channel runs alone on engine 1, with an integration too long to end here
+      chan = new_channel(probed, sat_odd, BLOCK_ALIGNED_RATE, 0);
+      chan.len = 50;
+      chan.iper = 0;
+      write_channel(chan, 1);
+      while (wcount(1) < 32'(lines(100))) wait_cycles(100);
+
+      for (int delay = 12; delay < 25; delay++)
+        for (int enable = 0; enable < 2; enable++) begin
+          bit [31:0] active;
+
+          // restart it with a backlog, so that it is resident when the park comes
+          reg_write(state_addr(probed, 3, 0), wcount(1) - 32'(lines(100)));
+          enable_channels(64'h1 << probed, '0, 300);
+          probe_enable_class = ENABLE_NOT_TAKEN;
+          reg_write(ADDR_ENABLE_LO, group[31:0]);
+          reg_write(ADDR_PARK_LO, 32'h1 << probed);
+          if (enable == 1) begin
+            port_delay(delay);
+            reg_write(ADDR_ENABLE_LO, 32'h1 << probed);
+            classes[probe_enable_class]++;
+          end else begin
+            port_delay(delay + 1);
+            reg_read(ADDR_ACTIVE_LO, active);
+            still_active[delay] = active[probed];
+          end
+          wait_cycles(200);
+          reg_read(ADDR_ACTIVE_LO, active);
+          if (enable == 1) restarted[delay] = active[probed];
+          else if (active[probed]) fail($sformatf("channel %0d did not park", probed));
+          if (active[probed]) park_channels(64'h1 << probed, 0);
+          model.park(probed);
+          tracked[probed] = 0;
+        end
+      beat_mode[1] = BEATS_OFF;
+      reg_write(ADDR_REFUSED_LO, group[31:0]);
+      expect_refused(0, "after the enables during a park");
+
+      // An enable written while ACTIVE still shows the channel is ignored, and one written once
+      // ACTIVE has cleared starts it. Between the two, the enable meets the clear of ACTIVE.
+      foreach (still_active[delay]) if (still_active[delay]) in_park++;
+      if (in_park == 0 || in_park == still_active.num())
+        fail("the enables behind a park do not span the clear of ACTIVE");
+      foreach (restarted[delay]) begin
+        if (still_active[delay] && restarted[delay])
+          fail($sformatf("channel %0d started again by an enable at delay %0d behind its park, while ACTIVE still showed it",
+                         probed, delay));
+        if (still_active.exists(delay - 1) && !still_active[delay - 1] && !restarted[delay])
+          fail($sformatf("channel %0d stayed parked after an enable at delay %0d behind its park, once ACTIVE had cleared",
+                         probed, delay));
+      end
+      if (PROBES)
+        note($sformatf("%0d enables behind a park: %0d taken before the park, %0d while it parked, %0d after it",
+                       restarted.num(), classes[ENABLE_TAKEN_ACTIVE], classes[ENABLE_TAKEN_PARKING],
+                       classes[ENABLE_TAKEN_PARKED]));
+      report_meetings("enable during a park", meetings_enable_parking);
+    endtask
+
+    // A refusal sets REFUSED in the cycle that software clears it. The refusal waits behind a
+    // queue of refused loads, and the clear's delay behind the enable is swept over the cycles
+    // around it. A read of REFUSED at the same delay tells whether the refusal came first.
+    task automatic check_refused_clear();
+      int queued = 7;
+      int probed = CHANNELS_PER_ENGINE + queued;
+      bit [63:0] group = refused_queue(queued + 1);
+      bit seen_before [int];
+      bit left_set [int];
+      int ahead = 0;
+      int behind = 0;
+
+      probe_channel = probed;
+      meetings_refused_clear = 0;
+      write_refused_queue(queued + 1);
+      for (int delay = 14; delay < 29; delay++)
+        for (int clear = 0; clear < 2; clear++) begin
+          bit [31:0] value;
+          reg_write(ADDR_ENABLE_LO, group[31:0]);
+          port_delay(delay);
+          if (clear == 1) begin
+            reg_write(ADDR_REFUSED_LO, 32'h1 << probed);
+            wait_cycles(100);
+            reg_read(ADDR_REFUSED_LO, value);
+            left_set[delay] = value[probed];
+          end else begin
+            reg_read(ADDR_REFUSED_LO, value);
+            seen_before[delay] = value[probed];
+            wait_cycles(100);
+          end
+          reg_write(ADDR_REFUSED_LO, group[31:0]);
+          expect_read(ADDR_REFUSED_LO, 0, "REFUSED_LO after clearing the queue");
+        end
+
+      // a clear at or before the refusal leaves the bit set, a later clear removes it
+      foreach (left_set[delay]) begin
+        if (seen_before[delay]) behind++;
+        else ahead++;
+        if (left_set[delay] == seen_before[delay])
+          fail($sformatf("REFUSED bit %0d is %b after a clear at delay %0d behind the enable, and a read at that delay gave %b",
+                         probed, left_set[delay], delay, seen_before[delay]));
+      end
+      note($sformatf("REFUSED cleared %0d times before or with the refusal and %0d times after it", ahead, behind));
+      if (ahead == 0 || behind == 0) fail("the clears of REFUSED do not span the refusal");
+      report_meetings("refusal and clear of REFUSED", meetings_refused_clear);
     endtask
 
     task automatic wait_dumps(int ch, int count, longint limit, string what);
@@ -1150,6 +1406,7 @@ module ajuga_trk_tb;
       for (int a = 0; a < 2; a++) beat_limit[a] = -1;
       note($sformatf("%0d channels started %0d blocks behind", CHANNELS, START_BACKLOG_MAX));
       check_absent_channels("all channels running");
+      write_code_during_reads(12, 3, 80000);
       for (int ch = 0; ch < CHANNELS; ch++) wait_dumps(ch, 3, 80000, "three integrations");
       expect_read(ADDR_DROPPED0, 0, "DROPPED0 after the start");
       expect_read(ADDR_DROPPED1, 0, "DROPPED1 after the start");
@@ -1157,6 +1414,34 @@ module ajuga_trk_tb;
       expect_read(ADDR_LOST0, 0, "LOST0");
       expect_read(ADDR_LOST1, 0, "LOST1");
       void'(count_good_channels(all_channels(), 3));
+    endtask
+
+    // The port writes a code memory word while the engines read it. The writes change only the
+    // upper half of overlay word 0 of a satellite whose overlay is at most 32 bits long, which no
+    // replica uses, so the dumps stay bit-exact whether an engine gets the old word or the new one.
+    // Each write lands in another core cycle of its port cycle. The writes go on until every
+    // channel has given its dumps.
+    task automatic write_code_during_reads(int sat, int dumps_wanted, longint limit);
+      bit [15:0] addr = memory_addr(MEM_OVERLAY, sat, 0, 1);
+      longint start = cycle;
+      int writes = 0;
+      bit waiting;
+
+      if (satellites[sat].overlay_length > 32)
+        $fatal(1, "satellite %0d: an overlay of %0d bits uses the upper half of word 0", sat,
+               satellites[sat].overlay_length);
+      meetings_code_write = 0;
+      do begin
+        reg_write(addr, rng());
+        port_delay(writes % 5);
+        writes++;
+        waiting = 0;
+        for (int ch = 0; ch < CHANNELS; ch++) if (dumps[ch] < dumps_wanted) waiting = 1;
+      end while (waiting && cycle - start < limit);
+      expect_read(addr, memory_image[addr], "overlay word written during the reads");
+      expect_read(addr - 1, memory_image[addr - 1], "lower half of the overlay word");
+      note($sformatf("%0d writes of overlay word 0 of satellite %0d while the engines ran", writes, sat));
+      report_meetings("code word read and port write", meetings_code_write);
     endtask
 
     // Wait until the engine's busy count stops, which it does once no channel has the backlog
@@ -1361,6 +1646,7 @@ module ajuga_trk_tb;
         foreach (staged[j]) if (staged[j] >= 2) done++;
       end while (done < 4 && cycle < limit);
       if (done < 4) fail($sformatf("only %0d channels saw two stagings take effect", done));
+      check_word7_during_loop();
       finish_traffic(4);
       expect_counters_clear("staged");
       void'(count_good_channels(mask, 6));
@@ -1435,6 +1721,75 @@ module ajuga_trk_tb;
       void'(count_good_channels(mask, 2));
     endtask
 
+    // Wait for the first beat of the next dump of a channel.
+    task automatic wait_dump_start(int ch);
+      longint start = cycle;
+      int seen = dump_starts;
+      forever begin
+        wait (dump_starts != seen || cycle - start > lines(20000));
+        if (dump_starts == seen) begin
+          fail($sformatf("channel %0d gave no dump for %0d cycles", ch, cycle - start));
+          return;
+        end
+        seen = dump_starts;
+        if (dump_start_channel == ch) return;
+      end
+    endtask
+
+    // Stage word 7 of a channel for the integration three after its next dump, and wait until
+    // that integration has ended.
+    task automatic stage_and_wait(tb_channel chan, int length);
+      bit [15:0] target;
+      wait_dumps(chan.ch, dumps[chan.ch] + 1, lines(20000), "staging");
+      target = last_sequence[chan.ch] + 16'd3;
+      chan.said = model.state_word(chan.ch, 5)[63:32] + rng_signed(1 << 15);
+      chan.sfrom = target;
+      chan.slen = length;
+      reg_write(state_addr(chan.ch, 7, 0), chan.said);
+      reg_write(state_addr(chan.ch, 7, 1), chan.word(7)[63:32]);
+      while ($signed(16'(last_sequence[chan.ch] - target)) < 0)
+        wait_dumps(chan.ch, dumps[chan.ch] + 1, lines(20000), "staging");
+    endtask
+
+    // Word 7 writes in the cycles of the loop processor's accesses to the same channel. The
+    // channel runs alone on engine 1 and stays resident. At the first beat of each of its dumps
+    // two word 7 writes start, eight port cycles apart, and their delay is swept over those 40
+    // core cycles, so that the writes meet the loop update's state accesses.
+    task automatic check_word7_during_loop();
+      int ch = CHANNELS_PER_ENGINE;
+      int saved_gap = port_gap_max;
+      tb_channel chan = channels[ch];
+
+      port_gap_max = 0;
+      beat_interval[1] = 1;
+      stage_and_wait(chan, 1);
+
+      // The staged integration has passed, so neither the aiding nor the free bits 63:58 written
+      // here take effect. Each write goes to its own half and is read back.
+      meetings_word7_loop = 0;
+      for (int delay = 0; delay < 40; delay++) begin
+        int taken = dumps[ch];
+        bit [31:0] upper = {6'(rng()), chan.word(7)[57:32]};
+        wait_dump_start(ch);
+        port_delay(delay);
+        chan.said = rng();
+        reg_write(state_addr(ch, 7, 0), chan.said);
+        reg_write(state_addr(ch, 7, 1), upper);
+        wait_dumps(ch, taken + 1, lines(20000), "word 7 writes");
+        expect_read(state_addr(ch, 7, 0), chan.said, "lower half of word 7 written during a loop update");
+        expect_read(state_addr(ch, 7, 1), upper, "upper half of word 7 written during a loop update");
+        check_loop_words(ch);
+      end
+      report_meetings("word 7 write and loop access", meetings_word7_loop);
+
+      // A staged length reaches the running copy only through the forward of the port write.
+      meetings_forward_span = 0;
+      stage_and_wait(chan, 2);
+      report_meetings("turn spanning a forwarded word 7 write", meetings_forward_span);
+      beat_interval[1] = lines(1);
+      port_gap_max = saved_gap;
+    endtask
+
     // Write a fresh state whose first boundary is wrap_offset lines after the start, and set
     // the start block last, behind lines behind the samples, so that the backlog is exact.
     task automatic restart_channel(int ch, int behind, int wrap_offset, int lane);
@@ -1467,6 +1822,8 @@ module ajuga_trk_tb;
       load_satellite(make_satellite(sat_odd, 33));
       make_sky(0, satellites[sat_even], satellites[sat_odd], 1122, BLOCK_ALIGNED_RATE, 2);
       make_sky(1, satellites[sat_odd], satellites[sat_even], 1454, BLOCK_ALIGNED_RATE, 2);
+      check_refused_clear();
+      check_enable_during_park();
 
       // Enable the channels of engine 0 without samples, so that they load one after another and
       // then wait with no backlog. Write word 0 of each in turn at delays of 0 to 6 port cycles
@@ -1920,6 +2277,14 @@ module ajuga_trk_tb;
     monitor_armed = 0;
     port_armed = 0;
     port_gap_max = 0;
+    port_stretch_ns = 0.0;
+    probe_channel = 0;
+    probe_enable_class = ENABLE_NOT_TAKEN;
+    meetings_enable_parking = 0;
+    meetings_refused_clear = 0;
+    meetings_code_write = 0;
+    meetings_word7_loop = 0;
+    meetings_forward_span = 0;
     port_cycles_last = 0;
     port_latency_max = 0;
     jobs_issued = 0;
@@ -1927,6 +2292,8 @@ module ajuga_trk_tb;
     port_ack_seen = 0;
     port_req_seen = 0;
     dump_index = 0;
+    dump_starts = 0;
+    dump_start_channel = 0;
     dump_stalled = 0;
     dump_quiet = 0;
     ready_mode = READY_HIGH;
@@ -1970,7 +2337,14 @@ module ajuga_trk_tb;
       serve_port();
       begin
         #(real'(port_phase_ps) / 1000.0);
-        forever #(port_period_ns / 2.0) port_clk = ~port_clk;
+        forever begin
+          #(port_period_ns / 2.0);
+          port_clk = ~port_clk;
+          if (!port_clk && port_stretch_ns > 0.0) begin
+            #(port_stretch_ns);
+            port_stretch_ns = 0.0;
+          end
+        end
       end
       forever begin
         @(posedge clk);

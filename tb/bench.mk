@@ -70,9 +70,11 @@ endef
 bench-build: $(BENCH_BINARY)
 
 # The SRAM model needs FUNCTIONAL, or its clock stays undriven without timing checks.
+# RTL_PROBES lets the checks of requests that meet count their meetings inside the design, which
+# the sign-off's build of the bench leaves out.
 $(BENCH_BUILD)/files.f: $(BENCH_FILES) tb/bench.mk
 	@mkdir -p $(BENCH_BUILD)
-	@printf '%s\n' -DFUNCTIONAL '--timescale 1ns/1ps' $(BENCH_FILES) > $@
+	@printf '%s\n' -DFUNCTIONAL -DRTL_PROBES '--timescale 1ns/1ps' $(BENCH_FILES) > $@
 
 $(BENCH_BINARY): $(BENCH_BUILD)/files.f
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal \
