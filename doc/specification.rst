@@ -454,11 +454,27 @@ Gate                                             Clock      Registers           
 ``u_dump.u_spare_gate``                          ``clk``    spare beat                        a beat taken while the output stalls
 ``u_port.u_hold_gate``                           port_clk   ``cross_*`` holding registers     a transfer starts
 ``u_port.u_rdata_gate``                          port_clk   ``port_rdata``                    the matching acknowledge is seen
+``u_dump_buffer.g_slot[s]``, header and totals  engine     one slot's header, totals         the dump takes the slot, or its
+                                                                                              totals are written
+``u_dump_buffer.g_queue[i].u_gate``              engine     one loop credit entry             written or moved up
+``u_bank.u_shadow_gate``                         engine     shadow accumulator bank           swap, save or load of a word
+``u_pilot_window``, ``u_data_window``            engine     run and next code words, fetch    the word or fetch is loaded
+``u_overlay_window``, ``u_symbol_window``        engine     fetch and next start registers    fetch or next start
+``u_scheduler``, 8 gates                         engine     next channel's words, write-back  that word is read or forwarded, or
+                                                            data                              written back
+``u_nco``, 10 gates                              engine     lane multiples, phases, block,    the step, boundary, switch or forward
+                                                            period counters, rates, header    that loads the group
+``u_replica.u_s1_gate``, ``u_slot_gate``         engine     stage and slot registers          a block issues or moves on
+``u_loop``, 16 gates                             loop       queue slots, filter registers,    the step of the update that loads
+                                                            multiplier, CORDIC, code loop     the group
 ================================================ ========== ================================= ======================================
 
-The gates of the gains, overlay lengths, event counters and write counters are also open
-while the core is in reset. Their registers have an asynchronous reset, but a two-state
-simulation that starts with the reset already low applies it only at a clock edge.
+The engine and loop gates sit behind their unit's root gate, so a gated register's clock
+passes two gates. The clock tree builder treats each gate's output as a sub-tree of its
+own: the gate stands near its registers and its output is buffered to them, and the skew
+bound holds across gated and free branches alike. A gate samples its enable in the cycle
+before the load, so the enable path has the period less the gate's setup time and the
+gate's earlier clock.
 
 The synchronizers, state machines, valid and request bits, sticky status bits, the
 memory pin registers and the read data captured in every cycle stay on the free clock.

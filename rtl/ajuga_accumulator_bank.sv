@@ -5,6 +5,7 @@ module ajuga_accumulator_bank
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  switch_issued,
   input  logic                  add_valid,
   input  logic                  add_switch,
@@ -48,6 +49,8 @@ module ajuga_accumulator_bank
   logic                reading;
   logic                mem_enable_next;
   logic                switch_pending_next;
+  logic                shadow_shift;
+  logic                shadow_clk;
 
   assign swap = add_valid & add_switch;
   assign save_start = swap & active_owned & ~add_discard;
@@ -102,10 +105,19 @@ module ajuga_accumulator_bank
   end
 
   // take the old bank at a swap, shift words out for a save and in for a load
-  always_ff @(posedge clk) begin
+  assign shadow_shift = (mem_enable && mem_write) || capture;
+
+  ajuga_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (swap || shadow_shift),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (swap) begin
       shadow <= {{(SHADOW_W-PACKED_W){1'b0}}, active};
-    end else if ((mem_enable && mem_write) || capture) begin
+    end else begin
       shadow <= {mem_dout, shadow[SHADOW_W-1:64]};
     end
   end

@@ -3,6 +3,7 @@
 module ajuga_bit_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   // overlay or symbol memory port
   output logic        mem_req,
   output logic [8:0]  mem_addr,
@@ -114,16 +115,35 @@ module ajuga_bit_window (
 
   // issue one fetch at a time, never as a window is replaced
   logic window_move;
+  logic fetch_start;
+  logic fetch_clk;
 
   assign window_move = run_switch | run_stop | next_start | next_stop;
+  assign fetch_start = !fetch_busy && pick && !window_move;
+
+  ajuga_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_start),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+      fetch_next <= 1'b0;
+      fetch_index <= '0;
+    end else begin
+      mem_addr <= {pick_sat, pick_index[10:6]};
+      fetch_next <= pick_next;
+      fetch_index <= pick_index;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_req <= 1'b0;
-      mem_addr <= '0;
       fetch_busy <= 1'b0;
-      fetch_next <= 1'b0;
-      fetch_index <= '0;
       fetch_stale <= 1'b0;
     end else begin
       if (mem_req && mem_gnt) begin
@@ -132,12 +152,9 @@ module ajuga_bit_window (
       if (mem_rvalid) begin
         fetch_busy <= 1'b0;
       end
-      if (!fetch_busy && pick && !window_move) begin
+      if (fetch_start) begin
         mem_req <= 1'b1;
-        mem_addr <= {pick_sat, pick_index[10:6]};
         fetch_busy <= 1'b1;
-        fetch_next <= pick_next;
-        fetch_index <= pick_index;
         fetch_stale <= 1'b0;
       end
       if (fetch_busy && !fetch_next && (run_switch || run_stop)) begin
@@ -184,8 +201,6 @@ module ajuga_bit_window (
       run_valid <= '0;
       next_bits <= '0;
       next_valid <= '0;
-      next_index_held <= '0;
-      next_sat_held <= '0;
       next_live <= 1'b0;
     end else begin
       if (run_switch) begin
@@ -211,11 +226,29 @@ module ajuga_bit_window (
         end
         if (next_start) begin
           next_valid <= '0;
-          next_index_held <= next_index;
-          next_sat_held <= next_sat;
           next_live <= 1'b1;
         end
       end
+    end
+  end
+
+  // take the start of the next channel
+  logic next_clk;
+
+  ajuga_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (!run_switch && next_start),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_index_held <= '0;
+      next_sat_held <= '0;
+    end else begin
+      next_index_held <= next_index;
+      next_sat_held <= next_sat;
     end
   end
 

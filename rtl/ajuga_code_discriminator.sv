@@ -5,6 +5,7 @@ module ajuga_code_discriminator
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start,
   input  logic [ACC_W-1:0] early_i,
   input  logic [ACC_W-1:0] early_q,
@@ -44,6 +45,16 @@ module ajuga_code_discriminator
   logic [ACC_W+1:0]      shifted;
   logic [ACC_W+2:0]      trial;
   logic [QUOTIENT_W-1:0] rounded;
+
+  logic                  at_split;
+  logic                  at_divide;
+  logic                  at_round;
+  logic                  input_clk;
+  logic                  magnitude_clk;
+  logic                  split_clk;
+  logic                  divide_clk;
+  logic                  quotient_clk;
+  logic                  round_clk;
 
   function automatic logic [ACC_W-1:0] absolute(input logic [ACC_W-1:0] value);
     return value[ACC_W-1] ? -value : value;
@@ -103,42 +114,96 @@ module ajuga_code_discriminator
   // round by the last quotient bit and restore the sign with the carry in
   assign rounded = ({1'b0, quotient[QUOTIENT_W-1:1]} ^ {QUOTIENT_W{negative}}) + QUOTIENT_W'(quotient[0] ^ negative);
 
-  always_ff @(posedge clk) begin
+  // clock each group of registers only in the stage that loads it
+  assign at_split = !start && stage == STAGE_SPLIT;
+  assign at_divide = !start && stage == STAGE_DIVIDE;
+  assign at_round = !start && stage == STAGE_ROUND;
+
+  ajuga_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  ajuga_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (start || stage == STAGE_MAGNITUDE),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  ajuga_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (at_split),
+    .test_enable (scan_en),
+    .gated_clk   (split_clk)
+  );
+
+  ajuga_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (at_split || at_divide),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  ajuga_clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (at_divide),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  ajuga_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (at_round),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
+  // take the absolute values, then keep each magnitude in place of its first absolute value
+  always_ff @(posedge input_clk) begin
+    early_b <= absolute(early_q);
+    late_b <= absolute(late_q);
+  end
+
+  always_ff @(posedge magnitude_clk) begin
     if (start) begin
       early_a <= absolute(early_i);
-      early_b <= absolute(early_q);
       late_a <= absolute(late_i);
-      late_b <= absolute(late_q);
     end else begin
-      case (stage)
-        // keep each magnitude in place of its first absolute value
-        STAGE_MAGNITUDE: begin
-          early_a <= magnitude(early_a, early_b);
-          late_a <= magnitude(late_a, late_b);
-        end
-        STAGE_SPLIT: begin
-          divisor <= {1'b0, early_a} + {1'b0, late_a};
-          negative <= difference[ACC_W];
-          zero <= early_a == '0 && late_a == '0;
-          remainder <= {2'b00, numerator[ACC_W-1:1]};
-          dividend_bit <= numerator[0];
-        end
-        STAGE_DIVIDE: begin
-          dividend_bit <= 1'b0;
-          if (!trial[ACC_W+2]) begin
-            remainder <= trial[ACC_W:0];
-          end else begin
-            remainder <= shifted[ACC_W:0];
-          end
-          quotient <= {quotient[QUOTIENT_W-2:0], !trial[ACC_W+2]};
-        end
-        STAGE_ROUND: begin
-          dll <= zero ? '0 : rounded;
-        end
-        default: begin
-        end
-      endcase
+      early_a <= magnitude(early_a, early_b);
+      late_a <= magnitude(late_a, late_b);
     end
+  end
+
+  // split the numerator and the divisor
+  always_ff @(posedge split_clk) begin
+    divisor <= {1'b0, early_a} + {1'b0, late_a};
+    negative <= difference[ACC_W];
+    zero <= early_a == '0 && late_a == '0;
+  end
+
+  always_ff @(posedge divide_clk) begin
+    if (at_split) begin
+      remainder <= {2'b00, numerator[ACC_W-1:1]};
+      dividend_bit <= numerator[0];
+    end else begin
+      dividend_bit <= 1'b0;
+      if (!trial[ACC_W+2]) begin
+        remainder <= trial[ACC_W:0];
+      end else begin
+        remainder <= shifted[ACC_W:0];
+      end
+    end
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    quotient <= {quotient[QUOTIENT_W-2:0], !trial[ACC_W+2]};
+  end
+
+  always_ff @(posedge round_clk) begin
+    dll <= zero ? '0 : rounded;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module ajuga_code_window
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   // code memory port
   output logic               mem_req,
   output logic [8:0]         mem_addr,
@@ -137,16 +138,35 @@ module ajuga_code_window
 
   // issue one fetch at a time, never as a window is replaced
   logic window_move;
+  logic fetch_start;
+  logic fetch_clk;
 
   assign window_move = run_switch | run_stop | next_start | next_stop;
+  assign fetch_start = !fetch_busy && pick && !window_move;
+
+  ajuga_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_start),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+      fetch_next <= 1'b0;
+      fetch_word <= '0;
+    end else begin
+      mem_addr <= {pick_sat, pick_word};
+      fetch_next <= pick_next;
+      fetch_word <= pick_word;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_req <= 1'b0;
-      mem_addr <= '0;
       fetch_busy <= 1'b0;
-      fetch_next <= 1'b0;
-      fetch_word <= '0;
       fetch_stale <= 1'b0;
     end else begin
       if (mem_req && mem_gnt) begin
@@ -155,12 +175,9 @@ module ajuga_code_window
       if (mem_rvalid) begin
         fetch_busy <= 1'b0;
       end
-      if (!fetch_busy && pick && !window_move) begin
+      if (fetch_start) begin
         mem_req <= 1'b1;
-        mem_addr <= {pick_sat, pick_word};
         fetch_busy <= 1'b1;
-        fetch_next <= pick_next;
-        fetch_word <= pick_word;
         fetch_stale <= 1'b0;
       end
       if (fetch_busy && !fetch_next && (run_switch || run_stop)) begin
@@ -234,26 +251,57 @@ module ajuga_code_window
     end
   end
 
-  // window words
-  always_ff @(posedge clk) begin
-    if (run_switch) begin
-      run_word <= next_word;
-    end else begin
-      if (advance) begin
-        run_word[0] <= run_word[1];
-        run_word[1] <= run_word[2];
-      end
-      for (int s = 0; s < 3; s++) begin
-        if (run_hit[s]) begin
-          run_word[s] <= mem_rdata;
+  // window words, each behind its own gates
+  // An advance shifts words 1 and 2 down, and word 2 keeps its value until a fetch replaces it.
+  for (genvar s = 0; s < 3; s++) begin : g_word
+    logic        run_clk;
+    logic        next_clk;
+    logic        run_shift;
+    logic [63:0] run;
+    logic [63:0] next;
+
+    assign run_shift = advance && s < 2;
+
+    ajuga_clock_gate u_run_gate (
+      .clk         (clk),
+      .enable      (run_switch || run_shift || run_hit[s]),
+      .test_enable (scan_en),
+      .gated_clk   (run_clk)
+    );
+
+    ajuga_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (!run_switch && next_hit[s]),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    if (s < 2) begin : g_shift
+      always_ff @(posedge run_clk) begin
+        if (run_switch) begin
+          run <= next_word[s];
+        end else if (run_hit[s]) begin
+          run <= mem_rdata;
+        end else begin
+          run <= run_word[s + 1];
         end
       end
-      for (int s = 0; s < 3; s++) begin
-        if (next_hit[s]) begin
-          next_word[s] <= mem_rdata;
+    end else begin : g_last
+      always_ff @(posedge run_clk) begin
+        if (run_switch) begin
+          run <= next_word[s];
+        end else begin
+          run <= mem_rdata;
         end
       end
     end
+
+    always_ff @(posedge next_clk) begin
+      next <= mem_rdata;
+    end
+
+    assign run_word[s] = run;
+    assign next_word[s] = next;
   end
 
   // a boundary moves the chip by at most three chips, so the offset stays in the row

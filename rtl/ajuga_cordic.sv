@@ -5,6 +5,7 @@ module ajuga_cordic
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start,
   input  logic [ACC_W-1:0] in_i,
   input  logic [ACC_W-1:0] in_q,
@@ -24,6 +25,8 @@ module ajuga_cordic
   logic signed [31:0] y_shifted;
   logic [31:0]        angle;
   logic               round_up;
+  logic               rotate_clk;
+  logic               phase_clk;
 
   // count 16 rotations and a rounding cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,7 +52,14 @@ module ajuga_cordic
   assign angle = CORDIC_ANGLE[step[3:0]];
 
   // fold the left half plane over, then rotate towards y = 0
-  always_ff @(posedge clk) begin
+  ajuga_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (start || (running && !step[4])),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
     if (start) begin
       if (x_start < 0) begin
         x <= -x_start;
@@ -60,26 +70,29 @@ module ajuga_cordic
         y <= y_start;
         z <= 32'd0;
       end
-    end else if (running && !step[4]) begin
-      if (y >= 0) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + angle;
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - angle;
-      end
+    end else if (y >= 0) begin
+      x <= x + y_shifted;
+      y <= y - x_shifted;
+      z <= z + angle;
+    end else begin
+      x <= x - y_shifted;
+      y <= y + x_shifted;
+      z <= z - angle;
     end
   end
 
   // round the angle to 16 bits, half away from zero
   assign round_up = z[15] && (!z[31] || (|z[14:0]));
 
-  always_ff @(posedge clk) begin
-    if (running && step[4]) begin
-      phase <= z[31:16] + 16'(round_up);
-    end
+  ajuga_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (running && step[4]),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase <= z[31:16] + 16'(round_up);
   end
 
 endmodule

@@ -7,6 +7,7 @@ module ajuga_corr_datapath
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    slot_valid,
   input  logic [CHANNEL_W-1:0]    slot_channel,
   input  logic [LANES-1:0]        slot_mask,
@@ -213,6 +214,7 @@ module ajuga_corr_datapath
   ajuga_accumulator_bank u_bank (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .switch_issued (slot_valid & slot_switch),
     .add_valid     (valid[STAGES]),
     .add_switch    (switch_bank[STAGES]),
@@ -249,6 +251,7 @@ module ajuga_corr_datapath
   ajuga_dump_buffer u_dump_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .reserve         (slot_valid & slot_dump),
     .reserve_channel (slot_channel),
     .reserve_header  (slot_header),

@@ -133,7 +133,6 @@ module ajuga_csr
   logic [63:0] read_word;
   logic        access_clk;
   logic        rdata_clk;
-  logic        in_reset;
 
   logic [CHANNELS-1:0] enabling;
   logic [CHANNELS-1:0] refused_bits;
@@ -395,10 +394,6 @@ module ajuga_csr
     end
   end
 
-  // Open the gates of registers with a reset while the core is in reset. A two-state simulation
-  // can start with the reset already low, and then only a clock edge applies it.
-  assign in_reset = !rst_n;
-
   // count engine events
   for (genvar engine = 0; engine < 2; engine++) begin : g_counter
     logic        dropped_clk;
@@ -410,21 +405,21 @@ module ajuga_csr
 
     ajuga_clock_gate u_dropped_gate (
       .clk         (clk),
-      .enable      (dropped_inc[engine] || in_reset),
+      .enable      (dropped_inc[engine]),
       .test_enable (scan_en),
       .gated_clk   (dropped_clk)
     );
 
     ajuga_clock_gate u_lost_gate (
       .clk         (clk),
-      .enable      (lost_inc[engine] || in_reset),
+      .enable      (lost_inc[engine]),
       .test_enable (scan_en),
       .gated_clk   (lost_clk)
     );
 
     ajuga_clock_gate u_busy_gate (
       .clk         (clk),
-      .enable      (busy_inc[engine] || in_reset),
+      .enable      (busy_inc[engine]),
       .test_enable (scan_en),
       .gated_clk   (busy_clk)
     );
@@ -472,7 +467,7 @@ module ajuga_csr
 
     ajuga_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((csr_write && offset == REG_K1 + 6'(index)) || in_reset),
+      .enable      (csr_write && offset == REG_K1 + 6'(index)),
       .test_enable (scan_en),
       .gated_clk   (gain_clk)
     );
@@ -494,7 +489,7 @@ module ajuga_csr
 
     ajuga_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((csr_write && is_ovl_len && offset[3:0] == 4'(satellite)) || in_reset),
+      .enable      (csr_write && is_ovl_len && offset[3:0] == 4'(satellite)),
       .test_enable (scan_en),
       .gated_clk   (length_clk)
     );

@@ -5,6 +5,7 @@ module ajuga_dump_buffer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  reserve,
   input  logic [CHANNEL_W-1:0]  reserve_channel,
   input  logic [127:0]          reserve_header,
@@ -48,14 +49,37 @@ module ajuga_dump_buffer
   assign take = dump_valid && dump_ready;
   assign finish = take && beat[DUMP_BEATS-1];
 
-  // store the header with the lost flag of its channel in bit 9
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      header_store[write_slot] <= {reserve_header[127:10], lost[reserve_channel], reserve_header[8:0]};
+  // store the header with the lost flag of its channel in bit 9, each slot behind its own gates
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic         header_clk;
+    logic         total_clk;
+    logic [127:0] header;
+    logic [PACKED_W-1:0] total;
+
+    ajuga_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (accept && write_slot == 1'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (header_clk)
+    );
+
+    ajuga_clock_gate u_total_gate (
+      .clk         (clk),
+      .enable      (filling && fill_slot == 1'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (total_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header <= {reserve_header[127:10], lost[reserve_channel], reserve_header[8:0]};
     end
-    if (filling) begin
-      total_store[fill_slot] <= fill_totals;
+
+    always_ff @(posedge total_clk) begin
+      total <= fill_totals;
     end
+
+    assign header_store[s] = header;
+    assign total_store[s] = total;
   end
 
   // set the lost flag for a dropped dump, clear it once a dump carries it
@@ -82,14 +106,32 @@ module ajuga_dump_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LOOP_QUEUE_DEPTH; i++) begin
-      if (reserve && queue_count - {1'b0, fill} == 2'(i)) begin
-        queue[i] <= {accept, reserve_header[31:16], reserve_channel};
-      end else if (fill && i + 1 < LOOP_QUEUE_DEPTH) begin
-        queue[i] <= queue[(i + 1) % LOOP_QUEUE_DEPTH];
+  // clock an entry when it takes the new dump or moves up
+  for (genvar i = 0; i < LOOP_QUEUE_DEPTH; i++) begin : g_queue
+    logic               entry_clk;
+    logic               entry_write;
+    logic               entry_shift;
+    logic [QUEUE_W-1:0] entry;
+
+    assign entry_write = reserve && queue_count - {1'b0, fill} == 2'(i);
+    assign entry_shift = fill && i + 1 < LOOP_QUEUE_DEPTH;
+
+    ajuga_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write || entry_shift),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        entry <= {accept, reserve_header[31:16], reserve_channel};
+      end else begin
+        entry <= queue[(i + 1) % LOOP_QUEUE_DEPTH];
       end
     end
+
+    assign queue[i] = entry;
   end
 
   assign {fill_kept, fill_sequence, fill_channel} = queue[0];

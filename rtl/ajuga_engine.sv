@@ -5,6 +5,7 @@ module ajuga_engine
 #(parameter int ENGINE = 0) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   // sample buffer
   input  logic [31:0]  smp_wcount,
   input  logic         smp_write_next,
@@ -163,6 +164,7 @@ module ajuga_engine
   ajuga_scheduler #(.ENGINE(ENGINE)) u_scheduler (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .wcount              (smp_wcount),
     .enable_req          (enable_req),
     .enable_take         (enable_take),
@@ -229,6 +231,7 @@ module ajuga_engine
   ajuga_nco #(.ENGINE(ENGINE)) u_nco (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .wcount              (smp_wcount),
     .ovl_len             (ovl_len),
     .fwd_valid           (fwd_valid),
@@ -308,6 +311,7 @@ module ajuga_engine
   ajuga_code_window u_pilot_window (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .mem_req    (code_req[0]),
     .mem_addr   (code_addr[8:0]),
     .mem_gnt    (code_gnt[0]),
@@ -330,6 +334,7 @@ module ajuga_engine
   ajuga_code_window u_data_window (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .mem_req    (code_req[1]),
     .mem_addr   (code_addr[17:9]),
     .mem_gnt    (code_gnt[1]),
@@ -352,6 +357,7 @@ module ajuga_engine
   ajuga_bit_window u_overlay_window (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .mem_req      (code_req[2]),
     .mem_addr     (code_addr[26:18]),
     .mem_gnt      (code_gnt[2]),
@@ -375,6 +381,7 @@ module ajuga_engine
   ajuga_bit_window u_symbol_window (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .mem_req      (code_req[3]),
     .mem_addr     (code_addr[35:27]),
     .mem_gnt      (code_gnt[3]),
@@ -398,6 +405,7 @@ module ajuga_engine
   ajuga_replica #(.ENGINE(ENGINE)) u_replica (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .wcount         (smp_wcount),
     .smp_write_next (smp_write_next),
     .issue          (issue),
@@ -446,6 +454,7 @@ module ajuga_engine
   ajuga_corr_datapath #(.ENGINE(ENGINE)) u_datapath (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .slot_valid       (slot_valid),
     .slot_channel     (slot_channel),
     .slot_mask        (slot_mask),

@@ -5,6 +5,7 @@ module ajuga_loop
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic [1:0]                push,
   input  logic [2*LOOP_ENTRY_W-1:0] entry,
   output logic [1:0]                pop,
@@ -115,6 +116,20 @@ module ajuga_loop
   logic                    add_carry;
   logic [31:0]             add_result;
 
+  logic                    entry_clk;
+  logic                    word5_read;
+  logic                    word6_read;
+  logic                    staged_read;
+  logic                    i1_update;
+  logic                    i2_update;
+  logic                    nomega_update;
+  logic                    phase_last_clk;
+  logic                    aid_clk;
+  logic                    i1_clk;
+  logic                    i2_clk;
+  logic                    sum_clk;
+  logic                    nomega_clk;
+
   // serve the input queues in turn
   assign start = !busy && (|queue_valid);
   assign start_engine = queue_valid[1] && (!queue_valid[0] || !last_engine);
@@ -122,6 +137,7 @@ module ajuga_loop
   ajuga_loop_queue u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (push),
     .entry     (entry),
     .select    (start_engine),
@@ -153,27 +169,34 @@ module ajuga_loop
   end
 
   // take channel and tag from the entry
-  always_ff @(posedge clk) begin
-    if (start) begin
-      channel <= head[ENTRY_CHANNEL_LSB +: CHANNEL_ID_W];
-      tag <= head[ENTRY_K_LSB +: 16] + 16'd2;
-    end
+  ajuga_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    channel <= head[ENTRY_CHANNEL_LSB +: CHANNEL_ID_W];
+    tag <= head[ENTRY_K_LSB +: 16] + 16'd2;
   end
 
   // start both discriminators from the queue head
   ajuga_cordic u_cordic (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (start),
-    .in_i  (head[ENTRY_PI_LSB +: ACC_W]),
-    .in_q  (head[ENTRY_PQ_LSB +: ACC_W]),
-    .valid (cordic_valid),
-    .phase (phase)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (start),
+    .in_i    (head[ENTRY_PI_LSB +: ACC_W]),
+    .in_q    (head[ENTRY_PQ_LSB +: ACC_W]),
+    .valid   (cordic_valid),
+    .phase   (phase)
   );
 
   ajuga_code_discriminator u_code_discriminator (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (start),
     .early_i (head[ENTRY_EI_LSB +: ACC_W]),
     .early_q (head[ENTRY_EQ_LSB +: ACC_W]),
@@ -347,6 +370,7 @@ module ajuga_loop
   ajuga_multiplier u_multiplier (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (multiply),
     .wide         (multiply_wide),
     .multiplicand (gain),
@@ -403,37 +427,82 @@ module ajuga_loop
   assign add_result = add_a + add_b + 32'(add_carry);
 
   // load the loop registers from the state words, then update them in place
-  always_ff @(posedge clk) begin
-    if (st_rvalid) begin
-      case (read_count)
-        2'd0: begin
-          phase_last <= st_rdata[W5_PD_LSB +: 16];
-          aid <= st_rdata[W5_AID_LSB +: 32];
-        end
-        2'd1: begin
-          i1 <= st_rdata[31:0];
-          i2 <= st_rdata[63:32];
-        end
-        default: begin
-          if (st_rdata[W7_SFROM_LSB +: 16] == tag) begin
-            aid <= st_rdata[W7_SAID_LSB +: 32];
-          end
-        end
-      endcase
-    end
+  // An update of i1 or i2 lands after a read of word 6 in the same cycle.
+  assign word5_read = st_rvalid && read_count == 2'd0;
+  assign word6_read = st_rvalid && read_count == 2'd1;
+  assign staged_read = st_rvalid && read_count[1] && st_rdata[W7_SFROM_LSB +: 16] == tag;
+  assign i1_update = filter_running && filter_step == STEP_I1;
+  assign i2_update = filter_running && filter_step == STEP_I2;
+  assign nomega_update = filter_running && filter_step == STEP_NOMEGA;
 
-    if (sum_load) begin
-      sum <= add_result;
+  ajuga_clock_gate u_phase_last_gate (
+    .clk         (clk),
+    .enable      (word5_read),
+    .test_enable (scan_en),
+    .gated_clk   (phase_last_clk)
+  );
+
+  ajuga_clock_gate u_aid_gate (
+    .clk         (clk),
+    .enable      (word5_read || staged_read),
+    .test_enable (scan_en),
+    .gated_clk   (aid_clk)
+  );
+
+  ajuga_clock_gate u_i1_gate (
+    .clk         (clk),
+    .enable      (word6_read || i1_update),
+    .test_enable (scan_en),
+    .gated_clk   (i1_clk)
+  );
+
+  ajuga_clock_gate u_i2_gate (
+    .clk         (clk),
+    .enable      (word6_read || i2_update),
+    .test_enable (scan_en),
+    .gated_clk   (i2_clk)
+  );
+
+  ajuga_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  ajuga_clock_gate u_nomega_gate (
+    .clk         (clk),
+    .enable      (nomega_update),
+    .test_enable (scan_en),
+    .gated_clk   (nomega_clk)
+  );
+
+  always_ff @(posedge phase_last_clk) begin
+    phase_last <= st_rdata[W5_PD_LSB +: 16];
+  end
+
+  always_ff @(posedge aid_clk) begin
+    if (word5_read) begin
+      aid <= st_rdata[W5_AID_LSB +: 32];
+    end else begin
+      aid <= st_rdata[W7_SAID_LSB +: 32];
     end
-    if (filter_running && filter_step == STEP_I2) begin
-      i2 <= add_result;
-    end
-    if (filter_running && filter_step == STEP_I1) begin
-      i1 <= add_result;
-    end
-    if (filter_running && filter_step == STEP_NOMEGA) begin
-      nomega <= add_result;
-    end
+  end
+
+  always_ff @(posedge i1_clk) begin
+    i1 <= i1_update ? add_result : st_rdata[31:0];
+  end
+
+  always_ff @(posedge i2_clk) begin
+    i2 <= i2_update ? add_result : st_rdata[63:32];
+  end
+
+  always_ff @(posedge sum_clk) begin
+    sum <= add_result;
+  end
+
+  always_ff @(posedge nomega_clk) begin
+    nomega <= add_result;
   end
 
   // check write ownership, the product schedule and the read count

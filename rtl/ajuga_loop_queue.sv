@@ -5,6 +5,7 @@ module ajuga_loop_queue
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic [1:0]                push,
   input  logic [2*LOOP_ENTRY_W-1:0] entry,
   input  logic                      select,
@@ -51,11 +52,23 @@ module ajuga_loop_queue
       end
     end
 
-    // store a pushed entry
-    always_ff @(posedge clk) begin
-      if (push[e]) begin
-        slot[e][write_pointer[e]] <= entry[e*LOOP_ENTRY_W +: LOOP_ENTRY_W];
+    // store a pushed entry, each slot behind its own gate
+    for (genvar p = 0; p < DEPTH; p++) begin : g_slot
+      logic                    slot_clk;
+      logic [LOOP_ENTRY_W-1:0] stored;
+
+      ajuga_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push[e] && write_pointer[e] == POINTER_W'(p)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        stored <= entry[e*LOOP_ENTRY_W +: LOOP_ENTRY_W];
       end
+
+      assign slot[e][p] = stored;
     end
 
     assign not_empty[e] = count[e] != '0;

@@ -3,6 +3,7 @@
 module ajuga_multiplier (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        wide,
   input  logic [31:0] multiplicand,
@@ -26,6 +27,7 @@ module ajuga_multiplier (
   logic signed [36:0] weighted;
   logic signed [36:0] partial;
   logic [15:0]        fraction;
+  logic               step_clk;
 
   // step through 4 digits of 4 bits, or 8 when wide
   assign last = step == (wide_held ? 3'd7 : 3'd3);
@@ -57,12 +59,17 @@ module ajuga_multiplier (
   assign partial = carried + weighted;
 
   // accumulate and shift right by one digit
-  always_ff @(posedge clk) begin
-    if (start || running) begin
-      remaining <= start ? multiplier[31:4] : {4'd0, remaining[27:4]};
-      high <= partial[36:4];
-      low <= {partial[3:0], low[31:4]};
-    end
+  ajuga_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || running),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    remaining <= start ? multiplier[31:4] : {4'd0, remaining[27:4]};
+    high <= partial[36:4];
+    low <= {partial[3:0], low[31:4]};
   end
 
   // extract product bits 47:16 and the rounding of bits 15:0

@@ -5,6 +5,7 @@ module ajuga_nco
 #(parameter int ENGINE = 0) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [31:0]        wcount,
   input  logic [175:0]       ovl_len,
   // state forwards
@@ -143,11 +144,18 @@ module ajuga_nco
   assign lane_rate_pick = wrap_lane[LANE_SHIFT] ? rate_multiple[LANES] : rate_multiple[wrap_lane[LANE_SHIFT-1:0]];
   assign lane_omega_pick = wrap_lane[LANE_SHIFT] ? omega_multiple[LANES] : omega_multiple[wrap_lane[LANE_SHIFT-1:0]];
 
-  always_ff @(posedge clk) begin
-    if (mode == MODE_MULTIPLE || mode == MODE_RATE) begin
-      lane_rate_held <= lane_rate_pick;
-      lane_omega <= lane_omega_pick;
-    end
+  logic               lane_clk;
+
+  ajuga_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (mode == MODE_MULTIPLE || mode == MODE_RATE),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_rate_held <= lane_rate_pick;
+    lane_omega <= lane_omega_pick;
   end
 
   assign boundary_phase = 44'($signed({phase[43], phase}) + $signed(45'(lane_rate_held)) - PERIOD);
@@ -365,101 +373,233 @@ module ajuga_nco
     end
   end
 
-  // channel state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // channel state, each group behind its own gate
+  // The loads keep their order of priority. A switch wins over the virtual and boundary steps,
+  // which win over a block step, and a switch also wins over a forward.
+  logic       at_boundary;
+  logic       at_virtual;
+  logic [7:0] forward_to;
+  logic       phase_clk;
+  logic       block_clk;
+  logic       period_clk;
+  logic       k_clk;
+  logic       rate_clk;
+  logic       next_rate_clk;
+  logic       tag_clk;
+  logic       stage_clk;
+  logic       header_clk;
+
+  assign at_boundary = mode == MODE_BOUNDARY;
+  assign at_virtual = mode == MODE_VIRTUAL;
+  assign forward_to = forward_hit ? 8'd1 << fwd_addr[2:0] : 8'd0;
+
+  ajuga_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (do_step || at_boundary || at_virtual || do_switch),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  ajuga_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (do_step || do_switch),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  ajuga_clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      ((do_step && wrap) || at_boundary || do_switch),
+    .test_enable (scan_en),
+    .gated_clk   (period_clk)
+  );
+
+  ajuga_clock_gate u_k_gate (
+    .clk         (clk),
+    .enable      (at_boundary || do_switch),
+    .test_enable (scan_en),
+    .gated_clk   (k_clk)
+  );
+
+  ajuga_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      ((at_boundary && !first_boundary) || do_switch),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  ajuga_clock_gate u_next_rate_gate (
+    .clk         (clk),
+    .enable      (forward_to[4] || do_switch),
+    .test_enable (scan_en),
+    .gated_clk   (next_rate_clk)
+  );
+
+  ajuga_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (forward_to[5] || do_switch),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  ajuga_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (forward_to[7] || do_switch),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  ajuga_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (at_boundary),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  // step the phase, move it to the boundary or the virtual start, or take the next channel's
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       theta <= '0;
-      omega <= '0;
       chip <= '0;
       frac <= '0;
-      rate <= '0;
+    end else if (do_switch) begin
+      theta <= next_word0[31:0];
+      chip <= {1'b0, next_word2[W2_CHIP_LSB +: 11]};
+      frac <= next_word1[31:0];
+    end else if (at_virtual) begin
+      theta <= virtual_theta;
+      chip <= virtual_phase[43:32];
+      frac <= virtual_phase[31:0];
+    end else if (at_boundary) begin
+      theta <= boundary_theta;
+      chip <= boundary_phase[43:32];
+      frac <= boundary_phase[31:0];
+    end else begin
+      theta <= theta + (omega << LANE_SHIFT);
+      chip <= step_phase[43:32];
+      frac <= step_phase[31:0];
+    end
+  end
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block <= '0;
+    end else if (do_switch) begin
+      block <= next_block;
+    end else begin
+      block <= block + 32'd1;
+    end
+  end
+
+  // count the periods at a wrap or a boundary
+  always_ff @(posedge period_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ovl <= '0;
       sym <= '0;
       sper <= '0;
       iper <= '0;
-      len <= '0;
+    end else if (do_switch) begin
+      ovl <= next_word2[W2_OVL_LSB +: 11];
+      sym <= next_word2[W2_SYM_LSB +: 11];
+      sper <= next_word2[W2_SPER_LSB +: 3];
+      iper <= next_word2[W2_IPER_LSB +: 6];
+    end else begin
+      ovl <= ovl_up;
+      sper <= sper_up;
+      sym <= sym_up;
+      iper <= at_boundary ? 6'd0 : iper + 6'd1;
+    end
+  end
+
+  always_ff @(posedge k_clk or negedge rst_n) begin
+    if (!rst_n) begin
       k <= '0;
-      block <= '0;
+    end else if (do_switch) begin
+      k <= next_word2[W2_K_LSB +: 16];
+    end else begin
+      k <= k + 16'd1;
+    end
+  end
+
+  // take the new rates at a boundary but the first
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      omega <= '0;
+      rate <= '0;
+    end else if (do_switch) begin
+      omega <= next_word0[63:32];
+      rate <= next_word1[63:32];
+    end else begin
+      omega <= nomega;
+      rate <= nrate;
+    end
+  end
+
+  // take forwards of the loop's words
+  always_ff @(posedge next_rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
       nomega <= '0;
       nrate <= '0;
+    end else if (do_switch) begin
+      nomega <= next_word4[31:0];
+      nrate <= next_word4[63:32];
+    end else begin
+      nomega <= forward_word4[31:0];
+      nrate <= forward_word4[63:32];
+    end
+  end
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tag <= '0;
+    end else if (do_switch) begin
+      tag <= next_tag;
+    end else begin
+      tag <= forward_word5[W5_TAG_LSB +: 16];
+    end
+  end
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sfrom <= '0;
       slen <= '0;
+    end else if (do_switch) begin
+      sfrom <= next_sfrom;
+      slen <= next_slen;
+    end else begin
+      sfrom <= forward_word7[W7_SFROM_LSB +: 16];
+      slen <= forward_word7[W7_SLEN_LSB +: 6];
+    end
+  end
+
+  // keep the period length and the satellite
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      len <= '0;
       run_sat <= '0;
+    end else begin
+      if (at_boundary && slen != 6'd0 && sfrom == k + 16'd1) begin
+        len <= slen;
+      end
+      if (do_switch) begin
+        len <= next_word2[W2_LEN_LSB +: 6];
+        run_sat <= next_sat;
+      end
+    end
+  end
+
+  // hold the boundary for the dump header
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
       header_theta <= '0;
       header_frac <= '0;
       header_index <= '0;
       header_k <= '0;
     end else begin
-      if (forward_hit && fwd_addr[2:0] == 3'd4) begin
-        nomega <= forward_word4[31:0];
-        nrate <= forward_word4[63:32];
-      end
-      if (forward_hit && fwd_addr[2:0] == 3'd5) begin
-        tag <= forward_word5[W5_TAG_LSB +: 16];
-      end
-      if (forward_hit && fwd_addr[2:0] == 3'd7) begin
-        sfrom <= forward_word7[W7_SFROM_LSB +: 16];
-        slen <= forward_word7[W7_SLEN_LSB +: 6];
-      end
-      if (do_step) begin
-        theta <= theta + (omega << LANE_SHIFT);
-        chip <= step_phase[43:32];
-        frac <= step_phase[31:0];
-        block <= block + 32'd1;
-        if (wrap) begin
-          ovl <= ovl_up;
-          sper <= sper_up;
-          sym <= sym_up;
-          iper <= iper + 6'd1;
-        end
-      end
-      if (mode == MODE_BOUNDARY) begin
-        theta <= boundary_theta;
-        chip <= boundary_phase[43:32];
-        frac <= boundary_phase[31:0];
-        ovl <= ovl_up;
-        sper <= sper_up;
-        sym <= sym_up;
-        iper <= '0;
-        k <= k + 16'd1;
-        if (slen != 6'd0 && sfrom == k + 16'd1) begin
-          len <= slen;
-        end
-        if (!first_boundary) begin
-          omega <= nomega;
-          rate <= nrate;
-        end
-        header_theta <= boundary_theta;
-        header_frac <= boundary_phase[31:0];
-        header_index <= (block << LANE_SHIFT) + 32'(wrap_lane);
-        header_k <= k;
-      end
-      if (mode == MODE_VIRTUAL) begin
-        theta <= virtual_theta;
-        chip <= virtual_phase[43:32];
-        frac <= virtual_phase[31:0];
-      end
-      if (do_switch) begin
-        theta <= next_word0[31:0];
-        omega <= next_word0[63:32];
-        frac <= next_word1[31:0];
-        rate <= next_word1[63:32];
-        chip <= {1'b0, next_word2[W2_CHIP_LSB +: 11]};
-        ovl <= next_word2[W2_OVL_LSB +: 11];
-        sym <= next_word2[W2_SYM_LSB +: 11];
-        sper <= next_word2[W2_SPER_LSB +: 3];
-        iper <= next_word2[W2_IPER_LSB +: 6];
-        len <= next_word2[W2_LEN_LSB +: 6];
-        k <= next_word2[W2_K_LSB +: 16];
-        block <= next_block;
-        nomega <= next_word4[31:0];
-        nrate <= next_word4[63:32];
-        tag <= next_tag;
-        sfrom <= next_sfrom;
-        slen <= next_slen;
-        run_sat <= next_sat;
-      end
+      header_theta <= boundary_theta;
+      header_frac <= boundary_phase[31:0];
+      header_index <= (block << LANE_SHIFT) + 32'(wrap_lane);
+      header_k <= k;
     end
   end
 

@@ -5,6 +5,7 @@ module ajuga_replica
 #(parameter int ENGINE = 0) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [31:0]        wcount,
   input  logic               smp_write_next,
   // block from the NCO
@@ -112,6 +113,7 @@ module ajuga_replica
   logic              s1_sper_first;
   logic [4*LANES-1:0] s1_carrier;
   logic              s1_go;
+  logic              s1_clk;
 
   assign s1_go = s1_valid & ~smp_write_next & ((s1_kind != KIND_FIRST) | header_ready);
   assign slot_free = ~s1_valid | s1_go;
@@ -136,22 +138,27 @@ module ajuga_replica
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      s1_channel <= issue_channel;
-      s1_block <= block;
-      s1_lane <= wrap_lane;
-      s1_offset <= offset;
-      s1_above <= above;
-      s1_below <= below;
-      s1_pilot_bits <= pilot_bits;
-      s1_data_bits <= data_bits;
-      s1_overlay <= overlay_bits;
-      s1_symbol <= symbol_bits;
-      s1_sper_last <= sper == 3'd4;
-      s1_sper_first <= sper == 3'd0;
-      s1_carrier <= carrier;
-    end
+  ajuga_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_channel <= issue_channel;
+    s1_block <= block;
+    s1_lane <= wrap_lane;
+    s1_offset <= offset;
+    s1_above <= above;
+    s1_below <= below;
+    s1_pilot_bits <= pilot_bits;
+    s1_data_bits <= data_bits;
+    s1_overlay <= overlay_bits;
+    s1_symbol <= symbol_bits;
+    s1_sper_last <= sper == 3'd4;
+    s1_sper_first <= sper == 3'd0;
+    s1_carrier <= carrier;
   end
 
   // replica bits by epoch
@@ -237,6 +244,7 @@ module ajuga_replica
   // The boundary fields stay in the NCO's registers until the slot has gone, so only the
   // dropped flag is held here.
   logic slot_dropped;
+  logic slot_clk;
 
   assign slot_header = {header_frac, header_theta, header_index, header_k, 6'd0, 1'b0, slot_dropped, 2'd0,
                         6'({ENGINE_BIT, slot_channel})};
@@ -260,15 +268,23 @@ module ajuga_replica
     end
   end
 
+  ajuga_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (s1_go),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_channel <= s1_channel;
+    slot_mask <= mask;
+    slot_carrier <= s1_carrier;
+    slot_pilot <= pilot;
+    slot_data <= data;
+    smp_rd_addr <= s1_block[READ_ADDR_W-1:0];
+  end
+
   always_ff @(posedge clk) begin
-    if (s1_go) begin
-      slot_channel <= s1_channel;
-      slot_mask <= mask;
-      slot_carrier <= s1_carrier;
-      slot_pilot <= pilot;
-      slot_data <= data;
-      smp_rd_addr <= s1_block[READ_ADDR_W-1:0];
-    end
     if (s1_go && s1_kind == KIND_FIRST) begin
       slot_dropped <= header_dropped;
     end

@@ -86,11 +86,9 @@ module ajuga_sample_buffer
     end
   end
 
-  // Open the count gate in reset too. A two-state simulation can start with the reset already low,
-  // and then only a clock edge applies it.
   ajuga_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (write_next || !rst_n),
+    .enable      (write_next),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );

@@ -5,6 +5,7 @@ module ajuga_scheduler
 #(parameter int ENGINE = 0) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] wcount,
   // control and status
   input  logic [CHANNELS_PER_ENGINE-1:0] enable_req,
@@ -459,42 +460,113 @@ module ajuga_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_forward && fwd_addr[2:0] == 3'd4) begin
-      next_word4_held <= next_word4;
-    end
-    if (next_forward && fwd_addr[2:0] == 3'd5) begin
-      next_tag_held <= next_tag;
-    end
-    if (next_forward && fwd_addr[2:0] == 3'd7) begin
+  // load the next copy from state reads, forwards, a lock and a leaving channel
+  // A read of a word lands after any forward to it in the same cycle.
+  logic [7:0] word_read;
+  logic [7:0] word_forward;
+  logic       word0_clk;
+  logic       word1_clk;
+  logic       word2_clk;
+  logic       word4_clk;
+  logic       tag_clk;
+  logic       stage_clk;
+  logic       block_clk;
+
+  assign word_read = prefetch_data ? 8'd1 << tag2_word : 8'd0;
+  assign word_forward = next_forward ? 8'd1 << fwd_addr[2:0] : 8'd0;
+
+  ajuga_clock_gate u_word0_gate (
+    .clk         (clk),
+    .enable      (word_read[0] || leave),
+    .test_enable (scan_en),
+    .gated_clk   (word0_clk)
+  );
+
+  ajuga_clock_gate u_word1_gate (
+    .clk         (clk),
+    .enable      (word_read[1] || leave),
+    .test_enable (scan_en),
+    .gated_clk   (word1_clk)
+  );
+
+  ajuga_clock_gate u_word2_gate (
+    .clk         (clk),
+    .enable      (word_read[2] || leave),
+    .test_enable (scan_en),
+    .gated_clk   (word2_clk)
+  );
+
+  ajuga_clock_gate u_word4_gate (
+    .clk         (clk),
+    .enable      (word_read[4] || word_forward[4]),
+    .test_enable (scan_en),
+    .gated_clk   (word4_clk)
+  );
+
+  ajuga_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (word_read[5] || word_forward[5]),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  ajuga_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (word_read[7] || word_forward[7]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  ajuga_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (word_read[3] || lock || leave),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge word0_clk) begin
+    next_word0_held <= leave ? out_word0 : st_rdata;
+  end
+
+  always_ff @(posedge word1_clk) begin
+    next_word1_held <= leave ? out_word1 : st_rdata;
+  end
+
+  always_ff @(posedge word2_clk) begin
+    next_word2_held <= leave ? out_word2 : st_rdata;
+  end
+
+  always_ff @(posedge word4_clk) begin
+    next_word4_held <= word_read[4] ? st_rdata : next_word4;
+  end
+
+  always_ff @(posedge tag_clk) begin
+    next_tag_held <= word_read[5] ? st_rdata[W5_TAG_LSB +: 16] : next_tag;
+  end
+
+  always_ff @(posedge stage_clk) begin
+    if (word_read[7]) begin
+      next_sfrom_held <= st_rdata[W7_SFROM_LSB +: 16];
+      next_slen_held <= st_rdata[W7_SLEN_LSB +: 6];
+    end else begin
       next_sfrom_held <= next_sfrom;
       next_slen_held <= next_slen;
     end
-    if (prefetch_data) begin
-      case (tag2_word)
-        3'd0: next_word0_held <= st_rdata;
-        3'd1: next_word1_held <= st_rdata;
-        3'd2: next_word2_held <= st_rdata;
-        3'd3: next_block <= st_rdata[31:0];
-        3'd4: next_word4_held <= st_rdata;
-        3'd5: next_tag_held <= st_rdata[W5_TAG_LSB +: 16];
-        3'd7: begin
-          next_sfrom_held <= st_rdata[W7_SFROM_LSB +: 16];
-          next_slen_held <= st_rdata[W7_SLEN_LSB +: 6];
-          next_sat <= st_rdata[W7_SAT_LSB +: 4];
-        end
-        default: begin
-        end
-      endcase
-    end
-    if (lock) begin
-      next_block <= wcount - 32'(signed'(wcount[TABLE_W-1:0] - lock_block));
-    end
+  end
+
+  always_ff @(posedge block_clk) begin
     if (leave) begin
-      next_word0_held <= out_word0;
-      next_word1_held <= out_word1;
-      next_word2_held <= out_word2;
       next_block <= out_word3;
+    end else if (lock) begin
+      next_block <= wcount - 32'(signed'(wcount[TABLE_W-1:0] - lock_block));
+    end else begin
+      next_block <= st_rdata[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_read[7]) begin
+      next_sat <= st_rdata[W7_SAT_LSB +: 4];
     end
   end
 
@@ -521,10 +593,13 @@ module ajuga_scheduler
 
   // state requests, one at a time, write-back first
   logic       request_free;
+  logic       writeback_send;
+  logic       wdata_clk;
   logic [2:0] prefetch_word;
   logic [63:0] writeback_data;
 
   assign request_free = ~st_req | st_gnt;
+  assign writeback_send = request_free & writeback & (write_sent != 3'd4);
   assign st_wmask = ENGINE_MASK[st_addr[2:0]];
 
   always_comb begin
@@ -550,7 +625,6 @@ module ajuga_scheduler
       st_req <= 1'b0;
       st_write <= 1'b0;
       st_addr <= '0;
-      st_wdata <= '0;
       enable_op <= 1'b0;
       write_sent <= '0;
       read_sent <= '0;
@@ -581,7 +655,6 @@ module ajuga_scheduler
           st_req <= 1'b1;
           st_write <= 1'b1;
           st_addr <= {ENGINE_BIT, next_channel, write_sent};
-          st_wdata <= writeback_data;
           write_sent <= write_sent + 3'd1;
         end else if (enable_read_wanted && !(st_req && enable_op)) begin
           st_req <= 1'b1;
@@ -599,6 +672,22 @@ module ajuga_scheduler
       if (lock) begin
         read_sent <= '0;
       end
+    end
+  end
+
+  // hold the write data of each write-back request
+  ajuga_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (writeback_send),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_wdata <= '0;
+    end else begin
+      st_wdata <= writeback_data;
     end
   end
 

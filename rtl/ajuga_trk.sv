@@ -277,6 +277,7 @@ module ajuga_trk
   ajuga_engine #(.ENGINE(0)) u_engine0 (
     .clk            (engine0_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .smp_wcount     (wcount[0]),
     .smp_write_next (write_next[0]),
     .smp_rd_en      (smp_rd_en[0]),
@@ -327,6 +328,7 @@ module ajuga_trk
   ajuga_engine #(.ENGINE(1)) u_engine1 (
     .clk            (engine1_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .smp_wcount     (wcount[1]),
     .smp_write_next (write_next[1]),
     .smp_rd_en      (smp_rd_en[1]),
@@ -502,6 +504,7 @@ module ajuga_trk
   ajuga_loop u_loop (
     .clk          (loop_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .push         (loop_push),
     .entry        (loop_entry),
     .pop          (loop_pop),

@@ -855,8 +855,15 @@ module ajuga_trk_tb;
     endtask
 
     task automatic power_up();
+      // Let the reset synchronizers settle to released first. A synchronizer that starts at
+      // a random 0 would otherwise give its registers no reset edge, and a two-state simulator
+      // applies an asynchronous clear only at an edge. The design's assertions hold only after
+      // a reset, so they stay off until it is asserted.
+      repeat (3) @(posedge port_clk);
       rst_n = 1'b0;
       port_rst_n = 1'b0;
+      #1;
+      design_checks_armed = 1;
       repeat (20) @(posedge port_clk);
       #5;
       rst_n = 1'b1;
@@ -2248,6 +2255,15 @@ module ajuga_trk_tb;
 
   tb_sequences sequences;
 
+  // Hold the design's assertions off until the first reset is asserted
+  logic design_checks_armed = 1'b0;
+
+  initial begin
+    $assertoff;
+    wait (design_checks_armed);
+    $asserton;
+  end
+
   // Run
 
   initial begin
@@ -2257,8 +2273,6 @@ module ajuga_trk_tb;
     $timeformat(-6, 3, " us", 12);
     clk = 1'b0;
     port_clk = 1'b0;
-    rst_n = 1'b0;
-    port_rst_n = 1'b0;
     ant0_valid = 1'b0;
     ant0_data = '0;
     ant1_valid = 1'b0;
