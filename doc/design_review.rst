@@ -145,18 +145,16 @@ The change to 8 lanes was reviewed in the same way. Its findings:
        registers stay, so the cells fall by about a sixth, not a third. With the die rule
        (placed area over 0.56), the die stays above 7 mm\ :sup:`2`.
      - high
-     - None within the lane count. The die area stays open with its figure. The dump
-       buffers must stay in flops, because two dumps of one engine can end two cycles
-       apart during a channel switch, and inferred clock gates would save only half of
-       the area needed.
-     - The outline report of run 17, ``runs/08_area_options.rst`` and
-       ``signoff/pending``.
+     - Register groups that load on an enable get clock gates in the RTL in place of
+       their multiplexers, and each engine's dump buffer holds one dump (rows C1 to C6
+       below). The die falls to 6.78 mm\ :sup:`2`.
+     - The outline reports of runs 17, 21 and 22, and ``runs/10_area_recovery.rst``.
    * - L2
      - The exit criteria and the idle target name a 64-channel workload, which does not
        exist at 8 lanes.
      - medium
      - The workload of this build is all 32 channels, and idle power is judged against
-       it. The channel goal of 64 stays open.
+       it. The channel goal of the limits is 32.
      - ``workload`` (``FIGURE channels``), ``make check-power``.
    * - L3
      - The stated block-sum range was that of 16 lanes.
@@ -209,3 +207,105 @@ faults:
      - low
      - The exception names the four code memories alone.
      - Sign-off timing of run 20.
+
+The change to one dump in each engine's dump buffer, with a bounded wait at the boundary,
+was reviewed against the requirements alone. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With ``dump_tready`` held low, every boundary now waits for the stream, against
+       the rule that the engines never wait on a stalled consumer, and the sample buffer
+       margin does not count the wait.
+     - medium
+     - The specification bounds the wait to 64 cycles a boundary and derives the margin:
+       16 boundaries falling together grow each backlog by about 42 blocks of 1,024.
+     - ``backpressure`` (300 us of ``dump_tready`` low in the workload: ``DROPPED0`` and
+       ``DROPPED1`` read 0, and ``LOST0`` and ``LOST1`` equal the sequence gaps).
+   * - C2
+     - Two boundaries two cycles apart at a turn change. If the wait tested a filled
+       buffer, the second dump would issue before the first is written, and be lost or
+       overwrite it, with ``dump_tready`` high.
+     - high
+     - The engine counts the dumps that it has issued and the buffer has not released
+       (last beat taken, or refused), and waits while that count is not 0. The buffer
+       takes a dump only while it holds none, or in the cycle its last beat leaves.
+     - ``backpressure`` (boundaries of channels 6 and 7 of each engine in one block,
+       ``dump_tready`` high, ``LOST0`` and ``LOST1`` read 0), and assertions on the
+       count and on the fill in the RTL.
+   * - C3
+     - A park, or a turn end, during a wait leaves the wait counter running, and a later
+       boundary loses its dump with ``dump_tready`` high.
+     - medium
+     - The counter runs only in a cycle in which the boundary block could otherwise
+       issue, and is cleared in every other cycle.
+     - No run parks a channel during a wait. The clearing is in the RTL's counter
+       logic alone.
+   * - C4
+     - The stream takes the held dump's last beat in the cycle the wait ends, and the
+       outcome depends on a combinational free flag.
+     - low
+     - The wait ends on the registered count alone. A dump whose block issues then is
+       kept if the buffer has freed by the cycle it is taken, else lost, and either way
+       the count, ``LOST`` and the flags agree.
+     - ``backpressure`` (random ``dump_tready`` at 30 %, ``LOST`` against the gaps). No
+       run places the last beat at a chosen cycle of the wait.
+   * - C5
+     - Removing 2,272 gated flops lowers the share of gated flops.
+     - medium
+     - The share is measured on the layout.
+     - ``make check-gating``.
+   * - C6
+     - The change quoted a buffer of 512 blocks and did not derive its 51-cycle bound.
+     - low
+     - The specification derives the bound, and gives the buffer as 1,024 blocks.
+     - The specification's dump stream section.
+
+The closure work found four more items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - 33 clock gates were held open while the core is in reset. An asynchronous clear
+       needs no clock, so they served only a two-state simulation.
+     - low
+     - The terms are taken out. The testbench lets the reset synchronizers settle before
+       it asserts the resets, so that a two-state start gives every clear an edge.
+     - ``resets`` with a random start state (every reset value read back), and every
+       other run.
+   * - V2
+     - No script reported the SRAM clock pins' arrival against their flops, since the
+       path query crashed the timer.
+     - medium
+     - ``make port-clock`` reads pin arrivals at each SRAM's clock pin and at the flops
+       that capture its read data and launch its address and data, at both corners, and
+       fails when one can't be read.
+     - ``make port-clock`` in ``make signoff``.
+   * - V3
+     - The scan enable tree came from timing repair, up to 27 cells deep and uneven.
+     - medium
+     - A planned tree is built by placement from the south pin, eight sinks a buffer,
+       every sink at one depth, and kept from repair.
+     - The placement report (depth, cells, fanout, shift slack), which fails on an
+       uneven tree.
+   * - V4
+     - A figure that moves between runs without a cause read from the reports, such as
+       the idle share.
+     - low
+     - The power check reports each unit's power, and the run records give the cause of
+       every figure that moved.
+     - ``make check-power`` and ``runs/10_area_recovery.rst``.

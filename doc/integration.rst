@@ -217,14 +217,15 @@ To stop a channel, set its bit in ``PARK_LO`` and wait until its
 Dump stream
 -----------
 
-Keep ``dump_tready`` high whenever you can. The block never waits for the stream. Each
-engine holds two finished dumps for it, and the streamer sends whole dumps from the two
-engines in turn. A dump that finds its engine's two places still full is lost, counted
-in ``LOST0`` or ``LOST1``, and flagged in bit 9 of the channel's next dump, whose
-sequence number shows the gap. The loop processor is fed either way, so the loops keep
-tracking through a stalled consumer. The two places cover two dumps of one engine that
-end close together, as close as two cycles, so a consumer that stalls while a third dump
-of that engine ends loses it.
+Keep ``dump_tready`` high whenever you can. With it held high no dump is lost. Each
+engine holds one finished dump for the stream, and the streamer sends whole dumps from
+the two engines in turn. When a second boundary of an engine comes before its dump has
+left, the engine waits for the stream, at most 64 cycles. A dump whose boundary has waited
+that long is lost, counted in ``LOST0`` or ``LOST1``, and flagged in bit 9 of the
+channel's next dump, whose sequence number shows the gap. The loop processor is fed
+either way, so the loops keep tracking through a stalled consumer. A stall of more than
+about 16 cycles while a dump of an engine leaves can therefore lose that engine's next
+dump, if its boundary is already waiting.
 
 After a core reset, discard a dump that ended without ``dump_tlast``.
 

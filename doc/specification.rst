@@ -306,11 +306,28 @@ standard-cell power must stay within 15 % of that workload's.
 Dump stream
 -----------
 
-Each engine has a dump buffer of two dumps. A dump that finds the buffer full is
-dropped and counted, and the channel's next dump that is written flags the loss; its
-sequence number shows the gap. The engines never wait on the dump stream, and the loop
-processor gets its inputs either way. The dump streamer sends whole dumps from the two
-buffers in turn.
+Each engine has a dump buffer of one dump. A dump holds the buffer from the issue of its
+boundary block to the streamer's take of its last beat, and the next dump may take it in
+that same cycle. The engine issues the first cycle of a boundary block only when its
+buffer is free, or once that block has waited 64 cycles for it (``DUMP_WAIT``). The wait
+counts only the cycles in which the block could otherwise issue, and it starts again from
+zero whenever the block is not waiting, for example after a park. A dump whose block issues
+with the buffer still held is dropped and counted, and the channel's next dump that is
+written flags the loss; its sequence number shows the gap. The loop processor gets its
+inputs either way. The dump streamer sends whole dumps from the two buffers in turn.
+
+With ``dump_tready`` held high no dump is lost. A dump leaves its buffer at most 51 cycles
+after its boundary block issues: about 9 cycles until its totals are written, 1 cycle to
+present it, up to 21 cycles behind the other engine's dump in the streamer, and its own
+20 beats. The next boundary of the same engine issues at least 2 cycles after the one
+before, so it waits at most 49 cycles. A wait delays the engine by that much only when two
+boundaries of one engine fall within one dump time, which costs no throughput at a load of
+65.5 % against 98 % of cycles available.
+
+A consumer that stalls makes an engine wait at most 64 cycles at each boundary. With 16
+channels at the shortest integration (one primary period, 50,000 cycles), that is at most
+1,024 cycles in 50,000, about 2 %. If all 16 boundaries fall together, each backlog grows
+by about 42 blocks, against 1,024 blocks in the buffer, so no block is dropped.
 
 Each engine has an input queue of two entries at the loop processor. The engine issues
 a boundary block only when its queue has room. An update takes at most 100 cycles.
@@ -454,7 +471,7 @@ Gate                                             Clock      Registers           
 ``u_dump.u_spare_gate``                          ``clk``    spare beat                        a beat taken while the output stalls
 ``u_port.u_hold_gate``                           port_clk   ``cross_*`` holding registers     a transfer starts
 ``u_port.u_rdata_gate``                          port_clk   ``port_rdata``                    the matching acknowledge is seen
-``u_dump_buffer.g_slot[s]``, header and totals  engine     one slot's header, totals         the dump takes the slot, or its
+``u_dump_buffer``, header and total gates        engine     the held dump's header, totals    the dump takes the buffer, or its
                                                                                               totals are written
 ``u_dump_buffer.g_queue[i].u_gate``              engine     one loop credit entry             written or moved up
 ``u_bank.u_shadow_gate``                         engine     shadow accumulator bank           swap, save or load of a word

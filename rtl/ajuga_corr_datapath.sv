@@ -36,6 +36,7 @@ module ajuga_corr_datapath
   output logic                    dump_last,
   output logic [63:0]             dump_data,
   input  logic                    dump_ready,
+  output logic                    dump_release,
   output logic                    lost_inc,
   output logic                    empty
 );
@@ -263,6 +264,7 @@ module ajuga_corr_datapath
     .dump_last       (dump_last),
     .dump_data       (dump_data),
     .dump_ready      (dump_ready),
+    .release_dump    (dump_release),
     .lost_inc        (lost_inc),
     .empty           (buffer_empty)
   );

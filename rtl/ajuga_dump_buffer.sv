@@ -17,6 +17,7 @@ module ajuga_dump_buffer
   output logic                  dump_last,
   output logic [63:0]           dump_data,
   input  logic                  dump_ready,
+  output logic                  release_dump,
   output logic                  lost_inc,
   output logic                  empty
 );
@@ -24,14 +25,11 @@ module ajuga_dump_buffer
   localparam int PACKED_W = SUMS * ACC_W;
   localparam int QUEUE_W = 1 + 16 + CHANNEL_W;
 
-  logic [127:0]          header_store [2];
-  logic [PACKED_W-1:0]   total_store [2];
-  logic [1:0]            allocated;
-  logic [1:0]            complete;
-  logic [1:0]            complete_next;
-  logic                  write_slot;
-  logic                  fill_slot;
-  logic                  read_slot;
+  logic [127:0]          header_store;
+  logic [PACKED_W-1:0]   total_store;
+  logic                  allocated;
+  logic                  complete;
+  logic                  complete_next;
   logic [DUMP_BEATS-1:0] beat;
   logic [CHANNELS_PER_ENGINE-1:0] lost;
   logic                  accept;
@@ -41,45 +39,41 @@ module ajuga_dump_buffer
   logic [QUEUE_W-1:0]    queue [LOOP_QUEUE_DEPTH];
   logic [1:0]            queue_count;
   logic                  fill_kept;
+  logic                  header_clk;
+  logic                  total_clk;
 
-  // a dump slot takes a buffer slot when it is issued, or is lost
-  // The header is stored at once, the totals follow with the accumulate.
-  assign accept = reserve && allocated != 2'd2;
-  assign filling = fill && fill_kept;
+  // a dump takes the buffer when it is issued, or is lost
+  // The header is stored at once, the totals follow with the accumulate. A dump may take the
+  // buffer in the cycle that the last beat of the one before leaves, because that beat is a tap.
   assign take = dump_valid && dump_ready;
   assign finish = take && beat[DUMP_BEATS-1];
+  assign accept = reserve && (!allocated || finish);
+  assign filling = fill && fill_kept;
 
-  // store the header with the lost flag of its channel in bit 9, each slot behind its own gates
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic         header_clk;
-    logic         total_clk;
-    logic [127:0] header;
-    logic [PACKED_W-1:0] total;
+  // tell the engine when a dump no longer holds the buffer
+  assign release_dump = finish || (reserve && !accept);
 
-    ajuga_clock_gate u_header_gate (
-      .clk         (clk),
-      .enable      (accept && write_slot == 1'(s)),
-      .test_enable (scan_en),
-      .gated_clk   (header_clk)
-    );
+  // store the header with the lost flag of its channel in bit 9
+  ajuga_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
 
-    ajuga_clock_gate u_total_gate (
-      .clk         (clk),
-      .enable      (filling && fill_slot == 1'(s)),
-      .test_enable (scan_en),
-      .gated_clk   (total_clk)
-    );
+  ajuga_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (filling),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
 
-    always_ff @(posedge header_clk) begin
-      header <= {reserve_header[127:10], lost[reserve_channel], reserve_header[8:0]};
-    end
+  always_ff @(posedge header_clk) begin
+    header_store <= {reserve_header[127:10], lost[reserve_channel], reserve_header[8:0]};
+  end
 
-    always_ff @(posedge total_clk) begin
-      total <= fill_totals;
-    end
-
-    assign header_store[s] = header;
-    assign total_store[s] = total;
+  always_ff @(posedge total_clk) begin
+    total_store <= fill_totals;
   end
 
   // set the lost flag for a dropped dump, clear it once a dump carries it
@@ -96,8 +90,7 @@ module ajuga_dump_buffer
   end
 
   // queue the sequence number and channel of each dump in flight
-  // A dump slot costs a loop credit, so no more than LOOP_QUEUE_DEPTH dumps
-  // are ever in flight.
+  // A dump costs a loop credit, so no more than LOOP_QUEUE_DEPTH dumps are ever in flight.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
@@ -136,61 +129,50 @@ module ajuga_dump_buffer
 
   assign {fill_kept, fill_sequence, fill_channel} = queue[0];
 
-  // count slots and whole dumps, step through the beats of the oldest
-  assign complete_next = complete + {1'b0, filling} - {1'b0, finish};
+  // hold the dump from its issue to its last beat, step through the beats
+  assign complete_next = (complete && !finish) || filling;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      allocated <= 2'd0;
-      complete <= 2'd0;
-      write_slot <= 1'b0;
-      fill_slot <= 1'b0;
-      read_slot <= 1'b0;
+      allocated <= 1'b0;
+      complete <= 1'b0;
       beat <= DUMP_BEATS'(1);
       dump_valid <= 1'b0;
     end else begin
-      allocated <= allocated + {1'b0, accept} - {1'b0, finish};
+      allocated <= (allocated && !finish) || accept;
       complete <= complete_next;
-      if (accept) begin
-        write_slot <= !write_slot;
-      end
-      if (filling) begin
-        fill_slot <= !fill_slot;
-      end
-      if (finish) begin
-        read_slot <= !read_slot;
-      end
       if (take) begin
         beat <= {beat[DUMP_BEATS-2:0], beat[DUMP_BEATS-1]};
       end
-      dump_valid <= complete_next != 2'd0;
+      dump_valid <= complete_next;
     end
   end
 
   assign dump_last = beat[DUMP_BEATS-1];
-  assign empty = allocated == 2'd0;
+  assign empty = !allocated;
 
   // select the current beat, taps sign-extended in both halves
   always_comb begin
     dump_data = 64'd0;
-    for (int s = 0; s < 2; s++) begin
-      if (read_slot == 1'(s) && beat[0]) begin
-        dump_data |= header_store[s][63:0];
-      end
-      if (read_slot == 1'(s) && beat[1]) begin
-        dump_data |= header_store[s][127:64];
-      end
-      for (int j = 0; j < TAPS; j++) begin
-        logic [ACC_W-1:0] tap_i;
-        logic [ACC_W-1:0] tap_q;
-        tap_i = total_store[s][ACC_W*(2*j) +: ACC_W];
-        tap_q = total_store[s][ACC_W*(2*j+1) +: ACC_W];
-        if (read_slot == 1'(s) && beat[j+2]) begin
-          dump_data |= {{(32-ACC_W){tap_q[ACC_W-1]}}, tap_q, {(32-ACC_W){tap_i[ACC_W-1]}}, tap_i};
-        end
+    if (beat[0]) begin
+      dump_data |= header_store[63:0];
+    end
+    if (beat[1]) begin
+      dump_data |= header_store[127:64];
+    end
+    for (int j = 0; j < TAPS; j++) begin
+      logic [ACC_W-1:0] tap_i;
+      logic [ACC_W-1:0] tap_q;
+      tap_i = total_store[ACC_W*(2*j) +: ACC_W];
+      tap_q = total_store[ACC_W*(2*j+1) +: ACC_W];
+      if (beat[j+2]) begin
+        dump_data |= {{(32-ACC_W){tap_q[ACC_W-1]}}, tap_q, {(32-ACC_W){tap_i[ACC_W-1]}}, tap_i};
       end
     end
   end
+
+  // a dump is filled only into a buffer that it holds and that is not yet complete
+  assert property (@(posedge clk) disable iff (!rst_n) !filling || (allocated && !complete));
 
   // one beat at a time, in-flight dumps within the loop credits
   assert property (@(posedge clk) disable iff (!rst_n) beat != '0 && (beat & (beat - 1'b1)) == '0);

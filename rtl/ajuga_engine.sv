@@ -125,6 +125,7 @@ module ajuga_engine
   logic [31:0]        header_index;
   logic [15:0]        header_k;
   logic [1:0]         credits;
+  logic               dump_release;
 
   // windows
   logic       pilot_ready;
@@ -299,7 +300,8 @@ module ajuga_engine
     .header_index        (header_index),
     .header_k            (header_k),
     .loop_pop            (loop_pop),
-    .credits             (credits)
+    .credits             (credits),
+    .dump_release        (dump_release)
   );
 
   // code readers: pilot 0, data 1, overlay 2, symbol 3
@@ -483,6 +485,7 @@ module ajuga_engine
     .dump_last        (dump_last),
     .dump_data        (dump_data),
     .dump_ready       (dump_ready),
+    .dump_release     (dump_release),
     .lost_inc         (lost_inc),
     .empty            (datapath_empty)
   );

@@ -79,7 +79,9 @@ module ajuga_nco
   output logic [15:0]        header_k,
   // loop credits
   input  logic               loop_pop,
-  output logic [1:0]         credits
+  output logic [1:0]         credits,
+  // dump buffer
+  input  logic               dump_release
 );
 
   localparam logic [2:0] MODE_RUN = 3'd0;
@@ -212,6 +214,18 @@ module ajuga_nco
   assign turn_end = (mode == MODE_RUN) & s0_valid & ~virtual_state & ~park_run
                     & ((turn_count == TURN_COUNT_W'(TURN_MAX_BLOCKS)) | ~available);
 
+  // hold a boundary while the dump buffer is taken, up to DUMP_WAIT cycles
+  // With dump_tready high the buffer frees within about 50 cycles of the dump before, so a
+  // dump is only lost once the consumer has stalled.
+  localparam int DUMP_WAIT = 64;
+
+  logic [1:0] dumps_held;
+  logic [6:0] dump_wait_count;
+  logic       dump_ok;
+  logic       dump_wait;
+
+  assign dump_ok = (dumps_held == 2'd0) | (dump_wait_count == 7'(DUMP_WAIT));
+
   // decide this cycle's action
   logic do_step;
   logic do_first;
@@ -228,6 +242,7 @@ module ajuga_nco
     do_switch = 1'b0;
     do_release = 1'b0;
     do_new_turn = 1'b0;
+    dump_wait = 1'b0;
     if (mode == MODE_RUN) begin
       if (!s0_valid) begin
         do_switch = next_ready;
@@ -247,10 +262,12 @@ module ajuga_nco
           if (!boundary) begin
             issue = 1'b1;
             do_step = 1'b1;
-          end else if (credits != 2'd0 && rates_ok) begin
+          end else if (credits != 2'd0 && rates_ok && dump_ok) begin
             issue = 1'b1;
             issue_kind = KIND_FIRST;
             do_first = 1'b1;
+          end else if (credits != 2'd0 && rates_ok) begin
+            dump_wait = 1'b1;
           end
         end
       end else if (!turn_settled) begin
@@ -319,8 +336,16 @@ module ajuga_nco
       wrap_lane <= '0;
       header_ready <= 1'b0;
       credits <= 2'(LOOP_QUEUE_DEPTH);
+      dumps_held <= 2'd0;
+      dump_wait_count <= '0;
     end else begin
       credits <= credits - {1'b0, do_first} + {1'b0, loop_pop};
+      dumps_held <= dumps_held + {1'b0, do_first} - {1'b0, dump_release};
+      if (dump_wait) begin
+        dump_wait_count <= dump_wait_count + 7'd1;
+      end else begin
+        dump_wait_count <= '0;
+      end
       if (issue) begin
         switch_pending <= 1'b0;
       end
@@ -662,6 +687,7 @@ module ajuga_nco
   // a virtual start lies within four chips of the period start
   assert property (@(posedge clk) disable iff (!rst_n) !(s0_valid && virtual_state && wrap));
   assert property (@(posedge clk) disable iff (!rst_n) credits <= 2'(LOOP_QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) dumps_held != 2'd3 && (dumps_held != 2'd0 || !dump_release));
   assert property (@(posedge clk) disable iff (!rst_n) mode != MODE_LANE || (slot_wrap_lane >= WRAP_W'(1) && slot_wrap_lane <= WRAP_W'(LANES)));
 
 endmodule

@@ -1697,14 +1697,12 @@ module ajuga_trk_tb;
       note("dump_tready low for 300 us");
       ready_mode = READY_LOW;
       wait_cycles(longint'(300000.0 / period_ns));
-      // Both dump buffers are full now, and the streamer takes them in turn.
+      // Both dump buffers hold a dump now, and the streamer takes the two in turn.
       first = dumps_total;
       ready_mode = READY_HIGH;
-      wait (dumps_total >= first + 4);
-      for (int n = 1; n < 4; n++)
-        if (dump_engines[first + n] == dump_engines[first + n - 1])
-          fail($sformatf("dumps %0d and %0d after the stall both came from engine %0d", n - 1, n,
-                         dump_engines[first + n]));
+      wait (dumps_total >= first + 2);
+      if (dump_engines[first + 1] == dump_engines[first])
+        fail($sformatf("dumps 0 and 1 after the stall both came from engine %0d", dump_engines[first]));
       note("dump_tready random");
       ready_mode = READY_RANDOM;
       ready_percent = 30;
