@@ -237,17 +237,24 @@ was reviewed against the requirements alone. Its findings:
      - The engine counts the dumps that it has issued and the buffer has not released
        (last beat taken, or refused), and waits while that count is not 0. The buffer
        takes a dump only while it holds none, or in the cycle its last beat leaves.
-     - ``backpressure`` (boundaries of channels 6 and 7 of each engine in one block,
-       ``dump_tready`` high, ``LOST0`` and ``LOST1`` read 0), and assertions on the
-       count and on the fill in the RTL.
+     - ``park`` (after each park of row C3, a close pair of boundaries on channels 6 and
+       7 of each engine with ``dump_tready`` high, the second issued about 4 cycles after
+       the first and waiting for the buffer, all four dumps bit-exact and ``LOST0`` and
+       ``LOST1`` at 0), and assertions on the count and on the fill in the RTL. The
+       paired boundaries of ``backpressure`` issue 91 cycles apart and make no wait.
    * - C3
      - A park, or a turn end, during a wait leaves the wait counter running, and a later
        boundary loses its dump with ``dump_tready`` high.
      - medium
      - The counter runs only in a cycle in which the boundary block could otherwise
        issue, and is cleared in every other cycle.
-     - No run parks a channel during a wait. The clearing is in the RTL's counter
-       logic alone.
+     - ``park`` (close pairs of boundaries on channels 6 and 7 of each engine, the second
+       channel parked at 15 delays swept over its wait, 17 parks landing in a wait at wait
+       cycles 24 to 55). After each park a fresh close pair with ``dump_tready`` high gives
+       all four dumps, bit-exact, with ``LOST0`` and ``LOST1`` at 0. A copy of the engine
+       that keeps the wait count after a park, and clears it only when a block that waited
+       issues, fails it. A count that any block issue clears is not caught, and it cannot
+       lose a dump while ``dump_tready`` stays high.
    * - C4
      - The stream takes the held dump's last beat in the cycle the wait ends, and the
        outcome depends on a combinational free flag.
@@ -255,8 +262,14 @@ was reviewed against the requirements alone. Its findings:
      - The wait ends on the registered count alone. A dump whose block issues then is
        kept if the buffer has freed by the cycle it is taken, else lost, and either way
        the count, ``LOST`` and the flags agree.
-     - ``backpressure`` (random ``dump_tready`` at 30 %, ``LOST`` against the gaps). No
-       run places the last beat at a chosen cycle of the wait.
+     - ``backpressure`` (random ``dump_tready`` at 30 %, ``LOST`` against the gaps, then
+       close pairs on channels 6 and 7 of each engine with ``dump_tready`` low, raised at
+       33 delays so that the held dump's last beat leaves at wait cycles 40 to 92, 63, 64
+       and 65 among them). The samples run on to each channel's next boundary. Every dump
+       is bit-exact, ``LOST`` equals the sequence gaps and flags, and each waiting dump is
+       delivered or lost, never both: kept up to a last beat at wait cycle 69, lost from
+       70. A copy of the dump buffer that also counts as lost a dump taken in the cycle
+       the held one leaves fails it.
    * - C5
      - Removing 2,272 gated flops lowers the share of gated flops.
      - medium

@@ -24,6 +24,16 @@ module ajuga_trk_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int PRINTED_FAILURES = 40;
+  localparam int WAIT_FOLLOWED = 160;
+
+  // A full turn, and the backlog at which a close pair of boundaries starts
+  localparam int TURN_BLOCKS = 2048 / LANES;
+  localparam int PAIR_BACKLOG = TURN_BLOCKS + TURN_BACKLOG + 10;
+  localparam int DUMP_WAIT = 64;
+
+  // Cycles from the first dump of the close pairs to dump_tready high, while a park is swept over
+  // the waits. The held dumps then leave the buffers by wait cycle 60, before either wait ends.
+  localparam int PARK_READY_DELAY = 16;
 
   // Ports
 
@@ -458,6 +468,11 @@ module ajuga_trk_tb;
   int meetings_code_write;
   int meetings_word7_loop;
   int meetings_forward_span;
+  int meetings_park_wait;
+  int park_wait_first;
+  int park_wait_last;
+  int last_beat_at [WAIT_FOLLOWED];
+  int held_left_at [2];
 
   localparam int ENABLE_NOT_TAKEN = 0;
   localparam int ENABLE_TAKEN_ACTIVE = 1;
@@ -530,6 +545,53 @@ module ajuga_trk_tb;
       if (probe_staged_boundary[e] && forward_resident[e]) meetings_forward_span++;
       if (probe_leave[e]) forward_resident[e] = 0;
       if (probe_forward7[e]) forward_resident[e] = 1;
+    end
+  end
+
+  // Follow each wait of a boundary block for the dump buffer from its first cycle (wait cycle 0).
+  // It ends in a park, or in the cycle that the held dump's last beat leaves the buffer, which
+  // may come after the block has issued at the end of its wait.
+  logic [1:0] probe_dump_wait;
+  logic [1:0] probe_boundary_issue;
+  logic [1:0] probe_park_run;
+  logic [1:0] probe_last_beat;
+  bit [1:0]   wait_open;
+  bit [1:0]   wait_issued;
+  int         wait_age [2];
+
+  assign probe_dump_wait = {dut.u_engine1.u_nco.dump_wait, dut.u_engine0.u_nco.dump_wait};
+  assign probe_boundary_issue = {dut.u_engine1.u_nco.do_first, dut.u_engine0.u_nco.do_first};
+  assign probe_park_run = {dut.u_engine1.u_nco.park_run, dut.u_engine0.u_nco.park_run};
+  assign probe_last_beat = {dut.u_engine1.u_datapath.u_dump_buffer.finish,
+                            dut.u_engine0.u_datapath.u_dump_buffer.finish};
+
+  always @(negedge clk) begin : watch_dump_waits
+    for (int e = 0; e < 2; e++) begin
+      if (!wait_open[e] && probe_dump_wait[e]) begin
+        wait_open[e] = 1;
+        wait_issued[e] = 0;
+        wait_age[e] = 0;
+      end
+      if (wait_open[e]) begin
+        if (probe_last_beat[e]) begin
+          last_beat_at[wait_age[e]]++;
+          held_left_at[e] = wait_age[e];
+          wait_open[e] = 0;
+        end else if (!wait_issued[e] && !probe_dump_wait[e]) begin
+          if (probe_boundary_issue[e]) begin
+            wait_issued[e] = 1;
+          end else begin
+            if (probe_park_run[e]) begin
+              meetings_park_wait++;
+              if (park_wait_first < 0 || wait_age[e] < park_wait_first) park_wait_first = wait_age[e];
+              if (wait_age[e] > park_wait_last) park_wait_last = wait_age[e];
+            end
+            wait_open[e] = 0;
+          end
+        end
+        wait_age[e]++;
+        if (wait_age[e] == WAIT_FOLLOWED) wait_open[e] = 0;
+      end
     end
   end
 `else
@@ -970,12 +1032,12 @@ module ajuga_trk_tb;
     endtask
 
     // Park, wait for ACTIVE to clear and the dumps to leave, then retire the channels.
-    task automatic park_channels(bit [63:0] mask, bit check_state);
+    task automatic park_channels(bit [63:0] mask, bit check_state, bit requested = 0);
       bit [31:0] active [2];
       int polls = 0;
 
       for (int ch = 0; ch < CHANNELS; ch++) if (mask[ch]) parking[ch] = 1;
-      request_park(mask);
+      if (!requested) request_park(mask);
       do begin
         reg_read(ADDR_ACTIVE_LO, active[0]);
         reg_read(ADDR_ACTIVE_HI, active[1]);
@@ -1724,6 +1786,195 @@ module ajuga_trk_tb;
       expect_read(ADDR_DROPPED1, 0, "DROPPED1");
       note($sformatf("lost dumps %0d and %0d", lost[0], lost[1]));
       void'(count_good_channels(mask, 2));
+      park_channels(mask, 0);
+      check_last_beat_at_wait_end(6, 7, 8, 16, 48);
+    endtask
+
+    // Close pairs of boundaries
+
+    // Write a fresh channel that starts at block start and has its first boundary in wrap_block.
+    task automatic write_fresh_channel(int ch, int sat, bit [31:0] start, bit [31:0] wrap_block);
+      tb_channel chan = new_channel(ch, sat, BLOCK_ALIGNED_RATE, start);
+      chan.boundary_at_first_wrap(1);
+      chan.place_wrap(wrap_block, rng_range(1, LANES), rng());
+      write_channel(chan, 1);
+    endtask
+
+    // Channels first and first + 1 of each engine
+    function automatic bit [63:0] pair_channels(int first);
+      return (64'h3 << first) | (64'h3 << (CHANNELS_PER_ENGINE + first));
+    endfunction
+
+    // Start a close pair of boundaries on each engine, with the samples stopped. The first channel
+    // runs one full turn that ends on its boundary block. The second starts on a boundary in that
+    // same block, which is older than the first channel's next block, so it takes the next turn
+    // and its boundary block comes right behind.
+    task automatic start_close_pairs(int first, int sat_first, int sat_second);
+      bit [63:0] mask = pair_channels(first);
+      for (int e = 0; e < 2; e++) begin
+        int ch = e * CHANNELS_PER_ENGINE + first;
+        bit [31:0] start = wcount(e) - 32'(PAIR_BACKLOG);
+        bit [31:0] boundary = start + 32'(TURN_BLOCKS - 1);
+        write_fresh_channel(ch, sat_first, start, boundary);
+        write_fresh_channel(ch + 1, sat_second, boundary, boundary);
+      end
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch]) begin
+          model.enable(ch);
+          tracked[ch] = 1;
+        end
+      reg_write(ADDR_ENABLE_LO, mask[31:0]);
+    endtask
+
+    task automatic wait_dump_valid();
+      longint start = cycle;
+      while (dump_tvalid !== 1'b1 && cycle - start < 5000) @(negedge clk);
+      if (dump_tvalid !== 1'b1) fail("no dump from the close pairs");
+    endtask
+
+    // A park of the second channel of each pair, while its boundary waits for the dump buffer, must
+    // leave no wait count behind. The park's delay behind the first dump is swept over the waits.
+    // After each park a fresh close pair with dump_tready high must give all four dumps, with LOST
+    // at 0.
+    task automatic check_park_during_dump_wait(int first);
+      bit [63:0] pairs = pair_channels(first);
+      bit [63:0] seconds = (64'h1 << (first + 1)) | (64'h1 << (CHANNELS_PER_ENGINE + first + 1));
+      int earlier [CHANNELS];
+      int trials = 0;
+
+      note("close pairs with a park swept over the second boundary's wait");
+      meetings_park_wait = 0;
+      park_wait_first = -1;
+      park_wait_last = -1;
+      for (int delay = 0; delay <= 42; delay += 3) begin
+        // park the second channels behind the first dump
+        ready_mode = READY_LOW;
+        start_close_pairs(first, sat_even, sat_odd);
+        wait_dump_valid();
+        fork
+          begin
+            wait_cycles(PARK_READY_DELAY);
+            ready_mode = READY_HIGH;
+          end
+          begin
+            port_delay(delay);
+            request_park(seconds);
+          end
+        join
+        park_channels(seconds, 1, 1);
+        park_channels(pairs & ~seconds, 0);
+
+        // a fresh close pair on each engine gives every dump
+        foreach (earlier[ch]) earlier[ch] = dumps[ch];
+        start_close_pairs(first, sat_even, sat_odd);
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (pairs[ch]) wait_dumps(ch, earlier[ch] + 1, 4000, "close pair after a park");
+        expect_read(ADDR_LOST0, 0, $sformatf("LOST0 after a park at delay %0d", delay));
+        expect_read(ADDR_LOST1, 0, $sformatf("LOST1 after a park at delay %0d", delay));
+        park_channels(pairs, 0);
+        trials++;
+      end
+      if (lost_dumps[0] != 0 || lost_dumps[1] != 0)
+        fail($sformatf("sequence gaps of %0d and %0d dumps after parks during a wait", lost_dumps[0],
+                       lost_dumps[1]));
+      if (PROBES)
+        note($sformatf("%0d parks behind a close pair, parks landed at wait cycles %0d to %0d", trials,
+                       park_wait_first, park_wait_last));
+      report_meetings("park during a wait for the dump buffer", meetings_park_wait);
+    endtask
+
+    // The held dump's last beat leaves around the cycle in which the waiting boundary block gives
+    // up. dump_tready is low until the close pairs wait, then rises at a delay behind the first
+    // dump that is swept over the end of the wait. The samples then run on to each channel's next
+    // boundary, whose dump shows any loss. A waiting dump is delivered or lost, never both or
+    // neither.
+    task automatic check_last_beat_at_wait_end(int first, int sat_first, int sat_second,
+                                               int delay_first, int delay_last);
+      bit [63:0] pairs = pair_channels(first);
+      int earlier [CHANNELS];
+      int kept = 0;
+      int lost = 0;
+      int kept_latest = -1;
+      int lost_earliest = WAIT_FOLLOWED;
+
+      note("close pairs with dump_tready raised around the end of the second boundary's wait");
+      foreach (last_beat_at[i]) last_beat_at[i] = 0;
+      for (int delay = delay_first; delay <= delay_last; delay++) begin
+        bit [31:0] counted [2];
+        bit [31:0] counted_after [2];
+        int gaps [2];
+        int delivered [2];
+
+        reg_read(ADDR_LOST0, counted[0]);
+        reg_read(ADDR_LOST1, counted[1]);
+        gaps = lost_dumps;
+        foreach (earlier[ch]) earlier[ch] = dumps[ch];
+        ready_mode = READY_LOW;
+        held_left_at = '{-1, -1};
+        start_close_pairs(first, sat_first, sat_second);
+        wait_dump_valid();
+        wait_cycles(delay);
+        ready_mode = READY_HIGH;
+        wait_cycles(2);
+        wait_dump_quiet(300);
+
+        // run on to the next boundaries
+        for (int e = 0; e < 2; e++) begin
+          int second = e * CHANNELS_PER_ENGINE + first + 1;
+          delivered[e] = dumps[second] - earlier[second];
+          earlier[second] += delivered[e];
+          earlier[second - 1]++;
+        end
+        set_beats(BEATS_EVERY, 1);
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (pairs[ch]) wait_dumps(ch, earlier[ch] + 1, lines(3000), "next boundary after the pair");
+        set_beats(BEATS_OFF);
+        wait_dump_quiet(300);
+
+        reg_read(ADDR_LOST0, counted_after[0]);
+        reg_read(ADDR_LOST1, counted_after[1]);
+        for (int e = 0; e < 2; e++) begin
+          int count = int'(counted_after[e] - counted[e]);
+          int gap = lost_dumps[e] - gaps[e];
+          if (count != gap)
+            fail($sformatf("ready at delay %0d: LOST%0d rose by %0d, the sequence gaps show %0d", delay,
+                           e, count, gap));
+          if (delivered[e] + gap != 1)
+            fail($sformatf("ready at delay %0d: the waiting dump of engine %0d was delivered %0d times and lost %0d times",
+                           delay, e, delivered[e], gap));
+          if (delivered[e] == 1) begin
+            kept++;
+            if (held_left_at[e] > kept_latest) kept_latest = held_left_at[e];
+          end else begin
+            lost++;
+            if (held_left_at[e] >= 0 && held_left_at[e] < lost_earliest) lost_earliest = held_left_at[e];
+          end
+        end
+        park_channels(pairs, 0);
+      end
+      note($sformatf("ready swept from %0d to %0d cycles behind the first dump: %0d waiting dumps kept, %0d lost",
+                     delay_first, delay_last, kept, lost));
+      if (kept == 0 || lost == 0) fail("the sweep of dump_tready does not span the end of the wait");
+
+      // A waiting dump is kept if the held one left by the cycle it is taken, so the outcome
+      // follows the wait cycle of that last beat.
+      if (PROBES) begin
+        int low = -1;
+        int high = -1;
+        foreach (last_beat_at[i])
+          if (last_beat_at[i] != 0) begin
+            if (low < 0) low = i;
+            high = i;
+          end
+        note($sformatf("held dumps left their buffers at wait cycles %0d to %0d", low, high));
+        note($sformatf("waiting dumps kept up to a last beat at wait cycle %0d, lost from %0d on",
+                       kept_latest, lost_earliest));
+        if (kept_latest >= lost_earliest)
+          fail($sformatf("a waiting dump was kept behind a last beat at wait cycle %0d, and lost behind one at %0d",
+                         kept_latest, lost_earliest));
+      end
+      for (int at = DUMP_WAIT - 1; at <= DUMP_WAIT + 1; at++)
+        report_meetings($sformatf("last beat of the held dump at wait cycle %0d", at), last_beat_at[at]);
     endtask
 
     // Wait for the first beat of the next dump of a channel.
@@ -1962,6 +2213,9 @@ module ajuga_trk_tb;
       finish_traffic(4);
       expect_counters_clear("park");
       void'(count_good_channels(64'h8, 2));
+      park_channels(64'h8, 1);
+      check_park_during_dump_wait(6);
+      expect_counters_clear("park, after the close pairs");
       for (int ch = 0; ch < CHANNELS; ch++)
         if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
     endtask
@@ -2297,6 +2551,10 @@ module ajuga_trk_tb;
     meetings_code_write = 0;
     meetings_word7_loop = 0;
     meetings_forward_span = 0;
+    meetings_park_wait = 0;
+    park_wait_first = -1;
+    park_wait_last = -1;
+    foreach (last_beat_at[i]) last_beat_at[i] = 0;
     port_cycles_last = 0;
     port_latency_max = 0;
     jobs_issued = 0;
