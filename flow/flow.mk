@@ -59,7 +59,7 @@ $(FILL_RULES): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json flow/flow.mk
 export PLACE_REPORT = $(CURDIR)/$(FLOW_BUILD)/place.rpt
 export PLACE_PATHS = $(CURDIR)/$(FLOW_BUILD)/place_paths.rpt
 
-.PHONY: synth outline floorplan place route final picture early placed-layout check-floorplan \
+.PHONY: synth outline floorplan place route final picture early placed-layout check-floorplan area-inventory \
 	routed-layout port-clock handoff clean-flow ci signoff
 
 synth:
@@ -139,6 +139,10 @@ handoff: final $(SRAM_VIEW_FILES)
 	@failed=$$(cat $(HANDOFF_DIR)/work/*.log | grep -c '^handoff: FAIL'); \
 	if [ $$failed -ne 0 ]; then echo "handoff: views in $(HANDOFF_DIR), failed checks: $$failed"; exit 1; fi; \
 	echo "handoff: views in $(HANDOFF_DIR), every check passed"
+
+# Area of the synthesized netlist by unit and by class
+area-inventory: synth
+	python3 scripts/area_inventory.py $(SYNTH_DIR)/ajuga_trk.v --depth 4 | tee $(SYNTH_DIR)/inventory.rpt
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) build/signoff/ajuga_trk.early build/signoff/ajuga_trk.placed

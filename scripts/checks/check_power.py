@@ -8,6 +8,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+import area_inventory  # noqa: E402
+
 TARGET_PCT = 15.0
 ANNOTATED_PCT = 95.0
 THREADS = "4"
@@ -45,6 +48,30 @@ def run(command, log, **kwargs):
         print("\n".join(tail))
         fail(f"{command[0]} exited {status}, see {log}")
     return Path(log).read_text(errors="replace")
+
+
+def unit_map(netlist):
+    """Unit of each cell of the netlist, by the register or macro that it feeds."""
+    cells = area_inventory.read_netlist(netlist)
+    owner = area_inventory.unit_owners(cells, area_inventory.net_drivers(cells), 3)
+    return {name: owner.get(index, "ports") for index, (_, name, _) in enumerate(cells)}
+
+
+def read_units(result, units_of):
+    """Power of each unit in mW, from the instance report."""
+    units = {}
+    cells = 0
+    for line in Path(f"{result}.instances").read_text().splitlines():
+        words = line.split()
+        if len(words) != 5 or not re.fullmatch(r"[-+.0-9e]+", words[3]):
+            continue
+        name = words[4].replace("\\", "")
+        unit = units_of.get(name, "cells outside the netlist")
+        units[unit] = units.get(unit, 0.0) + float(words[3]) * 1e3
+        cells += 1
+    if cells == 0:
+        fail(f"no instance lines in {result}.instances")
+    return units
 
 
 def read_report(result):
@@ -104,6 +131,7 @@ def main():
                                 *map(str, memories + cells), str(netlist), *BENCH]) + "\n")
 
     # Simulate each window on the gates and report its power
+    units_of = unit_map(netlist)
     results = {}
     for name, (start, end) in windows.items():
         activity = build / f"{name}.vcd"
@@ -128,6 +156,7 @@ def main():
             env=dict(os.environ, LAYOUT_DEF=str(layout), SPEF=spef, ACTIVITY=str(activity),
                      ACTIVITY_SCOPE=SCOPE, POWER_RESULT=str(result)))
         results[name] = read_report(result)
+        results[name]["units"] = read_units(result, units_of)
 
         # Drop the activity, which runs to gigabytes for the workload
         activity.unlink()
@@ -145,6 +174,10 @@ def main():
         print(f"{name:10} {figures['total']:10.3f} {figures['macro']:10.3f} {figures['cells']:10.3f} "
               f"{figures['clock']:10.3f} {100.0 * figures['clock'] / figures['cells']:8.1f} "
               f"{figures['annotated_pct']:8.3f}")
+    print(f"{'unit':36} {'idle mW':>10} {'workload mW':>12}")
+    units = results["workload"]["units"]
+    for unit in sorted(units, key=lambda key: -units[key])[:24]:
+        print(f"{unit:36} {results['idle']['units'].get(unit, 0.0):10.3f} {units[unit]:12.3f}")
     ratio = 100.0 * results["idle"]["cells"] / results["workload"]["cells"]
     total_ratio = 100.0 * results["idle"]["total"] / results["workload"]["total"]
     print(f"power: idle cells at {ratio:.1f}% of the workload's (with SRAMs {total_ratio:.1f}%), "

@@ -50,6 +50,9 @@ report_activity_annotation > $::env(POWER_RESULT).annotation
 report_power -digits 5 > $::env(POWER_RESULT).report
 report_power -digits 5
 
+# Report every instance, for the power of each unit
+report_power -instances [get_cells *] -digits 7 > $::env(POWER_RESULT).instances
+
 # Pick the groups out of the report
 set text [read [set channel [open $::env(POWER_RESULT).report]]][close $channel]
 set result [open $::env(POWER_RESULT) w]
