@@ -70,6 +70,7 @@ module ajuga_bit_window (
   // fetch in flight
   logic        fetch_busy;
   logic        fetch_next;
+  logic [5:0]  fetch_bit_index;
   logic [10:0] fetch_index;
   logic        fetch_stale;
 
@@ -132,13 +133,16 @@ module ajuga_bit_window (
     if (!rst_n) begin
       mem_addr <= '0;
       fetch_next <= 1'b0;
-      fetch_index <= '0;
+      fetch_bit_index <= '0;
     end else begin
       mem_addr <= {pick_sat, pick_index[10:6]};
       fetch_next <= pick_next;
-      fetch_index <= pick_index;
+      fetch_bit_index <= pick_index[5:0];
     end
   end
+
+  // read the fetched index back from the address and the bit index
+  assign fetch_index = {mem_addr[4:0], fetch_bit_index};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,7 +180,7 @@ module ajuga_bit_window (
 
   assign take_run = mem_rvalid & fetch_busy & ~fetch_next & ~fetch_stale & run_live & ~run_switch;
   assign take_next = mem_rvalid & fetch_busy & fetch_next & ~fetch_stale & next_live;
-  assign fetch_bit = mem_rdata[fetch_index[5:0]];
+  assign fetch_bit = mem_rdata[fetch_bit_index];
 
   always_comb begin
     run_bits_step = run_bits;

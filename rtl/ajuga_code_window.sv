@@ -155,13 +155,14 @@ module ajuga_code_window
     if (!rst_n) begin
       mem_addr <= '0;
       fetch_next <= 1'b0;
-      fetch_word <= '0;
     end else begin
       mem_addr <= {pick_sat, pick_word};
       fetch_next <= pick_next;
-      fetch_word <= pick_word;
     end
   end
+
+  // read the fetched word back from the address
+  assign fetch_word = mem_addr[4:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -78,6 +78,8 @@ module ajuga_corr_datapath
   logic [8*LANES-1:0] wiped_q;
   logic [9*PAIRS-1:0] pair_sum_i;
   logic [9*PAIRS-1:0] pair_sum_q;
+  logic [8*PAIRS-1:0] pair_sum_high_i;
+  logic [8*PAIRS-1:0] pair_sum_high_q;
   logic [9*PAIRS-1:0] pair_difference_i;
   logic [9*PAIRS-1:0] pair_difference_q;
   logic [LANES-1:0] replica [TAPS];
@@ -161,23 +163,31 @@ module ajuga_corr_datapath
 
   // add and subtract neighbouring lanes once for all taps
   // This first tree stage halves the terms of every tap, because a pair of
-  // lanes adds either its sum or its difference, with one sign.
+  // lanes adds either its sum or its difference, with one sign. The sum and
+  // the difference have the same LSB, so only the difference holds it.
   for (genvar m = 0; m < PAIRS; m++) begin : g_pair
     logic [8:0] first_i;
     logic [8:0] second_i;
     logic [8:0] first_q;
     logic [8:0] second_q;
+    logic [8:0] sum_i;
+    logic [8:0] sum_q;
     assign first_i = {wiped_i[16*m+7], wiped_i[16*m +: 8]};
     assign second_i = {wiped_i[16*m+15], wiped_i[16*m+8 +: 8]};
     assign first_q = {wiped_q[16*m+7], wiped_q[16*m +: 8]};
     assign second_q = {wiped_q[16*m+15], wiped_q[16*m+8 +: 8]};
+    assign sum_i = first_i + second_i;
+    assign sum_q = first_q + second_q;
 
     always_ff @(posedge clk) begin
-      pair_sum_i[9*m +: 9] <= first_i + second_i;
+      pair_sum_high_i[8*m +: 8] <= sum_i[8:1];
       pair_difference_i[9*m +: 9] <= second_i - first_i;
-      pair_sum_q[9*m +: 9] <= first_q + second_q;
+      pair_sum_high_q[8*m +: 8] <= sum_q[8:1];
       pair_difference_q[9*m +: 9] <= second_q - first_q;
     end
+
+    assign pair_sum_i[9*m +: 9] = {pair_sum_high_i[8*m +: 8], pair_difference_i[9*m]};
+    assign pair_sum_q[9*m +: 9] = {pair_sum_high_q[8*m +: 8], pair_difference_q[9*m]};
   end
 
   // pick the replica bit of position l - d for each tap and lane

@@ -58,6 +58,13 @@ module ajuga_replica
   localparam logic [1:0] KIND_SECOND = 2'd2;
   localparam logic [0:0] ENGINE_BIT = 1'(ENGINE);
 
+  // offset bits of a position b lanes on from the block start
+  function automatic int ahead_width(input int lanes_ahead);
+    int most;
+    most = (lanes_ahead < 2 ** (MULTIPLE_W - 32)) ? lanes_ahead : 2 ** (MULTIPLE_W - 32);
+    return $clog2(most + 1);
+  endfunction
+
   // chip offsets of the replica positions
   logic signed [3:0]      offset [POSITIONS];
   logic [WINDOW_BITS-1:0] above;
@@ -83,6 +90,9 @@ module ajuga_replica
   end
 
   // window bit j is chip - CHIP_BEHIND + j
+  // Bits below ABOVE_LSB never reach the next period, because a 12-bit chip is at most 2047.
+  localparam int ABOVE_LSB = CHIP_BEHIND - 1;
+
   for (genvar j = 0; j < WINDOW_BITS; j++) begin : g_threshold
     assign above[j] = $signed({chip[11], chip}) >= 13'sd2046 + 13'(CHIP_BEHIND) - 13'(j);
     assign below[j] = $signed({chip[11], chip}) < 13'(CHIP_BEHIND) - 13'(j);
@@ -104,6 +114,7 @@ module ajuga_replica
   logic [WRAP_W-1:0] s1_lane;
   logic signed [3:0] s1_offset [POSITIONS];
   logic [WINDOW_BITS-1:0] s1_above;
+  logic [WINDOW_BITS-1:ABOVE_LSB] s1_above_held;
   logic [WINDOW_BITS-1:0] s1_below;
   logic [WINDOW_BITS-1:0] s1_pilot_bits;
   logic [WINDOW_BITS-1:0] s1_data_bits;
@@ -149,8 +160,7 @@ module ajuga_replica
     s1_channel <= issue_channel;
     s1_block <= block;
     s1_lane <= wrap_lane;
-    s1_offset <= offset;
-    s1_above <= above;
+    s1_above_held <= above[WINDOW_BITS-1:ABOVE_LSB];
     s1_below <= below;
     s1_pilot_bits <= pilot_bits;
     s1_data_bits <= data_bits;
@@ -159,6 +169,29 @@ module ajuga_replica
     s1_sper_last <= sper == 3'd4;
     s1_sper_first <= sper == 3'd0;
     s1_carrier <= carrier;
+  end
+
+  assign s1_above = WINDOW_BITS'(s1_above_held) << ABOVE_LSB;
+
+  // hold each offset at the width it can reach
+  // The block's own positions, b lanes on from its start, add b times the rate to frac. That
+  // multiple is under b chips and under 2^(MULTIPLE_W - 32) chips, so their offsets are small
+  // and never negative, and the first position holds no bits.
+  for (genvar i = 0; i < POSITIONS; i++) begin : g_s1_offset
+    localparam int P = i - 7;
+    localparam int WIDTH = (P < 0 || P >= LANES) ? 4 : ahead_width(P);
+
+    if (WIDTH == 0) begin : g_start
+      assign s1_offset[i] = 4'sd0;
+    end else begin : g_held
+      logic [WIDTH-1:0] offset_held;
+
+      always_ff @(posedge s1_clk) begin
+        offset_held <= offset[i][WIDTH-1:0];
+      end
+
+      assign s1_offset[i] = 4'(offset_held);
+    end
   end
 
   // replica bits by epoch
@@ -288,6 +321,12 @@ module ajuga_replica
     if (s1_go && s1_kind == KIND_FIRST) begin
       slot_dropped <= header_dropped;
     end
+  end
+
+  // check that the multiples are those of the rate, which the offset widths rely on
+  for (genvar b = 0; b <= LANES; b++) begin : g_multiple_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      rate_multiple[b] == MULTIPLE_W'(rate) * MULTIPLE_W'(b));
   end
 
   // the sample memories are written in the cycle after write_next

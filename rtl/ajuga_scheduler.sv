@@ -284,6 +284,7 @@ module ajuga_scheduler
   logic [GROUP_W-1:0] scan_count;
   logic        scan_restart;
   logic [TABLE_W-1:0] scan_wcount;
+  logic [TABLE_W-1:LINE_SHIFT] scan_wcount_held;
   logic        best_valid;
   logic [CHANNEL_W-1:0] best_channel;
   logic [TABLE_W-1:0] best_backlog;
@@ -324,6 +325,9 @@ module ajuga_scheduler
 
   assign lock_block = scan_wcount - sweep_backlog;
 
+  // restore the bits of the write count below a line, which are zero
+  assign scan_wcount = TABLE_W'(scan_wcount_held) << LINE_SHIFT;
+
   assign lock = (scan_count == GROUP_W'(SCAN_GROUPS - 1)) & sweep_valid & next_free & ~(run_valid & parking[run_channel])
                 & candidates[sweep_channel];
 
@@ -331,7 +335,7 @@ module ajuga_scheduler
     if (!rst_n) begin
       scan_count <= '0;
       scan_restart <= 1'b0;
-      scan_wcount <= '0;
+      scan_wcount_held <= '0;
       best_valid <= 1'b0;
       best_channel <= '0;
       best_backlog <= '0;
@@ -343,7 +347,7 @@ module ajuga_scheduler
       best_backlog <= sweep_backlog;
       if (scan_count == GROUP_W'(SCAN_GROUPS - 1) || scan_restart) begin
         scan_count <= '0;
-        scan_wcount <= wcount[TABLE_W-1:0];
+        scan_wcount_held <= wcount[TABLE_W-1:LINE_SHIFT];
         best_valid <= 1'b0;
       end
     end
@@ -597,10 +601,14 @@ module ajuga_scheduler
   logic       wdata_clk;
   logic [2:0] prefetch_word;
   logic [63:0] writeback_data;
+  logic [STATE_ADDR_W-2:0] st_channel_addr;
 
   assign request_free = ~st_req | st_gnt;
   assign writeback_send = request_free & writeback & (write_sent != 3'd4);
   assign st_wmask = ENGINE_MASK[st_addr[2:0]];
+
+  // place the channel address in the engine's own half of the state memory
+  assign st_addr = {ENGINE_BIT, st_channel_addr};
 
   always_comb begin
     case (read_sent)
@@ -624,7 +632,7 @@ module ajuga_scheduler
     if (!rst_n) begin
       st_req <= 1'b0;
       st_write <= 1'b0;
-      st_addr <= '0;
+      st_channel_addr <= '0;
       enable_op <= 1'b0;
       write_sent <= '0;
       read_sent <= '0;
@@ -654,15 +662,15 @@ module ajuga_scheduler
         if (writeback && write_sent != 3'd4) begin
           st_req <= 1'b1;
           st_write <= 1'b1;
-          st_addr <= {ENGINE_BIT, next_channel, write_sent};
+          st_channel_addr <= {next_channel, write_sent};
           write_sent <= write_sent + 3'd1;
         end else if (enable_read_wanted && !(st_req && enable_op)) begin
           st_req <= 1'b1;
-          st_addr <= {ENGINE_BIT, request_channel, 3'd3};
+          st_channel_addr <= {request_channel, 3'd3};
           enable_op <= 1'b1;
         end else if (next_state == NEXT_FETCH && read_sent != 3'(PREFETCH_READS)) begin
           st_req <= 1'b1;
-          st_addr <= {ENGINE_BIT, next_channel, prefetch_word};
+          st_channel_addr <= {next_channel, prefetch_word};
           read_sent <= read_sent + 3'd1;
         end
       end
@@ -693,6 +701,9 @@ module ajuga_scheduler
 
   assign busy = (request_state != REQUEST_IDLE) | st_req | tag1_valid | tag_middle_valid | tag2_valid | ~next_free
                 | (acc_state == ACC_WAIT) | (acc_state == ACC_SENT) | acc_load | swap_pending | (swap_guard != 2'd0);
+
+  // check that the write count moves by whole lines
+  assert property (@(posedge clk) disable iff (!rst_n) wcount % 32'(BLOCKS_PER_LINE) == 32'd0);
 
   // a read result always has its tag
   assert property (@(posedge clk) disable iff (!rst_n) !st_rvalid || tag2_valid);

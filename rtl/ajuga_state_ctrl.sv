@@ -37,16 +37,18 @@ module ajuga_state_ctrl
   logic        pin_wen;
   logic [8:0]  pin_addr;
   logic [63:0] pin_din;
-  logic [63:0] pin_bm;
+  logic [1:0]  pin_halves;
+  logic [1:0]  mem_halves;
   logic        forward;
   logic        forward_stage1;
   logic        forward_stage2;
   logic [8:0]  forward_addr2;
   logic [63:0] forward_data2;
-  logic [63:0] forward_mask2;
+  logic [1:0]  forward_halves2;
   logic [8:0]  forward_addr1;
   logic [63:0] forward_data1;
-  logic [63:0] forward_mask1;
+  logic [1:0]  forward_halves1;
+  logic [1:0]  fwd_halves;
   logic        forward_clk1;
   logic        forward_clk2;
   logic        forward_clk3;
@@ -61,17 +63,18 @@ module ajuga_state_ctrl
   assign client_gnt = gnt;
 
   // select the granted request
+  // Every client masks whole 32-bit halves, so only mask bits 0 and 32 are taken.
   always_comb begin
     pin_men = |gnt;
     pin_wen = 1'b0;
     pin_addr = client_addr[8:0];
     pin_din = client_wdata[63:0];
-    pin_bm = client_wmask[63:0];
+    pin_halves = {client_wmask[32], client_wmask[0]};
     for (int client = 1; client < 4; client++) begin
       if (gnt[client]) begin
         pin_addr = client_addr[9*client +: 9];
         pin_din = client_wdata[64*client +: 64];
-        pin_bm = client_wmask[64*client +: 64];
+        pin_halves = {client_wmask[64*client+32], client_wmask[64*client]};
       end
     end
     for (int client = 0; client < 4; client++) begin
@@ -97,8 +100,10 @@ module ajuga_state_ctrl
   always_ff @(posedge clk) begin
     mem_addr <= pin_addr;
     mem_din <= pin_din;
-    mem_bm <= pin_bm;
+    mem_halves <= pin_halves;
   end
+
+  assign mem_bm = {{32{mem_halves[1]}}, {32{mem_halves[0]}}};
 
   // track reads to their data cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,19 +166,31 @@ module ajuga_state_ctrl
   always_ff @(posedge forward_clk1) begin
     forward_addr1 <= pin_addr;
     forward_data1 <= pin_din;
-    forward_mask1 <= pin_bm;
+    forward_halves1 <= pin_halves;
   end
 
   always_ff @(posedge forward_clk2) begin
     forward_addr2 <= forward_addr1;
     forward_data2 <= forward_data1;
-    forward_mask2 <= forward_mask1;
+    forward_halves2 <= forward_halves1;
   end
 
   always_ff @(posedge forward_clk3) begin
     fwd_addr <= forward_addr2;
     fwd_data <= forward_data2;
-    fwd_mask <= forward_mask2;
+    fwd_halves <= forward_halves2;
+  end
+
+  assign fwd_mask = {{32{fwd_halves[1]}}, {32{fwd_halves[0]}}};
+
+  // check that every granted write masks whole halves
+  for (genvar client = 0; client < 4; client++) begin : g_halves
+    logic [63:0] mask;
+
+    assign mask = client_wmask[64*client +: 64];
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(gnt[client] && client_write[client]) || mask == {{32{mask[32]}}, {32{mask[0]}}});
   end
 
   // check field ownership of engine and loop writes

@@ -28,8 +28,11 @@ module ajuga_tap_tree
 
   row_t             term [TERMS];
   logic [TERMS-1:0] correction;
-  row_t             carry_save_sum;
-  row_t             carry_save_carry;
+  row_t             last_sum;
+  row_t             last_carry;
+  logic [1:0]       correction_pair;
+  logic [SUM_W-2:0] carry_save_sum;
+  logic [SUM_W-1:1] carry_save_carry;
 
   // pick the pair term, invert it when its second lane is negated
   // A pair of lanes with equal factors adds the pair sum, otherwise the
@@ -69,13 +72,10 @@ module ajuga_tap_tree
     assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2], correction[4]);
     assign level3[2] = level2[3];
     assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2], correction[5]);
-    assign {level5[1], level5[0]} = compress(level4[0], level4[1], row_t'(correction[7]), correction[6]);
-
-    // register the carry-save pair
-    always_ff @(posedge clk) begin
-      carry_save_sum <= level5[0];
-      carry_save_carry <= level5[1];
-    end
+    assign correction_pair = 2'(correction[6]) + 2'(correction[7]);
+    assign {level5[1], level5[0]} = compress(level4[0], level4[1], row_t'(correction_pair), 1'b0);
+    assign last_sum = level5[0];
+    assign last_carry = level5[1];
   end else begin : g_tree8
     row_t level1 [3];
     row_t level2 [2];
@@ -87,18 +87,24 @@ module ajuga_tap_tree
 
     // reduce 3 rows to 2, then add the last two correction bits
     assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2], correction[1]);
-    assign {level3[1], level3[0]} = compress(level2[0], level2[1], row_t'(correction[3]), correction[2]);
+    assign correction_pair = 2'(correction[2]) + 2'(correction[3]);
+    assign {level3[1], level3[0]} = compress(level2[0], level2[1], row_t'(correction_pair), 1'b0);
+    assign last_sum = level3[0];
+    assign last_carry = level3[1];
+  end
 
-    // register the carry-save pair
-    always_ff @(posedge clk) begin
-      carry_save_sum <= level3[0];
-      carry_save_carry <= level3[1];
-    end
+  // register the carry-save pair without its constant bits
+  // The rows into the last level stay below the top bit, so the sum row never reaches it. The
+  // last two correction bits enter as one 2-bit row and the carry LSB stays zero, because an
+  // injected bit there would be the same register in the I and Q trees of a tap.
+  always_ff @(posedge clk) begin
+    carry_save_sum <= last_sum[SUM_W-2:0];
+    carry_save_carry <= last_carry[SUM_W-1:1];
   end
 
   // resolve the carry-save pair, zero without a block
   always_ff @(posedge clk) begin
-    sum <= enable ? (carry_save_sum + carry_save_carry) ^ OFFSET_FLIP : '0;
+    sum <= enable ? ({1'b0, carry_save_sum} + {carry_save_carry, 1'b0}) ^ OFFSET_FLIP : '0;
   end
 
 endmodule
