@@ -546,9 +546,11 @@ reset synchronizers so that the resets are controllable in test.
 Floorplan
 ~~~~~~~~~
 
-The die is a 1.6:1 landscape rectangle whose area is the placed area of the trial
-netlist's cells and SRAMs divided by 0.56, the starting utilization. It must stay
-within 7 mm\ :sup:`2`. The SRAMs are not rotated and stand in four rows with their pins,
+The die is a 1.6:1 landscape rectangle whose area is the placed area of the frozen
+netlist's cells, with their scan flops, and SRAMs divided by 0.56, the starting
+utilization, with margins of 10.08 um at the sides and 11.34 um at the top and bottom.
+It is 3271.20 x 2044.98 um (6.690 mm\ :sup:`2`), within the 7 mm\ :sup:`2` limit, and is
+fixed from the RTL freeze on. The SRAMs are not rotated and stand in four rows with their pins,
 which lie on one long edge, facing the center band.
 
 =============== =========== ====================================

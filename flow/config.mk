@@ -24,8 +24,10 @@ export ADDITIONAL_TYP_LIBS = $(PROJECT_DIR)/build/ajuga_trk/views/$(SRAM)_typ_1p
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 # Outline
-# The outline script writes DIE_AREA and CORE_AREA from the netlist's area, until the outline is frozen.
-include $(PROJECT_DIR)/build/ajuga_trk/outline.mk
+# Frozen at the RTL freeze of commit 2d6616f, from that netlist's area by flow/outline.tcl, which
+# still reports the derivation for the netlist at hand.
+export DIE_AREA = 0 0 3271.20 2044.98
+export CORE_AREA = 10.08 11.34 3261.12 2033.64
 
 # Floorplan
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl

@@ -50,7 +50,7 @@ set center_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
 set center_y [um [expr {([$die yMin] + [$die yMax]) / 2}]]
 
 # Outline
-set outline [setting build/ajuga_trk/outline.mk DIE_AREA]
+set outline [setting flow/config.mk DIE_AREA]
 check outline_settings [expr {[lmap v $outline {format %.2f $v}] eq [lmap v [list 0 0 $die_width $die_height] {format %.2f $v}]}] \
     "die $die_width x $die_height um, flow settings $outline"
 set aspect [expr {$die_width / $die_height}]
