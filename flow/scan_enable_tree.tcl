@@ -226,9 +226,10 @@ for {set step 0} {$step < $depth} {incr step} {
     set index 0
     foreach entry [lindex $levels $step] {
         lassign $entry children x y
+        # Name the buffer and its output net apart, since a netlist can't give both one name
         set name "scan_en_tree_${number}_$index"
         set buffer [odb::dbInst_create $block $smallest $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "scan_en_level_${number}_$index"]
         [$buffer findITerm X] connect $net
         foreach child $children {
             if {$step == 0} { $child connect $net } else { [[lindex $below $child] findITerm A] connect $net }
