@@ -155,15 +155,14 @@ Addr   Name               Access Function
                                  ``s`` at 0x2020 + ``s``, up to 0x202F
 ====== ================== ====== ==================================================================
 
-The block is built with 32 channels. The ``_HI`` registers serve channels 32 to 63, which
-exist only in the 64-channel build (``LANES`` = 16). Here they read 0, and a write to them
-has no effect and sets no error bit.
+The block is built with 32 channels, so the ``_HI`` registers have no channels to serve.
+They read 0, and a write to them has no effect and sets no error bit.
 
-Every register but ``ID`` resets to 0 on a core reset. ``STATUS`` reads 7 from the
-first cycles after the reset, as the engines and the loop processor are idle. Counters
-wrap. W1S and W1C registers read as 0 (W1S) or as their state (W1C). A write to an unmapped address or to a read-only
-register has no effect and sets ``ERROR.BAD_ADDRESS``. A read of an unmapped address
-returns 0 and sets it too.
+Every register but ``ID`` and ``STATUS`` resets to 0 on a core reset. ``STATUS`` reads 7
+from the first cycles after the reset, as the engines and the loop processor are idle.
+Counters wrap. W1S and W1C registers read as 0 (W1S) or as their state (W1C). A write to
+an unmapped address or to a read-only register has no effect and sets
+``ERROR.BAD_ADDRESS``. A read of an unmapped address returns 0 and sets it too.
 
 Requests that meet
 ------------------

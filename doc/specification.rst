@@ -39,7 +39,8 @@ gave 195,000 cells (run 01), and the die would have taken 8.4 mm\ :sup:`2` again
 7 mm\ :sup:`2` limit (run 14), because every register of this library has a reset and no
 enable and the 576 tap terms of each engine need about 6,000 full adders. Three rounds of
 area recovery at 16 lanes did not close the gap, so ``LANES`` is 8, which halves the
-channels to 32. The planned size is about 145,000 cells.
+channels to 32. Register groups that load on an enable then got clock gates in the RTL,
+and each engine's dump buffer one dump, so the frozen netlist has 105,270 cells (run 23).
 
 Sample stream
 -------------
@@ -292,8 +293,9 @@ Parking a channel discards its partial integration. The engine finishes the bloc
 flight, writes the channel's words 0 to 3 back, and then clears the channel's bit in
 the active status. Only then may software rewrite the channel.
 
-An engine is idle when it has no enabled channel, its pipeline, dump buffer and saves
-are empty and no state or code request is outstanding. The loop processor is idle when
+An engine is idle when it has no enabled channel and no pending enable or park, its
+pipeline, dump buffer and saves are empty, the loop processor has taken all of the
+engine's inputs, and no state or code request is outstanding. The loop processor is idle when
 its queues are empty and no update is in progress. Each closes its own root clock gate
 when idle, and an enable or a queued loop input opens it again within two cycles. A
 channel enabled after idle starts at a programmed block that is still in the buffer, so
@@ -316,13 +318,14 @@ with the buffer still held is dropped and counted, and the channel's next dump t
 written flags the loss; its sequence number shows the gap. The loop processor gets its
 inputs either way. The dump streamer sends whole dumps from the two buffers in turn.
 
-With ``dump_tready`` held high no dump is lost. A dump leaves its buffer at most 51 cycles
-after its boundary block issues: about 9 cycles until its totals are written, 1 cycle to
-present it, up to 21 cycles behind the other engine's dump in the streamer, and its own
-20 beats. The next boundary of the same engine issues at least 2 cycles after the one
-before, so it waits at most 49 cycles. A wait delays the engine by that much only when two
-boundaries of one engine fall within one dump time, which costs no throughput at a load of
-65.5 % against 98 % of cycles available.
+With ``dump_tready`` held high no dump is lost. A dump leaves its buffer at most 55 cycles
+after its boundary block issues: 12 cycles until its totals are written, or 13 when a
+sample line write holds the block in the replica stage, 1 cycle to present it, up to 21
+cycles behind the other engine's dump in the streamer, and its own 20 beats. The next
+boundary of the same engine issues at least 2 cycles after the one before, so it waits
+at most 54 cycles. A wait delays the engine by that much only when two boundaries of one
+engine fall within one dump time, which costs no throughput at a load of 65.5 % against
+98 % of cycles available.
 
 A consumer that stalls makes an engine wait at most 64 cycles at each boundary. With 16
 channels at the shortest integration (one primary period, 50,000 cycles), that is at most
@@ -384,16 +387,17 @@ Block pipeline
 ~~~~~~~~~~~~~~
 
 A block is read, wiped, reduced and accumulated in at most 8 cycles, so a channel switch
-costs no more than the pipeline depth. The stages are: sample memory read, capture at
-the memory pins, carrier wipe, two tree stages in carry-save form, final add, and
-accumulate. Every stage takes a new block each cycle. Pipelining cannot thin the
-lane-to-tree wiring, so the floorplan keeps it short.
+costs no more than the pipeline depth. The stages are: replica bits, sample memory read,
+capture at the memory pins, carrier wipe, sums and differences of lane pairs, the
+carry-save tree, final add, and accumulate. Every stage takes a new block each cycle.
+Pipelining cannot thin the lane-to-tree wiring, so the floorplan keeps it short.
 
 The accumulators are double banked. While a channel runs in the active bank, the shadow
 bank writes the previous channel's 1,008 bits to the engine's accumulator memory (16
 words) and loads the next channel's, or zeros on its first turn. A switch costs 32
-memory cycles, so turns are at least 32 blocks. The next channel's state is prefetched
-in the same way, and a channel that follows itself keeps both.
+memory cycles, and a turn lasts at least the 64 blocks of backlog that earn it, unless
+the channel is parked. The next channel's state is prefetched in the same way, and a
+channel that follows itself keeps both.
 
 The sample buffer writes a line every 49 cycles on average, and the engine issues no
 read in that cycle, so 98 % of cycles are open to a 65.5 % load.
@@ -438,15 +442,15 @@ between ``clk`` and ``port_clk`` passes a two-stage synchronizer or a holding re
 that a synchronized level qualifies, and is bounded by a maximum delay of 8 ns, one core
 period, so that a qualified word is stable before its qualifier arrives.
 
-The core side of the register port holds the address, data, write flag and mask of a
-memory access one cycle before it requests the memory, and keeps them until the access
-ends. These holding registers reach the pins of the four code memories across the die, so
+The core side of the register port holds the address, data and write flag of a memory
+access one cycle before it requests the memory, and keeps them until the access ends.
+These holding registers reach the pins of the four code memories across the die, so
 they are timed to those pins over two cycles. The state memory takes them through the
 state controller's pin registers in one cycle. An assertion in the RTL checks the order.
 
 Each engine and the loop processor has a root clock gate next to the clock root at the
-die center. Outside them, every register group that loads only on an enable has its own
-clock gate in the RTL, so it needs no hold multiplexer. Every gate is an
+die center. Besides them, the register groups that load only on an enable have clock
+gates of their own in the RTL, so they need no hold multiplexer. Every gate is an
 ``sg13g2_slgcp_1`` behind the ``ajuga_clock_gate`` wrapper. It samples its enable while
 the clock is low, so the enable has a setup time to the rising edge like a register input
 and must come from flops through short logic. ``scan_en`` opens every gate through its
@@ -482,8 +486,8 @@ Gate                                             Clock      Registers           
 ``u_nco``, 10 gates                              engine     lane multiples, phases, block,    the step, boundary, switch or forward
                                                             period counters, rates, header    that loads the group
 ``u_replica.u_s1_gate``, ``u_slot_gate``         engine     stage and slot registers          a block issues or moves on
-``u_loop``, 16 gates                             loop       queue slots, filter registers,    the step of the update that loads
-                                                            multiplier, CORDIC, code loop     the group
+``u_loop``, 20 gates                             loop       queue slots, filter registers,    the push or the step of the update
+                                                            multiplier, CORDIC, code loop     that loads the group
 ================================================ ========== ================================= ======================================
 
 The engine and loop gates sit behind their unit's root gate, so a gated register's clock
@@ -494,10 +498,13 @@ before the load, so the enable path has the period less the gate's setup time an
 gate's earlier clock.
 
 The synchronizers, state machines, valid and request bits, sticky status bits, the
-memory pin registers and the read data captured in every cycle stay on the free clock.
-The target is at least 92 % of the flops behind a gate, and ``make check-gating`` measures
-it on the layout. Never gate a synchronizer flop, and keep each crossing's holding register
-loading on exactly the condition that the handshake qualifies.
+memory pin registers and the read data captured in every cycle have no gate of their own.
+Neither do the datapath's pipeline registers and active accumulators, which load in every
+cycle, nor a few control fields of a few bits each, such as the running channel's
+satellite and integration length. The target is at least 92 % of the flops behind a gate,
+and ``make check-gating`` measures it on the layout. Never gate a synchronizer flop, and
+keep each crossing's holding register loading on exactly the condition that the handshake
+qualifies.
 
 Port budgets
 ~~~~~~~~~~~~
