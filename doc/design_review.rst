@@ -276,9 +276,11 @@ was reviewed against the requirements alone. Its findings:
      - The share is measured on the layout.
      - ``make check-gating``.
    * - C6
-     - The change quoted a buffer of 512 blocks and did not derive its 51-cycle bound.
+     - The change quoted a buffer of 512 blocks and did not derive its 51-cycle bound,
+       which leaves out the boundary block's wait for its header.
      - low
-     - The specification derives the bound, and gives the buffer as 1,024 blocks.
+     - The specification derives the bound from the RTL, 55 cycles with the header wait,
+       and gives the buffer as 1,024 blocks.
      - The specification's dump stream section.
 
 The closure work found four more items:

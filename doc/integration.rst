@@ -224,7 +224,7 @@ left, the engine waits for the stream, at most 64 cycles. A dump whose boundary 
 that long is lost, counted in ``LOST0`` or ``LOST1``, and flagged in bit 9 of the
 channel's next dump, whose sequence number shows the gap. The loop processor is fed
 either way, so the loops keep tracking through a stalled consumer. A stall of more than
-about 16 cycles while a dump of an engine leaves can therefore lose that engine's next
+about 10 cycles while a dump of an engine leaves can therefore lose that engine's next
 dump, if its boundary is already waiting.
 
 After a core reset, discard a dump that ended without ``dump_tlast``.
