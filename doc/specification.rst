@@ -341,7 +341,9 @@ Resets and clocks
 ``rst_n`` resets the core domain and ``port_rst_n`` the register port domain. Each is
 asserted asynchronously and released through a two-stage synchronizer in its own clock.
 ``port_rst_n`` also reaches the core through a synchronizer, and ``rst_n`` reaches the
-port domain through one, so that each side sees the other's reset.
+port domain through one, so that each side sees the other's reset. Every register that
+a reset clears is cleared at once as it is asserted, with no clock edge, so a clock may
+stand still while its reset is low.
 
 A core reset alone parks every channel, clears the write counters, the sample numbering,
 the loop queues, the dump buffers and the counters, and returns the configuration

@@ -31,6 +31,17 @@ module ajuga_trk_tb;
   localparam int PAIR_BACKLOG = TURN_BLOCKS + TURN_BACKLOG + 10;
   localparam int DUMP_WAIT = 64;
 
+  // Cycles for the loop updates behind a dump to end: one update takes at most 100 cycles, and
+  // an input may wait behind the other engine's.
+  localparam int LOOP_SETTLE = 200;
+
+  // Channel of each engine, the line of its first boundary and the cycles before its first dump
+  // at which the core resets fall, while the boundary block is in the correlation pipeline
+  localparam int RESET_CHANNEL = 3;
+  localparam int RESET_BOUNDARY_LINE = 20;
+  localparam int RESET_SWEEP_FIRST = 3;
+  localparam int RESET_SWEEP_LAST = 11;
+
   // Cycles from the first dump of the close pairs to dump_tready high, while a park is swept over
   // the waits. The held dumps then leave the buffers by wait cycle 60, before either wait ends.
   localparam int PARK_READY_DELAY = 16;
@@ -38,6 +49,7 @@ module ajuga_trk_tb;
   // Ports
 
   logic clk = 1'b0;
+  bit clock_stopped = 1'b0;
   // Start the resets released, so that asserting them gives the asynchronous resets an edge
   // even when the simulator starts every flop at a random value.
   logic rst_n = 1'b1;
@@ -469,6 +481,9 @@ module ajuga_trk_tb;
   int meetings_word7_loop;
   int meetings_forward_span;
   int meetings_park_wait;
+  int meetings_release_save;
+  int meetings_queued_pair;
+  int meetings_reset_dump;
   int park_wait_first;
   int park_wait_last;
   int last_beat_at [WAIT_FOLLOWED];
@@ -526,6 +541,29 @@ module ajuga_trk_tb;
   assign probe_leave = {dut.u_engine1.u_nco.switch_take || dut.u_engine1.u_nco.release_take,
                         dut.u_engine0.u_nco.switch_take || dut.u_engine0.u_nco.release_take};
 
+  // an engine is left with no channel while the accumulators of the channel before are unsaved
+  logic [1:0] probe_release_save;
+  // two loop inputs of one engine wait at the loop processor
+  logic [1:0] probe_queued_pair;
+  bit [1:0]   queued_pair_before;
+
+  assign probe_release_save = {
+    dut.u_engine1.u_nco.do_release && dut.u_engine1.u_nco.switch_pending
+      && !dut.u_engine1.u_nco.discard_pending,
+    dut.u_engine0.u_nco.do_release && dut.u_engine0.u_nco.switch_pending
+      && !dut.u_engine0.u_nco.discard_pending};
+  assign probe_queued_pair = {dut.u_loop.u_queue.count[1] == 2'd2,
+                              dut.u_loop.u_queue.count[0] == 2'd2};
+
+  // a dump flag is in the correlation pipeline as the core reset falls
+  logic [1:0] probe_dump_flags;
+
+  assign probe_dump_flags = {|dut.u_engine1.u_datapath.dump, |dut.u_engine0.u_datapath.dump};
+
+  always @(negedge rst_n) begin : watch_reset_flags
+    if (clock_stopped && |probe_dump_flags) meetings_reset_dump++;
+  end
+
   always @(negedge clk) begin : watch_meetings
     // an enable of the probed channel is taken in the cycle after the scheduler decides on it
     if (probe_enable_take[probe_channel]) begin
@@ -542,10 +580,13 @@ module ajuga_trk_tb;
     if (probe_word7_loop) meetings_word7_loop++;
 
     for (int e = 0; e < 2; e++) begin
+      if (probe_release_save[e]) meetings_release_save++;
+      if (probe_queued_pair[e] && !queued_pair_before[e]) meetings_queued_pair++;
       if (probe_staged_boundary[e] && forward_resident[e]) meetings_forward_span++;
       if (probe_leave[e]) forward_resident[e] = 0;
       if (probe_forward7[e]) forward_resident[e] = 1;
     end
+    queued_pair_before = probe_queued_pair;
   end
 
   // Follow each wait of a boundary block for the dump buffer from its first cycle (wait cycle 0).
@@ -950,6 +991,24 @@ module ajuga_trk_tb;
       #7;
       if (core) rst_n = 1'b1;
       if (port) port_rst_n = 1'b1;
+    endtask
+
+    // Assert the core reset and hold the core clock low from its next falling edge until the reset
+    // has been released, so that only the asynchronous clears act on the core. The dump monitor
+    // sees no clock edge in the reset, so a dump in flight is cut here.
+    task automatic pulse_reset_clock_stopped(int port_cycles);
+      set_beats(BEATS_OFF);
+      if (dump_index != 0) cut_dumps++;
+      dump_index = 0;
+      dump_stalled = 0;
+      clock_stopped = 1;
+      rst_n = 1'b0;
+      restart_scoreboard();
+      repeat (port_cycles) @(posedge port_clk);
+      #7;
+      rst_n = 1'b1;
+      @(posedge port_clk);
+      clock_stopped = 0;
     endtask
 
     task automatic write_gains(bit [31:0] code_base, bit [31:0] kd = 32'h800);
@@ -1844,6 +1903,7 @@ module ajuga_trk_tb;
 
       note("close pairs with a park swept over the second boundary's wait");
       meetings_park_wait = 0;
+      meetings_queued_pair = 0;
       park_wait_first = -1;
       park_wait_last = -1;
       for (int delay = 0; delay <= 42; delay += 3) begin
@@ -1871,6 +1931,10 @@ module ajuga_trk_tb;
           if (pairs[ch]) wait_dumps(ch, earlier[ch] + 1, 4000, "close pair after a park");
         expect_read(ADDR_LOST0, 0, $sformatf("LOST0 after a park at delay %0d", delay));
         expect_read(ADDR_LOST1, 0, $sformatf("LOST1 after a park at delay %0d", delay));
+
+        // check the loop updates of both pairs, which met in the loop input queues
+        wait_cycles(LOOP_SETTLE);
+        for (int ch = 0; ch < CHANNELS; ch++) if (pairs[ch]) check_loop_words(ch);
         park_channels(pairs, 0);
         trials++;
       end
@@ -1881,6 +1945,65 @@ module ajuga_trk_tb;
         note($sformatf("%0d parks behind a close pair, parks landed at wait cycles %0d to %0d", trials,
                        park_wait_first, park_wait_last));
       report_meetings("park during a wait for the dump buffer", meetings_park_wait);
+      report_meetings("two loop inputs of one engine queued", meetings_queued_pair);
+    endtask
+
+    // A channel parked while its first block waits for the dump buffer leaves the engine with no
+    // channel, and the accumulators of the channel before it still unsaved. The next switch must
+    // save them. On each engine, with the samples stopped, a first channel catches up in one turn
+    // with its boundary near the end, and a second follows with a boundary in its first block,
+    // which waits behind the first dump and is parked during the wait. A third channel, short of a
+    // turn's backlog, starts once the samples run again, and the first channel's next dump shows
+    // whether its partial integration was kept.
+    task automatic check_park_before_first_block(int first);
+      bit [63:0] firsts = (64'h1 << first) | (64'h1 << (CHANNELS_PER_ENGINE + first));
+      bit [63:0] seconds = firsts << 1;
+      bit [63:0] thirds = firsts << 2;
+      int earlier [CHANNELS];
+
+      note("second channels parked before their first block, behind an unsaved turn");
+      meetings_release_save = 0;
+      for (int trial = 0; trial < 8; trial++) begin
+        // write three channels on each engine and start the first two
+        for (int e = 0; e < 2; e++) begin
+          int ch = e * CHANNELS_PER_ENGINE + first;
+          bit [31:0] now = wcount(e);
+          write_fresh_channel(ch, sat_even, now - 32'(lines(100)), now - 32'(lines(4)));
+          write_fresh_channel(ch + 1, sat_odd, now - 32'(lines(50)), now - 32'(lines(50)));
+          write_fresh_channel(ch + 2, sat_even, now - 32'(TURN_BACKLOG / 2), now + 32'(lines(300)));
+        end
+        foreach (earlier[ch]) earlier[ch] = dumps[ch];
+        ready_mode = READY_LOW;
+        enable_channels(firsts | seconds | thirds, '0, 0);
+
+        // park the second channels while their boundaries wait
+        wait_dump_valid();
+        fork
+          begin
+            wait_cycles(PARK_READY_DELAY);
+            ready_mode = READY_HIGH;
+          end
+          begin
+            port_delay(2 * trial);
+            request_park(seconds);
+          end
+        join
+        park_channels(seconds, 1, 1);
+
+        // Run on to the first channels' next boundaries. Antenna 1 resumes a cycle later in each
+        // trial, so that the engines ask for their third channels' state in another order.
+        beat_interval = '{1, 1};
+        beat_mode[0] = BEATS_EVERY;
+        wait_cycles(trial);
+        beat_mode[1] = BEATS_EVERY;
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (firsts[ch])
+            wait_dumps(ch, earlier[ch] + 2, lines(3000),
+                       "next boundary after a park before a first block");
+        set_beats(BEATS_OFF);
+        park_channels(firsts | thirds, 0);
+      end
+      report_meetings("engine left with no channel and a save pending", meetings_release_save);
     endtask
 
     // The held dump's last beat leaves around the cycle in which the waiting boundary block gives
@@ -2060,7 +2183,8 @@ module ajuga_trk_tb;
       reg_write(state_addr(ch, 3, 0), chan.block);
     endtask
 
-    // park: parking mid-integration and mid-turn, refused writes, idle entry and exit
+    // park: parking mid-integration and mid-turn, refused writes, idle entry and exit, and parks
+    // while a boundary waits for the dump buffer
     task automatic run_park();
       bit [63:0] mask = channel_mask(0, 4) | channel_mask(CHANNELS_PER_ENGINE, 4);
       int second = CHANNELS_PER_ENGINE;
@@ -2216,6 +2340,8 @@ module ajuga_trk_tb;
       park_channels(64'h8, 1);
       check_park_during_dump_wait(6);
       expect_counters_clear("park, after the close pairs");
+      check_park_before_first_block(12);
+      expect_counters_clear("park, after the parks before a first block");
       for (int ch = 0; ch < CHANNELS; ch++)
         if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
     endtask
@@ -2361,7 +2487,63 @@ module ajuga_trk_tb;
       end
     endtask
 
-    // resets: each reset alone in traffic, at minimum length, together, and across a transfer
+    // Start a fresh channel on each engine at block 0, with its first boundary in line
+    // RESET_BOUNDARY_LINE, and start the samples a beat a cycle.
+    task automatic start_boundary_channels(bit [63:0] mask, output longint start);
+      reg_write(ADDR_OVL_LEN + 16'(sat_even), 32'(satellites[sat_even].overlay_length));
+      reg_write(ADDR_OVL_LEN + 16'(sat_odd), 32'(satellites[sat_odd].overlay_length));
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch]) write_fresh_channel(ch, ch % 2 == 0 ? sat_even : sat_odd, 0,
+                                       32'(lines(RESET_BOUNDARY_LINE)));
+      enable_channels(mask, '0, 20);
+      set_beats(BEATS_EVERY, 1);
+      start = cycle;
+    endtask
+
+    // A core reset must clear the dump flags of a boundary block in the correlation pipeline.
+    // The reset is swept over the cycles around the issue of the boundary block of a channel on
+    // each engine, with the core clock stopped through each reset. A flag left behind would fill
+    // the dump buffer once the clock runs again, and stream a dump that no enabled channel made.
+    task automatic check_reset_at_boundary();
+      bit [63:0] mask = (64'h1 << RESET_CHANNEL) | (64'h1 << (CHANNELS_PER_ENGINE + RESET_CHANNEL));
+      longint start;
+      longint dump_at;
+      int earlier [CHANNELS];
+
+      note("core resets with the clock stopped, swept over a boundary block");
+      meetings_reset_dump = 0;
+      pulse_reset_clock_stopped(16);
+
+      // time the first dump from the first beat
+      foreach (earlier[ch]) earlier[ch] = dumps[ch];
+      start_boundary_channels(mask, start);
+      while (dump_tvalid !== 1'b1 && cycle - start < 2000) @(negedge clk);
+      dump_at = cycle - start;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch]) wait_dumps(ch, earlier[ch] + 1, 2000, "boundary before the resets");
+      note($sformatf("first dump %0d cycles after the first beat", dump_at));
+
+      // reset with the boundary blocks in flight
+      pulse_reset_clock_stopped(16);
+      for (int offset = RESET_SWEEP_FIRST; offset <= RESET_SWEEP_LAST; offset++) begin
+        start_boundary_channels(mask, start);
+        while (cycle - start < dump_at - offset) @(negedge clk);
+        pulse_reset_clock_stopped(16);
+      end
+
+      // no stale dump after the last reset or at the next start
+      wait_cycles(200);
+      foreach (earlier[ch]) earlier[ch] = dumps[ch];
+      start_boundary_channels(mask, start);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch]) wait_dumps(ch, earlier[ch] + 1, 2000, "boundary after the resets");
+      finish_traffic(2);
+      park_channels(mask, 1);
+      report_meetings("core reset with a dump flag in the pipeline", meetings_reset_dump);
+    endtask
+
+    // resets: each reset alone in traffic, at minimum length, together, across a transfer, and
+    // with the core clock stopped at a boundary block
     task automatic run_resets();
       bit [31:0] value;
       bit [31:0] unused;
@@ -2485,6 +2667,8 @@ module ajuga_trk_tb;
       for (int addr = 0; addr < 4096; addr += 29)
         if (memory_written[addr]) expect_read(16'(addr), memory_image[addr], "memory after resets");
 
+      check_reset_at_boundary();
+
       // traffic again, with the codes written before the resets
       start_traffic();
       note("port reset while the core is in reset");
@@ -2552,6 +2736,9 @@ module ajuga_trk_tb;
     meetings_word7_loop = 0;
     meetings_forward_span = 0;
     meetings_park_wait = 0;
+    meetings_release_save = 0;
+    meetings_queued_pair = 0;
+    meetings_reset_dump = 0;
     park_wait_first = -1;
     park_wait_last = -1;
     foreach (last_beat_at[i]) last_beat_at[i] = 0;
@@ -2603,7 +2790,7 @@ module ajuga_trk_tb;
     // clocks, cycle count and watchdog
     watchdog_cycles = lines(test == "long" ? 450000 : 250000);
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever #(period_ns / 2.0) clk = clock_stopped ? 1'b0 : ~clk;
       serve_port();
       begin
         #(real'(port_phase_ps) / 1000.0);
