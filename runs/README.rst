@@ -242,6 +242,39 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - 155,402
      - 2.621
      - 7.45
+   * - 21
+     - 012e973
+     - placement
+     - -0.299
+     - -1.7
+     - -0.654
+     - not routed
+     - not routed
+     - 125,424
+     - 2.335
+     - 7.07
+   * - 22
+     - 2f24dea
+     - GDS
+     - +0.408 (sign-off)
+     - 0
+     - +0.067
+     - 75
+     - 0
+     - 126,245
+     - 2.254
+     - 6.78
+   * - 23
+     - 2d6616f
+     - GDS
+     - +0.461 (routed repair)
+     - 0
+     - +0.095
+     - 330
+     - 0
+     - 117,351 (placed)
+     - 2.108 (placed)
+     - 6.69
 
 Records
 -------
@@ -263,3 +296,6 @@ Records
   gates.
 * ``09_enable_protection.rst``: the port writes that reached a channel during its enable
   load, the fix, and run 20 with its whole sign-off.
+* ``10_area_recovery.rst``: clock gates in the RTL, one dump in each dump buffer and the
+  registers that held no information (runs 21 to 23), which bring the die within 7 mm2,
+  and the new RTL freeze.
