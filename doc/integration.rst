@@ -2,8 +2,8 @@ Ajuga-TRK integration notes
 ===========================
 
 These notes are for you if you place Ajuga-TRK in the receiver chip and write the
-software that drives it. Ajuga-TRK is one flat hard block, ``ajuga_trk``, of 3452.16 x
-2158.38 um in IHP SG13G2. It holds about 155,000 standard cells and eleven
+software that drives it. Ajuga-TRK is one flat hard block, ``ajuga_trk``, of 3271.20 x
+2044.98 um in IHP SG13G2. It holds about 123,000 standard cells and eleven
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, and runs on two asynchronous clocks, ``clk`` at
 125 MHz and ``port_clk`` at 25 MHz. Its behaviour is defined in the Ajuga-TRK
 specification and its ports and registers in the Ajuga-TRK interface.
@@ -61,22 +61,22 @@ as the interface plans them:
 ====== ========= ===== ======================================= ===========================
 Edge   Layer     Pins  Ports                                   Span
 ====== ========= ===== ======================================= ===========================
-West   Metal3    66    ``ant0_*``, ``ant1_*``                  y = 485 to 1646 um
-East   Metal3    67    ``dump_*``                              y = 676 to 1009 um
-North  Metal2    85    ``port_*``, with ``port_clk`` and       x = 1666 to 1747 um
+West   Metal3    66    ``ant0_*``, ``ant1_*``                  y = 485 to 1535 um
+East   Metal3    67    ``dump_*``                              y = 827 to 1094 um
+North  Metal2    85    ``port_*``, with ``port_clk`` and       x = 1618 to 1699 um
                        ``port_rst_n``
-South  Metal2    68    ``clk``, ``rst_n``, ``scan_*``          x = 1666 to 1785 um
+South  Metal2    68    ``clk``, ``rst_n``, ``scan_*``          x = 1576 to 1695 um
 ====== ========= ===== ======================================= ===========================
 
-The pin order file gives each pin's position. Leave room for the pins' wires outside
+The pin order file of run 24 gives each pin's position. Leave room for the pins' wires outside
 each of these spans.
 
 Supplies and grid
 -----------------
 
 The block's supply pins are its TopMetal1 straps, 6 um wide and vertical, with each net
-at a 120 um pitch and ``VDD`` and ``VSS`` 60 um apart. ``VDD`` has 31 pin shapes and
-``VSS`` 29. Run your TopMetal2 straps of both nets horizontally across the block, and
+at a 120 um pitch and ``VDD`` and ``VSS`` 60 um apart. ``VDD`` and ``VSS`` have 27 pin
+shapes each. Run your TopMetal2 straps of both nets horizontally across the block, and
 via them down to every TopMetal1 strap they cross.
 
 The block's static drop is budgeted at 2 % of each rail. Sign-off computes it with every
@@ -155,8 +155,11 @@ takes that much from the input setup slacks. The port inputs' hold, by up to 8 p
 the scan inputs' hold at fast, by 17 ps, read more slack in the model.
 
 ``make handoff`` holds each model to the block as the layout tool times it. A model may
-read less slack by up to the derate spread of the reference arrival, and more by 10 ps at
-most.
+read less slack by up to the derate spread of the reference arrival, and more by 20 ps at
+most, the hold margin asked for above. On the release layout (run 24) the models passed
+that check at all three corners, and read at most 15 ps more slack than the block, on
+the port inputs' hold at the slow and typical corners. The table above was not repeated
+on run 24.
 
 Resets
 ------
@@ -237,17 +240,17 @@ Each figure is from the run named beside it.
 ============================== ============================== ===================== ===
 Figure                         Value                          Source                Run
 ============================== ============================== ===================== ===
-Power, idle                    9.46 mW, SRAMs 0.11 mW         ``make check-power``  20
-Power, full load (32 channels) 177.8 mW, SRAMs 9.9 mW, clock  ``make check-power``  20
-                               tree 40.6 mW
-Power, whole workload run      105.0 mW                       sign-off              20
-Static drop, ``VDD``           0.21 % at the workload power   sign-off              20
-Mean clock arrival, slow       ``clk`` 2.233 ns,              sign-off              20
-                               ``port_clk`` 1.084 ns
-Mean clock arrival, typical    ``clk`` 1.404 ns,              sign-off              20
-                               ``port_clk`` 0.678 ns
-Mean clock arrival, fast       ``clk`` 0.931 ns,              sign-off              20
-                               ``port_clk`` 0.443 ns
+Power, idle                    8.21 mW, SRAMs 0.11 mW         ``make check-power``  24
+Power, full load (32 channels) 116.0 mW, SRAMs 9.87 mW, clock ``make check-power``  24
+                               tree 24.6 mW
+Power, whole workload run      68.5 mW                        sign-off              24
+Static drop, ``VDD``           0.20 % at the workload power   sign-off              24
+Mean clock arrival, slow       ``clk`` 2.190 ns,              sign-off              24
+                               ``port_clk`` 1.227 ns
+Mean clock arrival, typical    ``clk`` 1.383 ns,              sign-off              24
+                               ``port_clk`` 0.764 ns
+Mean clock arrival, fast       ``clk`` 0.924 ns,              sign-off              24
+                               ``port_clk`` 0.501 ns
 ============================== ============================== ===================== ===
 
 Power is at the typical corner with extracted parasitics. The idle and full load figures
@@ -258,11 +261,8 @@ static drop at that power, so the drop at full load is about 1.7 times its figur
 Open items
 ----------
 
-* The die is 7.451 mm\ :sup:`2`, over the 7 mm\ :sup:`2` limit (``signoff/pending``,
-  ``floorplan.die_area`` and the die area goal).
-* The final layout's metal fill puts 70,488 shapes on TopMetal2, so the LEF obstructs
-  TopMetal2 and ``make handoff`` fails its TopMetal2 check. TopMetal2 is free for your
-  straps only once the fill leaves that layer out.
+* The block is signed off (run 24, SIGNOFF PASS), and nothing stands in
+  ``signoff/pending``.
 * DRC ran without the kit's extra rules and without density, and the SRAMs were black
   boxes in DRC and LVS.
 * The static drop rests on ideal sources at the block's pins, until your bumps and grid

@@ -79,10 +79,61 @@ assumption has an assertion in the RTL. The analysis synthesis still drops 68 bi
 
 Run 23 placed the netlist in 6.690 mm\ :sup:`2` with +0.372 ns of setup.
 
+Run 24, release 1.0
+-------------------
+
+``make signoff`` in a clean checkout of commit 12f0f16 rebuilt the frozen RTL and the
+layout of run 23, whose final DEF it matched byte for byte, and ran the whole sign-off and
+the project's own checks in 64 minutes. The planned scan enable tree of review row V3 is
+in this layout: 2,676 buffers, every sink five levels deep. Lines of the run::
+
+    PASS  mutants      2 of 2 items passed, 3063 s
+    PASS  slack        39 of 39 items passed, 797 s
+    PASS  clocks       16 of 16 items passed, 2014 s
+    PASS  drc          3 of 3 items passed, 2662 s
+    PASS  lvs          10 of 10 items passed, 1677 s
+    SIGNOFF PASS ajuga_trk: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    CHECK GATING PASS
+    CHECK POWER PASS: idle cells at 7.6% of the workload's
+    SCAN PASS
+    signoff: sign-off command and own checks passed
+
+The lock check had nothing to judge in the clean checkout, which does not hold the locked
+limits' source. The DRC ran without the kit's extra rules and density, and the SRAMs were
+black boxes in DRC and LVS.
+
+============================== ===================== =====================
+Figure                         Run 20                Run 24
+============================== ===================== =====================
+Die                            7.451 mm2             6.690 mm2
+Cells as placed                155,402               123,386
+Setup, slow corner             +0.333 ns             +0.440 ns
+Hold, fast corner              +0.066 ns             +0.063 ns
+Clock pin slew, typical        57.7 ps               110.5 ps
+Port register skew             0.101 ns              0.102 ns
+Global route overflow          1,500 tracks          330 tracks
+Gated flops                    96.8 %                96.7 %
+Power, idle window             9.46 mW               8.21 mW
+Power, workload window         177.8 mW              116.0 mW
+Idle share of cell power       5.6 %                 7.6 %
+Coverage, lines and branches   98.2 and 96.4 %       98.6 and 97.4 %
+Mutants caught                 26 of 30, 18 of 20    27 of 30, 18 of 20
+============================== ===================== =====================
+
+The idle share rose from 5.6 to 7.6 % because the workload's cell power fell by 35 %
+while idle's fell by 13 %. The per-unit report of the power check gives the cause. Under
+load the accumulator banks (12.7 mW each), the datapaths and the schedulers lead, and
+their registers now load only when their gates open. At idle the engines and the loop
+processor draw almost nothing (3 uW or less each) behind their root gates, and what stays
+is the clock tree of the free clock (3.6 of 8.1 mW), the code memories' read registers
+(2.0 mW) and the state controller (1.2 mW), which serve the register port and are not
+gated. The clock pins' slew rose from 57.7 to 110.5 ps with the 106 new gates, within the
+150 ps limit. Its cause in the tree was not traced.
+
 Result
 ------
 
 The die is 3271.20 x 2044.98 um, 6.690 mm\ :sup:`2`, within the 7 mm\ :sup:`2` limit. The
-netlist of commit 2d6616f is the new RTL freeze. Every change kept 8 lanes and 32 channels,
+netlist of commit 2d6616f is the new RTL freeze, and run 24 gave SIGNOFF PASS on it. Every change kept 8 lanes and 32 channels,
 and all 11 bench runs passed after each, with no dropped block and the workload's busy
 share at 65.38 %.

@@ -275,6 +275,17 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - 117,351 (placed)
      - 2.108 (placed)
      - 6.69
+   * - 24
+     - 12f0f16, release 1.0
+     - GDS
+     - +0.440 (sign-off)
+     - 0
+     - +0.063
+     - 330
+     - 0
+     - 123,386
+     - 2.205
+     - 6.69
 
 Records
 -------
@@ -298,4 +309,4 @@ Records
   load, the fix, and run 20 with its whole sign-off.
 * ``10_area_recovery.rst``: clock gates in the RTL, one dump in each dump buffer and the
   registers that held no information (runs 21 to 23), which bring the die within 7 mm2,
-  and the new RTL freeze.
+  the new RTL freeze, and run 24 with its whole sign-off.

@@ -1,23 +1,23 @@
 name,figure,value
-ajuga_trk,bench_busy_pct,65.37
+ajuga_trk,bench_busy_pct,65.38
 ajuga_trk,bench_channels,32
 ajuga_trk,bench_cycles,40185
 ajuga_trk,bench_dropped_blocks,0
-ajuga_trk,bench_idle_end_ns,358267
-ajuga_trk,bench_idle_start_ns,155304
-ajuga_trk,bench_window_end_ns,603187
-ajuga_trk,bench_window_start_ns,281707
-ajuga_trk,cell_area_um2,2.62069e+06
-ajuga_trk,core_area_um2,7.32972e+06
-ajuga_trk,die_area_um2,7.45107e+06
-ajuga_trk,excepted_endpoints,11368
+ajuga_trk,bench_idle_end_ns,356387
+ajuga_trk,bench_idle_start_ns,155424
+ajuga_trk,bench_window_end_ns,603307
+ajuga_trk,bench_window_start_ns,281827
+ajuga_trk,cell_area_um2,2.20486e+06
+ajuga_trk,core_area_um2,6.57458e+06
+ajuga_trk,die_area_um2,6.68954e+06
+ajuga_trk,excepted_endpoints,11230
 ajuga_trk,exceptions,12
-ajuga_trk,hold_slack_ns,0.065686
+ajuga_trk,hold_slack_ns,0.063429
 ajuga_trk,max_delays_ns,8
 ajuga_trk,multicycles,3
 ajuga_trk,period_ns,8
-ajuga_trk,power_mw,105.023
-ajuga_trk,setup_slack_ns,0.33282
-ajuga_trk,synth_cells,135263
-ajuga_trk,timed_endpoints,94022
-ajuga_trk,wire_length_um,1.1237e+07
+ajuga_trk,power_mw,68.5352
+ajuga_trk,setup_slack_ns,0.439639
+ajuga_trk,synth_cells,105270
+ajuga_trk,timed_endpoints,83234
+ajuga_trk,wire_length_um,9.03951e+06
