@@ -58,9 +58,9 @@ names the testbench run (``+test=NAME``) or the flow step that covers it.
      - With ``dump_tready`` low, engines stall while samples are overwritten, and the drop
        count stays 0.
      - high
-     - Engines never wait on the dump stream; whole dumps are dropped, counted and
-       flagged, the loop processor is fed ahead of the dump buffer, and every block read
-       is checked against the write counter.
+     - An engine waits on the dump stream at most 64 cycles at a boundary (row C1), then
+       drops the whole dump, counts and flags it. The loop processor is fed ahead of the
+       dump buffer, and every block read is checked against the write counter.
      - ``backpressure`` (300 us of ``dump_tready`` low, then random ready; counts,
        sequence gaps, flags, bit-exact dumps after recovery).
    * - R6
