@@ -98,6 +98,9 @@ in this layout: 2,676 buffers, every sink five levels deep. Lines of the run::
     SCAN PASS
     signoff: sign-off command and own checks passed
 
+``signoff run signoff/ajuga_trk.toml --release`` on the same database then gave
+``SIGNOFF PASS ajuga_trk: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``
+in 50 minutes, its record check finding all 24 figures as ``runs/signoff.csv`` holds them.
 The lock check had nothing to judge in the clean checkout, which does not hold the locked
 limits' source. The DRC ran without the kit's extra rules and density, and the SRAMs were
 black boxes in DRC and LVS.
