@@ -117,49 +117,54 @@ Time the block with its model at each corner, and add what the models leave out:
 * Derates. The setup and hold arcs already hold the block's 5 % derate, and the
   clock-to-output arcs do not. Derate the block's cell delays by 0.95 and 1.05 as your
   own (``set_timing_derate -cell_delay``), and not its checks.
-* Hold margin. Keep 20 ps of hold margin on the block's inputs. On run 20 a model read
-  up to 17 ps more hold slack there than sign-off.
+* Hold margin. Keep 30 ps of hold margin on the block's inputs. On run 24 a model read
+  up to 24 ps more hold slack there than sign-off.
 
-The table compares the worst port slack that sign-off read on run 20 with the slack that
-the model of the same corner reads in a netlist that instantiates it, with the budgets'
-drivers and loads and the chip registers clocked at the block's reference arrival
-(``ajuga_trk_<corner>.ports.rpt``). Slacks are in ns, in the functional mode.
+The table compares the worst port slack that sign-off read on run 24, the release layout,
+with the slack that the model of the same corner reads in a netlist that instantiates it,
+with the budgets' drivers and loads and the chip registers clocked at the block's
+reference arrival (``ajuga_trk_<corner>.ports.rpt``). Sign-off's figure is the worst
+slack that its timing tables list for an endpoint whose worst path starts or ends at one
+of the group's ports. Slacks are in ns, in the functional mode. ``make port-slacks``
+prints the table from the last sign-off run and the views, and fails when a model reads
+more than 30 ps above sign-off.
 
 =============== ======= ======== ======== ======== ======== ======== ========
 Interface       Check   Slow     Slow     Typical  Typical  Fast     Fast
                         sign-off model    sign-off model    sign-off model
 =============== ======= ======== ======== ======== ======== ======== ========
-Samples in      setup   1.173    0.977    2.545    2.433    3.320    3.250
-Samples in      hold    0.434    0.409    0.238    0.223    0.126    0.119
-``dump_tready`` setup   1.030    0.942    2.139    2.087    2.750    2.719
-``dump_tready`` hold    0.638    0.623    0.361    0.352    0.212    0.207
-Dumps out       setup   2.113    1.780    2.618    2.415    2.918    2.781
-Dumps out       hold    0.590    0.402    0.334    0.214    0.183    0.100
-Port in         setup   18.862   18.673   20.003   19.880   20.652   20.585
-Port in         hold    0.349    0.357    0.185    0.193    0.096    0.098
-Port out        setup   19.167   19.011   20.246   20.149   20.854   20.789
-Port out        hold    0.905    0.832    0.516    0.467    0.314    0.289
-Scan in         setup   3.459    3.415    4.415    4.384    4.948    4.928
-Scan in         hold    0.400    0.375    0.232    0.215    0.113    0.130
-Scan out        setup   3.744    3.388    4.582    4.366    5.066    4.939
-Scan out        hold    0.673    0.509    0.396    0.286    0.247    0.170
+Samples in      setup   1.450    1.312    2.753    2.683    3.480    3.447
+Samples in      hold    0.432    0.456    0.220    0.223    0.112    0.108
+``dump_tready`` setup   1.482    1.416    2.382    2.350    2.888    2.876
+``dump_tready`` hold    0.737    0.733    0.448    0.433    0.272    0.260
+Dumps out       setup   1.899    1.602    2.519    2.325    2.849    2.722
+Dumps out       hold    0.515    0.292    0.283    0.153    0.159    0.077
+Port in         setup   18.740   18.634   19.956   19.885   20.622   20.576
+Port in         hold    0.403    0.426    0.218    0.236    0.112    0.126
+Port out        setup   19.409   19.228   20.392   20.283   20.943   20.876
+Port out        hold    0.995    0.890    0.565    0.498    0.342    0.298
+Scan in         setup   3.672    3.573    4.526    4.474    5.009    4.986
+Scan in         hold    0.376    0.366    0.214    0.211    0.108    0.105
+Scan out        setup   3.575    3.291    4.460    4.275    4.959    4.833
+Scan out        hold    0.575    0.361    0.319    0.191    0.189    0.107
 =============== ======= ======== ======== ======== ======== ======== ========
 
 The models read less slack than sign-off almost everywhere. Sign-off times an output
 against the reference register's late arrival for setup and its early arrival for hold,
 while the model takes a chip register with arrivals of its own, which costs the derate
 spread of the reference arrival (0.22 ns at slow). The model also cannot credit the
-clock reconvergence pessimism of the block's paths. The layout tool that writes the
-models counts the reference arrival about 0.09 ns later than sign-off at slow, which
-takes that much from the input setup slacks. The port inputs' hold, by up to 8 ps, and
-the scan inputs' hold at fast, by 17 ps, read more slack in the model.
+clock reconvergence pessimism of the block's paths. The models read more hold slack than
+sign-off on the sample inputs at slow and typical (24 and 3 ps) and on the port inputs at
+every corner (23, 18 and 14 ps). The layout tool, whose timing and parasitics the models
+are written from, reads those input paths with more hold slack than sign-off (0.465 ns
+against 0.432 ns on the sample inputs at slow), and the models follow it within 15 ps.
+The cause of that difference between the two timers was not traced.
 
 ``make handoff`` holds each model to the block as the layout tool times it. A model may
 read less slack by up to the derate spread of the reference arrival, and more by 20 ps at
-most, the hold margin asked for above. On the release layout (run 24) the models passed
-that check at all three corners, and read at most 15 ps more slack than the block, on
-the port inputs' hold at the slow and typical corners. The table above was not repeated
-on run 24.
+most. On the release layout (run 24) the models passed that check at all three corners,
+and read at most 15 ps more slack than the block, on the port inputs' hold at the slow
+and typical corners.
 
 Resets
 ------

@@ -60,7 +60,7 @@ export PLACE_REPORT = $(CURDIR)/$(FLOW_BUILD)/place.rpt
 export PLACE_PATHS = $(CURDIR)/$(FLOW_BUILD)/place_paths.rpt
 
 .PHONY: synth outline floorplan place route final picture early placed-layout check-floorplan area-inventory \
-	routed-layout port-clock handoff clean-flow ci signoff
+	routed-layout port-clock port-slacks handoff clean-flow ci signoff
 
 synth:
 	python3 flow/stages.py synth
@@ -113,6 +113,12 @@ port-clock: final
 	  echo "port clock: $$corner corner"; \
 	  grep -v -e '^\[' -e '^port clock: reading' $(FLOW_BUILD)/port_clock_$$corner.log | grep -v WARNING; \
 	done
+
+# Model port slacks against the last sign-off run
+# The integration notes ask for 30 ps of hold margin at the block's inputs, which bounds how much
+# more slack a model may read than sign-off.
+port-slacks:
+	python3 scripts/port_slacks.py --signoff build/signoff/ajuga_trk --handoff $(HANDOFF_DIR) --margin 0.030
 
 # Views for chip integration
 # The sessions write each mode's constraints, then each corner's model, and then time each model
@@ -193,7 +199,8 @@ ci-scan: ci-final
 
 # Whole sign-off of the final layout, then the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := scan-shift check-xprop check-gating check-utilization check-power port-clock
+OWN_CHECKS := scan-shift check-xprop check-gating check-utilization check-power port-clock \
+	port-slacks
 
 # The whole run holds about 20 GB in its own process, and with eight tools beside it a run on a
 # 48 GB machine ran out of memory, so it runs four at a time.
