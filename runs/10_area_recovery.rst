@@ -131,7 +131,15 @@ processor draw almost nothing (3 uW or less each) behind their root gates, and w
 is the clock tree of the free clock (3.6 of 8.1 mW), the code memories' read registers
 (2.0 mW) and the state controller (1.2 mW), which serve the register port and are not
 gated. The clock pins' slew rose from 57.7 to 110.5 ps with the 106 new gates, within the
-150 ps limit. Its cause in the tree was not traced.
+150 ps limit. A timing session on run 24's database, with sign-off's typical parasitics,
+read the slew at all 18,718 register, gate and SRAM clock pins. Every pin but one is
+below 77 ps. The one at 110.5 ps is ``u_sample0.line_addr[4]``, behind the new gate of
+the sample buffer's line registers (``u_sample0.u_line_gate``). That gate's 150 flops lie
+in two groups, most of the line register at y = 113 to 230 um, and the line address and
+34 line bits beside the sample buffer memories at y = 514 to 537 um. The tree builder put
+this one address bit into a leaf cluster of the first group, so its leaf wire runs 290 um
+from an ``sg13g2_buf_16`` that drives two flops next to it. The layout was not changed,
+since the pin is within the limit.
 
 Result
 ------
