@@ -99,6 +99,11 @@ The nominal value is 2\ :sup:`29`. Every state field wraps modulo its width, exc
 ``chip``, ``ovl``, ``sym`` and ``sper``, which wrap at 2,046, the satellite's overlay
 length, 2,048 and 5.
 
+Software must enable a channel only with every field in the range that the table gives,
+a code rate in its range and an overlay length of 1 to 1,500 for its satellite. The
+block does not check them. Outside them the dumps and the loop updates are undefined,
+and the reference model, which warns at such an enable, need not agree with the block.
+
 Correlation of one block
 ------------------------
 
