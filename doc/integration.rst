@@ -202,6 +202,13 @@ The scan ports' budgets are a quarter of their chain clock's period, in
 sign-off mode of its own. Its data paths are the functional ones, and the reset pins then
 reach the flops directly.
 
+The timing models are written in the functional mode, in which the chains are timed as
+well. Their ``scan_in`` setup and hold arcs (at each chain's first flop) and ``scan_out``
+clock-to-output arcs (from its last flop) are the shift paths, so time shift with the same
+models at the 40 ns clocks. ``scan_en`` and ``scan_mode`` have no arcs, because both modes
+hold them constant. Drive them as static signals, settled before the first shift or
+capture edge.
+
 Starting a channel
 ------------------
 
@@ -272,5 +279,6 @@ Open items
   boxes in DRC and LVS.
 * The static drop rests on ideal sources at the block's pins, until your bumps and grid
   are known.
-* The models describe the functional mode. Scan shift is timed only by the block's own
-  shift constraints, and no test patterns are delivered.
+* The models are written in the functional mode and serve the shift mode through the
+  scan ports' arcs. ``scan_en``, ``scan_mode`` and the capture cycle have no arcs, and no
+  test patterns are delivered.
