@@ -488,6 +488,8 @@ module ajuga_trk_tb;
   int park_wait_last;
   int last_beat_at [WAIT_FOLLOWED];
   int held_left_at [2];
+  int parked_at [2];
+  int meetings_stale_count;
 
   localparam int ENABLE_NOT_TAKEN = 0;
   localparam int ENABLE_TAKEN_ACTIVE = 1;
@@ -624,6 +626,7 @@ module ajuga_trk_tb;
           end else begin
             if (probe_park_run[e]) begin
               meetings_park_wait++;
+              parked_at[e] = wait_age[e];
               if (park_wait_first < 0 || wait_age[e] < park_wait_first) park_wait_first = wait_age[e];
               if (wait_age[e] > park_wait_last) park_wait_last = wait_age[e];
             end
@@ -2006,6 +2009,83 @@ module ajuga_trk_tb;
       report_meetings("engine left with no channel and a save pending", meetings_release_save);
     endtask
 
+    // A park that lands in a wait must leave no count behind for the engine's next boundary, also
+    // when no block issues in between. On each engine a first channel ends its turn and its backlog
+    // on a boundary whose dump stays held with dump_tready low. A second channel waits behind it on
+    // a boundary in its first block and is parked late in that wait. A third channel, next in line,
+    // also starts on a boundary, so it waits before any block issues. dump_tready rises after a
+    // count carried over from the park would have run out, and well within a fresh wait, so the
+    // third channel's dump must arrive with LOST unchanged.
+    task automatic check_wait_after_park(int first, int park_delay, int ready_delay);
+      bit [63:0] firsts = (64'h1 << first) | (64'h1 << (CHANNELS_PER_ENGINE + first));
+      bit [63:0] seconds = firsts << 1;
+      bit [63:0] thirds = firsts << 2;
+      bit [63:0] group = firsts | seconds | thirds;
+      bit [31:0] lost [2];
+      int earlier [CHANNELS];
+
+      reg_read(ADDR_LOST0, lost[0]);
+      reg_read(ADDR_LOST1, lost[1]);
+      foreach (earlier[ch]) earlier[ch] = dumps[ch];
+
+      // write three channels on each engine, the first oldest and the third youngest
+      for (int e = 0; e < 2; e++) begin
+        int ch = e * CHANNELS_PER_ENGINE + first;
+        bit [31:0] now = wcount(e);
+        bit [31:0] start_second = now - 32'(TURN_BACKLOG + lines(3));
+        bit [31:0] start_third = now - 32'(TURN_BACKLOG + lines(1));
+        write_fresh_channel(ch, sat_even, now - 32'(TURN_BACKLOG + lines(8)), now - 32'd1);
+        write_fresh_channel(ch + 1, sat_odd, start_second, start_second);
+        write_fresh_channel(ch + 2, sat_even, start_third, start_third);
+      end
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (group[ch]) begin
+          model.enable(ch);
+          tracked[ch] = 1;
+        end
+
+      // park the second channels late in their wait, with dump_tready low throughout
+      ready_mode = READY_LOW;
+      parked_at = '{-1, -1};
+      held_left_at = '{-1, -1};
+      reg_write(ADDR_ENABLE_LO, group[31:0]);
+      wait_dump_valid();
+      fork
+        begin
+          wait_cycles(ready_delay);
+          ready_mode = READY_HIGH;
+        end
+        begin
+          port_delay(park_delay);
+          request_park(seconds);
+        end
+      join
+      park_channels(seconds, 1, 1);
+
+      // wait for the dumps of the first and third channels, with none lost
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (firsts[ch] || thirds[ch])
+          wait_dumps(ch, earlier[ch] + 1, 4000, "boundary behind a parked wait");
+      for (int e = 0; e < 2; e++)
+        expect_read(ADDR_LOST0 + 16'(e), lost[e],
+                    $sformatf("LOST%0d after a park at delay %0d, ready at %0d", e, park_delay,
+                              ready_delay));
+
+      // A waiting dump is still kept when the held one leaves up to five cycles after its wait
+      // ends, so a count carried over from the park would have lost it from here on.
+      if (PROBES)
+        for (int e = 0; e < 2; e++) begin
+          note($sformatf("engine %0d: park at wait cycle %0d, held dump left at cycle %0d of the next one",
+                         e, parked_at[e], held_left_at[e]));
+          if (parked_at[e] >= 0 && held_left_at[e] >= 0
+              && parked_at[e] + held_left_at[e] >= DUMP_WAIT + 6)
+            meetings_stale_count++;
+        end
+      wait_cycles(LOOP_SETTLE);
+      for (int ch = 0; ch < CHANNELS; ch++) if (firsts[ch] || thirds[ch]) check_loop_words(ch);
+      park_channels(firsts | thirds, 0);
+    endtask
+
     // The held dump's last beat leaves around the cycle in which the waiting boundary block gives
     // up. dump_tready is low until the close pairs wait, then rises at a delay behind the first
     // dump that is swept over the end of the wait. The samples then run on to each channel's next
@@ -2340,6 +2420,11 @@ module ajuga_trk_tb;
       park_channels(64'h8, 1);
       check_park_during_dump_wait(6);
       expect_counters_clear("park, after the close pairs");
+      note("boundaries behind a park in a wait, with no block issued between");
+      check_wait_after_park(8, 24, 60);
+      check_wait_after_park(8, 30, 70);
+      report_meetings("wait behind a park with no block issued between", meetings_stale_count);
+      expect_counters_clear("park, after the waits behind a park");
       check_park_before_first_block(12);
       expect_counters_clear("park, after the parks before a first block");
       for (int ch = 0; ch < CHANNELS; ch++)
@@ -2739,6 +2824,7 @@ module ajuga_trk_tb;
     meetings_release_save = 0;
     meetings_queued_pair = 0;
     meetings_reset_dump = 0;
+    meetings_stale_count = 0;
     park_wait_first = -1;
     park_wait_last = -1;
     foreach (last_beat_at[i]) last_beat_at[i] = 0;
