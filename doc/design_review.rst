@@ -253,8 +253,12 @@ was reviewed against the requirements alone. Its findings:
        cycles 24 to 55). After each park a fresh close pair with ``dump_tready`` high gives
        all four dumps, bit-exact, with ``LOST0`` and ``LOST1`` at 0. A copy of the engine
        that keeps the wait count after a park, and clears it only when a block that waited
-       issues, fails it. A count that any block issue clears is not caught, and it cannot
-       lose a dump while ``dump_tready`` stays high.
+       issues, fails it. Then, on channels 8 to 10 of each engine, a park lands late in a
+       wait with ``dump_tready`` low, and the next channel's boundary waits before any
+       block of the engine issues. ``dump_tready`` rises 60 and 70 cycles after the first
+       dump, where a fresh wait keeps the dump and a count left from the park would have
+       lost it. Both dumps arrive bit-exact and ``LOST`` is unchanged. A copy of the NCO
+       that clears the count only when a block issues fails it.
    * - C4
      - The stream takes the held dump's last beat in the cycle the wait ends, and the
        outcome depends on a combinational free flag.
