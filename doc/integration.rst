@@ -273,7 +273,7 @@ static drop at that power, so the drop at full load is about 1.7 times its figur
 Open items
 ----------
 
-* The block is signed off (run 24, SIGNOFF PASS), and nothing stands in
+* The block is signed off (runs 24 and 26, SIGNOFF PASS), and nothing stands in
   ``signoff/pending``.
 * DRC ran without the kit's extra rules and without density, and the SRAMs were black
   boxes in DRC and LVS.

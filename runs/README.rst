@@ -286,6 +286,28 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - 123,386
      - 2.205
      - 6.69
+   * - 25
+     - 56ba9b3
+     - GDS
+     - +0.440 (sign-off)
+     - 0
+     - +0.063
+     - 330
+     - 0
+     - 123,386
+     - 2.205
+     - 6.69
+   * - 26
+     - c6f4abb, release 1.1
+     - GDS
+     - +0.440 (sign-off)
+     - 0
+     - +0.063
+     - 330
+     - 0
+     - 123,386
+     - 2.205
+     - 6.69
 
 Records
 -------
@@ -310,3 +332,6 @@ Records
 * ``10_area_recovery.rst``: clock gates in the RTL, one dump in each dump buffer and the
   registers that held no information (runs 21 to 23), which bring the die within 7 mm2,
   the new RTL freeze, and run 24 with its whole sign-off.
+* ``11_models_and_mutants.rst``: the timing models against sign-off's port slacks, a test
+  of the dump wait after a park, the surviving mutants, and runs 25 and 26 on the layout
+  of release 1.0, run 26 being release 1.1.
