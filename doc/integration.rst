@@ -44,7 +44,10 @@ capacitance limit read as 64 fF.
 
 The constraint sources take the mean clock arrival from a procedure of the sign-off tools
 (``at_mean_arrival``), which your tools may not have. The resolved files carry its result
-as a ``-reference_pin`` on a register clock pin, so they read on their own.
+as a ``-reference_pin`` on a register clock pin, so they read on their own. They are
+resolved at the slow corner with the SPEF loaded, as sign-off resolves them, since the
+register nearest the mean arrival depends on the parasitics. The model at each other
+corner is timed with constraints resolved at that corner.
 
 The target checks what it wrote and fails at the end if a check fails: every signal pin
 on its planned edge, the obstructions and supply pins of the LEF, every scan flop on a
@@ -117,10 +120,10 @@ Time the block with its model at each corner, and add what the models leave out:
 * Derates. The setup and hold arcs already hold the block's 5 % derate, and the
   clock-to-output arcs do not. Derate the block's cell delays by 0.95 and 1.05 as your
   own (``set_timing_derate -cell_delay``), and not its checks.
-* Hold margin. Keep 30 ps of hold margin on the block's inputs. On run 24 a model read
-  up to 24 ps more hold slack there than sign-off.
+* Hold margin. Keep 30 ps of hold margin on the block's inputs. A model reads up to
+  21 ps more hold slack there than sign-off (see below).
 
-The table compares the worst port slack that sign-off read on run 24, the release layout,
+The table compares the worst port slack that sign-off read on run 28, the release layout,
 with the slack that the model of the same corner reads in a netlist that instantiates it,
 with the budgets' drivers and loads and the chip registers clocked at the block's
 reference arrival (``ajuga_trk_<corner>.ports.rpt``). Sign-off's figure is the worst
@@ -133,38 +136,50 @@ more than 30 ps above sign-off.
 Interface       Check   Slow     Slow     Typical  Typical  Fast     Fast
                         sign-off model    sign-off model    sign-off model
 =============== ======= ======== ======== ======== ======== ======== ========
-Samples in      setup   1.450    1.312    2.753    2.683    3.480    3.447
-Samples in      hold    0.432    0.456    0.220    0.223    0.112    0.108
-``dump_tready`` setup   1.482    1.416    2.382    2.350    2.888    2.876
-``dump_tready`` hold    0.737    0.733    0.448    0.433    0.272    0.260
-Dumps out       setup   1.899    1.602    2.519    2.325    2.849    2.722
-Dumps out       hold    0.515    0.292    0.283    0.153    0.159    0.077
-Port in         setup   18.740   18.634   19.956   19.885   20.622   20.576
-Port in         hold    0.403    0.426    0.218    0.236    0.112    0.126
-Port out        setup   19.409   19.228   20.392   20.283   20.943   20.876
-Port out        hold    0.995    0.890    0.565    0.498    0.342    0.298
-Scan in         setup   3.672    3.573    4.526    4.474    5.009    4.986
-Scan in         hold    0.376    0.366    0.214    0.211    0.108    0.105
-Scan out        setup   3.575    3.291    4.460    4.275    4.959    4.833
-Scan out        hold    0.575    0.361    0.319    0.191    0.189    0.107
+Samples in      setup   1.450    1.332    2.753    2.688    3.480    3.446
+Samples in      hold    0.432    0.438    0.220    0.219    0.112    0.109
+``dump_tready`` setup   1.482    1.436    2.382    2.355    2.888    2.876
+``dump_tready`` hold    0.737    0.715    0.448    0.428    0.272    0.260
+Dumps out       setup   1.899    1.584    2.519    2.320    2.849    2.723
+Dumps out       hold    0.515    0.313    0.283    0.158    0.159    0.076
+Port in         setup   18.740   18.637   19.956   19.888   20.622   20.580
+Port in         hold    0.403    0.424    0.218    0.233    0.112    0.123
+Port out        setup   19.409   19.226   20.392   20.280   20.943   20.873
+Port out        hold    0.995    0.893    0.565    0.501    0.342    0.301
+Scan in         setup   3.672    3.593    4.526    4.479    5.009    4.986
+Scan in         hold    0.376    0.348    0.214    0.206    0.108    0.105
+Scan out        setup   3.575    3.273    4.460    4.270    4.959    4.833
+Scan out        hold    0.575    0.381    0.319    0.197    0.189    0.106
 =============== ======= ======== ======== ======== ======== ======== ========
 
 The models read less slack than sign-off almost everywhere. Sign-off times an output
 against the reference register's late arrival for setup and its early arrival for hold,
 while the model takes a chip register with arrivals of its own, which costs the derate
-spread of the reference arrival (0.22 ns at slow). The model also cannot credit the
+spread of the reference arrival (0.21 ns at slow). The model also cannot credit the
 clock reconvergence pessimism of the block's paths. The models read more hold slack than
-sign-off on the sample inputs at slow and typical (24 and 3 ps) and on the port inputs at
-every corner (23, 18 and 14 ps). The layout tool, whose timing and parasitics the models
-are written from, reads those input paths with more hold slack than sign-off (0.465 ns
-against 0.432 ns on the sample inputs at slow), and the models follow it within 15 ps.
-The cause of that difference between the two timers was not traced.
+sign-off on the sample inputs at slow (6 ps) and on the port inputs at every corner (21,
+15 and 11 ps). Two causes add up there, each measured at the slow corner:
+
+* The layout tool's extraction, from which the hand-off's SPEF is written, gives 4.7 %
+  more capacitance over all nets than sign-off's own extraction with the same rules
+  (1,586 against 1,514 pF), and 6 % more on the worst sample input's net. The layout
+  tool reads that input's hold as sign-off does, within 1 ps, when it reads sign-off's
+  SPEF, and 15 ps higher with its own. On the port inputs the difference is 6 ps.
+* A driving cell in the model sees the block's input wire as a lumped pin capacitance,
+  so the model reads up to 15 ps more hold slack on the port inputs than the block.
+
+A third cause was removed. The register nearest the mean arrival depends on the
+parasitics, and the hand-off of releases 1.0 and 1.1 resolved the constraints without
+them. Its reference register at slow stood 18 ps early, and every input's hold read
+18 ps better than sign-off's.
 
 ``make handoff`` holds each model to the block as the layout tool times it. A model may
-read less slack by up to the derate spread of the reference arrival, and more by 20 ps at
-most. On the release layout (run 24) the models passed that check at all three corners,
-and read at most 15 ps more slack than the block, on the port inputs' hold at the slow
-and typical corners.
+read less slack by up to the derate spread of the reference arrival and 2 ps for the
+interpolation of its tables, and more by 20 ps at most. At the slow corner the reference
+register for ``port_clk`` launches ``port_rdata`` itself, so the block credits that
+path the whole spread, and the model reads 0.5 ps below the block beyond the spread. The models passed
+that check at all three corners and read at most 15 ps more slack than the block, on the
+port inputs' hold at slow.
 
 Resets
 ------

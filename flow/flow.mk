@@ -121,10 +121,11 @@ port-slacks:
 	python3 scripts/port_slacks.py --signoff build/signoff/ajuga_trk --handoff $(HANDOFF_DIR) --margin 0.030
 
 # Views for chip integration
-# The sessions write each mode's constraints, then each corner's model, and then time each model
-# against the block. Every view is written before the target fails on a check.
-HANDOFF_SESSIONS := constraints:func constraints:shift model:slow model:fast model:typ \
-	check:slow check:fast check:typ
+# The sessions write each mode's constraints, resolve the functional ones at the other corners,
+# write each corner's model, and then time each model against the block. Every view is written
+# before the target fails on a check.
+HANDOFF_SESSIONS := constraints:func constraints:shift resolve:fast resolve:typ \
+	model:slow model:fast model:typ check:slow check:fast check:typ
 
 handoff: final $(SRAM_VIEW_FILES)
 	@rm -rf $(HANDOFF_DIR)

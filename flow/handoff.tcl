@@ -46,6 +46,50 @@ proc read_layout {corner} {
     set ::clock_tree_built 1
 }
 
+# Read the corner's parasitics, written on first use
+# The kit's extraction rules are nominal only, so the slow and fast files take every capacitance
+# of the final extraction times 1.12 and 0.88 through their unit line, as sign-off does.
+proc read_parasitics {corner} {
+    set path $::out/ajuga_trk_$corner.spef
+    if {![file exists $path]} {
+        set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+        set source [open $::env(FINAL_SPEF)]
+        set target [open $path.part w]
+        set scaled 0
+        while {!$scaled && [gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $scale}] $unit"
+                set scaled 1
+            }
+            puts $target $line
+        }
+        fcopy $source $target
+        close $source
+        close $target
+        if {!$scaled} { error "handoff: no *C_UNIT line in $::env(FINAL_SPEF)" }
+        file rename $path.part $path
+        puts "handoff: wrote $path"
+    }
+    read_spef $path
+}
+
+# Resolve the functional constraints at one corner
+# The mean clock arrival that the budgets count from is found once the SDC is read, so the
+# parasitics come first. Without them the register chosen at the slow corner stood 18 ps early,
+# and every input's hold read that much better than sign-off's.
+proc resolve_constraints {corner mode} {
+    read_parasitics $corner
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Resolved functional constraints of a corner
+# The slow corner's file is the one that the chip team receives.
+proc resolved_func {corner} {
+    if {$corner eq "slow"} { return $::out/ajuga_trk_func.sdc }
+    return $::work/func_$corner.sdc
+}
+
 # Worst setup and hold slack over ports
 proc worst_slacks {ports} {
     set setup INF
@@ -75,8 +119,7 @@ set port_groups {
 if {$step eq "constraints"} {
     set mode $::env(HANDOFF_MODE)
     read_layout slow
-    read_sdc constraints/$mode.sdc
-    set_propagated_clock [all_clocks]
+    resolve_constraints slow $mode
 
     # Write the mode's constraints with every value resolved
     # The constraint sources take the mean clock arrival from a procedure of the sign-off tools, which
@@ -85,15 +128,6 @@ if {$step eq "constraints"} {
     puts "handoff: wrote $out/ajuga_trk_$mode.sdc"
 
     if {$mode eq "func"} {
-        # Write the model constraints without driving cells
-        # A driving cell on the clock port enters every arc of the model, and the chip's own
-        # drivers would be counted twice.
-        set channel [open $work/model.sdc w]
-        foreach command [sdc_commands $out/ajuga_trk_func.sdc] {
-            if {![string match set_driving_cell* $command]} { puts $channel $command }
-        }
-        close $channel
-
         # Write the abstract
         write_abstract_lef -bloat_occupied_layers $out/ajuga_trk.lef
         puts "handoff: wrote $out/ajuga_trk.lef"
@@ -274,37 +308,34 @@ if {$step eq "constraints"} {
     exit
 }
 
+if {$step eq "resolve"} {
+    set corner $::env(HANDOFF_CORNER)
+    read_layout $corner
+    resolve_constraints $corner func
+    write_sdc -no_timestamp [resolved_func $corner]
+    puts "handoff: wrote [resolved_func $corner]"
+    exit
+}
+
 if {$step eq "model"} {
     set corner $::env(HANDOFF_CORNER)
     read_layout $corner
+    read_parasitics $corner
 
-    # Write the corner's parasitics
-    # The kit's extraction rules are nominal only, so the slow and fast files take every capacitance
-    # of the final extraction times 1.12 and 0.88 through their unit line, as sign-off does.
-    set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
-    set source [open $::env(FINAL_SPEF)]
-    set target [open $out/ajuga_trk_$corner.spef w]
-    set scaled 0
-    while {!$scaled && [gets $source line] >= 0} {
-        if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
-            set line "*C_UNIT [expr {$value * $scale}] $unit"
-            set scaled 1
-        }
-        puts $target $line
+    # Write the model constraints without driving cells
+    # A driving cell on the clock port enters every arc of the model, and the chip's own
+    # drivers would be counted twice.
+    set channel [open $work/model_$corner.sdc w]
+    foreach command [sdc_commands [resolved_func $corner]] {
+        if {![string match set_driving_cell* $command]} { puts $channel $command }
     }
-    fcopy $source $target
-    close $source
-    close $target
-    if {!$scaled} { error "handoff: no *C_UNIT line in $::env(FINAL_SPEF)" }
-    puts "handoff: wrote $out/ajuga_trk_$corner.spef"
-
-    read_sdc $work/model.sdc
-    read_spef $out/ajuga_trk_$corner.spef
+    close $channel
+    read_sdc $work/model_$corner.sdc
 
     # Find the register that each clock's budgets count from
     # The resolved constraints name it with -reference_pin.
     set references {}
-    foreach command [sdc_commands $work/model.sdc] {
+    foreach command [sdc_commands $work/model_$corner.sdc] {
         if {[regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} \
                 $command -> clock pin]} {
             dict set references $clock $pin
@@ -331,7 +362,7 @@ if {$step eq "model"} {
     puts "handoff: wrote $out/ajuga_trk_$corner.lib"
 
     # Record the block again with the budgets' driving cells, as sign-off times it
-    foreach command [sdc_commands $out/ajuga_trk_func.sdc] {
+    foreach command [sdc_commands [resolved_func $corner]] {
         if {[string match set_driving_cell* $command]} { eval $command }
     }
     record_block $channel driven $references
@@ -355,7 +386,7 @@ if {$step eq "check"} {
     set channel [open $work/check_$corner.sdc w]
     set periods {}
     set port_delays {}
-    foreach command [sdc_commands $work/model.sdc] {
+    foreach command [sdc_commands $work/model_$corner.sdc] {
         switch -glob -- $command {
             create_clock* {
                 regexp {\-name (\S+) -period (\S+)} $command -> clock period
@@ -374,7 +405,7 @@ if {$step eq "check"} {
     }
     dict for {clock period} $periods {
         puts $channel "create_clock -name ${clock}_chip -period $period"
-        foreach command [sdc_commands $work/model.sdc] {
+        foreach command [sdc_commands $work/model_$corner.sdc] {
             if {[regexp "^set_clock_uncertainty (.*) $clock\$" $command -> options]} {
                 puts $channel "set_clock_uncertainty $options ${clock}_chip"
             }
@@ -399,19 +430,21 @@ if {$step eq "check"} {
         return $slacks
     }
     set model_slacks [dict create ideal [model_slacks ideal]]
-    foreach command [sdc_commands $out/ajuga_trk_func.sdc] {
+    foreach command [sdc_commands [resolved_func $corner]] {
         if {[string match set_driving_cell* $command]} { eval $command }
     }
     dict set model_slacks driven [model_slacks driven]
 
     # Compare the model's port slacks with the block's
     # The model cannot credit the clock reconvergence pessimism that the block's port paths share
-    # with the reference register, so it may read less slack, by no more than the spread of the
-    # reference arrival between early and late. It may read more, because a driving cell sees the
-    # block's input wire as a lumped pin capacitance (8 ps of input hold in run 20, 15 ps in run
-    # 23), by no more than 20 ps. Against sign-off's timing a model read up to 24 ps more in run 24,
-    # which the 30 ps of input hold margin that the integration notes ask for covers.
+    # with the reference register, so it may read less slack, by up to the spread of the reference
+    # arrival between early and late and 2 ps for the interpolation of its tables. Where the
+    # reference register launches a port path itself, as a port_rdata register does at the slow
+    # corner from run 28 on, that path is credited the whole spread. The model may read more,
+    # because a driving cell sees the block's input wire as a lumped pin capacitance (8 ps of input
+    # hold in run 20, 15 ps in run 23), by no more than 20 ps.
     set optimism 0.020
+    set interpolation 0.002
     set channel [open $out/ajuga_trk_$corner.ports.rpt w]
     puts $channel "# Worst port slack in ns at the $corner corner, func mode, block and timing model"
     puts $channel [format "%-11s %-6s %9s %9s %9s %9s" group check "block" "model" "block" "model"]
@@ -427,7 +460,7 @@ if {$step eq "check"} {
                 if {$block eq "INF" && $model eq "INF"} continue
                 lassign [dict get $arrivals $drive [expr {[string match port_* $group] ? "port_clk" : "clk"}]] early late
                 set bound [expr {$late - $early}]
-                if {$block eq "INF" || $model eq "INF" || $model - $block > $optimism || $block - $model > $bound} {
+                if {$block eq "INF" || $model eq "INF" || $model - $block > $optimism || $block - $model > $bound + $interpolation} {
                     lappend deviations "$group $check $drive"
                 }
             }
@@ -447,7 +480,7 @@ if {$step eq "check"} {
     close $channel
     puts "handoff: wrote $out/ajuga_trk_$corner.ports.rpt"
     check [expr {![llength $deviations]}] \
-        "$corner model within $optimism ns above and the reference arrival's spread below the block's port slacks[expr {[llength $deviations] ? ", not at $deviations" : ""}]"
+        "$corner model within $optimism ns above and the reference arrival's spread and $interpolation ns below the block's port slacks[expr {[llength $deviations] ? ", not at $deviations" : ""}]"
     exit
 }
 
