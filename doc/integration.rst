@@ -288,7 +288,7 @@ static drop at that power, so the drop at full load is about 1.7 times its figur
 Open items
 ----------
 
-* The block is signed off (runs 24 and 26, SIGNOFF PASS), and nothing stands in
+* The block is signed off (runs 24 to 28, SIGNOFF PASS), and nothing stands in
   ``signoff/pending``.
 * DRC ran without the kit's extra rules and without density, and the SRAMs were black
   boxes in DRC and LVS.
@@ -297,3 +297,5 @@ Open items
 * The models are written in the functional mode and serve the shift mode through the
   scan ports' arcs. ``scan_en``, ``scan_mode`` and the capture cycle have no arcs, and no
   test patterns are delivered.
+* The SPEF in the hand-off comes from the layout tool's extraction, whose total
+  capacitance is 4.7 % above that of sign-off's own extraction of the same layout.

@@ -119,4 +119,5 @@ The bench in the simulator in place of Verilator (``BENCH_SIMULATOR=sim``) was n
 these commits.
 
 The release run on run 26's database was started and did not finish, because the machine
-stopped and its build folders were lost.
+stopped and its build folders were lost. ``12_handoff_reference.rst`` gives run 27, which
+rebuilt the same commit, and its release run.

@@ -298,7 +298,29 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - 2.205
      - 6.69
    * - 26
+     - c6f4abb
+     - GDS
+     - +0.440 (sign-off)
+     - 0
+     - +0.063
+     - 330
+     - 0
+     - 123,386
+     - 2.205
+     - 6.69
+   * - 27
      - c6f4abb, release 1.1
+     - GDS
+     - +0.440 (sign-off)
+     - 0
+     - +0.063
+     - 330
+     - 0
+     - 123,386
+     - 2.205
+     - 6.69
+   * - 28
+     - 5dce751, release 1.2
      - GDS
      - +0.440 (sign-off)
      - 0
@@ -334,4 +356,6 @@ Records
   the new RTL freeze, and run 24 with its whole sign-off.
 * ``11_models_and_mutants.rst``: the timing models against sign-off's port slacks, a test
   of the dump wait after a park, the surviving mutants, and runs 25 and 26 on the layout
-  of release 1.0, run 26 being release 1.1.
+  of release 1.0, run 26 being of commit c6f4abb, release 1.1.
+* ``12_handoff_reference.rst``: why the hand-off's port slacks read above sign-off's, the
+  constraints resolved with the parasitics loaded, and runs 27 and 28.
