@@ -23,6 +23,9 @@ Hand-off 1.1  ``u_csr.g_overlay_length[2].length[10]``                ``u_port.c
 Run 28        ``u_engine1.u_scheduler.block_table[8][2]``             ``u_port.port_rdata[18]``
 ============= ======================================================= =================================================
 
+Run 28's registers still differ from sign-off's, because the two extractions differ, and
+each stands nearest the mean arrival under its own parasitics.
+
 Four layout tool sessions on run 27's database time the worst sample input
 (``ant1_data[9]`` into ``u_sample1.g_partial[1].beat_data[9]``) with either SPEF and in
 either order. Each session reads the functional constraints and the slow corner's views.
