@@ -98,5 +98,11 @@ unchanged. It ended in SIGNOFF PASS with every own check passing, in 3,129 s::
     port slacks: PASS every model within 0.030 ns above sign-off
     signoff: sign-off command and own checks passed
 
+The release run of the sign-off command on run 28's database, release 1.2, gave the same
+result in 2,453 s::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ajuga_trk: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 The layout tool sessions of the table above were run by hand on run 27's database, and
 their scripts are not kept.
