@@ -299,3 +299,8 @@ Open items
   test patterns are delivered.
 * The SPEF in the hand-off comes from the layout tool's extraction, whose total
   capacitance is 4.7 % above that of sign-off's own extraction of the same layout.
+* Sign-off's proof of the synthesized netlist against the RTL leaves 31 of 58,893 compare
+  points, high bits of the loop processor's multiplier, to 20,000 random cycles. The
+  project's own proof of the final netlist against the RTL (``make equivalence``, which
+  CI runs) ended EQUIVALENT over the whole netlist, with ``scan_en`` and ``scan_mode``
+  held at 0.

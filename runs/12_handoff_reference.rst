@@ -104,5 +104,9 @@ result in 2,453 s::
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS ajuga_trk: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
+CI (``.ci/run``, with an empty home folder) on a clean checkout of commit 2e0d335, which
+adds these records to release 1.2, passed in 860 s, and its proof of the final netlist
+ended ``Verdict: EQUIVALENT (exit 0)``.
+
 The layout tool sessions of the table above were run by hand on run 27's database, and
 their scripts are not kept.
