@@ -52,7 +52,9 @@ corner is timed with constraints resolved at that corner.
 The target checks what it wrote and fails at the end if a check fails: every signal pin
 on its planned edge, the obstructions and supply pins of the LEF, every scan flop on a
 chain from its ``scan_in`` to its ``scan_out`` in the order that the stitching step
-reported, and each model's port slacks against the block's own at that corner.
+reported, each model's port slacks against the block's own at that corner, and the
+block's worst setup and hold slack over every path with the delivered SPEF at that
+corner, which heads each ``ajuga_trk_<corner>.ports.rpt``.
 
 Outline, pins and keep-outs
 ---------------------------
@@ -162,7 +164,9 @@ sign-off on the sample inputs at slow (6 ps) and on the port inputs at every cor
 
 * The layout tool's extraction, from which the hand-off's SPEF is written, gives 4.7 %
   more capacitance over all nets than sign-off's own extraction with the same rules
-  (1,586 against 1,514 pF), and 6 % more on the worst sample input's net. The layout
+  (1,586 against 1,514 pF), and 6 % more on the worst sample input's net. It counts the
+  metal fill, which sign-off's extraction leaves out (2.4 %), and reads 2.3 % more on
+  the same wires without fill. The layout
   tool reads that input's hold as sign-off does, within 1 ps, when it reads sign-off's
   SPEF, and 15 ps higher with its own. On the port inputs the difference is 6 ps.
 * A driving cell in the model sees the block's input wire as a lumped pin capacitance,
@@ -298,7 +302,10 @@ Open items
   scan ports' arcs. ``scan_en``, ``scan_mode`` and the capture cycle have no arcs, and no
   test patterns are delivered.
 * The SPEF in the hand-off comes from the layout tool's extraction, whose total
-  capacitance is 4.7 % above that of sign-off's own extraction of the same layout.
+  capacitance is 4.7 % above that of sign-off's own extraction of the same layout, 2.4 %
+  of it the metal fill that sign-off's extraction leaves out. With the delivered SPEF the
+  block's worst setup slack at slow is 0.340 ns, against sign-off's 0.440 ns, and its
+  worst hold slack at fast 0.081 ns, against 0.063 ns.
 * Sign-off's proof of the synthesized netlist against the RTL leaves 31 of 58,893 compare
   points, high bits of the loop processor's multiplier, to 20,000 random cycles. The
   project's own proof of the final netlist against the RTL (``make equivalence``, which

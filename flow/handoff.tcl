@@ -366,7 +366,15 @@ if {$step eq "model"} {
         if {[string match set_driving_cell* $command]} { eval $command }
     }
     record_block $channel driven $references
+
+    # Time every path of the block with the delivered parasitics
+    # Sign-off's extraction leaves the metal fill out and reads less capacitance than this SPEF,
+    # which the chip team times the block with, so the block must meet timing on it as well.
+    set worst [list [worst_slack -max] [worst_slack -min]]
+    puts $channel [list set block_worst $worst]
     close $channel
+    check [expr {[lindex $worst 0] >= 0 && [lindex $worst 1] >= 0}] \
+        "block at the $corner corner, func mode, with the delivered SPEF: worst setup [format %.3f [lindex $worst 0]] ns, hold [format %.3f [lindex $worst 1]] ns"
     exit
 }
 
@@ -447,6 +455,7 @@ if {$step eq "check"} {
     set interpolation 0.002
     set channel [open $out/ajuga_trk_$corner.ports.rpt w]
     puts $channel "# Worst port slack in ns at the $corner corner, func mode, block and timing model"
+    puts $channel [format "# Block's worst slack over every path: setup %.3f ns, hold %.3f ns" {*}$block_worst]
     puts $channel [format "%-11s %-6s %9s %9s %9s %9s" group check "block" "model" "block" "model"]
     puts $channel [format "%-11s %-6s %9s %9s %9s %9s" "" "" "ideal" "ideal" "driven" "driven"]
     set deviations {}

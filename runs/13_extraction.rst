@@ -1,0 +1,65 @@
+Extraction of the delivered parasitics
+======================================
+
+The SPEF in the hand-off is written by the layout tool's extraction, and sign-off extracts
+the layout again with its own. Run 28 found 4.7 % more capacitance in the first
+(``runs/12_handoff_reference.rst``). To find the cause, both extractions were run on run
+28's final layout, with the kit's one rules file and the same three commands (process
+corner, extraction, SPEF), once from the final DEF as it stands and once from a copy
+without its ``FILLS`` section.
+
+Capacitance over all 124,231 nets, typical corner:
+
+=============================== =============== ====================
+Extraction                      Final DEF       DEF without fill
+=============================== =============== ====================
+The layout tool's               1,415.7 pF      1,382.2 pF
+Sign-off's                      1,351.7 pF      1,351.7 pF
+=============================== =============== ====================
+
+Cause
+-----
+
+Sign-off's extraction leaves the metal fill out, and the layout tool's counts it, which adds
+33.5 pF (2.4 %). On the same wires without fill the layout tool still reads 30.5 pF
+(2.3 %) more, so the two extractors differ by that much with the same rules. The layout
+tool's extraction from its own database gives the same 1,415.7 pF as from the DEF, so the
+DEF loses nothing.
+
+The layout tool's timer then timed the whole block on run 28's database with each SPEF,
+the committed constraints of each mode and the slow and fast corners (capacitance times
+1.12 and 0.88). With sign-off's SPEF it reads sign-off's own figures.
+
+===================== ============== ====================== ==================
+Worst slack (ns)      Sign-off's     Layout tool's, no fill Delivered SPEF
+===================== ============== ====================== ==================
+func setup, slow      0.440          0.35                   0.340
+func hold, slow       0.16           not timed              0.159
+func hold, fast       0.06           not timed              0.081
+shift setup, slow     1.127          not timed              1.09
+shift hold, fast      0.064          not timed              0.08
+===================== ============== ====================== ==================
+
+The fill costs 0.01 ns of setup at slow and the extractors' own difference 0.09 ns. With
+sign-off's SPEF the worst setup path is the code memory's read capture
+(``u_code_mem.rdata[187]``), and with the delivered one the scheduler's next block
+(``u_engine1.u_scheduler.next_block[12]``). Hold does not fall with the delivered SPEF.
+The block meets its timing with either extraction.
+
+Fix
+---
+
+``make handoff`` now times every path of the block with the delivered SPEF, in the
+session that writes each corner's model, writes the worst setup and hold slack at the head
+of ``ajuga_trk_<corner>.ports.rpt``, and fails on a negative slack. Shift mode is not part
+of that check. On run 28's database it reads::
+
+    handoff: PASS block at the slow corner, func mode, with the delivered SPEF: worst setup 0.340 ns, hold 0.159 ns
+    handoff: PASS block at the fast corner, func mode, with the delivered SPEF: worst setup 2.747 ns, hold 0.081 ns
+
+and fails on a copy of the SPEF whose capacitance unit was set to 3 pF::
+
+    handoff: FAIL block at the slow corner, func mode, with the delivered SPEF: worst setup -8.811 ns, hold 0.006 ns
+
+The extraction sessions and the timing sessions of the tables were run by hand, and their
+scripts are not kept.
