@@ -292,10 +292,13 @@ static drop at that power, so the drop at full load is about 1.7 times its figur
 Open items
 ----------
 
-* The block is signed off (runs 24 to 28, SIGNOFF PASS), and nothing stands in
+* The block is signed off (runs 24 to 28 and 30, SIGNOFF PASS), and nothing stands in
   ``signoff/pending``.
 * DRC ran without the kit's extra rules and without density, and the SRAMs were black
-  boxes in DRC and LVS.
+  boxes in DRC and LVS. Four of the six parts of the extra rules ran on this layout and
+  found nothing (Metal1 to Metal5 with vias and fill, and the latch-up rules LU.a, LU.d
+  and LU.d1). The front-end rules and the latch-up rules LU.c and LU.c1 did not end
+  within three hours.
 * The static drop rests on ideal sources at the block's pins, until your bumps and grid
   are known.
 * The models are written in the functional mode and serve the shift mode through the

@@ -63,3 +63,63 @@ and fails on a copy of the SPEF whose capacitance unit was set to 3 pF::
 
 The extraction sessions and the timing sessions of the tables were run by hand, and their
 scripts are not kept.
+
+The kit's extra DRC rules
+-------------------------
+
+Sign-off's DRC runs the kit's main rules. Its release run leaves the extra rules out
+above 10,000 cells, and the configuration does the same in every run. To see whether
+``make signoff`` could run them, sign-off's DRC check alone ran with the extra rules on
+run 28's layout, whose final DEF every later run has rebuilt. The extra rules run in six
+parts, one core each:
+
+=============================================== ============= ===========
+Rules                                           Time          Markers
+=============================================== ============= ===========
+Metal1 to Metal5, vias, fill and slits          684 s         0
+Latch-up LU.a                                   1,001 s       0
+Latch-up LU.d                                   1,349 s       0
+Latch-up LU.d1                                  1,290 s       0
+Latch-up LU.c and LU.c1                         over 180 min  not known
+Front end (wells, Activ, gate, implants, fill)  over 180 min  not known
+=============================================== ============= ===========
+
+Sign-off stopped the last two parts at its time-out, and the check failed for that
+reason::
+
+    ERROR drc          2 of 3 items passed, 11164 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+
+A ``make signoff`` with the extra rules would not end within a working session, so the
+configuration still leaves them out, and those two parts are open.
+
+Run 29 failed
+-------------
+
+Run 29 was ``make signoff`` in a clean checkout of a commit that also ran the extra rules.
+Every check that ended passed, among them 25 of sign-off's groups and the hand-off, whose
+new check read the block's worst slack with the delivered SPEF at all three corners::
+
+    handoff: PASS block at the slow corner, func mode, with the delivered SPEF: worst setup 0.340 ns, hold 0.159 ns
+    handoff: PASS block at the fast corner, func mode, with the delivered SPEF: worst setup 2.747 ns, hold 0.081 ns
+    handoff: PASS block at the typ corner, func mode, with the delivered SPEF: worst setup 2.348 ns, hold 0.130 ns
+
+After 102 minutes the kernel ended the sign-off process for want of memory (14 GB), while
+the two long DRC parts ran beside it twice, once for the run and once for the separate DRC
+run above, and a release run had been started beside it as well. The run is void, and the
+commit is not kept. Runs now go one at a time, beside no more than one DRC run.
+
+Run 30
+------
+
+Run 30 is ``make signoff`` in a clean checkout of commit 47a58bd, release 1.3, which holds
+the hand-off's new check and leaves the extra rules out. Its final DEF is identical to run
+24's, every figure that sign-off recorded is unchanged, and the same five mutants survive.
+It ended in SIGNOFF PASS, and every own check passed, in 3,358 s::
+
+    SIGNOFF PASS ajuga_trk: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    handoff: PASS block at the slow corner, func mode, with the delivered SPEF: worst setup 0.340 ns, hold 0.159 ns
+    handoff: PASS block at the fast corner, func mode, with the delivered SPEF: worst setup 2.747 ns, hold 0.081 ns
+    handoff: PASS block at the typ corner, func mode, with the delivered SPEF: worst setup 2.348 ns, hold 0.130 ns
+    port slacks: PASS every model within 0.030 ns above sign-off
+    signoff: sign-off command and own checks passed

@@ -330,6 +330,28 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - 123,386
      - 2.205
      - 6.69
+   * - 29
+     - not kept
+     - GDS, sign-off ended for want of memory
+     - +0.440 (sign-off)
+     - 0
+     - +0.063
+     - 330
+     - 0
+     - 123,386
+     - 2.205
+     - 6.69
+   * - 30
+     - 47a58bd, release 1.3
+     - GDS
+     - +0.440 (sign-off)
+     - 0
+     - +0.063
+     - 330
+     - 0
+     - 123,386
+     - 2.205
+     - 6.69
 
 Records
 -------
@@ -359,3 +381,6 @@ Records
   of release 1.0, run 26 being of commit c6f4abb, release 1.1.
 * ``12_handoff_reference.rst``: why the hand-off's port slacks read above sign-off's, the
   constraints resolved with the parasitics loaded, and runs 27 and 28.
+* ``13_extraction.rst``: the layout tool's and sign-off's extractions of the same layout,
+  the hand-off's timing of the whole block with the delivered SPEF, the kit's extra DRC
+  rules, the failed run 29 and run 30, release 1.3.
