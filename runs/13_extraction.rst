@@ -123,3 +123,13 @@ It ended in SIGNOFF PASS, and every own check passed, in 3,358 s::
     handoff: PASS block at the typ corner, func mode, with the delivered SPEF: worst setup 2.348 ns, hold 0.130 ns
     port slacks: PASS every model within 0.030 ns above sign-off
     signoff: sign-off command and own checks passed
+
+The release run of the sign-off command on run 30's database, release 1.3, gave in
+2,441 s::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ajuga_trk: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+CI (``.ci/run``, with an empty home folder) on a clean checkout of commit 315728e, which
+adds these records up to run 30, passed in 954 s, and its proof of the final netlist ended
+``Verdict: EQUIVALENT (exit 0)``.
