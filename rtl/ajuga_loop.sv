@@ -73,6 +73,15 @@ module ajuga_loop
 
   logic [CHANNEL_ID_W-1:0] channel;
   logic [15:0]             tag;
+  logic [31:0]             k1_held;
+  logic [31:0]             k2_held;
+  logic [31:0]             k3_held;
+  logic [31:0]             f1_held;
+  logic [31:0]             f2_held;
+  logic [31:0]             kd_held;
+  logic [31:0]             kca_held;
+  logic [31:0]             carrier_base_held;
+  logic [31:0]             code_base_held;
   logic [1:0]              read_count;
   logic [2:0]              request;
   logic                    request_ready;
@@ -169,6 +178,8 @@ module ajuga_loop
   end
 
   // take channel and tag from the entry
+  // The gains and bases are taken here too, so that a port write during an update reaches
+  // only later updates and every product uses one value of each.
   ajuga_clock_gate u_entry_gate (
     .clk         (clk),
     .enable      (start),
@@ -179,6 +190,15 @@ module ajuga_loop
   always_ff @(posedge entry_clk) begin
     channel <= head[ENTRY_CHANNEL_LSB +: CHANNEL_ID_W];
     tag <= head[ENTRY_K_LSB +: 16] + 16'd2;
+    k1_held <= k1;
+    k2_held <= k2;
+    k3_held <= k3;
+    f1_held <= f1;
+    f2_held <= f2;
+    kd_held <= kd;
+    kca_held <= kca;
+    carrier_base_held <= carrier_base;
+    code_base_held <= code_base;
   end
 
   // start both discriminators from the queue head
@@ -320,19 +340,19 @@ module ajuga_loop
   // hold the gain of each product for all its steps
   always_comb begin
     if (filter_step < STEP_F2) begin
-      gain = k3;
+      gain = k3_held;
     end else if (filter_step < STEP_I2) begin
-      gain = f2;
+      gain = f2_held;
     end else if (filter_step < STEP_F1) begin
-      gain = k2;
+      gain = k2_held;
     end else if (filter_step < STEP_I1) begin
-      gain = f1;
+      gain = f1_held;
     end else if (filter_step < STEP_NOMEGA) begin
-      gain = k1;
+      gain = k1_held;
     end else if (filter_step < STEP_KD) begin
-      gain = kca;
+      gain = kca_held;
     end else begin
-      gain = kd;
+      gain = kd_held;
     end
   end
 
@@ -408,12 +428,12 @@ module ajuga_loop
           add_b = i1;
         end
         STEP_NOMEGA: begin
-          add_a = carrier_base;
+          add_a = carrier_base_held;
           add_b = sum;
         end
         STEP_SUM_CODE: begin
           sum_load = 1'b1;
-          add_a = code_base;
+          add_a = code_base_held;
           add_b = 32'd0;
         end
         default: begin
