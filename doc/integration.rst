@@ -206,12 +206,14 @@ Scan
 Every flop is on one of 32 chains, which ``ajuga_trk.scan.csv`` lists and
 ``ajuga_trk.scan_order.csv`` gives flop by flop. No link of a chain inverts.
 
-======== ============ ================ ==========================================
-Chains   Clock        Flops each       Ports
-======== ============ ================ ==========================================
-0 to 30  ``clk``      684 or 685       ``scan_in[n]`` and ``scan_out[n]``, south
-31       ``port_clk`` 96               ``scan_in[31]`` and ``scan_out[31]``, south
-======== ============ ================ ==========================================
+======== ============ ==========================================
+Chains   Clock        Ports
+======== ============ ==========================================
+0 to 30  ``clk``      ``scan_in[n]`` and ``scan_out[n]``, south
+31       ``port_clk`` ``scan_in[31]`` and ``scan_out[31]``, south
+======== ============ ==========================================
+
+In the delivered layout chains 0 to 30 hold 595 or 596 flops each and chain 31 holds 96.
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1, hold both resets inactive, and run
 ``clk`` at 40 ns and ``port_clk`` at 40 ns. ``scan_en`` opens every clock gate, and
@@ -239,14 +241,15 @@ Starting a channel
    reads buffer lines that no sample has written, and its dumps are undefined.
 4. Write the eight state words of the parked channel, with ``tag`` set to a value that
    cannot match, for example ``k + 0x8000``.
-5. Set the channel's bit in ``ENABLE_LO``, then read ``ACTIVE`` and
-   ``REFUSED`` to see whether it started.
+5. Set the channel's bit in ``ENABLE_LO``, then read ``ACTIVE`` and ``REFUSED`` until one
+   of them shows the channel.
 
 To change the aiding rate or the integration length of a tracking channel, write word 7:
 the low half first and the high half last, at least two integrations before ``sfrom``.
 
-To stop a channel, set its bit in ``PARK_LO`` and wait until its
-``ACTIVE`` bit clears before you rewrite its state.
+To stop a channel, set its bit in ``PARK_LO`` and wait until its ``ACTIVE`` bit clears
+before you rewrite its state. If ``ACTIVE`` has not shown the channel yet, first wait until
+``ACTIVE`` or ``REFUSED`` shows it.
 
 Dump stream
 -----------

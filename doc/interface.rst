@@ -128,7 +128,8 @@ Addr   Name               Access Function
 0x2003 ``ENABLE_HI``      W1S    channels 32 to 63, reads 0 (see below)
 0x2004 ``PARK_LO``        W1S    park channels 0 to 31
 0x2005 ``PARK_HI``        W1S    channels 32 to 63, reads 0
-0x2006 ``ACTIVE_LO``      RO     channels 0 to 31 enabled, until their park is complete
+0x2006 ``ACTIVE_LO``      RO     channels 0 to 31 running, set when the engine's load accepts the
+                                 enable and cleared when the park is complete
 0x2007 ``ACTIVE_HI``      RO     channels 32 to 63, reads 0
 0x2008 ``REFUSED_LO``     W1C    enable of channel refused (start block too old or too far ahead),
                                  sticky

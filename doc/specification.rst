@@ -267,11 +267,16 @@ Channel scheduler
 -----------------
 
 Each engine serves its enabled channels in turns. A channel's backlog is ``W - block``.
-A turn goes to the channel with the oldest next block among those with at least 64
-blocks of backlog, the lower channel number first on a tie. A backlog of more than 1,536
-blocks counts as 1,536 in this order, because such a block has been overwritten anyway. A
-turn ends after 256 blocks or when the backlog is empty. A channel that follows itself
-continues its turn with no save or load.
+The channel of the next turn is chosen while a turn runs, once the leaving channel's words
+are written back, and its state is prefetched. The turn goes to the channel with the
+oldest next block among those that then have at least 64 blocks of backlog, the lower
+channel number first on a tie, or else to the first channel to reach 64. A channel that
+becomes eligible later waits for the turn after. A backlog of more than 1,536 blocks
+counts as 1,536 in this order, because such a block has been overwritten anyway. A turn
+ends after 256 blocks or when the backlog is empty. The running channel then continues
+instead if it still has 64 blocks of backlog and is older than the chosen channel (or as
+old, with a lower number), or if none is chosen. A channel that follows itself continues
+its turn with no save or load.
 
 The engine checks each block that it issues against the write counter. A block with a
 backlog of more than 1,024 has been overwritten. It is dropped: the engine steps over it
@@ -289,10 +294,12 @@ dumps are undefined. Software must not start a channel there.
 Enable, park and idle
 ---------------------
 
-Software writes every word of a parked channel, sets ``tag`` to a value that cannot
-match (``k + 0x8000`` serves), and then enables it. The engine loads the state, checks
-the start block, and serves the channel. On its first turn the accumulators start from
-zero. Its first boundary switches no rates.
+Software writes every word of a parked channel, sets ``tag`` to a value that cannot match
+(``k + 0x8000`` serves), and then enables it. The engine loads the state, checks the start
+block, and serves the channel. On its first turn the accumulators start from zero. Its
+first boundary switches no rates. Each engine decides the enables of one write one channel
+at a time, the lowest channel first, each within 30 core cycles, and shows the outcome in
+``ACTIVE`` or ``REFUSED``.
 
 Parking a channel discards its partial integration. The engine finishes the block in
 flight, writes the channel's words 0 to 3 back, and then clears the channel's bit in
