@@ -62,7 +62,8 @@ Beat Bits      Content
 0    5:0       channel, 0 to 31
 0    7:6       0
 0    8         one or more blocks of this integration were dropped
-0    9         one or more earlier dumps of this channel were lost
+0    9         one or more earlier dumps of this channel were lost and no dump has
+               reported it yet, also from before the channel was last parked
 0    15:10     0
 0    31:16     sequence number, the integration number ``k``
 0    63:32     sample index of the boundary, low 32 bits
@@ -84,7 +85,8 @@ The port is a four-phase handshake on ``port_clk``. The host drives ``port_write
 ``port_addr`` and ``port_wdata``, then raises ``port_req``, and holds them until
 ``port_ack`` rises. ``port_rdata`` is valid while ``port_ack`` is high. The host then
 drops ``port_req``, and the block drops ``port_ack``. A new request may start once
-``port_ack`` is low. Addresses count 32-bit words.
+``port_ack`` is low. Once both domains are out of reset, the block raises ``port_ack``
+within 12 ``port_clk`` cycles of ``port_req``. Addresses count 32-bit words.
 
 Memory map
 ----------
@@ -103,11 +105,11 @@ Address         Contents
 =============== ================================================================================
 
 Half 0 is bits 31:0 of a 64-bit word and half 1 bits 63:32. Chip ``n`` of a code is bit
-``n mod 64`` of word ``n / 64``; bits 62 and 63 of word 31 are not used. Overlay bit
-``j`` and symbol ``j`` are placed the same way. Code, overlay and symbol words may be
-read and written at any time. A write to the code, overlay or symbol of a satellite that
-an enabled channel uses takes effect at an unspecified block, so write them only for
-satellites with no enabled channel.
+``n mod 64`` of word ``n / 64``. Bits 62 and 63 of word 31 are stored and read back, and
+no reader uses them. Overlay bit ``j`` and symbol ``j`` are placed the same way. Code,
+overlay and symbol words may be read and written at any time. A write to the code, overlay
+or symbol of a satellite that an enabled channel uses takes effect at an unspecified
+block, so write them only for satellites with no enabled channel.
 
 Channel state words are laid out in the Ajuga-TRK specification. The addresses of channels 32 to
 63 (0x1200 to 0x13FF) are plain memory that no engine uses. A read returns the memory,
@@ -150,14 +152,17 @@ Addr   Name               Access Function
 0x2017 ``CARRIER_BASE``   RW     carrier rate at zero Doppler
 0x2018 ``CODE_BASE``      RW     code rate at zero Doppler
 0x2019 ``ERROR``          W1C    bit 0 ``REFUSED_WRITE``, bit 1 ``BAD_ADDRESS``, sticky
-0x201A ``BUSY0``          RO     cycles in which engine 0 correlated a block
-0x201B ``BUSY1``          RO     cycles in which engine 1 correlated a block
+0x201A ``BUSY0``          RO     cycles in which engine 0 issued a block, a dropped block and the
+                                 second cycle of a boundary block included
+0x201B ``BUSY1``          RO     cycles in which engine 1 issued a block, likewise
 0x2020 ``OVL_LEN0``       RW     overlay length of satellite 0, 1 to 1,500 (bits 10:0); satellite
-                                 ``s`` at 0x2020 + ``s``, up to 0x202F
+                                 ``s`` at 0x2020 + ``s``, up to 0x202F. Bits 31:11 read 0 and
+                                 ignore writes.
 ====== ================== ====== ==================================================================
 
 The block is built with 32 channels, so the ``_HI`` registers have no channels to serve.
-They read 0, and a write to them has no effect and sets no error bit.
+They read 0, and a write to any of them, ``ACTIVE_HI`` included, has no effect and sets no
+error bit.
 
 Every register but ``ID`` and ``STATUS`` resets to 0 on a core reset. ``STATUS`` reads 7
 from the first cycles after the reset, as the engines and the loop processor are idle.

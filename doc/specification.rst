@@ -50,11 +50,12 @@ which ``antN_valid`` is high. Sample ``k`` of a beat (``k`` = 0 first) is in bit
 ``8k+7:8k``, with I in the upper nibble and Q in the lower nibble, each a 4-bit two's
 complement number.
 
-Samples are numbered from 0, the first sample of the first beat after the core reset.
-Block ``n`` holds samples ``8n`` to ``8n+7``. The write counter ``W`` of an antenna is
-the number of whole blocks written since the reset, modulo 2\ :sup:`32`. Block ``n`` is
-held by the sample buffer while ``0 < W - n <= 1024`` (modulo 2\ :sup:`32`). The buffer
-writes 16-sample lines, so ``W`` steps by two at each line.
+Drive no beat at the first three rising edges of ``clk`` after ``rst_n`` rises. Sample 0
+is the first sample of the first beat after them. Block ``n`` holds samples ``8n`` to
+``8n+7``. The write counter ``W`` of an antenna is the number of whole blocks written
+since the reset, modulo 2\ :sup:`32`. Block ``n`` is held by the sample buffer while
+``0 < W - n <= 1024`` (modulo 2\ :sup:`32`). The buffer writes 16-sample lines, so ``W``
+steps by two at each line.
 
 Channel state
 -------------
@@ -90,7 +91,8 @@ Word Bits     Field        Owner Meaning
 7    31:0     ``said``     P     staged aiding rate
 7    47:32    ``sfrom``    P     integration from which the staged fields apply
 7    53:48    ``slen``     P     staged integration length, 0 for no change
-7    57:54    ``sat``      P     satellite, 0 to 15
+7    57:54    ``sat``      P     satellite, 0 to 15, changed only while the channel is
+                                 parked
 7    63:58    (free)       P     not used by the block
 ==== ======== ============ ===== ==========================================================
 
@@ -280,7 +282,9 @@ its turn with no save or load.
 
 The engine checks each block that it issues against the write counter. A block with a
 backlog of more than 1,024 has been overwritten. It is dropped: the engine steps over it
-as if every lane were masked, counts it, and flags the channel's next dump.
+as if every lane were masked, counts it, and sets bit 8 in the dump of each integration
+that holds samples of it, so a dropped boundary block flags the dumps on both sides of its
+boundary.
 
 Enabling a channel is refused, and flagged, when its ``block`` has a backlog of more
 than 768 blocks (150 us) or of less than -2,000 blocks (391 us ahead), read as a signed
@@ -303,7 +307,8 @@ at a time, the lowest channel first, each within 30 core cycles, and shows the o
 
 Parking a channel discards its partial integration. The engine finishes the block in
 flight, writes the channel's words 0 to 3 back, and then clears the channel's bit in
-the active status. Only then may software rewrite the channel.
+the active status. An update of the channel that is still pending is written before the
+bit clears, or not at all. Software must not rewrite the channel before the bit clears.
 
 An engine is idle when it has no enabled channel and no pending enable or park, its
 pipeline, dump buffer and saves are empty, the loop processor has taken all of the
