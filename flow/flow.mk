@@ -160,7 +160,7 @@ clean-flow:
 # time, starts at once. The -o flags keep a check from starting the layout stages itself, and each
 # target's output is shown when it ends.
 CI_MAKE = $(MAKE) --no-print-directory
-CI_TARGETS := ci-rtl ci-early ci-placed ci-floorplan ci-routing ci-routed ci-equivalence ci-scan
+CI_TARGETS := ci-rtl ci-early ci-placed ci-floorplan ci-routing ci-routed ci-equivalence ci-scan ci-resets
 
 .PHONY: ci-place ci-final $(CI_TARGETS)
 
@@ -198,10 +198,13 @@ ci-equivalence: ci-final
 ci-scan: ci-final
 	$(CI_MAKE) scan-shift
 
+ci-resets: ci-final
+	$(CI_MAKE) -o final check-resets
+
 # Whole sign-off of the final layout, then the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := scan-shift check-xprop check-gating check-utilization check-power port-clock \
-	port-slacks
+OWN_CHECKS := scan-shift check-xprop check-gating check-utilization check-power check-resets \
+	port-clock port-slacks
 
 # The whole run holds about 20 GB in its own process, and with eight tools beside it a run on a
 # 48 GB machine ran out of memory, so it runs four at a time.

@@ -6,9 +6,9 @@ CHECKS_LAYOUT_DEF := $(or $(LAYOUT_DEF),build/ajuga_trk/final.def)
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RUN_CHECK := python3 scripts/checks/run_check.py
 
-.PHONY: checks check-xprop check-gating check-power check-utilization
+.PHONY: checks check-xprop check-gating check-power check-utilization check-resets
 
-checks: check-xprop check-gating check-power check-utilization
+checks: check-xprop check-gating check-power check-utilization check-resets
 
 # Unknowns after reset, on the RTL or, with NETLIST=path, on a gate netlist
 # The RTL takes the bench's own files, less the bench and its model.
@@ -52,3 +52,9 @@ check-utilization:
 	@$(RUN_CHECK) --name UTILIZATION --quiet "[INFO" --log $(CHECKS_BUILD)/utilization.log -- \
 	  env LAYOUT_DEF=$(CHECKS_LAYOUT_DEF) SYNTH_NETLIST=$(CHECKS_SYNTH_NETLIST) \
 	  openroad -no_splash -exit scripts/checks/check_utilization.tcl
+
+# Reach of each reset's assertion into the other clock and the SRAM pins
+check-resets: $(SRAM_VIEW_FILES)
+	@$(RUN_CHECK) --name RESETS --quiet "[" --log $(CHECKS_BUILD)/resets.log -- \
+	  env LAYOUT_DEF=$(CHECKS_LAYOUT_DEF) SRAM_VIEWS=$(SRAM_VIEWS) \
+	  openroad -no_splash -exit scripts/checks/check_resets.tcl
