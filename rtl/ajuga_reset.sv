@@ -7,12 +7,14 @@ module ajuga_reset (
   input  logic port_rst_n,
   input  logic scan_mode,
   output logic core_rst_n,
+  output logic dump_rst_n,
   output logic port_domain_rst_n,
   output logic core_rst_n_port,
   output logic port_rst_n_core
 );
 
   logic core_release;
+  logic core_edge_release;
   logic port_release;
   logic core_release_port;
   logic port_release_core;
@@ -32,6 +34,17 @@ module ajuga_reset (
     .q     (port_release)
   );
 
+  // assert the core reset at a clk edge
+  // Registers that a reset cleared between edges would move the memory pins inside a macro's
+  // setup window, so the core sees rst_n only at an edge. The dump stream alone is cleared at
+  // once, and it is released with the rest of the core.
+  ajuga_sync u_core_edge_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_release),
+    .q     (core_edge_release)
+  );
+
   // copy each reset into the other clock
   ajuga_sync u_core_to_port_sync (
     .clk   (port_clk),
@@ -48,7 +61,8 @@ module ajuga_reset (
   );
 
   // bypass the synchronizers in test mode
-  assign core_rst_n = scan_mode ? rst_n : core_release;
+  assign core_rst_n = scan_mode ? rst_n : core_edge_release;
+  assign dump_rst_n = scan_mode ? rst_n : core_release & core_edge_release;
   assign port_domain_rst_n = scan_mode ? port_rst_n : port_release;
   assign core_rst_n_port = scan_mode ? rst_n : core_release_port;
   assign port_rst_n_core = scan_mode ? port_rst_n : port_release_core;

@@ -31,6 +31,7 @@ module ajuga_trk
 
   // resets
   logic core_rst_n;
+  logic dump_rst_n;
   logic port_domain_rst_n;
   logic core_rst_n_port;
   logic port_rst_n_core;
@@ -159,6 +160,7 @@ module ajuga_trk
     .port_rst_n        (port_rst_n),
     .scan_mode         (scan_mode),
     .core_rst_n        (core_rst_n),
+    .dump_rst_n        (dump_rst_n),
     .port_domain_rst_n (port_domain_rst_n),
     .core_rst_n_port   (core_rst_n_port),
     .port_rst_n_core   (port_rst_n_core)
@@ -534,7 +536,7 @@ module ajuga_trk
   // dump stream
   ajuga_dump_streamer u_dump (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (dump_rst_n),
     .scan_en      (scan_en),
     .engine_valid (dump_valid),
     .engine_data  (dump_data),
