@@ -3,7 +3,7 @@
 module ajuga_port (
   input  logic        port_clk,
   input  logic        port_rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_ready,
   input  logic        scan_en,
   // host handshake
   input  logic        port_req,
@@ -30,49 +30,50 @@ module ajuga_port (
     DONE
   } state_t;
 
-  state_t state;
-  logic   core_ready;
-  logic   ack_rst_n;
-  logic   ack_seen;
-  logic   ack_tag_seen;
-  logic   start;
-  logic   match;
-  logic   finish;
-  logic   hold_clk;
-  logic   rdata_clk;
+  // A core reset that falls before port_ack rises reaches core_ready by the second port_clk edge
+  // after the acknowledge. The clk side takes at most three clk edges and the crossing 8 ns, less
+  // than one port_clk period, and the port side two edges.
+  localparam logic [1:0] WATCH_CYCLES = 2'd3;
 
-  // see the core reset and the acknowledge in this clock
-  ajuga_sync u_core_ready_sync (
-    .clk   (port_clk),
-    .rst_n (port_rst_n),
-    .d     (core_rst_n),
-    .q     (core_ready)
-  );
+  state_t     state;
+  logic       ack_seen;
+  logic       ack_tag_seen;
+  logic       start;
+  logic       again;
+  logic       match;
+  logic       finish;
+  logic [1:0] watch;
+  logic       repeat_due;
+  logic       repeating;
+  logic       hold_clk;
+  logic       rdata_clk;
 
-  // clear acknowledges in flight when the core resets, so that the core repeats the access
-  assign ack_rst_n = port_rst_n & core_rst_n;
-
+  // see the acknowledge in this clock
   ajuga_sync #(.WIDTH(2)) u_ack_sync (
     .clk   (port_clk),
-    .rst_n (ack_rst_n),
+    .rst_n (port_rst_n),
     .d     ({cross_ack_tag, cross_ack}),
     .q     ({ack_tag_seen, ack_seen})
   );
 
-  // start once both domains are out of reset and the last acknowledge is gone
-  assign start = state == IDLE && port_req && core_ready && !ack_seen;
+  // start a host access once both domains are out of reset, the last acknowledge is gone and the
+  // last access is no longer watched, or repeat the last access once the core is out of reset
+  assign start = state == IDLE && port_req && core_ready && !ack_seen && !repeat_due && watch <= 2'd1;
+  assign again = state == IDLE && repeat_due && core_ready && !ack_seen;
   assign match = ack_seen && ack_tag_seen == cross_tag;
-  assign finish = state == WAIT && match;
+  assign finish = state == WAIT && match && core_ready;
 
   always_ff @(posedge port_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       state <= IDLE;
       cross_req <= 1'b0;
       port_ack <= 1'b0;
+      repeating <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (start) begin
+          if (start || again) begin
+            repeating <= again;
             state <= LAUNCH;
           end
         end
@@ -83,8 +84,12 @@ module ajuga_port (
         WAIT: begin
           if (finish) begin
             cross_req <= 1'b0;
-            port_ack <= 1'b1;
-            state <= DONE;
+            if (repeating) begin
+              state <= IDLE;
+            end else begin
+              port_ack <= 1'b1;
+              state <= DONE;
+            end
           end
         end
         DONE: begin
@@ -97,6 +102,28 @@ module ajuga_port (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // watch each access for a core reset after its acknowledge
+  // The port sees rst_n only through core_ready, so a core reset that fell just before port_ack
+  // rose shows here within WATCH_CYCLES. It may have undone the access, which is then carried out
+  // again, from the held transfer and without an acknowledge, once the core is out of reset.
+  always_ff @(posedge port_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      watch <= 2'd0;
+      repeat_due <= 1'b0;
+    end else begin
+      if (finish) begin
+        watch <= WATCH_CYCLES;
+      end else if (watch != 2'd0) begin
+        watch <= watch - 2'd1;
+      end
+      if (watch != 2'd0 && !core_ready) begin
+        repeat_due <= 1'b1;
+      end else if (again) begin
+        repeat_due <= 1'b0;
+      end
     end
   end
 
@@ -115,10 +142,10 @@ module ajuga_port (
     cross_wdata <= port_wdata;
   end
 
-  // take the read data with the matching acknowledge
+  // take the read data with the matching acknowledge of a host access
   ajuga_clock_gate u_rdata_gate (
     .clk         (port_clk),
-    .enable      (finish),
+    .enable      (finish && !repeating),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

@@ -46,10 +46,12 @@ module ajuga_reset (
   );
 
   // copy each reset into the other clock
+  // The port clock takes the core reset from a clk register that rst_n does not clear, so that
+  // the port domain never sees rst_n between its edges.
   ajuga_sync u_core_to_port_sync (
     .clk   (port_clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (port_domain_rst_n),
+    .d     (core_edge_release),
     .q     (core_release_port)
   );
 

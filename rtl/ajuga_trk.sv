@@ -552,7 +552,7 @@ module ajuga_trk
   ajuga_port u_port (
     .port_clk      (port_clk),
     .port_rst_n    (port_domain_rst_n),
-    .core_rst_n    (core_rst_n_port),
+    .core_ready    (core_rst_n_port),
     .scan_en       (scan_en),
     .port_req      (port_req),
     .port_write    (port_write),
