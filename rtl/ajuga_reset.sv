@@ -17,7 +17,6 @@ module ajuga_reset (
   logic core_edge_release;
   logic port_release;
   logic core_release_port;
-  logic port_release_core;
 
   // release each reset in its own clock
   ajuga_sync u_core_sync (
@@ -46,8 +45,9 @@ module ajuga_reset (
   );
 
   // copy each reset into the other clock
-  // The port clock takes the core reset from a clk register that rst_n does not clear, so that
-  // the port domain never sees rst_n between its edges.
+  // Each side takes the other's reset from a register of the other clock, so that neither reset
+  // pin reaches the other clock between its edges. The core's copy of the port reset is
+  // synchronized where it is used.
   ajuga_sync u_core_to_port_sync (
     .clk   (port_clk),
     .rst_n (port_domain_rst_n),
@@ -55,18 +55,11 @@ module ajuga_reset (
     .q     (core_release_port)
   );
 
-  ajuga_sync u_port_to_core_sync (
-    .clk   (clk),
-    .rst_n (port_rst_n),
-    .d     (1'b1),
-    .q     (port_release_core)
-  );
-
   // bypass the synchronizers in test mode
   assign core_rst_n = scan_mode ? rst_n : core_edge_release;
   assign dump_rst_n = scan_mode ? rst_n : core_release & core_edge_release;
   assign port_domain_rst_n = scan_mode ? port_rst_n : port_release;
   assign core_rst_n_port = scan_mode ? rst_n : core_release_port;
-  assign port_rst_n_core = scan_mode ? port_rst_n : port_release_core;
+  assign port_rst_n_core = scan_mode ? port_rst_n : port_release;
 
 endmodule
