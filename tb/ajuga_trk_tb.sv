@@ -964,10 +964,11 @@ module ajuga_trk_tb;
       // Let the reset synchronizers settle to released first. A synchronizer that starts at
       // a random 0 would otherwise give its registers no reset edge, and a two-state simulator
       // applies an asynchronous clear only at an edge. The design's assertions hold only after
-      // a reset, so they stay off until it is asserted.
+      // a reset, so they stay off until the core has taken it at a clk edge.
       repeat (3) @(posedge port_clk);
       rst_n = 1'b0;
       port_rst_n = 1'b0;
+      repeat (4) @(posedge clk);
       #1;
       design_checks_armed = 1;
       repeat (20) @(posedge port_clk);
@@ -2776,7 +2777,7 @@ module ajuga_trk_tb;
 
   tb_sequences sequences;
 
-  // Hold the design's assertions off until the first reset is asserted
+  // Hold the design's assertions off until the core has taken the first reset
   logic design_checks_armed = 1'b0;
 
   initial begin

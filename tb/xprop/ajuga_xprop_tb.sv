@@ -160,6 +160,13 @@ module ajuga_xprop_tb;
     access(1, addr, data, unused);
   endtask
 
+  // Hold the design's assertions off until the core has taken the reset at a clk edge
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge clk);
+    $asserton;
+  end
+
   // Run
 
   initial begin
