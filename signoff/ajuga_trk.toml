@@ -35,9 +35,27 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "port_rst_n"]
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.*"]
 modes = ["func"]
-reason = "asserted asynchronously, released through a two-flop synchronizer in each clock that they reset"
+reason = "asserted asynchronously into the two-flop synchronizer that releases it in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["port_rst_n"]
+to = ["u_reset.u_port_sync.*"]
+modes = ["func"]
+reason = "asserted asynchronously into the two-flop synchronizer that releases it in port_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_core_edge_sync.sync_stage2"]
+reason = "the core reset enters the port domain as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_port_sync.sync_stage2"]
+reason = "the port reset enters the core as a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
