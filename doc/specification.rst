@@ -50,7 +50,7 @@ which ``antN_valid`` is high. Sample ``k`` of a beat (``k`` = 0 first) is in bit
 ``8k+7:8k``, with I in the upper nibble and Q in the lower nibble, each a 4-bit two's
 complement number.
 
-Drive no beat at the first three rising edges of ``clk`` after ``rst_n`` rises. Sample 0
+Drive no beat at the first five rising edges of ``clk`` after ``rst_n`` rises. Sample 0
 is the first sample of the first beat after them. Block ``n`` holds samples ``8n`` to
 ``8n+7``. The write counter ``W`` of an antenna is the number of whole blocks written
 since the reset, modulo 2\ :sup:`32`. Block ``n`` is held by the sample buffer while
@@ -357,10 +357,13 @@ Resets and clocks
 
 ``rst_n`` resets the core domain and ``port_rst_n`` the register port domain. Each is
 asserted asynchronously and released through a two-stage synchronizer in its own clock.
-``port_rst_n`` also reaches the core through a synchronizer, and ``rst_n`` reaches the
-port domain through one, so that each side sees the other's reset. Every register that
-a reset clears is cleared at once as it is asserted, with no clock edge, so a clock may
-stand still while its reset is low.
+``port_rst_n`` clears the port domain's registers at once. ``rst_n`` cuts the dump stream
+at once, but the rest of the core takes it through a second two-stage synchronizer, at
+the second ``clk`` edge after it falls (the third if it meets an edge), so that no memory
+pin changes within a cycle. The core is released at the fourth edge after ``rst_n``
+rises (the fifth if it meets an edge). ``clk`` must therefore run while ``rst_n`` is low;
+if it stands still, the core is cleared at its second edge once it runs again. Each side
+sees the other's reset as a level, through a two-stage synchronizer in its own clock.
 
 A core reset alone parks every channel, clears the write counters, the sample numbering,
 the loop queues, the dump buffers and the counters, and returns the configuration
