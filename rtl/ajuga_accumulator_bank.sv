@@ -200,4 +200,7 @@ module ajuga_accumulator_bank
   assert property (@(posedge clk) disable iff (!rst_n) !switch_issued || (ready && !switch_pending));
   assert property (@(posedge clk) disable iff (!rst_n) !(mem_enable && mem_write && capture));
 
+  // a load never reads the slot of the channel whose sums are still in the active bank
+  assert property (@(posedge clk) disable iff (!rst_n) !(load && !load_zero && active_owned && load_channel == active_channel));
+
 endmodule

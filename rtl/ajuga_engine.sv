@@ -115,7 +115,7 @@ module ajuga_engine
   logic [31:0]        rate;
   logic [2:0]         sper;
   logic [15:0]        k;
-  logic [31:0]        block;
+  logic [31:0]        issue_block;
   logic [WRAP_W-1:0]  wrap_lane;
   logic [LANES:0][MULTIPLE_W-1:0] rate_multiple;
   logic [LANES:0][31:0] omega_multiple;
@@ -290,7 +290,7 @@ module ajuga_engine
     .rate                (rate),
     .sper                (sper),
     .k                   (k),
-    .block               (block),
+    .issue_block         (issue_block),
     .wrap_lane           (wrap_lane),
     .rate_multiple       (rate_multiple),
     .omega_multiple      (omega_multiple),
@@ -420,7 +420,7 @@ module ajuga_engine
     .frac           (frac),
     .rate           (rate),
     .sper           (sper),
-    .block          (block),
+    .block          (issue_block),
     .wrap_lane      (wrap_lane),
     .rate_multiple  (rate_multiple),
     .omega_multiple (omega_multiple),

@@ -68,7 +68,7 @@ module ajuga_nco
   output logic [31:0]        rate,
   output logic [2:0]         sper,
   output logic [15:0]        k,
-  output logic [31:0]        block,
+  output logic [31:0]        issue_block,
   output logic [WRAP_W-1:0]  wrap_lane,
   output logic [LANES:0][MULTIPLE_W-1:0] rate_multiple,
   output logic [LANES:0][31:0] omega_multiple,
@@ -113,7 +113,7 @@ module ajuga_nco
   logic [2:0]  mode;
   logic [TURN_COUNT_W-1:0] turn_count;
   logic        discard_pending;
-  logic        last_discard;
+  logic [31:0] block;
 
   assign run_valid = s0_valid;
   assign run_channel = s0_channel;
@@ -255,8 +255,16 @@ module ajuga_nco
           do_step = 1'b1;
         end
       end else if (park_run) begin
-        do_switch = next_ready;
-        do_release = next_free;
+        // A parked channel that has issued no block since its switch first issues an empty one,
+        // which carries the swap of the banks and so the save of the sums before the switch.
+        if (switch_pending) begin
+          issue = slot_free;
+          issue_kind = KIND_SECOND;
+        end
+        if (!switch_pending || slot_free) begin
+          do_switch = next_ready;
+          do_release = next_free;
+        end
       end else if (turn_count != TURN_COUNT_W'(TURN_MAX_BLOCKS) && available) begin
         if (slot_free && windows_ok) begin
           if (!boundary) begin
@@ -289,9 +297,13 @@ module ajuga_nco
     end
   end
 
+  // the active bank holds a parked channel's sums when the leaving channel is parked or none runs
   assign issue_switch = switch_pending;
   assign issue_discard = discard_pending;
-  assign prev_discard = !s0_valid ? last_discard : (switch_pending ? discard_pending : park_run);
+  assign prev_discard = !s0_valid | park_run;
+
+  // the empty block reads the newest written block, so it is never dropped
+  assign issue_block = (park_run & switch_pending) ? wcount - 32'd1 : block;
 
   // leaving channel
   assign switch_take = do_switch;
@@ -332,7 +344,6 @@ module ajuga_nco
       turn_count <= '0;
       switch_pending <= 1'b0;
       discard_pending <= 1'b0;
-      last_discard <= 1'b1;
       wrap_lane <= '0;
       header_ready <= 1'b0;
       credits <= 2'(LOOP_QUEUE_DEPTH);
@@ -383,7 +394,6 @@ module ajuga_nco
       end
       if (do_release) begin
         s0_valid <= 1'b0;
-        last_discard <= prev_discard;
       end
       if (do_switch) begin
         s0_valid <= 1'b1;
@@ -393,7 +403,6 @@ module ajuga_nco
         turn_count <= '0;
         switch_pending <= 1'b1;
         discard_pending <= prev_discard;
-        last_discard <= 1'b0;
       end
     end
   end
@@ -688,6 +697,7 @@ module ajuga_nco
   assert property (@(posedge clk) disable iff (!rst_n) !(s0_valid && virtual_state && wrap));
   assert property (@(posedge clk) disable iff (!rst_n) credits <= 2'(LOOP_QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) dumps_held != 2'd3 && (dumps_held != 2'd0 || !dump_release));
+  assert property (@(posedge clk) disable iff (!rst_n) !(do_switch || do_release) || !switch_pending || issue);
   assert property (@(posedge clk) disable iff (!rst_n) mode != MODE_LANE || (slot_wrap_lane >= WRAP_W'(1) && slot_wrap_lane <= WRAP_W'(LANES)));
 
 endmodule

@@ -574,8 +574,8 @@ module ajuga_scheduler
     end
   end
 
-  // a load waits until the last switch has swapped the banks; a parked channel never swaps
-  assign swap_block = (switch_pending & run_valid & ~parking[run_channel]) | swap_pending | (swap_guard != 2'd0);
+  // a load waits until the last switch has swapped the banks, which a parked channel does with an empty block
+  assign swap_block = (switch_pending & run_valid) | swap_pending | (swap_guard != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
