@@ -35,6 +35,8 @@ module ajuga_engine
   output logic         loop_push,
   output logic [LOOP_ENTRY_W-1:0] loop_entry,
   input  logic         loop_pop,
+  input  logic         loop_done,
+  input  logic [CHANNEL_W-1:0] loop_done_channel,
   // dump stream
   output logic         dump_valid,
   output logic [63:0]  dump_data,
@@ -59,6 +61,8 @@ module ajuga_engine
   output logic         idle,
   input  logic [175:0] ovl_len
 );
+
+  localparam logic [1:0] KIND_FIRST = 2'd1;
 
   // scheduler to NCO
   logic [CHANNELS_PER_ENGINE-1:0] parking;
@@ -200,6 +204,9 @@ module ajuga_engine
     .out_word3           (out_word3),
     .switch_pending      (switch_pending),
     .switch_issue        (issue & issue_switch),
+    .first_issue         (issue & (issue_kind == KIND_FIRST)),
+    .loop_done           (loop_done),
+    .loop_done_channel   (loop_done_channel),
     .next_locked         (next_locked),
     .next_ready          (next_ready),
     .next_free           (next_free),

@@ -9,6 +9,8 @@ module ajuga_loop
   input  logic [1:0]                push,
   input  logic [2*LOOP_ENTRY_W-1:0] entry,
   output logic [1:0]                pop,
+  output logic [1:0]                done,
+  output logic [CHANNEL_W-1:0]      done_channel,
   output logic                      st_req,
   output logic                      st_write,
   output logic [STATE_ADDR_W-1:0]   st_addr,
@@ -158,24 +160,29 @@ module ajuga_loop
   assign finish = busy && filter_done && request == REQUEST_NONE && request_slot_free;
   assign busy_next = start || (busy && !finish);
 
-  // track the update
+  // track the update, and tell its engine once the last write is granted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       last_engine <= 1'b1;
       pop <= 2'b00;
+      done <= 2'b00;
       idle <= 1'b1;
     end else begin
       busy <= busy_next;
       pop <= start ? 2'b01 << start_engine : 2'b00;
+      done <= finish ? 2'b01 << channel[CHANNEL_W] : 2'b00;
       if (start) begin
         last_engine <= start_engine;
       end
 
-      // count a push taken at this edge too, or the root gate would close on it
-      idle <= !busy_next && !(|queue_valid) && !(|push);
+      // count a push taken at this edge too, and the finish, or the root gate would close on
+      // the push or leave done high
+      idle <= !busy_next && !finish && !(|queue_valid) && !(|push);
     end
   end
+
+  assign done_channel = channel[CHANNEL_W-1:0];
 
   // take channel and tag from the entry
   // The gains and bases are taken here too, so that a port write during an update reaches

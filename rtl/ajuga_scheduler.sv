@@ -43,6 +43,10 @@ module ajuga_scheduler
   input  logic [31:0] out_word3,
   input  logic        switch_pending,
   input  logic        switch_issue,
+  input  logic        first_issue,
+  // loop updates written
+  input  logic        loop_done,
+  input  logic [CHANNEL_W-1:0] loop_done_channel,
   // next channel
   output logic        next_locked,
   output logic        next_ready,
@@ -143,6 +147,29 @@ module ajuga_scheduler
   assign enable_data = st_rvalid & tag2_valid & tag2_enable;
   assign prefetch_data = st_rvalid & tag2_valid & ~tag2_enable;
 
+  // hold each loop update from its boundary block's issue to its last write
+  // A channel has one at most, because its next boundary waits for the rates that the update writes.
+  logic [CHANNELS_PER_ENGINE-1:0] update_pending;
+  logic [CHANNELS_PER_ENGINE-1:0] update_done;
+  logic        update_clk;
+
+  assign update_done = loop_done ? (ONE_CHANNEL << loop_done_channel) : '0;
+
+  ajuga_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (first_issue || loop_done),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_pending <= '0;
+    end else begin
+      update_pending <= (update_pending & ~update_done) | (first_issue ? run_mask : '0);
+    end
+  end
+
   // enable and park requests
   logic [1:0]  request_state;
   logic [CHANNEL_W-1:0] request_channel;
@@ -167,7 +194,7 @@ module ajuga_scheduler
   assign start_age = wcount - start_block;
   assign start_taken = (request_state == REQUEST_READ) & enable_data & ($signed(start_age) <= 32'(START_AGE_LIMIT))
                        & ($signed(start_age) >= -32'(START_LEAD_LIMIT));
-  assign settle = parking & active & ~run_mask & ~next_mask;
+  assign settle = parking & active & ~run_mask & ~next_mask & ~update_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -709,5 +736,10 @@ module ajuga_scheduler
   assert property (@(posedge clk) disable iff (!rst_n) !st_rvalid || tag2_valid);
   assert property (@(posedge clk) disable iff (!rst_n) !(switch_take && run_valid) || next_state == NEXT_READY);
   assert property (@(posedge clk) disable iff (!rst_n) !release_take || next_free);
+
+  // a park ends only once the channel's loop update is written, so no update writes a parked channel
+  assert property (@(posedge clk) disable iff (!rst_n) (update_done & ~update_pending) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (update_pending & ~active) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !first_issue || (run_mask & update_pending & ~update_done) == '0);
 
 endmodule

@@ -102,6 +102,8 @@ module ajuga_trk
   logic [1:0]                    loop_push;
   logic [2*LOOP_ENTRY_W-1:0]     loop_entry;
   logic [1:0]                    loop_pop;
+  logic [1:0]                    loop_done;
+  logic [CHANNEL_W-1:0]          loop_done_channel;
   logic                          loop_idle;
   logic [31:0]                   k1;
   logic [31:0]                   k2;
@@ -303,6 +305,8 @@ module ajuga_trk
     .loop_push      (loop_push[0]),
     .loop_entry     (loop_entry[LOOP_ENTRY_W-1:0]),
     .loop_pop       (loop_pop[0]),
+    .loop_done      (loop_done[0]),
+    .loop_done_channel (loop_done_channel),
     .dump_valid     (dump_valid[0]),
     .dump_data      (dump_data[63:0]),
     .dump_last      (dump_last[0]),
@@ -354,6 +358,8 @@ module ajuga_trk
     .loop_push      (loop_push[1]),
     .loop_entry     (loop_entry[2*LOOP_ENTRY_W-1:LOOP_ENTRY_W]),
     .loop_pop       (loop_pop[1]),
+    .loop_done      (loop_done[1]),
+    .loop_done_channel (loop_done_channel),
     .dump_valid     (dump_valid[1]),
     .dump_data      (dump_data[127:64]),
     .dump_last      (dump_last[1]),
@@ -508,6 +514,8 @@ module ajuga_trk
     .push         (loop_push),
     .entry        (loop_entry),
     .pop          (loop_pop),
+    .done         (loop_done),
+    .done_channel (loop_done_channel),
     .st_req       (st_req[2]),
     .st_write     (st_write[2]),
     .st_addr      (loop_st_addr),
