@@ -100,6 +100,7 @@ module ajuga_engine
   logic [63:0]        out_word1;
   logic [63:0]        out_word2;
   logic [31:0]        out_word3;
+  logic               out_capped;
   logic               switch_pending;
   logic               window_switch;
   logic               window_stop_run;
@@ -202,6 +203,7 @@ module ajuga_engine
     .out_word1           (out_word1),
     .out_word2           (out_word2),
     .out_word3           (out_word3),
+    .out_capped          (out_capped),
     .switch_pending      (switch_pending),
     .switch_issue        (issue & issue_switch),
     .first_issue         (issue & (issue_kind == KIND_FIRST)),
@@ -272,6 +274,7 @@ module ajuga_engine
     .out_word1           (out_word1),
     .out_word2           (out_word2),
     .out_word3           (out_word3),
+    .out_capped          (out_capped),
     .switch_pending      (switch_pending),
     .window_switch       (window_switch),
     .window_stop         (window_stop_run),

@@ -41,6 +41,7 @@ module ajuga_nco
   output logic [63:0]        out_word1,
   output logic [63:0]        out_word2,
   output logic [31:0]        out_word3,
+  output logic               out_capped,
   output logic               switch_pending,
   // windows
   output logic               window_switch,
@@ -191,7 +192,8 @@ module ajuga_nco
   logic        rates_ok;
 
   assign backlog = wcount - block;
-  assign backlog_short = ($signed(backlog) > 32'(BACKLOG_CAP)) ? 16'(BACKLOG_CAP) : backlog[15:0];
+  assign out_capped = $signed(backlog) > 32'(BACKLOG_CAP);
+  assign backlog_short = out_capped ? 16'(BACKLOG_CAP) : backlog[15:0];
   assign next_short = ($signed(next_age) > 16'(BACKLOG_CAP)) ? 16'(BACKLOG_CAP) : next_age;
   assign available = $signed(backlog) > 32'sd0;
   assign park_run = parking[s0_channel];

@@ -41,6 +41,7 @@ module ajuga_scheduler
   input  logic [63:0] out_word1,
   input  logic [63:0] out_word2,
   input  logic [31:0] out_word3,
+  input  logic        out_capped,
   input  logic        switch_pending,
   input  logic        switch_issue,
   input  logic        first_issue,
@@ -267,8 +268,9 @@ module ajuga_scheduler
 
   // block table, turned by four entries a cycle so that the scan reads fixed entries
   // Entry e holds the low bits of the next block of channel e + 4 * turn_group (modulo
-  // CHANNELS_PER_ENGINE). The scan pulls a backlog above BACKLOG_CAP back to the cap as the entry
-  // passes, so that backlogs stay within the table width.
+  // CHANNELS_PER_ENGINE). A leaving channel with a backlog above BACKLOG_CAP enters the cap, and
+  // the scan pulls a backlog that grows above it back to the cap as the entry passes, so that
+  // backlogs stay within the table width. A start block is at most START_AGE_LIMIT behind.
   logic [GROUP_W-1:0] turn_group;
   logic [GROUP_W-1:0] turn_group_next;
   logic [TABLE_W-1:0] block_table [CHANNELS_PER_ENGINE];
@@ -301,7 +303,7 @@ module ajuga_scheduler
         block_table[e] <= start_block[TABLE_W-1:0];
       end
       if (leave && leave_entry == CHANNEL_W'(e)) begin
-        block_table[e] <= out_word3[TABLE_W-1:0];
+        block_table[e] <= out_capped ? cap_block : out_word3[TABLE_W-1:0];
       end
     end
   end
