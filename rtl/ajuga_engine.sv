@@ -35,6 +35,8 @@ module ajuga_engine
   output logic         loop_push,
   output logic [LOOP_ENTRY_W-1:0] loop_entry,
   input  logic         loop_pop,
+  input  logic         loop_done,
+  input  logic [CHANNEL_W-1:0] loop_done_channel,
   // dump stream
   output logic         dump_valid,
   output logic [63:0]  dump_data,
@@ -59,6 +61,8 @@ module ajuga_engine
   output logic         idle,
   input  logic [175:0] ovl_len
 );
+
+  localparam logic [1:0] KIND_FIRST = 2'd1;
 
   // scheduler to NCO
   logic [CHANNELS_PER_ENGINE-1:0] parking;
@@ -96,6 +100,7 @@ module ajuga_engine
   logic [63:0]        out_word1;
   logic [63:0]        out_word2;
   logic [31:0]        out_word3;
+  logic               out_capped;
   logic               switch_pending;
   logic               window_switch;
   logic               window_stop_run;
@@ -115,7 +120,7 @@ module ajuga_engine
   logic [31:0]        rate;
   logic [2:0]         sper;
   logic [15:0]        k;
-  logic [31:0]        block;
+  logic [31:0]        issue_block;
   logic [WRAP_W-1:0]  wrap_lane;
   logic [LANES:0][MULTIPLE_W-1:0] rate_multiple;
   logic [LANES:0][31:0] omega_multiple;
@@ -198,8 +203,12 @@ module ajuga_engine
     .out_word1           (out_word1),
     .out_word2           (out_word2),
     .out_word3           (out_word3),
+    .out_capped          (out_capped),
     .switch_pending      (switch_pending),
     .switch_issue        (issue & issue_switch),
+    .first_issue         (issue & (issue_kind == KIND_FIRST)),
+    .loop_done           (loop_done),
+    .loop_done_channel   (loop_done_channel),
     .next_locked         (next_locked),
     .next_ready          (next_ready),
     .next_free           (next_free),
@@ -265,6 +274,7 @@ module ajuga_engine
     .out_word1           (out_word1),
     .out_word2           (out_word2),
     .out_word3           (out_word3),
+    .out_capped          (out_capped),
     .switch_pending      (switch_pending),
     .window_switch       (window_switch),
     .window_stop         (window_stop_run),
@@ -290,7 +300,7 @@ module ajuga_engine
     .rate                (rate),
     .sper                (sper),
     .k                   (k),
-    .block               (block),
+    .issue_block         (issue_block),
     .wrap_lane           (wrap_lane),
     .rate_multiple       (rate_multiple),
     .omega_multiple      (omega_multiple),
@@ -420,7 +430,7 @@ module ajuga_engine
     .frac           (frac),
     .rate           (rate),
     .sper           (sper),
-    .block          (block),
+    .block          (issue_block),
     .wrap_lane      (wrap_lane),
     .rate_multiple  (rate_multiple),
     .omega_multiple (omega_multiple),

@@ -41,8 +41,13 @@ module ajuga_scheduler
   input  logic [63:0] out_word1,
   input  logic [63:0] out_word2,
   input  logic [31:0] out_word3,
+  input  logic        out_capped,
   input  logic        switch_pending,
   input  logic        switch_issue,
+  input  logic        first_issue,
+  // loop updates written
+  input  logic        loop_done,
+  input  logic [CHANNEL_W-1:0] loop_done_channel,
   // next channel
   output logic        next_locked,
   output logic        next_ready,
@@ -143,6 +148,29 @@ module ajuga_scheduler
   assign enable_data = st_rvalid & tag2_valid & tag2_enable;
   assign prefetch_data = st_rvalid & tag2_valid & ~tag2_enable;
 
+  // hold each loop update from its boundary block's issue to its last write
+  // A channel has one at most, because its next boundary waits for the rates that the update writes.
+  logic [CHANNELS_PER_ENGINE-1:0] update_pending;
+  logic [CHANNELS_PER_ENGINE-1:0] update_done;
+  logic        update_clk;
+
+  assign update_done = loop_done ? (ONE_CHANNEL << loop_done_channel) : '0;
+
+  ajuga_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (first_issue || loop_done),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_pending <= '0;
+    end else begin
+      update_pending <= (update_pending & ~update_done) | (first_issue ? run_mask : '0);
+    end
+  end
+
   // enable and park requests
   logic [1:0]  request_state;
   logic [CHANNEL_W-1:0] request_channel;
@@ -167,7 +195,7 @@ module ajuga_scheduler
   assign start_age = wcount - start_block;
   assign start_taken = (request_state == REQUEST_READ) & enable_data & ($signed(start_age) <= 32'(START_AGE_LIMIT))
                        & ($signed(start_age) >= -32'(START_LEAD_LIMIT));
-  assign settle = parking & active & ~run_mask & ~next_mask;
+  assign settle = parking & active & ~run_mask & ~next_mask & ~update_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,8 +268,9 @@ module ajuga_scheduler
 
   // block table, turned by four entries a cycle so that the scan reads fixed entries
   // Entry e holds the low bits of the next block of channel e + 4 * turn_group (modulo
-  // CHANNELS_PER_ENGINE). The scan pulls a backlog above BACKLOG_CAP back to the cap as the entry
-  // passes, so that backlogs stay within the table width.
+  // CHANNELS_PER_ENGINE). A leaving channel with a backlog above BACKLOG_CAP enters the cap, and
+  // the scan pulls a backlog that grows above it back to the cap as the entry passes, so that
+  // backlogs stay within the table width. A start block is at most START_AGE_LIMIT behind.
   logic [GROUP_W-1:0] turn_group;
   logic [GROUP_W-1:0] turn_group_next;
   logic [TABLE_W-1:0] block_table [CHANNELS_PER_ENGINE];
@@ -274,7 +303,7 @@ module ajuga_scheduler
         block_table[e] <= start_block[TABLE_W-1:0];
       end
       if (leave && leave_entry == CHANNEL_W'(e)) begin
-        block_table[e] <= out_word3[TABLE_W-1:0];
+        block_table[e] <= out_capped ? cap_block : out_word3[TABLE_W-1:0];
       end
     end
   end
@@ -574,8 +603,8 @@ module ajuga_scheduler
     end
   end
 
-  // a load waits until the last switch has swapped the banks; a parked channel never swaps
-  assign swap_block = (switch_pending & run_valid & ~parking[run_channel]) | swap_pending | (swap_guard != 2'd0);
+  // a load waits until the last switch has swapped the banks, which a parked channel does with an empty block
+  assign swap_block = (switch_pending & run_valid) | swap_pending | (swap_guard != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -709,5 +738,10 @@ module ajuga_scheduler
   assert property (@(posedge clk) disable iff (!rst_n) !st_rvalid || tag2_valid);
   assert property (@(posedge clk) disable iff (!rst_n) !(switch_take && run_valid) || next_state == NEXT_READY);
   assert property (@(posedge clk) disable iff (!rst_n) !release_take || next_free);
+
+  // a park ends only once the channel's loop update is written, so no update writes a parked channel
+  assert property (@(posedge clk) disable iff (!rst_n) (update_done & ~update_pending) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (update_pending & ~active) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !first_issue || (run_mask & update_pending & ~update_done) == '0);
 
 endmodule
