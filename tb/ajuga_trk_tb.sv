@@ -2772,6 +2772,214 @@ module ajuga_trk_tb;
         if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
     endtask
 
+    // Parks at a channel switch
+
+    // Write a fresh channel that starts at block start and has its first boundary in lane lane
+    // of block wrap_block.
+    task automatic write_placed_channel(int ch, int sat, bit [31:0] start, bit [31:0] wrap_block,
+                                        int lane);
+      tb_channel chan = new_channel(ch, sat, BLOCK_ALIGNED_RATE, start);
+      chan.boundary_at_first_wrap(1);
+      chan.place_wrap(wrap_block, lane, rng());
+      write_channel(chan, 1);
+    endtask
+
+    task automatic track_channels(bit [63:0] mask);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch]) begin
+          model.enable(ch);
+          tracked[ch] = 1;
+        end
+    endtask
+
+    // Wait for ACTIVE to drop the parked channels, whatever dump_tready does meanwhile.
+    task automatic wait_parked(bit [63:0] mask, string what);
+      bit [31:0] active;
+      int polls = 0;
+      do begin
+        reg_read(ADDR_ACTIVE_LO, active);
+        polls++;
+      end while ((active & mask[31:0]) != 0 && polls < 100);
+      if ((active & mask[31:0]) != 0)
+        fail($sformatf("%s: ACTIVE_LO %h still shows parked channels %h", what, active,
+                       mask[31:0]));
+    endtask
+
+    // Stream antenna 0 a beat a cycle until the channel's next boundary gives its dump, then stop
+    // the samples and park the channel, checking its written-back words. Returns 1 if every dump
+    // of the channel so far matched the model.
+    task automatic run_on_and_park(int ch, int dumps_wanted, string what, output bit matched);
+      int bad_before = bad_dumps[ch];
+      beat_interval[0] = 1;
+      beat_mode[0] = BEATS_EVERY;
+      wait_dumps(ch, dumps_wanted, lines(3000), what);
+      set_beats(BEATS_OFF);
+      park_channels(64'h1 << ch, 1);
+      matched = bad_dumps[ch] == bad_before;
+    endtask
+
+    // Channel a ends its turn on a boundary in its last block, with the samples stopped and
+    // dump_tready low, so that its dump stays in the engine's buffer. Channel b, next, starts on a
+    // boundary in its first block, which waits for that buffer, and is parked during the wait at
+    // a delay behind the first offer of a's dump. a's partial integration must survive into its
+    // next dump.
+    task automatic park_behind_held_dump(int a, int b, int delay, output bit matched);
+      bit [31:0] now = wcount(0);
+      bit [31:0] start_b = now - 32'(TURN_BACKLOG + 10);
+      bit [63:0] pair = (64'h1 << a) | (64'h1 << b);
+      int earlier = dumps[a];
+
+      write_placed_channel(a, sat_even, now - 32'(TURN_BACKLOG + 60), now - 32'd1,
+                           rng_range(1, LANES / 2));
+      write_placed_channel(b, sat_odd, start_b, start_b, rng_range(1, LANES));
+      track_channels(pair);
+      ready_mode = READY_LOW;
+      reg_write(ADDR_ENABLE_LO, pair[31:0]);
+      wait_dump_valid();
+      port_delay(delay);
+      parking[b] = 1;
+      request_park(64'h1 << b);
+      wait_parked(64'h1 << b, $sformatf("park of channel %0d behind a held dump", b));
+      ready_mode = READY_HIGH;
+      park_channels(64'h1 << b, 0, 1);
+      run_on_and_park(a, earlier + 2, "next boundary after a park behind a held dump", matched);
+    endtask
+
+    // Channel a ends its turn on a boundary in its last block with the samples stopped, and
+    // channel b takes the next turn. The park of b is written offset core cycles behind the
+    // enable of both, so that a sweep of offsets lands around the switch from a to b. With
+    // offset below 0 there is no park, and the return value is the number of core cycles from the
+    // enable to the first offer of a's dump.
+    task automatic park_at_switch(int a, int b, int offset, output bit matched, output int dump_at);
+      bit [31:0] now = wcount(0);
+      bit [63:0] pair = (64'h1 << a) | (64'h1 << b);
+      int earlier = dumps[a];
+      longint enabled;
+
+      write_placed_channel(a, sat_even, now - 32'(TURN_BACKLOG + 60), now - 32'd1,
+                           rng_range(1, LANES / 2));
+      write_placed_channel(b, sat_odd, now - 32'(TURN_BACKLOG + 10), now + 32'(lines(300)),
+                           rng_range(1, LANES));
+      track_channels(pair);
+      reg_write(ADDR_ENABLE_LO, pair[31:0]);
+      enabled = cycle;
+      fork
+        begin
+          wait_dump_valid();
+          dump_at = int'(cycle - enabled);
+        end
+        if (offset >= 0) begin
+          port_delay(offset);
+          parking[b] = 1;
+          request_park(64'h1 << b);
+        end
+      join
+      if (offset >= 0) park_channels(64'h1 << b, 0, 1);
+      run_on_and_park(a, earlier + 2, "next boundary after a park at a switch", matched);
+      if (offset < 0) park_channels(64'h1 << b, 0);
+    endtask
+
+    // Five channels of engine 0 and six of engine 1 end their turns on boundaries one after
+    // another, which keeps the loop processor busy. Channel a follows on engine 0 with a boundary
+    // early in its turn, and channel b then starts on a boundary in its first block, which waits
+    // for the loop processor to take an input of the engine, and is parked during the wait at a
+    // delay behind a's dump. The others are parked before the samples run again, so that a takes
+    // the next turn and reloads its sums.
+    task automatic park_behind_busy_loop(int a, int b, int delay, output bit matched);
+      bit [63:0] others = channel_mask(3, 5) | channel_mask(CHANNELS_PER_ENGINE + 3, 6);
+      bit [63:0] pair = (64'h1 << a) | (64'h1 << b);
+      bit [31:0] start_a = wcount(0) - 32'(TURN_BACKLOG + 4);
+      bit [31:0] start_b = wcount(0) - 32'(TURN_BACKLOG);
+      int earlier = dumps[a];
+
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (others[ch]) begin
+          bit [31:0] now = wcount(engine_of(ch));
+          int step = (ch % CHANNELS_PER_ENGINE) - 3;
+          write_placed_channel(ch, ch % 2 == 0 ? sat_even : sat_odd,
+                               now - 32'(TURN_BACKLOG + 24 - 4 * step), now - 32'd1,
+                               rng_range(1, LANES));
+        end
+      write_placed_channel(a, sat_even, start_a, start_a + 32'd4, rng_range(1, LANES / 2));
+      write_placed_channel(b, sat_odd, start_b, start_b, rng_range(1, LANES));
+      track_channels(others | pair);
+      reg_write(ADDR_ENABLE_LO, others[31:0]);
+      reg_write(ADDR_ENABLE_LO, pair[31:0]);
+      wait_dump_start(a);
+      port_delay(delay);
+      parking[b] = 1;
+      request_park(64'h1 << b);
+      park_channels(64'h1 << b, 0, 1);
+      park_channels(others, 0);
+      run_on_and_park(a, earlier + 2, "next boundary after a park behind a busy loop", matched);
+    endtask
+
+    // switch_park: parks of a channel that its engine has switched to, before its first block
+    // issues, must leave the sums of the channel before it intact
+    task automatic run_switch_park();
+      int a = 1;
+      int b = 2;
+      int dump_at;
+      int differed;
+      bit matched;
+
+      power_up();
+      write_gains(BLOCK_ALIGNED_RATE);
+      sat_even = 6;
+      sat_odd = 9;
+      load_satellite(make_satellite(sat_even, 18));
+      load_satellite(make_satellite(sat_odd, 27));
+      make_sky(0, satellites[sat_even], satellites[sat_odd], 2301, BLOCK_ALIGNED_RATE, 2);
+      make_sky(1, satellites[sat_odd], satellites[sat_even], 3517, BLOCK_ALIGNED_RATE, 2);
+      set_beats(BEATS_EVERY, 1);
+      while (wcount(0) < 32'(lines(400)) || wcount(1) < 32'(lines(400))) wait_cycles(100);
+      set_beats(BEATS_OFF);
+
+      note("park of the next channel while its first block waits behind a held dump");
+      differed = 0;
+      for (int delay = 0; delay <= 30; delay += 3) begin
+        park_behind_held_dump(a, b, delay, matched);
+        if (!matched) begin
+          differed++;
+          note($sformatf("park at delay %0d: channel %0d's next dump differs", delay, a));
+        end
+      end
+      note($sformatf("%0d of 11 parks behind a held dump changed channel %0d's sums", differed, a));
+
+      // The park is written at 48 offsets behind the enable, one core cycle apart, around the
+      // switch that follows the offer of a's dump by a few cycles.
+      note("park of the next channel swept across the switch");
+      park_at_switch(a, b, -1, matched, dump_at);
+      note($sformatf("a's dump offered %0d cycles after the enable", dump_at));
+      differed = 0;
+      for (int offset = dump_at - 52; offset < dump_at - 4; offset++) begin
+        int seen_at;
+        park_at_switch(a, b, offset, matched, seen_at);
+        if (!matched) begin
+          differed++;
+          note($sformatf("park at offset %0d, dump at %0d: channel %0d's next dump differs", offset,
+                         seen_at, a));
+        end
+      end
+      note($sformatf("%0d of 48 parks across the switch changed channel %0d's sums", differed, a));
+
+      note("park of the next channel while its first block waits for a busy loop processor");
+      differed = 0;
+      for (int delay = 30; delay <= 100; delay += 10) begin
+        park_behind_busy_loop(a, b, delay, matched);
+        if (!matched) begin
+          differed++;
+          note($sformatf("park at delay %0d: channel %0d's next dump differs", delay, a));
+        end
+      end
+      note($sformatf("%0d of 8 parks behind a busy loop processor changed channel %0d's sums",
+                     differed, a));
+      expect_read(ADDR_ERROR, 0, "ERROR after the parks at a switch");
+      expect_read(ADDR_DROPPED0, 0, "DROPPED0 after the parks at a switch");
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
+    endtask
+
   endclass
 
   tb_sequences sequences;
@@ -2909,6 +3117,7 @@ module ajuga_trk_tb;
       "park": sequences.run_park();
       "long": sequences.run_long();
       "resets": sequences.run_resets();
+      "switch_park": sequences.run_switch_park();
       default: fail($sformatf("unknown test %s", test));
     endcase
     sequences.finish_run();
