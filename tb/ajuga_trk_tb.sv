@@ -128,6 +128,7 @@ module ajuga_trk_tb;
   int cut_dumps;
   int mismatch_prints;
   bit no_dumps_expected;
+  bit drops_expected;
   bit monitor_armed;
   bit port_armed;
 
@@ -310,8 +311,9 @@ module ajuga_trk_tb;
       fail($sformatf("dump %0d of channel %0d, which is not enabled", number, ch));
       return;
     end
-    // No run drops a block, and the model assumes none, so the flag is a failure.
-    if (dump_beat[0][8]) fail($sformatf("channel %0d dump %0d flags dropped blocks", ch, number));
+    // The model assumes that no block is dropped. Only the overload run drops blocks, and its
+    // samples are all zero, so that its sums stay exact.
+    if (dump_beat[0][8] && !drops_expected) fail($sformatf("channel %0d dump %0d flags dropped blocks", ch, number));
 
     // find the model's dump of the same integration
     forever begin
@@ -2980,6 +2982,112 @@ module ajuga_trk_tb;
         if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
     endtask
 
+    // Overload
+
+    // A quarter of engine 0's channels start at legal blocks, and antenna 0 streams all-zero
+    // samples a beat a cycle, twice what the engine can correlate for them. Dropped blocks leave
+    // the sums exact. Once the stream stops after stop_cycles, the engine must serve every
+    // channel until its backlog is below TURN_BACKLOG.
+    task automatic overload_trial(int stop_cycles, output int worst);
+      int count = CHANNELS_PER_ENGINE / 4;
+      bit [63:0] mask = channel_mask(0, count);
+      bit [31:0] now = wcount(0);
+      bit [31:0] busy;
+      bit [31:0] busy_before;
+      bit [31:0] dropped_before;
+      bit [31:0] value;
+      longint started;
+      longint stopped;
+
+      reg_read(ADDR_DROPPED0, dropped_before);
+      for (int ch = 0; ch < count; ch++) begin
+        bit [31:0] start = now - 32'(lines(50 * ch));
+        write_placed_channel(ch, sat_even, start, start + 32'(lines(60 + 90 * ch)),
+                             rng_range(1, LANES));
+      end
+      enable_channels(mask, '0, 50);
+
+      // overload until the stream stops
+      beat_interval[0] = 1;
+      beat_mode[0] = BEATS_EVERY;
+      started = cycle;
+      while (cycle - started < stop_cycles) begin
+        longint left = stop_cycles - (cycle - started);
+        wait_cycles(left < 4000 ? left : 4000);
+        reg_read(ADDR_BUSY0, busy);
+        reg_read(ADDR_DROPPED0, value);
+        note($sformatf("streaming: W %0d, BUSY0 %0d, DROPPED0 %0d", wcount(0), busy, value));
+      end
+      set_beats(BEATS_OFF);
+      stopped = cycle;
+      note($sformatf("stream stopped after %0d cycles at W %0d", stopped - started, wcount(0)));
+
+      // wait until BUSY0 stands still
+      reg_read(ADDR_BUSY0, busy_before);
+      for (int polls = 1; ; polls++) begin
+        wait_cycles(1000);
+        reg_read(ADDR_BUSY0, busy);
+        if (busy == busy_before) break;
+        busy_before = busy;
+        if (polls % 8 == 0) note($sformatf("catching up: BUSY0 %0d, %0d dumps", busy, dumps_total));
+        if (cycle - stopped > 4 * longint'(stop_cycles)) begin
+          fail($sformatf("engine 0 still busy %0d cycles after the stream stopped",
+                         cycle - stopped));
+          break;
+        end
+      end
+      note($sformatf("BUSY0 stands at %0d, %0d cycles after the stream stopped", busy,
+                     cycle - stopped));
+      expect_read(ADDR_WCOUNT0, wcount(0), "WCOUNT0 with the stream stopped");
+      reg_read(ADDR_DROPPED0, value);
+      if (value == dropped_before)
+        fail("no block was dropped, so the stream did not overload the engine");
+      wait_dump_quiet(300);
+
+      // the written-back blocks show each channel's backlog
+      park_channels(mask, 1);
+      worst = 0;
+      for (int ch = 0; ch < count; ch++) begin
+        int backlog;
+        reg_read(state_addr(ch, 3, 0), value);
+        backlog = int'(wcount(0) - value);
+        if (backlog > worst) worst = backlog;
+        if (backlog >= TURN_BACKLOG)
+          fail($sformatf("stop after %0d cycles: channel %0d parked at block %0d, %0d blocks behind W %0d, while BUSY0 stood still",
+                         stop_cycles, ch, value, backlog, wcount(0)));
+      end
+    endtask
+
+    // overload: after a stream that overloads an engine stops, every channel catches up
+    task automatic run_overload();
+      int stops [3] = '{20000, 26000, 32000};
+      bit [31:0] value;
+      int worst;
+
+      power_up();
+      write_gains(BLOCK_ALIGNED_RATE);
+      sat_even = 5;
+      load_satellite(make_satellite(sat_even, 40));
+      antennas[0] = new(tb_antenna::FIXED, 0);
+      antennas[0].fixed_beat = '0;
+      drops_expected = 1;
+      beat_interval[0] = 1;
+      beat_mode[0] = BEATS_EVERY;
+      while (wcount(0) < 32'(lines(400))) wait_cycles(100);
+      set_beats(BEATS_OFF);
+
+      foreach (stops[i]) begin
+        overload_trial(stops[i], worst);
+        note($sformatf("stop after %0d cycles: largest backlog left %0d blocks", stops[i], worst));
+      end
+      reg_read(ADDR_DROPPED0, value);
+      note($sformatf("%0d blocks dropped in all", value));
+      expect_read(ADDR_LOST0, 0, "LOST0 after the overloads");
+      expect_read(ADDR_ERROR, 0, "ERROR after the overloads");
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
+    endtask
+
   endclass
 
   tb_sequences sequences;
@@ -3017,6 +3125,7 @@ module ajuga_trk_tb;
     cut_dumps = 0;
     mismatch_prints = 0;
     no_dumps_expected = 0;
+    drops_expected = 0;
     monitor_armed = 0;
     port_armed = 0;
     port_gap_max = 0;
@@ -3118,6 +3227,7 @@ module ajuga_trk_tb;
       "long": sequences.run_long();
       "resets": sequences.run_resets();
       "switch_park": sequences.run_switch_park();
+      "overload": sequences.run_overload();
       default: fail($sformatf("unknown test %s", test));
     endcase
     sequences.finish_run();
