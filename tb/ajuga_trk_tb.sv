@@ -128,6 +128,7 @@ module ajuga_trk_tb;
   int cut_dumps;
   int mismatch_prints;
   bit no_dumps_expected;
+  bit drops_expected;
   bit monitor_armed;
   bit port_armed;
 
@@ -310,8 +311,9 @@ module ajuga_trk_tb;
       fail($sformatf("dump %0d of channel %0d, which is not enabled", number, ch));
       return;
     end
-    // No run drops a block, and the model assumes none, so the flag is a failure.
-    if (dump_beat[0][8]) fail($sformatf("channel %0d dump %0d flags dropped blocks", ch, number));
+    // The model assumes that no block is dropped. Only the overload run drops blocks, and its
+    // samples are all zero, so that its sums stay exact.
+    if (dump_beat[0][8] && !drops_expected) fail($sformatf("channel %0d dump %0d flags dropped blocks", ch, number));
 
     // find the model's dump of the same integration
     forever begin
@@ -2773,6 +2775,320 @@ module ajuga_trk_tb;
         if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
     endtask
 
+    // Parks at a channel switch
+
+    // Write a fresh channel that starts at block start and has its first boundary in lane lane
+    // of block wrap_block.
+    task automatic write_placed_channel(int ch, int sat, bit [31:0] start, bit [31:0] wrap_block,
+                                        int lane);
+      tb_channel chan = new_channel(ch, sat, BLOCK_ALIGNED_RATE, start);
+      chan.boundary_at_first_wrap(1);
+      chan.place_wrap(wrap_block, lane, rng());
+      write_channel(chan, 1);
+    endtask
+
+    task automatic track_channels(bit [63:0] mask);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (mask[ch]) begin
+          model.enable(ch);
+          tracked[ch] = 1;
+        end
+    endtask
+
+    // Wait for ACTIVE to drop the parked channels, whatever dump_tready does meanwhile.
+    task automatic wait_parked(bit [63:0] mask, string what);
+      bit [31:0] active;
+      int polls = 0;
+      do begin
+        reg_read(ADDR_ACTIVE_LO, active);
+        polls++;
+      end while ((active & mask[31:0]) != 0 && polls < 100);
+      if ((active & mask[31:0]) != 0)
+        fail($sformatf("%s: ACTIVE_LO %h still shows parked channels %h", what, active,
+                       mask[31:0]));
+    endtask
+
+    // Stream antenna 0 a beat a cycle until the channel's next boundary gives its dump, then stop
+    // the samples and park the channel, checking its written-back words. Returns 1 if every dump
+    // of the channel so far matched the model.
+    task automatic run_on_and_park(int ch, int dumps_wanted, string what, output bit matched);
+      int bad_before = bad_dumps[ch];
+      beat_interval[0] = 1;
+      beat_mode[0] = BEATS_EVERY;
+      wait_dumps(ch, dumps_wanted, lines(3000), what);
+      set_beats(BEATS_OFF);
+      park_channels(64'h1 << ch, 1);
+      matched = bad_dumps[ch] == bad_before;
+    endtask
+
+    // Channel a ends its turn on a boundary in its last block, with the samples stopped and
+    // dump_tready low, so that its dump stays in the engine's buffer. Channel b, next, starts on a
+    // boundary in its first block, which waits for that buffer, and is parked during the wait at
+    // a delay behind the first offer of a's dump. a's partial integration must survive into its
+    // next dump.
+    task automatic park_behind_held_dump(int a, int b, int delay, output bit matched);
+      bit [31:0] now = wcount(0);
+      bit [31:0] start_b = now - 32'(TURN_BACKLOG + 10);
+      bit [63:0] pair = (64'h1 << a) | (64'h1 << b);
+      int earlier = dumps[a];
+
+      write_placed_channel(a, sat_even, now - 32'(TURN_BACKLOG + 60), now - 32'd1,
+                           rng_range(1, LANES / 2));
+      write_placed_channel(b, sat_odd, start_b, start_b, rng_range(1, LANES));
+      track_channels(pair);
+      ready_mode = READY_LOW;
+      reg_write(ADDR_ENABLE_LO, pair[31:0]);
+      wait_dump_valid();
+      port_delay(delay);
+      parking[b] = 1;
+      request_park(64'h1 << b);
+      wait_parked(64'h1 << b, $sformatf("park of channel %0d behind a held dump", b));
+      ready_mode = READY_HIGH;
+      park_channels(64'h1 << b, 0, 1);
+      run_on_and_park(a, earlier + 2, "next boundary after a park behind a held dump", matched);
+    endtask
+
+    // Channel a ends its turn on a boundary in its last block with the samples stopped, and
+    // channel b takes the next turn. The park of b is written offset core cycles behind the
+    // enable of both, so that a sweep of offsets lands around the switch from a to b. With
+    // offset below 0 there is no park, and the return value is the number of core cycles from the
+    // enable to the first offer of a's dump.
+    task automatic park_at_switch(int a, int b, int offset, output bit matched, output int dump_at);
+      bit [31:0] now = wcount(0);
+      bit [63:0] pair = (64'h1 << a) | (64'h1 << b);
+      int earlier = dumps[a];
+      longint enabled;
+
+      write_placed_channel(a, sat_even, now - 32'(TURN_BACKLOG + 60), now - 32'd1,
+                           rng_range(1, LANES / 2));
+      write_placed_channel(b, sat_odd, now - 32'(TURN_BACKLOG + 10), now + 32'(lines(300)),
+                           rng_range(1, LANES));
+      track_channels(pair);
+      reg_write(ADDR_ENABLE_LO, pair[31:0]);
+      enabled = cycle;
+      fork
+        begin
+          wait_dump_valid();
+          dump_at = int'(cycle - enabled);
+        end
+        if (offset >= 0) begin
+          port_delay(offset);
+          parking[b] = 1;
+          request_park(64'h1 << b);
+        end
+      join
+      if (offset >= 0) park_channels(64'h1 << b, 0, 1);
+      run_on_and_park(a, earlier + 2, "next boundary after a park at a switch", matched);
+      if (offset < 0) park_channels(64'h1 << b, 0);
+    endtask
+
+    // Five channels of engine 0 and six of engine 1 end their turns on boundaries one after
+    // another, which keeps the loop processor busy. Channel a follows on engine 0 with a boundary
+    // early in its turn, and channel b then starts on a boundary in its first block, which waits
+    // for the loop processor to take an input of the engine, and is parked during the wait at a
+    // delay behind a's dump. The others are parked before the samples run again, so that a takes
+    // the next turn and reloads its sums.
+    task automatic park_behind_busy_loop(int a, int b, int delay, output bit matched);
+      bit [63:0] others = channel_mask(3, 5) | channel_mask(CHANNELS_PER_ENGINE + 3, 6);
+      bit [63:0] pair = (64'h1 << a) | (64'h1 << b);
+      bit [31:0] start_a = wcount(0) - 32'(TURN_BACKLOG + 4);
+      bit [31:0] start_b = wcount(0) - 32'(TURN_BACKLOG);
+      int earlier = dumps[a];
+
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (others[ch]) begin
+          bit [31:0] now = wcount(engine_of(ch));
+          int step = (ch % CHANNELS_PER_ENGINE) - 3;
+          write_placed_channel(ch, ch % 2 == 0 ? sat_even : sat_odd,
+                               now - 32'(TURN_BACKLOG + 24 - 4 * step), now - 32'd1,
+                               rng_range(1, LANES));
+        end
+      write_placed_channel(a, sat_even, start_a, start_a + 32'd4, rng_range(1, LANES / 2));
+      write_placed_channel(b, sat_odd, start_b, start_b, rng_range(1, LANES));
+      track_channels(others | pair);
+      reg_write(ADDR_ENABLE_LO, others[31:0]);
+      reg_write(ADDR_ENABLE_LO, pair[31:0]);
+      wait_dump_start(a);
+      port_delay(delay);
+      parking[b] = 1;
+      request_park(64'h1 << b);
+      park_channels(64'h1 << b, 0, 1);
+      park_channels(others, 0);
+      run_on_and_park(a, earlier + 2, "next boundary after a park behind a busy loop", matched);
+    endtask
+
+    // switch_park: parks of a channel that its engine has switched to, before its first block
+    // issues, must leave the sums of the channel before it intact
+    task automatic run_switch_park();
+      int a = 1;
+      int b = 2;
+      int dump_at;
+      int differed;
+      bit matched;
+
+      power_up();
+      write_gains(BLOCK_ALIGNED_RATE);
+      sat_even = 6;
+      sat_odd = 9;
+      load_satellite(make_satellite(sat_even, 18));
+      load_satellite(make_satellite(sat_odd, 27));
+      make_sky(0, satellites[sat_even], satellites[sat_odd], 2301, BLOCK_ALIGNED_RATE, 2);
+      make_sky(1, satellites[sat_odd], satellites[sat_even], 3517, BLOCK_ALIGNED_RATE, 2);
+      set_beats(BEATS_EVERY, 1);
+      while (wcount(0) < 32'(lines(400)) || wcount(1) < 32'(lines(400))) wait_cycles(100);
+      set_beats(BEATS_OFF);
+
+      note("park of the next channel while its first block waits behind a held dump");
+      differed = 0;
+      for (int delay = 0; delay <= 30; delay += 3) begin
+        park_behind_held_dump(a, b, delay, matched);
+        if (!matched) begin
+          differed++;
+          note($sformatf("park at delay %0d: channel %0d's next dump differs", delay, a));
+        end
+      end
+      note($sformatf("%0d of 11 parks behind a held dump changed channel %0d's sums", differed, a));
+
+      // The park is written at 48 offsets behind the enable, one core cycle apart, around the
+      // switch that follows the offer of a's dump by a few cycles.
+      note("park of the next channel swept across the switch");
+      park_at_switch(a, b, -1, matched, dump_at);
+      note($sformatf("a's dump offered %0d cycles after the enable", dump_at));
+      differed = 0;
+      for (int offset = dump_at - 52; offset < dump_at - 4; offset++) begin
+        int seen_at;
+        park_at_switch(a, b, offset, matched, seen_at);
+        if (!matched) begin
+          differed++;
+          note($sformatf("park at offset %0d, dump at %0d: channel %0d's next dump differs", offset,
+                         seen_at, a));
+        end
+      end
+      note($sformatf("%0d of 48 parks across the switch changed channel %0d's sums", differed, a));
+
+      note("park of the next channel while its first block waits for a busy loop processor");
+      differed = 0;
+      for (int delay = 30; delay <= 100; delay += 10) begin
+        park_behind_busy_loop(a, b, delay, matched);
+        if (!matched) begin
+          differed++;
+          note($sformatf("park at delay %0d: channel %0d's next dump differs", delay, a));
+        end
+      end
+      note($sformatf("%0d of 8 parks behind a busy loop processor changed channel %0d's sums",
+                     differed, a));
+      expect_read(ADDR_ERROR, 0, "ERROR after the parks at a switch");
+      expect_read(ADDR_DROPPED0, 0, "DROPPED0 after the parks at a switch");
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
+    endtask
+
+    // Overload
+
+    // A quarter of engine 0's channels start at legal blocks, and antenna 0 streams all-zero
+    // samples a beat a cycle, twice what the engine can correlate for them. Dropped blocks leave
+    // the sums exact. Once the stream stops after stop_cycles, the engine must serve every
+    // channel until its backlog is below TURN_BACKLOG.
+    task automatic overload_trial(int stop_cycles, output int worst);
+      int count = CHANNELS_PER_ENGINE / 4;
+      bit [63:0] mask = channel_mask(0, count);
+      bit [31:0] now = wcount(0);
+      bit [31:0] busy;
+      bit [31:0] busy_before;
+      bit [31:0] dropped_before;
+      bit [31:0] value;
+      longint started;
+      longint stopped;
+
+      reg_read(ADDR_DROPPED0, dropped_before);
+      for (int ch = 0; ch < count; ch++) begin
+        bit [31:0] start = now - 32'(lines(50 * ch));
+        write_placed_channel(ch, sat_even, start, start + 32'(lines(60 + 90 * ch)),
+                             rng_range(1, LANES));
+      end
+      enable_channels(mask, '0, 50);
+
+      // overload until the stream stops
+      beat_interval[0] = 1;
+      beat_mode[0] = BEATS_EVERY;
+      started = cycle;
+      while (cycle - started < stop_cycles) begin
+        longint left = stop_cycles - (cycle - started);
+        wait_cycles(left < 4000 ? left : 4000);
+        reg_read(ADDR_BUSY0, busy);
+        reg_read(ADDR_DROPPED0, value);
+        note($sformatf("streaming: W %0d, BUSY0 %0d, DROPPED0 %0d", wcount(0), busy, value));
+      end
+      set_beats(BEATS_OFF);
+      stopped = cycle;
+      note($sformatf("stream stopped after %0d cycles at W %0d", stopped - started, wcount(0)));
+
+      // wait until BUSY0 stands still
+      reg_read(ADDR_BUSY0, busy_before);
+      for (int polls = 1; ; polls++) begin
+        wait_cycles(1000);
+        reg_read(ADDR_BUSY0, busy);
+        if (busy == busy_before) break;
+        busy_before = busy;
+        if (polls % 8 == 0) note($sformatf("catching up: BUSY0 %0d, %0d dumps", busy, dumps_total));
+        if (cycle - stopped > 4 * longint'(stop_cycles)) begin
+          fail($sformatf("engine 0 still busy %0d cycles after the stream stopped",
+                         cycle - stopped));
+          break;
+        end
+      end
+      note($sformatf("BUSY0 stands at %0d, %0d cycles after the stream stopped", busy,
+                     cycle - stopped));
+      expect_read(ADDR_WCOUNT0, wcount(0), "WCOUNT0 with the stream stopped");
+      reg_read(ADDR_DROPPED0, value);
+      if (value == dropped_before)
+        fail("no block was dropped, so the stream did not overload the engine");
+      wait_dump_quiet(300);
+
+      // the written-back blocks show each channel's backlog
+      park_channels(mask, 1);
+      worst = 0;
+      for (int ch = 0; ch < count; ch++) begin
+        int backlog;
+        reg_read(state_addr(ch, 3, 0), value);
+        backlog = int'(wcount(0) - value);
+        if (backlog > worst) worst = backlog;
+        if (backlog >= TURN_BACKLOG)
+          fail($sformatf("stop after %0d cycles: channel %0d parked at block %0d, %0d blocks behind W %0d, while BUSY0 stood still",
+                         stop_cycles, ch, value, backlog, wcount(0)));
+      end
+    endtask
+
+    // overload: after a stream that overloads an engine stops, every channel catches up
+    task automatic run_overload();
+      int stops [3] = '{20000, 26000, 32000};
+      bit [31:0] value;
+      int worst;
+
+      power_up();
+      write_gains(BLOCK_ALIGNED_RATE);
+      sat_even = 5;
+      load_satellite(make_satellite(sat_even, 40));
+      antennas[0] = new(tb_antenna::FIXED, 0);
+      antennas[0].fixed_beat = '0;
+      drops_expected = 1;
+      beat_interval[0] = 1;
+      beat_mode[0] = BEATS_EVERY;
+      while (wcount(0) < 32'(lines(400))) wait_cycles(100);
+      set_beats(BEATS_OFF);
+
+      foreach (stops[i]) begin
+        overload_trial(stops[i], worst);
+        note($sformatf("stop after %0d cycles: largest backlog left %0d blocks", stops[i], worst));
+      end
+      reg_read(ADDR_DROPPED0, value);
+      note($sformatf("%0d blocks dropped in all", value));
+      expect_read(ADDR_LOST0, 0, "LOST0 after the overloads");
+      expect_read(ADDR_ERROR, 0, "ERROR after the overloads");
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
+    endtask
+
   endclass
 
   tb_sequences sequences;
@@ -2810,6 +3126,7 @@ module ajuga_trk_tb;
     cut_dumps = 0;
     mismatch_prints = 0;
     no_dumps_expected = 0;
+    drops_expected = 0;
     monitor_armed = 0;
     port_armed = 0;
     port_gap_max = 0;
@@ -2910,6 +3227,8 @@ module ajuga_trk_tb;
       "park": sequences.run_park();
       "long": sequences.run_long();
       "resets": sequences.run_resets();
+      "switch_park": sequences.run_switch_park();
+      "overload": sequences.run_overload();
       default: fail($sformatf("unknown test %s", test));
     endcase
     sequences.finish_run();
