@@ -152,8 +152,9 @@ Addr   Name               Access Function
 0x2017 ``CARRIER_BASE``   RW     carrier rate at zero Doppler
 0x2018 ``CODE_BASE``      RW     code rate at zero Doppler
 0x2019 ``ERROR``          W1C    bit 0 ``REFUSED_WRITE``, bit 1 ``BAD_ADDRESS``, sticky
-0x201A ``BUSY0``          RO     cycles in which engine 0 issued a block, a dropped block and the
-                                 second cycle of a boundary block included
+0x201A ``BUSY0``          RO     cycles in which engine 0 issued a block, a dropped block, the
+                                 second cycle of a boundary block and the empty block of a park
+                                 included
 0x201B ``BUSY1``          RO     cycles in which engine 1 issued a block, likewise
 0x2020 ``OVL_LEN0``       RW     overlay length of satellite 0, 1 to 1,500 (bits 10:0); satellite
                                  ``s`` at 0x2020 + ``s``, up to 0x202F. Bits 31:11 read 0 and
@@ -189,6 +190,8 @@ Hardware sets a sticky bit as software clears   the bit stays set
 Engine reads a code word as the port writes it  the engine gets the old or the new word,
                                                 the order is free
 Loop processor and port write one channel       fields are disjoint, both take effect
+Port writes a gain or base during a loop update the update uses the values from its start,
+                                                the order is free
 Port writes word 7 of a running channel         memory and the engine's copy are updated in
                                                 the same order as every other word 7 write
 Port writes words 0 to 6 of an enabled channel  ignored, ``ERROR.REFUSED_WRITE``

@@ -307,8 +307,10 @@ at a time, the lowest channel first, each within 30 core cycles, and shows the o
 
 Parking a channel discards its partial integration. The engine finishes the block in
 flight, writes the channel's words 0 to 3 back, and then clears the channel's bit in
-the active status. An update of the channel that is still pending is written before the
-bit clears, or not at all. Software must not rewrite the channel before the bit clears.
+the active status. If the channel has issued no block since its turn began, the engine
+first issues one empty block, which saves the previous channel's sums. An update of the
+channel that is still pending is written before the bit clears, or not at all. Software
+must not rewrite the channel before the bit clears.
 
 An engine is idle when it has no enabled channel and no pending enable or park, its
 pipeline, dump buffer and saves are empty, the loop processor has taken all of the
