@@ -249,6 +249,15 @@ package ajuga_model_pkg;
       return state_image[ch][word];
     endfunction
 
+    // A gain written after a boundary may still reach that boundary's update in the block. The
+    // testbench then gives the loop words of the update as the block took it, so that the later
+    // dumps of the channel follow the same rates.
+    function void take_loop_words(int ch, bit [63:0] word4, bit [63:0] word5, bit [63:0] word6);
+      state_image[ch][4] = word4;
+      state_image[ch][5] = word5;
+      state_image[ch][6] = word6;
+    endfunction
+
     local function bit [63:0] engine_word(int ch, int word);
       case (word)
         0: return {omega[ch], theta[ch]};

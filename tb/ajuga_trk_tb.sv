@@ -652,6 +652,11 @@ module ajuga_trk_tb;
     if (count == 0) fail($sformatf("%s: the requests never met", what));
   endfunction
 
+  // last falling edge of the port clock
+  realtime port_fell_at = 0;
+
+  always @(negedge port_clk) port_fell_at = $realtime;
+
   // Resets and scoreboard restarts
 
   // Start a fresh model after a core reset. The block keeps its memories, so the model gets
@@ -2772,6 +2777,201 @@ module ajuga_trk_tb;
         if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
     endtask
 
+    // Loop updates with the gains and the parks written around them
+
+    // code base of the updates run, 0.22 chip a sample, with room for the loops on either side
+    localparam bit [31:0] UPDATES_CODE_BASE = 32'h3800_0000;
+    // delays of the gain writes in core cycles, over the longest update
+    localparam int UPDATES_GAIN_DELAYS = 100;
+
+    // Loop words 4 to 6 that the update of a dump gives from the words before it, with one set of
+    // gains and bases
+    function automatic void update_words(logic [63:0] beats [20], bit [63:0] prior [3],
+                                         bit [63:0] staged, bit [31:0] set [9],
+                                         output bit [63:0] updated [3]);
+      bit [15:0] target = beats[0][31:16] + 16'd2;
+      int prompt_i = int'($signed(beats[9][27:0]));
+      int prompt_q = int'($signed(beats[9][59:32]));
+      int early_i = int'($signed(beats[5][27:0]));
+      int early_q = int'($signed(beats[5][59:32]));
+      int late_i = int'($signed(beats[13][27:0]));
+      int late_q = int'($signed(beats[13][59:32]));
+      bit [15:0] pd;
+      bit [15:0] fd;
+      bit [31:0] pd_wide;
+      bit [31:0] fd_wide;
+      bit [31:0] i1;
+      bit [31:0] i2;
+      bit [31:0] aid;
+      bit [31:0] nomega;
+      bit [31:0] nrate;
+
+      // discriminators
+      pd = model.phase_disc(model.cordic(prompt_i, prompt_q));
+      fd = pd - prior[1][15:0];
+      pd_wide = {{16{pd[15]}}, pd};
+      fd_wide = {{16{fd[15]}}, fd};
+
+      // carrier filter and code loop
+      i2 = prior[2][63:32] + model.mul(set[GAIN_K3], pd_wide) + model.mul(set[GAIN_F2], fd_wide);
+      i1 = prior[2][31:0] + i2 + model.mul(set[GAIN_K2], pd_wide) + model.mul(set[GAIN_F1], fd_wide);
+      aid = staged[47:32] == target ? staged[31:0] : prior[1][63:32];
+      nomega = set[GAIN_CARRIER_BASE] + aid + i1 + model.mul(set[GAIN_K1], pd_wide);
+      nrate = set[GAIN_CODE_BASE] + model.mul(set[GAIN_KCA], nomega - set[GAIN_CARRIER_BASE])
+              + model.mul(set[GAIN_KD], model.dll(early_i, early_q, late_i, late_q));
+
+      updated[0] = {nrate, nomega};
+      updated[1] = {aid, target, pd};
+      updated[2] = {i2, i1};
+    endfunction
+
+    function automatic bit same_words(bit [63:0] first [3], bit [63:0] second [3]);
+      for (int i = 0; i < 3; i++) if (first[i] !== second[i]) return 0;
+      return 1;
+    endfunction
+
+    // Every gain and base is written in turn, alternately with two values, 82 ns and a delay in
+    // core cycles behind the first beat of a dump. The delay is swept over the loop update of that
+    // dump, which has started by the first beat. The update must take one value of each, the old
+    // or the new, so the loop words read back must equal the update with the old value or the one
+    // with the new. When the block took the new value, the model takes the same words, so that the
+    // later dumps are judged on the same rates.
+    task automatic check_gains_during_updates(int ch, int delays);
+      string names [9] = '{"K1", "K2", "K3", "F1", "F2", "KD", "KCA", "CARRIER_BASE", "CODE_BASE"};
+      bit [31:0] values [9][2] = '{
+        '{32'h000F_1234, 32'hFFF0_EDCB},
+        '{32'h0000_1234, 32'hFFFF_EDCC},
+        '{32'h0000_1234, 32'hFFFF_EDCC},
+        '{32'h0000_1234, 32'hFFFF_EDCC},
+        '{32'h0000_1234, 32'hFFFF_EDCC},
+        '{32'h0001_1234, 32'hFFFE_EDCC},
+        '{32'h0000_1234, 32'hFFFF_EDCC},
+        '{CARRIER_IF + 32'h0012_3456, CARRIER_IF - 32'h0012_3456},
+        '{UPDATES_CODE_BASE + 32'h0001_2345, UPDATES_CODE_BASE - 32'h0001_2345}};
+      int torn_total = 0;
+
+      for (int r = 0; r < 9; r++) begin
+        bit [15:0] addr = ADDR_K1 + 16'(r);
+        int taken_old = 0;
+        int taken_new = 0;
+        int torn = 0;
+        int new_last = -1;
+        int old_first = -1;
+
+        for (int delay = 0; delay < delays; delay++) begin
+          bit [63:0] prior [3];
+          bit [63:0] seen [3];
+          bit [63:0] with_old [3];
+          bit [63:0] with_new [3];
+          bit [63:0] modelled [3];
+          bit [31:0] old_set [9];
+          bit [31:0] new_set [9];
+          logic [63:0] beats [20];
+          bit [31:0] value;
+          int taken = dumps[ch];
+
+          // write the gain behind the first beat of the next dump
+          for (int i = 0; i < 3; i++) prior[i] = model.state_word(ch, 4 + i);
+          old_set = gains;
+          value = gains[r] == values[r][0] ? values[r][1] : values[r][0];
+          new_set = gains;
+          new_set[r] = value;
+          wait_dump_start(ch);
+          port_delay_from($realtime, delay);
+          reg_write(addr, value);
+          wait_dumps(ch, taken + 1, 2000, "gain written during an update");
+          beats = dump_beat;
+          if (beats[0][5:0] != 6'(ch)) fail($sformatf("last dump is of channel %0d", beats[0][5:0]));
+
+          // read the loop words back once the update has ended
+          wait_cycles(LOOP_SETTLE);
+          for (int i = 0; i < 3; i++) read_pair(state_addr(ch, 4 + i, 0), seen[i]);
+          update_words(beats, prior, model.state_word(ch, 7), old_set, with_old);
+          update_words(beats, prior, model.state_word(ch, 7), new_set, with_new);
+          for (int i = 0; i < 3; i++) modelled[i] = model.state_word(ch, 4 + i);
+          if (!same_words(with_old, modelled))
+            fail($sformatf("dump %0d: the testbench's update with the old gains is %h %h %h, the model's %h %h %h",
+                           beats[0][31:16], with_old[0], with_old[1], with_old[2], modelled[0],
+                           modelled[1], modelled[2]));
+
+          if (same_words(seen, with_old)) begin
+            taken_old++;
+            if (old_first < 0) old_first = delay;
+          end else if (same_words(seen, with_new)) begin
+            taken_new++;
+            new_last = delay;
+            model.take_loop_words(ch, seen[0], seen[1], seen[2]);
+          end else begin
+            torn++;
+            for (int i = 0; i < 3; i++)
+              if (seen[i] !== with_old[i] && seen[i] !== with_new[i])
+                fail($sformatf("%s written %h at delay %0d behind dump %0d: word %0d reads %h, the update gives %h with the old %s %h and %h with the new",
+                               names[r], value, delay, beats[0][31:16], 4 + i, seen[i], with_old[i],
+                               names[r], old_set[r], with_new[i]));
+            // Keep the model on the block's rates, so that each later update is judged alone.
+            model.take_loop_words(ch, seen[0], seen[1], seen[2]);
+          end
+        end
+        note($sformatf("%s written at %0d delays: %0d updates took the new value, %0d the old, %0d neither",
+                       names[r], delays, taken_new, taken_old, torn));
+        if (taken_new > 0)
+          note($sformatf("%s: the new value taken up to delay %0d, the old from delay %0d", names[r],
+                         new_last, old_first));
+        torn_total += torn;
+      end
+      if (torn_total != 0) fail($sformatf("%0d loop updates took a gain or base that was neither value", torn_total));
+    endtask
+
+    // Raise the next port request at a fixed time behind start, 82 ns and a number of core cycles
+    // on, whatever the phase of the port clock. The stretch of the port clock lands on its next
+    // falling edge, so start must not lie before the last one. The 2 ns keep the port clock's
+    // edges off the core clock's.
+    task automatic port_delay_from(realtime start, int core_cycles);
+      realtime next_fall = port_fell_at + port_period_ns;
+      real delay_ns;
+      int whole;
+      if (next_fall <= $realtime) next_fall += port_period_ns;
+      delay_ns = real'(core_cycles) * period_ns + 42.0 - real'(next_fall - start);
+      whole = int'($floor(delay_ns / port_period_ns));
+      port_stretch_ns = delay_ns - real'(whole) * port_period_ns;
+      @(negedge port_clk);
+      repeat (whole) @(negedge port_clk);
+    endtask
+
+    // updates: gains written during loop updates
+    task automatic run_updates();
+      int ch = 0;
+      tb_channel chan;
+      bit [31:0] start;
+
+      power_up();
+      write_gains(UPDATES_CODE_BASE);
+      reg_write(ADDR_K1, 32'h000F_0000);
+      sat_even = 7;
+      sat_odd = 12;
+      load_satellite(make_satellite(sat_even, 10));
+      load_satellite(make_satellite(sat_odd, 27));
+      antennas[0] = new(tb_antenna::RANDOM, 0);
+      antennas[1] = new(tb_antenna::RANDOM, 0);
+      set_beats(BEATS_EVERY, 1);
+      while (wcount(0) < 32'(lines(100))) wait_cycles(50);
+
+      // one channel on engine 0, a beat in every cycle, integrations of one period
+      start = wcount(0) - 32'(lines(50));
+      chan = new_channel(ch, sat_even, UPDATES_CODE_BASE, start);
+      chan.boundary_at_first_wrap(1);
+      chan.place_wrap(start + 32'(lines(20)), LANES, rng());
+      write_channel(chan, 1);
+      enable_channels(64'h1 << ch, '0, 0);
+      wait_dumps(ch, 2, lines(20000), "first updates");
+      note("channel tracking, gains written behind its dumps");
+      check_gains_during_updates(ch, UPDATES_GAIN_DELAYS);
+      park_channels(64'h1 << ch, 1);
+      expect_counters_clear("updates");
+      for (int c = 0; c < CHANNELS; c++)
+        if (bad_dumps[c] != 0) fail($sformatf("channel %0d had %0d bad dumps", c, bad_dumps[c]));
+    endtask
+
   endclass
 
   tb_sequences sequences;
@@ -2875,6 +3075,7 @@ module ajuga_trk_tb;
 
     // clocks, cycle count and watchdog
     watchdog_cycles = lines(test == "long" ? 450000 : 250000);
+    if (test == "updates") watchdog_cycles = 4_000_000;
     fork
       forever #(period_ns / 2.0) clk = clock_stopped ? 1'b0 : ~clk;
       serve_port();
@@ -2909,6 +3110,7 @@ module ajuga_trk_tb;
       "park": sequences.run_park();
       "long": sequences.run_long();
       "resets": sequences.run_resets();
+      "updates": sequences.run_updates();
       default: fail($sformatf("unknown test %s", test));
     endcase
     sequences.finish_run();
