@@ -2783,6 +2783,8 @@ module ajuga_trk_tb;
     localparam bit [31:0] UPDATES_CODE_BASE = 32'h3800_0000;
     // delays of the gain writes in core cycles, over the longest update
     localparam int UPDATES_GAIN_DELAYS = 100;
+    // cycles from the enable of engine 1's channels to the enable of the parked channel
+    localparam int PARK_NEIGHBOUR_LEAD = 300;
 
     // Loop words 4 to 6 that the update of a dump gives from the words before it, with one set of
     // gains and bases
@@ -2922,6 +2924,105 @@ module ajuga_trk_tb;
       if (torn_total != 0) fail($sformatf("%0d loop updates took a gain or base that was neither value", torn_total));
     endtask
 
+    // Once a parked channel's ACTIVE bit is clear, only the port writes its words. A channel alone
+    // on engine 0 starts with a backlog and its boundary 40 blocks in, and is parked at a delay
+    // behind its enable that is swept from before its boundary block issues to after its dump has
+    // left. As soon as ACTIVE shows it parked, software writes words 5, 4 and 6, and reads them
+    // back 1,500 cycles later. With busy set, eight channels of engine 1 have their boundaries
+    // around the channel's, so that its update waits behind theirs at the loop processor. The
+    // write counters stand throughout, so that every trial repeats the same blocks.
+    task automatic check_writes_after_park(int ch, bit busy);
+      bit [63:0] others = busy ? channel_mask(CHANNELS_PER_ENGINE, 8) : '0;
+      bit [31:0] start = wcount(0) - 32'(TURN_BACKLOG + 100);
+      string load = busy ? "loop processor busy" : "loop processor idle";
+      tb_channel parked;
+      tb_channel neighbours [$];
+      realtime enabled_at;
+      int dump_at;
+      int first;
+      int with_dump = 0;
+      int without_dump = 0;
+      int overwritten = 0;
+      int spoiled = 0;
+
+      set_beats(BEATS_OFF);
+      parked = new_channel(ch, sat_even, UPDATES_CODE_BASE, start);
+      parked.boundary_at_first_wrap(1);
+      parked.place_wrap(start + 32'd40, rng_range(1, LANES), rng());
+      for (int i = 0; i < 8 && busy; i++) begin
+        bit [31:0] other_start = wcount(1) - 32'(TURN_BACKLOG + 4 * i);
+        tb_channel other = new_channel(CHANNELS_PER_ENGINE + i, sat_odd, UPDATES_CODE_BASE, other_start);
+        other.boundary_at_first_wrap(1);
+        other.place_wrap(other_start + 32'(2 + i), rng_range(1, LANES), rng());
+        neighbours.push_back(other);
+      end
+
+      // time the dump from the enable, with no park
+      start_park_trial(parked, neighbours, others, enabled_at);
+      wait_dump_start(ch);
+      dump_at = int'(($realtime - enabled_at) / period_ns);
+      park_channels((64'h1 << ch) | others, 1);
+      first = dump_at < 100 ? 0 : dump_at - 100;
+      note($sformatf("%s: dump of channel %0d starts %0d cycles after its enable, parks swept from delay %0d to %0d",
+                     load, ch, dump_at, first, first + 158));
+
+      for (int delay = first; delay < first + 160; delay += 2) begin
+        bit [31:0] active;
+        bit [31:0] written [6];
+        bit [31:0] value;
+        int order [3] = '{5, 4, 6};
+        int earlier = dumps[ch];
+        int polls = 0;
+        int wrong = 0;
+
+        // park the channel at the delay behind its enable
+        start_park_trial(parked, neighbours, others, enabled_at);
+        port_delay_from(enabled_at, delay);
+        parking[ch] = 1;
+        reg_write(ADDR_PARK_LO, 32'h1 << ch);
+
+        // rewrite the loop words as soon as ACTIVE clears
+        do begin
+          reg_read(ADDR_ACTIVE_LO, active);
+          polls++;
+        end while (active[ch] && polls < 200);
+        if (active[ch]) fail($sformatf("channel %0d still active after its park", ch));
+        foreach (order[i])
+          for (int half = 0; half < 2; half++) begin
+            written[2 * i + half] = rng();
+            reg_write(state_addr(ch, order[i], half), written[2 * i + half]);
+          end
+
+        // read them back later
+        wait_cycles(1500);
+        foreach (order[i])
+          for (int half = 0; half < 2; half++) begin
+            reg_read(state_addr(ch, order[i], half), value);
+            if (value !== written[2 * i + half]) begin
+              wrong++;
+              fail($sformatf("%s, park at delay %0d: word %0d half %0d of channel %0d reads %h, written %h once ACTIVE was clear",
+                             load, delay, order[i], half, ch, value, written[2 * i + half]));
+            end
+          end
+        expect_read(ADDR_ERROR, 0, $sformatf("ERROR after the writes behind a park at delay %0d", delay));
+        overwritten += wrong;
+        if (wrong != 0) spoiled++;
+
+        // retire the channels
+        wait_dump_quiet(200);
+        if (dumps[ch] > earlier) with_dump++;
+        else without_dump++;
+        model.park(ch);
+        tracked[ch] = 0;
+        parking[ch] = 0;
+        if (busy) park_channels(others, 0);
+      end
+      note($sformatf("%s: %0d parks after the boundary block, %0d before it, %0d words overwritten behind %0d parks",
+                     load, with_dump, without_dump, overwritten, spoiled));
+      if (with_dump == 0 || without_dump == 0)
+        fail($sformatf("%s: the parks do not span the boundary block", load));
+    endtask
+
     // Raise the next port request at a fixed time behind start, 82 ns and a number of core cycles
     // on, whatever the phase of the port clock. The stretch of the port clock lands on its next
     // falling edge, so start must not lie before the last one. The 2 ns keep the port clock's
@@ -2938,7 +3039,25 @@ module ajuga_trk_tb;
       repeat (whole) @(negedge port_clk);
     endtask
 
-    // updates: gains written during loop updates
+    // Write the channel and its neighbours afresh, enable the neighbours, and then the channel.
+    task automatic start_park_trial(tb_channel parked, tb_channel neighbours [$], bit [63:0] others,
+                                    output realtime enabled_at);
+      write_channel(parked, 1);
+      foreach (neighbours[i]) write_channel(neighbours[i], 1);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (others[ch] || ch == parked.ch) begin
+          model.enable(ch);
+          tracked[ch] = 1;
+        end
+      if (others != 0) begin
+        reg_write(ADDR_ENABLE_LO, others[31:0]);
+        port_delay_from($realtime, PARK_NEIGHBOUR_LEAD);
+      end
+      reg_write(ADDR_ENABLE_LO, 32'h1 << parked.ch);
+      enabled_at = $realtime;
+    endtask
+
+    // updates: gains written during loop updates, and loop words written once a park is complete
     task automatic run_updates();
       int ch = 0;
       tb_channel chan;
@@ -2967,6 +3086,10 @@ module ajuga_trk_tb;
       note("channel tracking, gains written behind its dumps");
       check_gains_during_updates(ch, UPDATES_GAIN_DELAYS);
       park_channels(64'h1 << ch, 1);
+
+      note("loop words written as soon as a park is complete");
+      check_writes_after_park(2, 0);
+      check_writes_after_park(2, 1);
       expect_counters_clear("updates");
       for (int c = 0; c < CHANNELS; c++)
         if (bad_dumps[c] != 0) fail($sformatf("channel %0d had %0d bad dumps", c, bad_dumps[c]));
