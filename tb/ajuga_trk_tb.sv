@@ -657,6 +657,21 @@ module ajuga_trk_tb;
 
   always @(negedge port_clk) port_fell_at = $realtime;
 
+  // last rise of the port acknowledge
+  realtime port_ack_rose_at = 0;
+
+  always @(posedge port_ack) port_ack_rose_at = $realtime;
+
+  // A core reset falls in the cycle of a grant of a code memory to the port.
+  int meetings_reset_code;
+  logic [3:0] probe_code_grant;
+
+`ifdef RTL_PROBES
+  assign probe_code_grant = dut.u_code_mem.port_gnt;
+`else
+  assign probe_code_grant = '0;
+`endif
+
   // Resets and scoreboard restarts
 
   // Start a fresh model after a core reset. The block keeps its memories, so the model gets
@@ -3095,6 +3110,220 @@ module ajuga_trk_tb;
         if (bad_dumps[c] != 0) fail($sformatf("channel %0d had %0d bad dumps", c, bad_dumps[c]));
     endtask
 
+    // Core resets across port accesses
+
+    // K1 writes acknowledged just before rst_n fell that hold after the reset
+    int writes_again;
+
+    // Two accesses with no gap between them, and rst_n falling delay_ns behind the request of
+    // the second. An access in flight as rst_n falls is carried out once the core reset ends, a
+    // write possibly twice, and is acknowledged. The kinds are a memory write behind another, a
+    // memory read behind another, a write of K1 behind a read of ID, and a write of a state word
+    // behind a read of it. The second request rises as soon as port_ack falls, while the core's
+    // acknowledge of the first may still be crossing, so the sweep starts in the cycles in which
+    // the port waits for it. Outcome counts the trials by the handshake as rst_n fell: request
+    // held and no acknowledge, acknowledged up to four port cycles before, or earlier.
+    task automatic reset_in_access(int kind, real delay_ns, ref int outcome [3]);
+      bit [15:0] lead_addr = kind == 2 ? ADDR_ID : kind == 3 ? state_addr(CHANNELS - 1, 7, 0) :
+                             memory_addr(MEM_DATA, 5, 7, 0);
+      bit [15:0] addr = kind == 2 ? ADDR_K1 : kind == 3 ? state_addr(CHANNELS - 1, 7, 0) :
+                        memory_addr(MEM_DATA, 5, 8, 1);
+      bit lead_write = kind == 0;
+      bit write = kind != 1;
+      bit [31:0] lead_value = rng();
+      bit [31:0] value = rng();
+      bit [31:0] lead_rdata;
+      bit [31:0] rdata;
+      bit [31:0] seen;
+      bit lead_done;
+      bit done;
+      bit in_flight;
+      bit recent;
+      realtime requested;
+      int served = jobs_served;
+      string names [4] = '{"memory write", "memory read", "write of K1", "state word write"};
+      string states [3] = '{"in flight", "just acknowledged", "acknowledged earlier"};
+      string what = $sformatf("rst_n %0.1f ns behind the request of a %s", delay_ns, names[kind]);
+
+      fork
+        begin
+          port_access(lead_write, lead_addr, lead_value, lead_rdata, lead_done);
+          port_access(write, addr, value, rdata, done);
+        end
+        begin
+          wait (jobs_served == served + 1 && port_req === 1'b1);
+          requested = $realtime;
+          #(delay_ns);
+          in_flight = port_req === 1'b1 && port_ack !== 1'b1;
+          recent = !in_flight && port_ack_rose_at > requested
+                   && $realtime - port_ack_rose_at <= 4.0 * port_period_ns;
+          set_beats(BEATS_OFF);
+          rst_n = 1'b0;
+          restart_scoreboard();
+          repeat (16) @(posedge port_clk);
+          #7;
+          rst_n = 1'b1;
+        end
+      join
+      outcome[in_flight ? 0 : recent ? 1 : 2]++;
+      if (lead_done && lead_write) record_write(lead_addr, lead_value);
+
+      // the access was acknowledged and has taken effect
+      if (!done) begin
+        fail($sformatf("%s: no acknowledge", what));
+        pulse_reset(0, 1, 16);
+        return;
+      end
+      if (kind == 1 && lead_rdata !== memory_image[lead_addr])
+        fail($sformatf("%s: the first read returned %h, expected %h", what, lead_rdata,
+                       memory_image[lead_addr]));
+      if (kind == 1 && rdata !== memory_image[addr])
+        fail($sformatf("%s: read returned %h, expected %h", what, rdata, memory_image[addr]));
+      if (kind == 0) expect_read(lead_addr, lead_value, {what, ": first word"});
+      if (kind == 0 || kind == 3) begin
+        record_write(addr, value);
+        expect_read(addr, value, {what, ": word written"});
+      end
+      if (kind == 2) begin
+        bit right;
+        reg_read(ADDR_K1, seen);
+        // The reset clears a write acknowledged before it, but the port may carry out again a
+        // write acknowledged shortly before, which four port cycles bound.
+        if (in_flight) right = seen === value;
+        else if (recent) right = seen === value || seen === 0;
+        else right = seen === 0;
+        if (!right)
+          fail($sformatf("%s: K1 reads %h after the reset, written %h, %s as rst_n fell", what,
+                         seen, value, states[in_flight ? 0 : recent ? 1 : 2]));
+        if (seen === value) record_write(ADDR_K1, value);
+        if (recent && seen === value) writes_again++;
+      end
+
+      // the next access works
+      value = rng();
+      reg_write(ADDR_K1 + 1, value);
+      expect_read(ADDR_K1 + 1, value, {what, ": K2 written next"});
+      expect_read(ADDR_ID, ID_VALUE, {what, ": ID read next"});
+    endtask
+
+    // A port write or read of a code, overlay or symbol word, with rst_n falling just before, or
+    // just after, a rising clk edge that is stepped over every cycle of the access. The access is
+    // carried out after the reset, and no other word of the code memories may change, which the
+    // read back of every word at the end of the run shows. Each write gives its word a value that
+    // names the trial.
+    task automatic reset_in_code_access(int mem, bit write, int cycles, bit before_edge, int trial);
+      bit [15:0] addr = memory_addr(mem, 1 + trial % 15, (trial / 15) % 32, trial % 2);
+      bit [31:0] value = {16'(trial), 16'(rng())};
+      bit [31:0] rdata;
+      bit done;
+      int served = jobs_served;
+
+      fork
+        port_access(write, addr, value, rdata, done);
+        begin
+          wait (jobs_served == served && port_req === 1'b1);
+          repeat (cycles) @(posedge clk);
+          if (before_edge) begin
+            @(negedge clk);
+            #(period_ns / 2.0 - 0.5);
+          end else begin
+            @(posedge clk);
+            #0.5;
+          end
+          if (|probe_code_grant) meetings_reset_code++;
+          set_beats(BEATS_OFF);
+          rst_n = 1'b0;
+          restart_scoreboard();
+          repeat (16) @(posedge port_clk);
+          #7;
+          rst_n = 1'b1;
+        end
+      join
+      if (!done) begin
+        fail($sformatf("code memory %s at %h, rst_n at cycle %0d: no acknowledge",
+                       write ? "write" : "read", addr, cycles));
+        pulse_reset(0, 1, 16);
+        return;
+      end
+      if (write) begin
+        record_write(addr, value);
+        expect_read(addr, value, $sformatf("code word written with rst_n at cycle %0d", cycles));
+      end else if (rdata !== memory_image[addr]) begin
+        fail($sformatf("code memory read at %h with rst_n at cycle %0d returned %h, expected %h",
+                       addr, cycles, rdata, memory_image[addr]));
+      end
+    endtask
+
+    // reset_access: core resets in every phase of port accesses, and around the grant of code
+    // memory accesses
+    task automatic run_reset_access();
+      string kinds [4] = '{"memory writes", "memory reads", "K1 writes", "state word writes"};
+      int outcome [3];
+      int length;
+      int access_cycles;
+      longint started;
+      int trial = 0;
+      int words = 0;
+
+      power_up();
+
+      // every word of the code memories, each of its own value
+      for (int addr = 0; addr < 16'h1000; addr++) reg_write(16'(addr), rng());
+      note("code memories filled");
+
+      // time an access in port cycles, and in core cycles from the request
+      reg_write(memory_addr(MEM_DATA, 5, 8, 1), rng());
+      length = port_cycles_last;
+      started = 0;
+      fork
+        reg_write(memory_addr(MEM_PILOT, 3, 3, 0), rng());
+        begin
+          wait (port_req === 1'b1);
+          started = cycle;
+          wait (port_ack === 1'b1);
+          access_cycles = int'(cycle - started);
+        end
+      join
+      note($sformatf("an access takes %0d port cycles, %0d core cycles to its acknowledge", length,
+                     access_cycles));
+
+      // rst_n in every phase of a port access behind another
+      writes_again = 0;
+      for (int kind = 0; kind < 4; kind++) begin
+        outcome = '{0, 0, 0};
+        for (int step = 0; step < (length + 8) * 8; step++)
+          reset_in_access(kind, 2.0 + 5.0 * real'(step), outcome);
+        note($sformatf("%s: rst_n fell %0d times with the request in flight, %0d times up to four port cycles behind its acknowledge, %0d times later",
+                       kinds[kind], outcome[0], outcome[1], outcome[2]));
+        if (outcome[0] == 0 || outcome[1] == 0 || outcome[2] == 0)
+          fail($sformatf("%s: the resets do not span the access", kinds[kind]));
+      end
+
+      note($sformatf("%0d K1 writes acknowledged just before rst_n fell were carried out again", writes_again));
+
+      // rst_n around the grant of a code memory access
+      meetings_reset_code = 0;
+      for (int mem = MEM_PILOT; mem <= MEM_SYMBOL; mem++) begin
+        for (int write = 1; write >= 0; write--)
+          for (int cycles = 0; cycles <= access_cycles + 5; cycles++)
+            for (int before_edge = 1; before_edge >= 0; before_edge--) begin
+              reset_in_code_access(mem, 1'(write), cycles, 1'(before_edge), trial);
+              trial++;
+            end
+        note($sformatf("code memory %0d: rst_n swept over %0d cycles of its writes and reads", mem,
+                       access_cycles + 6));
+      end
+      report_meetings("core reset in the grant of a code memory access", meetings_reset_code);
+
+      // every other word of the code memories kept its contents
+      for (int addr = 0; addr < 16'h1000; addr++) begin
+        expect_read(16'(addr), memory_image[addr], "code memory after the resets");
+        words++;
+      end
+      note($sformatf("%0d code memory words read back", words));
+      check_reset_values("after the resets", 0);
+    endtask
+
   endclass
 
   tb_sequences sequences;
@@ -3198,7 +3427,7 @@ module ajuga_trk_tb;
 
     // clocks, cycle count and watchdog
     watchdog_cycles = lines(test == "long" ? 450000 : 250000);
-    if (test == "updates") watchdog_cycles = 4_000_000;
+    if (test == "updates" || test == "reset_access") watchdog_cycles = 4_000_000;
     fork
       forever #(period_ns / 2.0) clk = clock_stopped ? 1'b0 : ~clk;
       serve_port();
@@ -3234,6 +3463,7 @@ module ajuga_trk_tb;
       "long": sequences.run_long();
       "resets": sequences.run_resets();
       "updates": sequences.run_updates();
+      "reset_access": sequences.run_reset_access();
       default: fail($sformatf("unknown test %s", test));
     endcase
     sequences.finish_run();

@@ -31,7 +31,8 @@ BENCH_RUNS := \
   test=long \
   test=resets \
   test=resets,seed=3,verilator+rand+reset+2,verilator+seed+7 \
-  test=updates
+  test=updates \
+  test=reset_access
 
 # BENCH_SIMULATOR=sim runs the bench in the simulator instead of Verilator. Its command line
 # comes from the tool settings as SIMULATE_BENCH, called with the file list, the top and the
