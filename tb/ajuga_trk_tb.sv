@@ -654,6 +654,26 @@ module ajuga_trk_tb;
     if (count == 0) fail($sformatf("%s: the requests never met", what));
   endfunction
 
+  // last falling edge of the port clock
+  realtime port_fell_at = 0;
+
+  always @(negedge port_clk) port_fell_at = $realtime;
+
+  // last rise of the port acknowledge
+  realtime port_ack_rose_at = 0;
+
+  always @(posedge port_ack) port_ack_rose_at = $realtime;
+
+  // A core reset falls in the cycle of a grant of a code memory to the port.
+  int meetings_reset_code;
+  logic [3:0] probe_code_grant;
+
+`ifdef RTL_PROBES
+  assign probe_code_grant = dut.u_code_mem.port_gnt;
+`else
+  assign probe_code_grant = '0;
+`endif
+
   // Resets and scoreboard restarts
 
   // Start a fresh model after a core reset. The block keeps its memories, so the model gets
@@ -3089,6 +3109,538 @@ module ajuga_trk_tb;
         if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
     endtask
 
+    // Loop updates with the gains and the parks written around them
+
+    // code base of the updates run, 0.22 chip a sample, with room for the loops on either side
+    localparam bit [31:0] UPDATES_CODE_BASE = 32'h3800_0000;
+    // delays of the gain writes in core cycles, over the longest update
+    localparam int UPDATES_GAIN_DELAYS = 100;
+    // cycles from the enable of engine 1's channels to the enable of the parked channel
+    localparam int PARK_NEIGHBOUR_LEAD = 300;
+
+    // Loop words 4 to 6 that the update of a dump gives from the words before it, with one set of
+    // gains and bases
+    function automatic void update_words(logic [63:0] beats [20], bit [63:0] prior [3],
+                                         bit [63:0] staged, bit [31:0] set [9],
+                                         output bit [63:0] updated [3]);
+      bit [15:0] target = beats[0][31:16] + 16'd2;
+      int prompt_i = int'($signed(beats[9][27:0]));
+      int prompt_q = int'($signed(beats[9][59:32]));
+      int early_i = int'($signed(beats[5][27:0]));
+      int early_q = int'($signed(beats[5][59:32]));
+      int late_i = int'($signed(beats[13][27:0]));
+      int late_q = int'($signed(beats[13][59:32]));
+      bit [15:0] pd;
+      bit [15:0] fd;
+      bit [31:0] pd_wide;
+      bit [31:0] fd_wide;
+      bit [31:0] i1;
+      bit [31:0] i2;
+      bit [31:0] aid;
+      bit [31:0] nomega;
+      bit [31:0] nrate;
+
+      // discriminators
+      pd = model.phase_disc(model.cordic(prompt_i, prompt_q));
+      fd = pd - prior[1][15:0];
+      pd_wide = {{16{pd[15]}}, pd};
+      fd_wide = {{16{fd[15]}}, fd};
+
+      // carrier filter and code loop
+      i2 = prior[2][63:32] + model.mul(set[GAIN_K3], pd_wide) + model.mul(set[GAIN_F2], fd_wide);
+      i1 = prior[2][31:0] + i2 + model.mul(set[GAIN_K2], pd_wide) + model.mul(set[GAIN_F1], fd_wide);
+      aid = staged[47:32] == target ? staged[31:0] : prior[1][63:32];
+      nomega = set[GAIN_CARRIER_BASE] + aid + i1 + model.mul(set[GAIN_K1], pd_wide);
+      nrate = set[GAIN_CODE_BASE] + model.mul(set[GAIN_KCA], nomega - set[GAIN_CARRIER_BASE])
+              + model.mul(set[GAIN_KD], model.dll(early_i, early_q, late_i, late_q));
+
+      updated[0] = {nrate, nomega};
+      updated[1] = {aid, target, pd};
+      updated[2] = {i2, i1};
+    endfunction
+
+    function automatic bit same_words(bit [63:0] first [3], bit [63:0] second [3]);
+      for (int i = 0; i < 3; i++) if (first[i] !== second[i]) return 0;
+      return 1;
+    endfunction
+
+    // Every gain and base is written in turn, alternately with two values, 82 ns and a delay in
+    // core cycles behind the first beat of a dump. The delay is swept over the loop update of that
+    // dump, which has started by the first beat. The update must take one value of each, the old
+    // or the new, so the loop words read back must equal the update with the old value or the one
+    // with the new. When the block took the new value, the model takes the same words, so that the
+    // later dumps are judged on the same rates.
+    task automatic check_gains_during_updates(int ch, int delays);
+      string names [9] = '{"K1", "K2", "K3", "F1", "F2", "KD", "KCA", "CARRIER_BASE", "CODE_BASE"};
+      bit [31:0] values [9][2] = '{
+        '{32'h000F_1234, 32'hFFF0_EDCB},
+        '{32'h0000_1234, 32'hFFFF_EDCC},
+        '{32'h0000_1234, 32'hFFFF_EDCC},
+        '{32'h0000_1234, 32'hFFFF_EDCC},
+        '{32'h0000_1234, 32'hFFFF_EDCC},
+        '{32'h0001_1234, 32'hFFFE_EDCC},
+        '{32'h0000_1234, 32'hFFFF_EDCC},
+        '{CARRIER_IF + 32'h0012_3456, CARRIER_IF - 32'h0012_3456},
+        '{UPDATES_CODE_BASE + 32'h0001_2345, UPDATES_CODE_BASE - 32'h0001_2345}};
+      int torn_total = 0;
+
+      for (int r = 0; r < 9; r++) begin
+        bit [15:0] addr = ADDR_K1 + 16'(r);
+        int taken_old = 0;
+        int taken_new = 0;
+        int torn = 0;
+        int new_last = -1;
+        int old_first = -1;
+
+        for (int delay = 0; delay < delays; delay++) begin
+          bit [63:0] prior [3];
+          bit [63:0] seen [3];
+          bit [63:0] with_old [3];
+          bit [63:0] with_new [3];
+          bit [63:0] modelled [3];
+          bit [31:0] old_set [9];
+          bit [31:0] new_set [9];
+          logic [63:0] beats [20];
+          bit [31:0] value;
+          int taken = dumps[ch];
+
+          // write the gain behind the first beat of the next dump
+          for (int i = 0; i < 3; i++) prior[i] = model.state_word(ch, 4 + i);
+          old_set = gains;
+          value = gains[r] == values[r][0] ? values[r][1] : values[r][0];
+          new_set = gains;
+          new_set[r] = value;
+          wait_dump_start(ch);
+          port_delay_from($realtime, delay);
+          reg_write(addr, value);
+          wait_dumps(ch, taken + 1, 2000, "gain written during an update");
+          beats = dump_beat;
+          if (beats[0][5:0] != 6'(ch)) fail($sformatf("last dump is of channel %0d", beats[0][5:0]));
+
+          // read the loop words back once the update has ended
+          wait_cycles(LOOP_SETTLE);
+          for (int i = 0; i < 3; i++) read_pair(state_addr(ch, 4 + i, 0), seen[i]);
+          update_words(beats, prior, model.state_word(ch, 7), old_set, with_old);
+          update_words(beats, prior, model.state_word(ch, 7), new_set, with_new);
+          for (int i = 0; i < 3; i++) modelled[i] = model.state_word(ch, 4 + i);
+          if (!same_words(with_old, modelled))
+            fail($sformatf("dump %0d: the testbench's update with the old gains is %h %h %h, the model's %h %h %h",
+                           beats[0][31:16], with_old[0], with_old[1], with_old[2], modelled[0],
+                           modelled[1], modelled[2]));
+
+          if (same_words(seen, with_old)) begin
+            taken_old++;
+            if (old_first < 0) old_first = delay;
+          end else if (same_words(seen, with_new)) begin
+            taken_new++;
+            new_last = delay;
+            model.take_loop_words(ch, seen[0], seen[1], seen[2]);
+          end else begin
+            torn++;
+            for (int i = 0; i < 3; i++)
+              if (seen[i] !== with_old[i] && seen[i] !== with_new[i])
+                fail($sformatf("%s written %h at delay %0d behind dump %0d: word %0d reads %h, the update gives %h with the old %s %h and %h with the new",
+                               names[r], value, delay, beats[0][31:16], 4 + i, seen[i], with_old[i],
+                               names[r], old_set[r], with_new[i]));
+            // Keep the model on the block's rates, so that each later update is judged alone.
+            model.take_loop_words(ch, seen[0], seen[1], seen[2]);
+          end
+        end
+        note($sformatf("%s written at %0d delays: %0d updates took the new value, %0d the old, %0d neither",
+                       names[r], delays, taken_new, taken_old, torn));
+        if (taken_new > 0)
+          note($sformatf("%s: the new value taken up to delay %0d, the old from delay %0d", names[r],
+                         new_last, old_first));
+        torn_total += torn;
+      end
+      if (torn_total != 0) fail($sformatf("%0d loop updates took a gain or base that was neither value", torn_total));
+    endtask
+
+    // Once a parked channel's ACTIVE bit is clear, only the port writes its words. A channel alone
+    // on engine 0 starts with a backlog and its boundary 40 blocks in, and is parked at a delay
+    // behind its enable that is swept from before its boundary block issues to after its dump has
+    // left. As soon as ACTIVE shows it parked, software writes words 5, 4 and 6, and reads them
+    // back 1,500 cycles later. With busy set, eight channels of engine 1 have their boundaries
+    // around the channel's, so that its update waits behind theirs at the loop processor. The
+    // write counters stand throughout, so that every trial repeats the same blocks.
+    task automatic check_writes_after_park(int ch, bit busy);
+      bit [63:0] others = busy ? channel_mask(CHANNELS_PER_ENGINE, 8) : '0;
+      bit [31:0] start = wcount(0) - 32'(TURN_BACKLOG + 100);
+      string load = busy ? "loop processor busy" : "loop processor idle";
+      tb_channel parked;
+      tb_channel neighbours [$];
+      realtime enabled_at;
+      int dump_at;
+      int first;
+      int with_dump = 0;
+      int without_dump = 0;
+      int overwritten = 0;
+      int spoiled = 0;
+
+      set_beats(BEATS_OFF);
+      parked = new_channel(ch, sat_even, UPDATES_CODE_BASE, start);
+      parked.boundary_at_first_wrap(1);
+      parked.place_wrap(start + 32'd40, rng_range(1, LANES), rng());
+      for (int i = 0; i < 8 && busy; i++) begin
+        bit [31:0] other_start = wcount(1) - 32'(TURN_BACKLOG + 4 * i);
+        tb_channel other = new_channel(CHANNELS_PER_ENGINE + i, sat_odd, UPDATES_CODE_BASE, other_start);
+        other.boundary_at_first_wrap(1);
+        other.place_wrap(other_start + 32'(2 + i), rng_range(1, LANES), rng());
+        neighbours.push_back(other);
+      end
+
+      // time the dump from the enable, with no park
+      start_park_trial(parked, neighbours, others, enabled_at);
+      wait_dump_start(ch);
+      dump_at = int'(($realtime - enabled_at) / period_ns);
+      park_channels((64'h1 << ch) | others, 1);
+      first = dump_at < 100 ? 0 : dump_at - 100;
+      note($sformatf("%s: dump of channel %0d starts %0d cycles after its enable, parks swept from delay %0d to %0d",
+                     load, ch, dump_at, first, first + 158));
+
+      for (int delay = first; delay < first + 160; delay += 2) begin
+        bit [31:0] active;
+        bit [31:0] written [6];
+        bit [31:0] value;
+        int order [3] = '{5, 4, 6};
+        int earlier = dumps[ch];
+        int polls = 0;
+        int wrong = 0;
+
+        // park the channel at the delay behind its enable
+        start_park_trial(parked, neighbours, others, enabled_at);
+        port_delay_from(enabled_at, delay);
+        parking[ch] = 1;
+        reg_write(ADDR_PARK_LO, 32'h1 << ch);
+
+        // rewrite the loop words as soon as ACTIVE clears
+        do begin
+          reg_read(ADDR_ACTIVE_LO, active);
+          polls++;
+        end while (active[ch] && polls < 200);
+        if (active[ch]) fail($sformatf("channel %0d still active after its park", ch));
+        foreach (order[i])
+          for (int half = 0; half < 2; half++) begin
+            written[2 * i + half] = rng();
+            reg_write(state_addr(ch, order[i], half), written[2 * i + half]);
+          end
+
+        // read them back later
+        wait_cycles(1500);
+        foreach (order[i])
+          for (int half = 0; half < 2; half++) begin
+            reg_read(state_addr(ch, order[i], half), value);
+            if (value !== written[2 * i + half]) begin
+              wrong++;
+              fail($sformatf("%s, park at delay %0d: word %0d half %0d of channel %0d reads %h, written %h once ACTIVE was clear",
+                             load, delay, order[i], half, ch, value, written[2 * i + half]));
+            end
+          end
+        expect_read(ADDR_ERROR, 0, $sformatf("ERROR after the writes behind a park at delay %0d", delay));
+        overwritten += wrong;
+        if (wrong != 0) spoiled++;
+
+        // retire the channels
+        wait_dump_quiet(200);
+        if (dumps[ch] > earlier) with_dump++;
+        else without_dump++;
+        model.park(ch);
+        tracked[ch] = 0;
+        parking[ch] = 0;
+        if (busy) park_channels(others, 0);
+      end
+      note($sformatf("%s: %0d parks after the boundary block, %0d before it, %0d words overwritten behind %0d parks",
+                     load, with_dump, without_dump, overwritten, spoiled));
+      if (with_dump == 0 || without_dump == 0)
+        fail($sformatf("%s: the parks do not span the boundary block", load));
+    endtask
+
+    // Raise the next port request at a fixed time behind start, 82 ns and a number of core cycles
+    // on, whatever the phase of the port clock. The stretch of the port clock lands on its next
+    // falling edge, so start must not lie before the last one. The 2 ns keep the port clock's
+    // edges off the core clock's.
+    task automatic port_delay_from(realtime start, int core_cycles);
+      realtime next_fall = port_fell_at + port_period_ns;
+      real delay_ns;
+      int whole;
+      if (next_fall <= $realtime) next_fall += port_period_ns;
+      delay_ns = real'(core_cycles) * period_ns + 42.0 - real'(next_fall - start);
+      whole = int'($floor(delay_ns / port_period_ns));
+      port_stretch_ns = delay_ns - real'(whole) * port_period_ns;
+      @(negedge port_clk);
+      repeat (whole) @(negedge port_clk);
+    endtask
+
+    // Write the channel and its neighbours afresh, enable the neighbours, and then the channel.
+    task automatic start_park_trial(tb_channel parked, tb_channel neighbours [$], bit [63:0] others,
+                                    output realtime enabled_at);
+      write_channel(parked, 1);
+      foreach (neighbours[i]) write_channel(neighbours[i], 1);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (others[ch] || ch == parked.ch) begin
+          model.enable(ch);
+          tracked[ch] = 1;
+        end
+      if (others != 0) begin
+        reg_write(ADDR_ENABLE_LO, others[31:0]);
+        port_delay_from($realtime, PARK_NEIGHBOUR_LEAD);
+      end
+      reg_write(ADDR_ENABLE_LO, 32'h1 << parked.ch);
+      enabled_at = $realtime;
+    endtask
+
+    // updates: gains written during loop updates, and loop words written once a park is complete
+    task automatic run_updates();
+      int ch = 0;
+      tb_channel chan;
+      bit [31:0] start;
+
+      power_up();
+      write_gains(UPDATES_CODE_BASE);
+      reg_write(ADDR_K1, 32'h000F_0000);
+      sat_even = 7;
+      sat_odd = 12;
+      load_satellite(make_satellite(sat_even, 10));
+      load_satellite(make_satellite(sat_odd, 27));
+      antennas[0] = new(tb_antenna::RANDOM, 0);
+      antennas[1] = new(tb_antenna::RANDOM, 0);
+      set_beats(BEATS_EVERY, 1);
+      while (wcount(0) < 32'(lines(100))) wait_cycles(50);
+
+      // one channel on engine 0, a beat in every cycle, integrations of one period
+      start = wcount(0) - 32'(lines(50));
+      chan = new_channel(ch, sat_even, UPDATES_CODE_BASE, start);
+      chan.boundary_at_first_wrap(1);
+      chan.place_wrap(start + 32'(lines(20)), LANES, rng());
+      write_channel(chan, 1);
+      enable_channels(64'h1 << ch, '0, 0);
+      wait_dumps(ch, 2, lines(20000), "first updates");
+      note("channel tracking, gains written behind its dumps");
+      check_gains_during_updates(ch, UPDATES_GAIN_DELAYS);
+      park_channels(64'h1 << ch, 1);
+
+      note("loop words written as soon as a park is complete");
+      check_writes_after_park(2, 0);
+      check_writes_after_park(2, 1);
+      expect_counters_clear("updates");
+      for (int c = 0; c < CHANNELS; c++)
+        if (bad_dumps[c] != 0) fail($sformatf("channel %0d had %0d bad dumps", c, bad_dumps[c]));
+    endtask
+
+    // Core resets across port accesses
+
+    // K1 writes acknowledged just before rst_n fell that hold after the reset
+    int writes_again;
+
+    // Two accesses with no gap between them, and rst_n falling delay_ns behind the request of
+    // the second. An access in flight as rst_n falls is carried out once the core reset ends, a
+    // write possibly twice, and is acknowledged. The kinds are a memory write behind another, a
+    // memory read behind another, a write of K1 behind a read of ID, and a write of a state word
+    // behind a read of it. The second request rises as soon as port_ack falls, while the core's
+    // acknowledge of the first may still be crossing, so the sweep starts in the cycles in which
+    // the port waits for it. Outcome counts the trials by the handshake as rst_n fell: request
+    // held and no acknowledge, acknowledged up to four port cycles before, or earlier.
+    task automatic reset_in_access(int kind, real delay_ns, ref int outcome [3]);
+      bit [15:0] lead_addr = kind == 2 ? ADDR_ID : kind == 3 ? state_addr(CHANNELS - 1, 7, 0) :
+                             memory_addr(MEM_DATA, 5, 7, 0);
+      bit [15:0] addr = kind == 2 ? ADDR_K1 : kind == 3 ? state_addr(CHANNELS - 1, 7, 0) :
+                        memory_addr(MEM_DATA, 5, 8, 1);
+      bit lead_write = kind == 0;
+      bit write = kind != 1;
+      bit [31:0] lead_value = rng();
+      bit [31:0] value = rng();
+      bit [31:0] lead_rdata;
+      bit [31:0] rdata;
+      bit [31:0] seen;
+      bit lead_done;
+      bit done;
+      bit in_flight;
+      bit recent;
+      realtime requested;
+      int served = jobs_served;
+      string names [4] = '{"memory write", "memory read", "write of K1", "state word write"};
+      string states [3] = '{"in flight", "just acknowledged", "acknowledged earlier"};
+      string what = $sformatf("rst_n %0.1f ns behind the request of a %s", delay_ns, names[kind]);
+
+      fork
+        begin
+          port_access(lead_write, lead_addr, lead_value, lead_rdata, lead_done);
+          port_access(write, addr, value, rdata, done);
+        end
+        begin
+          wait (jobs_served == served + 1 && port_req === 1'b1);
+          requested = $realtime;
+          #(delay_ns);
+          in_flight = port_req === 1'b1 && port_ack !== 1'b1;
+          recent = !in_flight && port_ack_rose_at > requested
+                   && $realtime - port_ack_rose_at <= 4.0 * port_period_ns;
+          set_beats(BEATS_OFF);
+          rst_n = 1'b0;
+          restart_scoreboard();
+          repeat (16) @(posedge port_clk);
+          #7;
+          rst_n = 1'b1;
+        end
+      join
+      outcome[in_flight ? 0 : recent ? 1 : 2]++;
+      if (lead_done && lead_write) record_write(lead_addr, lead_value);
+
+      // the access was acknowledged and has taken effect
+      if (!done) begin
+        fail($sformatf("%s: no acknowledge", what));
+        pulse_reset(0, 1, 16);
+        return;
+      end
+      if (kind == 1 && lead_rdata !== memory_image[lead_addr])
+        fail($sformatf("%s: the first read returned %h, expected %h", what, lead_rdata,
+                       memory_image[lead_addr]));
+      if (kind == 1 && rdata !== memory_image[addr])
+        fail($sformatf("%s: read returned %h, expected %h", what, rdata, memory_image[addr]));
+      if (kind == 0) expect_read(lead_addr, lead_value, {what, ": first word"});
+      if (kind == 0 || kind == 3) begin
+        record_write(addr, value);
+        expect_read(addr, value, {what, ": word written"});
+      end
+      if (kind == 2) begin
+        bit right;
+        reg_read(ADDR_K1, seen);
+        // The reset clears a write acknowledged before it, but the port may carry out again a
+        // write acknowledged shortly before, which four port cycles bound.
+        if (in_flight) right = seen === value;
+        else if (recent) right = seen === value || seen === 0;
+        else right = seen === 0;
+        if (!right)
+          fail($sformatf("%s: K1 reads %h after the reset, written %h, %s as rst_n fell", what,
+                         seen, value, states[in_flight ? 0 : recent ? 1 : 2]));
+        if (seen === value) record_write(ADDR_K1, value);
+        if (recent && seen === value) writes_again++;
+      end
+
+      // the next access works
+      value = rng();
+      reg_write(ADDR_K1 + 1, value);
+      expect_read(ADDR_K1 + 1, value, {what, ": K2 written next"});
+      expect_read(ADDR_ID, ID_VALUE, {what, ": ID read next"});
+    endtask
+
+    // A port write or read of a code, overlay or symbol word, with rst_n falling just before, or
+    // just after, a rising clk edge that is stepped over every cycle of the access. The access is
+    // carried out after the reset, and no other word of the code memories may change, which the
+    // read back of every word at the end of the run shows. Each write gives its word a value that
+    // names the trial.
+    task automatic reset_in_code_access(int mem, bit write, int cycles, bit before_edge, int trial);
+      bit [15:0] addr = memory_addr(mem, 1 + trial % 15, (trial / 15) % 32, trial % 2);
+      bit [31:0] value = {16'(trial), 16'(rng())};
+      bit [31:0] rdata;
+      bit done;
+      int served = jobs_served;
+
+      fork
+        port_access(write, addr, value, rdata, done);
+        begin
+          wait (jobs_served == served && port_req === 1'b1);
+          repeat (cycles) @(posedge clk);
+          if (before_edge) begin
+            @(negedge clk);
+            #(period_ns / 2.0 - 0.5);
+          end else begin
+            @(posedge clk);
+            #0.5;
+          end
+          if (|probe_code_grant) meetings_reset_code++;
+          set_beats(BEATS_OFF);
+          rst_n = 1'b0;
+          restart_scoreboard();
+          repeat (16) @(posedge port_clk);
+          #7;
+          rst_n = 1'b1;
+        end
+      join
+      if (!done) begin
+        fail($sformatf("code memory %s at %h, rst_n at cycle %0d: no acknowledge",
+                       write ? "write" : "read", addr, cycles));
+        pulse_reset(0, 1, 16);
+        return;
+      end
+      if (write) begin
+        record_write(addr, value);
+        expect_read(addr, value, $sformatf("code word written with rst_n at cycle %0d", cycles));
+      end else if (rdata !== memory_image[addr]) begin
+        fail($sformatf("code memory read at %h with rst_n at cycle %0d returned %h, expected %h",
+                       addr, cycles, rdata, memory_image[addr]));
+      end
+    endtask
+
+    // reset_access: core resets in every phase of port accesses, and around the grant of code
+    // memory accesses
+    task automatic run_reset_access();
+      string kinds [4] = '{"memory writes", "memory reads", "K1 writes", "state word writes"};
+      int outcome [3];
+      int length;
+      int access_cycles;
+      longint started;
+      int trial = 0;
+      int words = 0;
+
+      power_up();
+
+      // every word of the code memories, each of its own value
+      for (int addr = 0; addr < 16'h1000; addr++) reg_write(16'(addr), rng());
+      note("code memories filled");
+
+      // time an access in port cycles, and in core cycles from the request
+      reg_write(memory_addr(MEM_DATA, 5, 8, 1), rng());
+      length = port_cycles_last;
+      started = 0;
+      fork
+        reg_write(memory_addr(MEM_PILOT, 3, 3, 0), rng());
+        begin
+          wait (port_req === 1'b1);
+          started = cycle;
+          wait (port_ack === 1'b1);
+          access_cycles = int'(cycle - started);
+        end
+      join
+      note($sformatf("an access takes %0d port cycles, %0d core cycles to its acknowledge", length,
+                     access_cycles));
+
+      // rst_n in every phase of a port access behind another
+      writes_again = 0;
+      for (int kind = 0; kind < 4; kind++) begin
+        outcome = '{0, 0, 0};
+        for (int step = 0; step < (length + 8) * 8; step++)
+          reset_in_access(kind, 2.0 + 5.0 * real'(step), outcome);
+        note($sformatf("%s: rst_n fell %0d times with the request in flight, %0d times up to four port cycles behind its acknowledge, %0d times later",
+                       kinds[kind], outcome[0], outcome[1], outcome[2]));
+        if (outcome[0] == 0 || outcome[1] == 0 || outcome[2] == 0)
+          fail($sformatf("%s: the resets do not span the access", kinds[kind]));
+      end
+
+      note($sformatf("%0d K1 writes acknowledged just before rst_n fell were carried out again", writes_again));
+
+      // rst_n around the grant of a code memory access
+      meetings_reset_code = 0;
+      for (int mem = MEM_PILOT; mem <= MEM_SYMBOL; mem++) begin
+        for (int write = 1; write >= 0; write--)
+          for (int cycles = 0; cycles <= access_cycles + 5; cycles++)
+            for (int before_edge = 1; before_edge >= 0; before_edge--) begin
+              reset_in_code_access(mem, 1'(write), cycles, 1'(before_edge), trial);
+              trial++;
+            end
+        note($sformatf("code memory %0d: rst_n swept over %0d cycles of its writes and reads", mem,
+                       access_cycles + 6));
+      end
+      report_meetings("core reset in the grant of a code memory access", meetings_reset_code);
+
+      // every other word of the code memories kept its contents
+      for (int addr = 0; addr < 16'h1000; addr++) begin
+        expect_read(16'(addr), memory_image[addr], "code memory after the resets");
+        words++;
+      end
+      note($sformatf("%0d code memory words read back", words));
+      check_reset_values("after the resets", 0);
+    endtask
+
   endclass
 
   tb_sequences sequences;
@@ -3193,6 +3745,7 @@ module ajuga_trk_tb;
 
     // clocks, cycle count and watchdog
     watchdog_cycles = lines(test == "long" ? 450000 : 250000);
+    if (test == "updates" || test == "reset_access") watchdog_cycles = 4_000_000;
     fork
       forever #(period_ns / 2.0) clk = clock_stopped ? 1'b0 : ~clk;
       serve_port();
@@ -3229,6 +3782,8 @@ module ajuga_trk_tb;
       "resets": sequences.run_resets();
       "switch_park": sequences.run_switch_park();
       "overload": sequences.run_overload();
+      "updates": sequences.run_updates();
+      "reset_access": sequences.run_reset_access();
       default: fail($sformatf("unknown test %s", test));
     endcase
     sequences.finish_run();
