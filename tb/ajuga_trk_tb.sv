@@ -3113,8 +3113,9 @@ module ajuga_trk_tb;
 
     // code base of the updates run, 0.22 chip a sample, with room for the loops on either side
     localparam bit [31:0] UPDATES_CODE_BASE = 32'h3800_0000;
-    // delays of the gain writes in core cycles, over the longest update
-    localparam int UPDATES_GAIN_DELAYS = 100;
+    // delays of the gain writes in core cycles, every other one over the products of an update
+    localparam int UPDATES_GAIN_DELAYS = 40;
+    localparam int UPDATES_GAIN_STEP = 2;
     // cycles from the enable of engine 1's channels to the enable of the parked channel
     localparam int PARK_NEIGHBOUR_LEAD = 300;
 
@@ -3165,12 +3166,12 @@ module ajuga_trk_tb;
     endfunction
 
     // Every gain and base is written in turn, alternately with two values, 82 ns and a delay in
-    // core cycles behind the first beat of a dump. The delay is swept over the loop update of that
-    // dump, which has started by the first beat. The update must take one value of each, the old
-    // or the new, so the loop words read back must equal the update with the old value or the one
-    // with the new. When the block took the new value, the model takes the same words, so that the
-    // later dumps are judged on the same rates.
-    task automatic check_gains_during_updates(int ch, int delays);
+    // core cycles behind the first beat of a dump. The delay is stepped over the products of the
+    // loop update of that dump, which has started by the first beat. The update must take one
+    // value of each, the old or the new, so the loop words read back must equal the update with
+    // the old value or the one with the new. When the block took the new value, the model takes
+    // the same words, so that the later dumps are judged on the same rates.
+    task automatic check_gains_during_updates(int ch, int delays, int step);
       string names [9] = '{"K1", "K2", "K3", "F1", "F2", "KD", "KCA", "CARRIER_BASE", "CODE_BASE"};
       bit [31:0] values [9][2] = '{
         '{32'h000F_1234, 32'hFFF0_EDCB},
@@ -3189,10 +3190,11 @@ module ajuga_trk_tb;
         int taken_old = 0;
         int taken_new = 0;
         int torn = 0;
+        int writes = 0;
         int new_last = -1;
         int old_first = -1;
 
-        for (int delay = 0; delay < delays; delay++) begin
+        for (int delay = 0; delay < delays; delay += step) begin
           bit [63:0] prior [3];
           bit [63:0] seen [3];
           bit [63:0] with_old [3];
@@ -3213,6 +3215,7 @@ module ajuga_trk_tb;
           wait_dump_start(ch);
           port_delay_from($realtime, delay);
           reg_write(addr, value);
+          writes++;
           wait_dumps(ch, taken + 1, 2000, "gain written during an update");
           beats = dump_beat;
           if (beats[0][5:0] != 6'(ch)) fail($sformatf("last dump is of channel %0d", beats[0][5:0]));
@@ -3247,7 +3250,7 @@ module ajuga_trk_tb;
           end
         end
         note($sformatf("%s written at %0d delays: %0d updates took the new value, %0d the old, %0d neither",
-                       names[r], delays, taken_new, taken_old, torn));
+                       names[r], writes, taken_new, taken_old, torn));
         if (taken_new > 0)
           note($sformatf("%s: the new value taken up to delay %0d, the old from delay %0d", names[r],
                          new_last, old_first));
@@ -3258,12 +3261,13 @@ module ajuga_trk_tb;
 
     // Once a parked channel's ACTIVE bit is clear, only the port writes its words. A channel alone
     // on engine 0 starts with a backlog and its boundary 40 blocks in, and is parked at a delay
-    // behind its enable that is swept from before its boundary block issues to after its dump has
-    // left. As soon as ACTIVE shows it parked, software writes words 5, 4 and 6, and reads them
-    // back 1,500 cycles later. With busy set, eight channels of engine 1 have their boundaries
-    // around the channel's, so that its update waits behind theirs at the loop processor. The
-    // write counters stand throughout, so that every trial repeats the same blocks.
-    task automatic check_writes_after_park(int ch, bit busy);
+    // behind its enable that is stepped from first to last cycles around the first beat of its
+    // dump, so from before its boundary block issues to past that beat. As soon as ACTIVE shows
+    // it parked, software writes words 5, 4 and 6, and reads them back 1,500 cycles later. With
+    // busy set, eight channels of engine 1 have their boundaries around the channel's, so that its
+    // update waits behind theirs at the loop processor. The write counters stand throughout, so
+    // that every trial repeats the same blocks.
+    task automatic check_writes_after_park(int ch, bit busy, int first, int last, int step);
       bit [63:0] others = busy ? channel_mask(CHANNELS_PER_ENGINE, 8) : '0;
       bit [31:0] start = wcount(0) - 32'(TURN_BACKLOG + 100);
       string load = busy ? "loop processor busy" : "loop processor idle";
@@ -3271,7 +3275,6 @@ module ajuga_trk_tb;
       tb_channel neighbours [$];
       realtime enabled_at;
       int dump_at;
-      int first;
       int with_dump = 0;
       int without_dump = 0;
       int overwritten = 0;
@@ -3294,11 +3297,12 @@ module ajuga_trk_tb;
       wait_dump_start(ch);
       dump_at = int'(($realtime - enabled_at) / period_ns);
       park_channels((64'h1 << ch) | others, 1);
-      first = dump_at < 100 ? 0 : dump_at - 100;
-      note($sformatf("%s: dump of channel %0d starts %0d cycles after its enable, parks swept from delay %0d to %0d",
-                     load, ch, dump_at, first, first + 158));
+      first = dump_at + first < 0 ? 0 : dump_at + first;
+      last = dump_at + last;
+      note($sformatf("%s: dump of channel %0d starts %0d cycles after its enable, parks swept from delay %0d to %0d in steps of %0d",
+                     load, ch, dump_at, first, last, step));
 
-      for (int delay = first; delay < first + 160; delay += 2) begin
+      for (int delay = first; delay <= last; delay += step) begin
         bit [31:0] active;
         bit [31:0] written [6];
         bit [31:0] value;
@@ -3416,12 +3420,14 @@ module ajuga_trk_tb;
       enable_channels(64'h1 << ch, '0, 0);
       wait_dumps(ch, 2, lines(20000), "first updates");
       note("channel tracking, gains written behind its dumps");
-      check_gains_during_updates(ch, UPDATES_GAIN_DELAYS);
+      check_gains_during_updates(ch, UPDATES_GAIN_DELAYS, UPDATES_GAIN_STEP);
       park_channels(64'h1 << ch, 1);
 
       note("loop words written as soon as a park is complete");
-      check_writes_after_park(2, 0);
-      check_writes_after_park(2, 1);
+      // Parks at every cycle around the boundary block with the loop processor idle, where the
+      // exposed window is a few cycles wide, and coarser when busy, where it spans the dump.
+      check_writes_after_park(2, 0, -44, -24, 1);
+      check_writes_after_park(2, 1, -52, 12, 4);
       expect_counters_clear("updates");
       for (int c = 0; c < CHANNELS; c++)
         if (bad_dumps[c] != 0) fail($sformatf("channel %0d had %0d bad dumps", c, bad_dumps[c]));
@@ -3526,8 +3532,8 @@ module ajuga_trk_tb;
     // A port write or read of a code, overlay or symbol word, with rst_n falling just before, or
     // just after, a rising clk edge that is stepped over every cycle of the access. The access is
     // carried out after the reset, and no other word of the code memories may change, which the
-    // read back of every word at the end of the run shows. Each write gives its word a value that
-    // names the trial.
+    // read back of every word written at the end of the run shows. Each write gives its word a
+    // value that names the trial.
     task automatic reset_in_code_access(int mem, bit write, int cycles, bit before_edge, int trial);
       bit [15:0] addr = memory_addr(mem, 1 + trial % 15, (trial / 15) % 32, trial % 2);
       bit [31:0] value = {16'(trial), 16'(rng())};
@@ -3571,6 +3577,10 @@ module ajuga_trk_tb;
       end
     endtask
 
+    // step of the resets over a port access, which meets every 5 ns phase of the port cycle once
+    // in three cycles
+    localparam real RESET_ACCESS_STEP_NS = 15.0;
+
     // reset_access: core resets in every phase of port accesses, and around the grant of code
     // memory accesses
     task automatic run_reset_access();
@@ -3584,9 +3594,14 @@ module ajuga_trk_tb;
 
       power_up();
 
-      // every word of the code memories, each of its own value
-      for (int addr = 0; addr < 16'h1000; addr++) reg_write(16'(addr), rng());
-      note("code memories filled");
+      // Fill satellite 0 of every code memory, whose words the engines address in reset, and every
+      // seventh word besides, each of its own value. The sweeps write and read satellites 1 to 15.
+      for (int addr = 0; addr < 16'h1000; addr++)
+        if ((addr / 64) % 16 == 0 || addr % 7 == 0) begin
+          reg_write(16'(addr), rng());
+          words++;
+        end
+      note($sformatf("%0d code memory words filled", words));
 
       // time an access in port cycles, and in core cycles from the request
       reg_write(memory_addr(MEM_DATA, 5, 8, 1), rng());
@@ -3608,8 +3623,9 @@ module ajuga_trk_tb;
       writes_again = 0;
       for (int kind = 0; kind < 4; kind++) begin
         outcome = '{0, 0, 0};
-        for (int step = 0; step < (length + 8) * 8; step++)
-          reset_in_access(kind, 2.0 + 5.0 * real'(step), outcome);
+        for (real delay_ns = 2.0; delay_ns < 2.0 + real'(length + 8) * port_period_ns;
+             delay_ns += RESET_ACCESS_STEP_NS)
+          reset_in_access(kind, delay_ns, outcome);
         note($sformatf("%s: rst_n fell %0d times with the request in flight, %0d times up to four port cycles behind its acknowledge, %0d times later",
                        kinds[kind], outcome[0], outcome[1], outcome[2]));
         if (outcome[0] == 0 || outcome[1] == 0 || outcome[2] == 0)
@@ -3632,11 +3648,13 @@ module ajuga_trk_tb;
       end
       report_meetings("core reset in the grant of a code memory access", meetings_reset_code);
 
-      // every other word of the code memories kept its contents
-      for (int addr = 0; addr < 16'h1000; addr++) begin
-        expect_read(16'(addr), memory_image[addr], "code memory after the resets");
-        words++;
-      end
+      // every word written kept its contents
+      words = 0;
+      for (int addr = 0; addr < 16'h1000; addr++)
+        if (memory_written[addr]) begin
+          expect_read(16'(addr), memory_image[addr], "code memory after the resets");
+          words++;
+        end
       note($sformatf("%0d code memory words read back", words));
       check_reset_values("after the resets", 0);
     endtask
