@@ -77,7 +77,11 @@
       "+test=park",
       "+test=long",
       "+test=resets",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=switch_park",
+      "+test=overload",
+      "+test=updates",
+      "+test=reset_access"
     ]
   },
   "spec": "doc/specification.rst",
