@@ -213,7 +213,7 @@ Chains   Clock        Ports
 31       ``port_clk`` ``scan_in[31]`` and ``scan_out[31]``, south
 ======== ============ ==========================================
 
-In the delivered layout chains 0 to 30 hold 595 or 596 flops each and chain 31 holds 96.
+In the delivered layout chains 0 to 30 hold 605 or 606 flops each and chain 31 holds 98.
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1, hold both resets inactive, and run
 ``clk`` at 40 ns and ``port_clk`` at 40 ns. ``scan_en`` opens every clock gate, and
