@@ -1974,9 +1974,9 @@ module ajuga_trk_tb;
       report_meetings("two loop inputs of one engine queued", meetings_queued_pair);
     endtask
 
-    // A channel parked while its first block waits for the dump buffer leaves the engine with no
-    // channel, and the accumulators of the channel before it still unsaved. The next switch must
-    // save them. On each engine, with the samples stopped, a first channel catches up in one turn
+    // A channel parked while its first block waits for the dump buffer issues one empty block
+    // before it leaves the engine, and that block saves the accumulators of the channel before
+    // it. On each engine, with the samples stopped, a first channel catches up in one turn
     // with its boundary near the end, and a second follows with a boundary in its first block,
     // which waits behind the first dump and is parked during the wait. A third channel, short of a
     // turn's backlog, starts once the samples run again, and the first channel's next dump shows
