@@ -328,3 +328,87 @@ The closure work found four more items:
      - The power check reports each unit's power, and the run records give the cause of
        every figure that moved.
      - ``make check-power`` and ``runs/10_area_recovery.rst``.
+
+The mends of six defects after release 1.3 (the loop processor's gains, the park at a turn
+switch, the park and the loop update, the turn table's cap, and the core reset taken at a
+``clk`` edge with the port's repeat of an access) were reviewed against the requirements
+and the plan alone. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Software enables sixteen channels and parks the last one before its load ends. The
+       park completes at once, so ``ACTIVE`` is set and cleared between two reads, and the
+       stop procedure, which waited for ``ACTIVE`` or ``REFUSED`` to show the channel,
+       waits for ever.
+     - high
+     - The integration notes ask software to wait for the enable's outcome before it sets
+       the park bit, and say why.
+     - ``park`` (a park written right behind an enable of sixteen channels parks the last
+       one after it starts: ``ACTIVE`` settles without it and ``REFUSED`` reads 0).
+   * - M2
+     - A write of ``ENABLE_LO`` is acknowledged and ``rst_n`` falls two port cycles later.
+       The port carries the write out once more after the reset, the enable is refused
+       against the cleared write counter, and a stale ``REFUSED`` bit then misleads the
+       next start of that channel. A refusal from an earlier enable does the same.
+     - high
+     - Starting a channel clears its ``REFUSED`` bit first, and after a core reset software
+       parks every channel and clears ``REFUSED`` before it sets channels up. The repeat
+       stays: within the synchronizer's cycles the port cannot tell whether the reset came
+       before or after the core carried the access out, and the interface states the
+       outcome.
+     - ``reset_access`` (``rst_n`` swept across every cycle of a port access, each outcome
+       as the interface states it).
+   * - M3
+     - The bound of 12 port cycles from ``port_req`` to ``port_ack`` cannot hold with a
+       state memory wait of 40 core cycles: the access alone takes up to 47 core cycles,
+       and the synchronizers and a back-to-back start add up to 8 port cycles.
+     - medium
+     - The interface gives 20 port cycles, the limit that the testbench holds every access
+       to.
+     - Every bench run (the longest access without a reset takes 7 port cycles, and 16 in
+       ``reset_access``).
+   * - M4
+     - The specification let ``clk`` stand still while ``rst_n`` is low. With the core
+       taking the reset at ``clk`` edges, such a reset becomes a pulse of two edges once the
+       clock starts, which the port domain may not see.
+     - medium
+     - ``clk`` must run for the whole minimum length, and the integration notes say that
+       the core is not reset while ``clk`` stands still.
+     - ``resets`` and ``reset_access`` (resets of the minimum length with both clocks
+       running).
+   * - M5
+     - The enable decision of 30 core cycles has no start, and reads against the 40-cycle
+       state memory wait.
+     - low
+     - The 30 cycles count from the engine's taking of each enable. The state memory
+       arbiter serves four clients in turn, so the read waits at most three cycles.
+     - The specification's derivation. No run measures it.
+   * - M6
+     - A dropped block whose boundary falls on its last sample holds samples of one
+       integration only, so "both sides of its boundary" is wrong there.
+     - low
+     - The rule names a dropped block that straddles a boundary.
+     - Wording only.
+   * - M7
+     - The integration notes did not carry the rule that no beat may be driven at the
+       first five ``clk`` edges after ``rst_n`` rises.
+     - low
+     - The notes give the rule and the outcome of such a beat.
+     - ``resets`` (beats resume well after the five edges, and every later dump is
+       bit-exact). No run drives a beat within them.
+   * - M8
+     - A gain written while a channel tracks lands in an update chosen by cycle timing, so
+       the model can't know which update takes it.
+     - low
+     - The interface states that the update uses the values from its start, and the model
+       notes give the call that carries the block's loop words over.
+     - ``single`` (gains written at swept delays after each dump, every update checked
+       against the old and the new gain, every dump bit-exact).

@@ -192,11 +192,18 @@ Resets
 asynchronously and released through two-flop synchronizers, and carries no port budget.
 
 * Assert each reset for at least 16 ``port_clk`` cycles (640 ns), with both clocks
-  running. At power-up, hold both low while the clocks start.
+  running. The core takes ``rst_n`` at ``clk`` edges, so with ``clk`` stopped the core
+  is not reset until ``clk`` runs again. At power-up, hold both low while the clocks start.
 * Release them in either order. Either may also be asserted alone. The register port
   holds a new request until both domains are out of reset.
 * The memories keep their contents through every reset. A core reset cuts a dump that
   is leaving the block short, without ``dump_tlast``.
+* Drive no antenna beat at the first five rising edges of ``clk`` after ``rst_n``
+  rises. The block may take a beat there as sample 0 or ignore it.
+* A port access acknowledged just before or after ``rst_n`` falls may be carried out
+  once more after the core reset, as the interface states. After a core reset, write
+  ``PARK_LO`` and ``REFUSED_LO`` with all ones and wait until ``ACTIVE_LO`` reads 0
+  before you set channels up again.
 
 In functional mode hold ``scan_en`` and ``scan_mode`` at 0.
 
@@ -241,15 +248,16 @@ Starting a channel
    reads buffer lines that no sample has written, and its dumps are undefined.
 4. Write the eight state words of the parked channel, with ``tag`` set to a value that
    cannot match, for example ``k + 0x8000``.
-5. Set the channel's bit in ``ENABLE_LO``, then read ``ACTIVE`` and ``REFUSED`` until one
-   of them shows the channel.
+5. Clear the channel's bit in ``REFUSED_LO``, set it in ``ENABLE_LO``, then read
+   ``ACTIVE`` and ``REFUSED`` until one of them shows the channel.
 
 To change the aiding rate or the integration length of a tracking channel, write word 7:
 the low half first and the high half last, at least two integrations before ``sfrom``.
 
 To stop a channel, set its bit in ``PARK_LO`` and wait until its ``ACTIVE`` bit clears
-before you rewrite its state. If ``ACTIVE`` has not shown the channel yet, first wait until
-``ACTIVE`` or ``REFUSED`` shows it.
+before you rewrite its state. If you have just enabled the channel, first wait until
+``ACTIVE`` or ``REFUSED`` shows it, and only then set the ``PARK_LO`` bit. A park that
+meets the enable's load can set and clear ``ACTIVE`` between two of your reads.
 
 Dump stream
 -----------

@@ -86,7 +86,7 @@ The port is a four-phase handshake on ``port_clk``. The host drives ``port_write
 ``port_ack`` rises. ``port_rdata`` is valid while ``port_ack`` is high. The host then
 drops ``port_req``, and the block drops ``port_ack``. A new request may start once
 ``port_ack`` is low. Once both domains are out of reset, the block raises ``port_ack``
-within 12 ``port_clk`` cycles of ``port_req``. Addresses count 32-bit words.
+within 20 ``port_clk`` cycles of ``port_req``. Addresses count 32-bit words.
 
 Memory map
 ----------

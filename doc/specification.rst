@@ -283,8 +283,8 @@ its turn with no save or load.
 The engine checks each block that it issues against the write counter. A block with a
 backlog of more than 1,024 has been overwritten. It is dropped: the engine steps over it
 as if every lane were masked, counts it, and sets bit 8 in the dump of each integration
-that holds samples of it, so a dropped boundary block flags the dumps on both sides of its
-boundary.
+that holds samples of it, so a dropped block that straddles a boundary flags the dumps on both
+sides of it.
 
 Enabling a channel is refused, and flagged, when its ``block`` has a backlog of more
 than 768 blocks (150 us) or of less than -2,000 blocks (391 us ahead), read as a signed
@@ -301,16 +301,18 @@ Enable, park and idle
 Software writes every word of a parked channel, sets ``tag`` to a value that cannot match
 (``k + 0x8000`` serves), and then enables it. The engine loads the state, checks the start
 block, and serves the channel. On its first turn the accumulators start from zero. Its
-first boundary switches no rates. Each engine decides the enables of one write one channel
-at a time, the lowest channel first, each within 30 core cycles, and shows the outcome in
-``ACTIVE`` or ``REFUSED``.
+first boundary switches no rates. Each engine takes the enables of one write one channel
+at a time, the lowest channel first, decides each within 30 core cycles of taking it, and
+shows the outcome in ``ACTIVE`` or ``REFUSED``.
 
 Parking a channel discards its partial integration. The engine finishes the block in
 flight, writes the channel's words 0 to 3 back, and then clears the channel's bit in
 the active status. If the channel has issued no block since its turn began, the engine
-first issues one empty block, which saves the previous channel's sums. An update of the
-channel that is still pending is written before the bit clears, or not at all. Software
-must not rewrite the channel before the bit clears.
+first issues one empty block, which saves the previous channel's sums. The empty block's
+sums are discarded with the channel's, it steps none of the channel's words, and a
+channel parked before its first turn gets none. An update of the channel that is still
+pending is written before the bit clears, or not at all. Software must not rewrite the
+channel before the bit clears.
 
 An engine is idle when it has no enabled channel and no pending enable or park, its
 pipeline, dump buffer and saves are empty, the loop processor has taken all of the
@@ -363,8 +365,8 @@ asserted asynchronously and released through a two-stage synchronizer in its own
 at once, but the rest of the core takes it through a second two-stage synchronizer, at
 the second ``clk`` edge after it falls (the third if it meets an edge), so that no memory
 pin changes within a cycle. The core is released at the fourth edge after ``rst_n``
-rises (the fifth if it meets an edge). ``clk`` must therefore run while ``rst_n`` is low;
-if it stands still, the core is cleared at its second edge once it runs again. Each side
+rises (the fifth if it meets an edge). ``clk`` must therefore run while ``rst_n`` is low,
+for the whole of the minimum length below. Each side
 sees the other's reset as a level, through a two-stage synchronizer in its own clock.
 
 A core reset alone parks every channel, clears the write counters, the sample numbering,

@@ -1020,8 +1020,8 @@ module ajuga_trk_tb;
     endtask
 
     // Assert the core reset and hold the core clock low from its next falling edge until the reset
-    // has been released, so that only the asynchronous clears act on the core. The dump monitor
-    // sees no clock edge in the reset, so a dump in flight is cut here.
+    // has been released. The core then takes the reset at the first edges after the clock runs
+    // again. The dump monitor sees no clock edge in the reset, so a dump in flight is cut here.
     task automatic pulse_reset_clock_stopped(int port_cycles);
       set_beats(BEATS_OFF);
       if (dump_index != 0) cut_dumps++;
