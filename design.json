@@ -78,9 +78,6 @@
       "+test=long",
       "+test=resets",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=switch_park",
-      "+test=overload",
-      "+test=updates",
       "+test=reset_access"
     ]
   },

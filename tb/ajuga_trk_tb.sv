@@ -311,8 +311,8 @@ module ajuga_trk_tb;
       fail($sformatf("dump %0d of channel %0d, which is not enabled", number, ch));
       return;
     end
-    // The model assumes that no block is dropped. Only the overload run drops blocks, and its
-    // samples are all zero, so that its sums stay exact.
+    // The model assumes that no block is dropped. Only the overloads of the turns run drop
+    // blocks, and their samples are all zero, so that the sums stay exact.
     if (dump_beat[0][8] && !drops_expected) fail($sformatf("channel %0d dump %0d flags dropped blocks", ch, number));
 
     // find the model's dump of the same integration
@@ -755,9 +755,24 @@ module ajuga_trk_tb;
     int sat_even;
     int sat_odd;
 
+    // parts of a run after its first, and the failures before each
+    string part_names [$];
+    int part_first_errors [$];
+
     task automatic finish_run();
-      $display("[%t] %s: %0d dumps checked, %0d cycles, longest port access %0d port cycles, %0d failures",
-               $realtime, test, dumps_total, cycle, port_latency_max, errors);
+      string parts = "";
+
+      // failures of each part
+      if (part_names.size() > 0) begin
+        parts = $sformatf(" (%s %0d", test, part_first_errors[0]);
+        foreach (part_names[i]) begin
+          int next = i + 1 < part_names.size() ? part_first_errors[i + 1] : errors;
+          parts = {parts, $sformatf(", %s %0d", part_names[i], next - part_first_errors[i])};
+        end
+        parts = {parts, ")"};
+      end
+      $display("[%t] %s: %0d dumps checked, %0d cycles, longest port access %0d port cycles, %0d failures%s",
+               $realtime, test, dumps_total, cycle, port_latency_max, errors, parts);
       if (errors == 0) begin
         $display("BENCH PASS");
         $finish;
@@ -1035,6 +1050,21 @@ module ajuga_trk_tb;
       rst_n = 1'b1;
       @(posedge port_clk);
       clock_stopped = 0;
+    endtask
+
+    // Start the next part of a run from the state of a fresh run: no samples, both resets, a new
+    // scoreboard, and the random draws restarted from the seed, so that a change to an earlier
+    // part leaves this one as it was. The code memories keep their contents through the resets.
+    task automatic start_part(string name);
+      set_beats(BEATS_OFF);
+      ready_mode = READY_HIGH;
+      wait_dump_quiet(300);
+      part_names.push_back(name);
+      part_first_errors.push_back(errors);
+      note($sformatf("%0d failures so far, both resets before the %s", errors, name));
+      pulse_reset(1, 1, 16);
+      repeat (4) @(negedge port_clk);
+      rng_seed(seed);
     endtask
 
     task automatic write_gains(bit [31:0] code_base, bit [31:0] kd = 32'h800);
@@ -1510,7 +1540,8 @@ module ajuga_trk_tb;
     endtask
 
     // turns: every channel at the oldest legal start, boundaries early in their turns, three
-    // integrations each with loop updates, and one start beyond the limit on each engine
+    // integrations each with loop updates, one start beyond the limit on each engine, and the
+    // turns after an overload
     task automatic run_turns();
       bit [31:0] pause_block = 32'(lines(448));
       bit [31:0] start = pause_block - START_BACKLOG_MAX;
@@ -1568,6 +1599,7 @@ module ajuga_trk_tb;
       expect_read(ADDR_LOST0, 0, "LOST0");
       expect_read(ADDR_LOST1, 0, "LOST1");
       void'(count_good_channels(all_channels(), 3));
+      check_overloads();
     endtask
 
     // The port writes a code memory word while the engines read it. The writes change only the
@@ -1617,7 +1649,8 @@ module ajuga_trk_tb;
     endtask
 
     // single: one channel alone, then one channel catching up among others, then every channel
-    // of engine 1 restarted with the last one far ahead of the samples
+    // of engine 1 restarted with the last one far ahead of the samples, then gains and loop words
+    // written around the loop updates of one channel
     task automatic run_single();
       int catch_up = CHANNELS_PER_ENGINE + 7;
       int far_channel = CHANNELS - 1;
@@ -1730,6 +1763,7 @@ module ajuga_trk_tb;
       finish_traffic(16);
       expect_counters_clear("single");
       void'(count_good_channels(others | (64'h1 << far_channel) | (64'h1 << 5), 1));
+      check_loop_updates();
     endtask
 
     // staged: aiding and integration length staged through word 7 at random port timing
@@ -2286,8 +2320,8 @@ module ajuga_trk_tb;
       reg_write(state_addr(ch, 3, 0), chan.block);
     endtask
 
-    // park: parking mid-integration and mid-turn, refused writes, idle entry and exit, and parks
-    // while a boundary waits for the dump buffer
+    // park: parking mid-integration and mid-turn, refused writes, idle entry and exit, parks
+    // while a boundary waits for the dump buffer, and parks at a channel switch
     task automatic run_park();
       bit [63:0] mask = channel_mask(0, 4) | channel_mask(CHANNELS_PER_ENGINE, 4);
       int second = CHANNELS_PER_ENGINE;
@@ -2452,6 +2486,7 @@ module ajuga_trk_tb;
       expect_counters_clear("park, after the parks before a first block");
       for (int ch = 0; ch < CHANNELS; ch++)
         if (bad_dumps[ch] != 0) fail($sformatf("channel %0d had %0d bad dumps", ch, bad_dumps[ch]));
+      check_switch_parks();
     endtask
 
     // long: 50-period integrations on one engine, one of them summing near full scale
@@ -2937,16 +2972,16 @@ module ajuga_trk_tb;
       run_on_and_park(a, earlier + 2, "next boundary after a park behind a busy loop", matched);
     endtask
 
-    // switch_park: parks of a channel that its engine has switched to, before its first block
-    // issues, must leave the sums of the channel before it intact
-    task automatic run_switch_park();
+    // Parks of a channel that its engine has switched to, before its first block issues, must
+    // leave the sums of the channel before it intact.
+    task automatic check_switch_parks();
       int a = 1;
       int b = 2;
       int dump_at;
       int differed;
       bit matched;
 
-      power_up();
+      start_part("parks at a switch");
       write_gains(BLOCK_ALIGNED_RATE);
       sat_even = 6;
       sat_odd = 9;
@@ -3079,13 +3114,13 @@ module ajuga_trk_tb;
       end
     endtask
 
-    // overload: after a stream that overloads an engine stops, every channel catches up
-    task automatic run_overload();
+    // After a stream that overloads an engine stops, every channel catches up.
+    task automatic check_overloads();
       int stops [3] = '{20000, 26000, 32000};
       bit [31:0] value;
       int worst;
 
-      power_up();
+      start_part("overloads");
       write_gains(BLOCK_ALIGNED_RATE);
       sat_even = 5;
       load_satellite(make_satellite(sat_even, 40));
@@ -3111,7 +3146,7 @@ module ajuga_trk_tb;
 
     // Loop updates with the gains and the parks written around them
 
-    // code base of the updates run, 0.22 chip a sample, with room for the loops on either side
+    // code base of the loop updates, 0.22 chip a sample, with room for the loops on either side
     localparam bit [31:0] UPDATES_CODE_BASE = 32'h3800_0000;
     // delays of the gain writes in core cycles, every other one over the products of an update
     localparam int UPDATES_GAIN_DELAYS = 40;
@@ -3393,13 +3428,13 @@ module ajuga_trk_tb;
       enabled_at = $realtime;
     endtask
 
-    // updates: gains written during loop updates, and loop words written once a park is complete
-    task automatic run_updates();
+    // Gains written during loop updates, and loop words written once a park is complete
+    task automatic check_loop_updates();
       int ch = 0;
       tb_channel chan;
       bit [31:0] start;
 
-      power_up();
+      start_part("loop updates");
       write_gains(UPDATES_CODE_BASE);
       reg_write(ADDR_K1, 32'h000F_0000);
       sat_even = 7;
@@ -3418,7 +3453,7 @@ module ajuga_trk_tb;
       chan.place_wrap(start + 32'(lines(20)), LANES, rng());
       write_channel(chan, 1);
       enable_channels(64'h1 << ch, '0, 0);
-      wait_dumps(ch, 2, lines(20000), "first updates");
+      wait_dumps(ch, dumps[ch] + 2, lines(20000), "first updates");
       note("channel tracking, gains written behind its dumps");
       check_gains_during_updates(ch, UPDATES_GAIN_DELAYS, UPDATES_GAIN_STEP);
       park_channels(64'h1 << ch, 1);
@@ -3762,8 +3797,12 @@ module ajuga_trk_tb;
              period_ns, port_period_ns);
 
     // clocks, cycle count and watchdog
-    watchdog_cycles = lines(test == "long" ? 450000 : 250000);
-    if (test == "updates" || test == "reset_access") watchdog_cycles = 4_000_000;
+    case (test)
+      "long": watchdog_cycles = lines(450000);
+      "park": watchdog_cycles = lines(600000);
+      "single", "reset_access": watchdog_cycles = 4_000_000;
+      default: watchdog_cycles = lines(250000);
+    endcase
     fork
       forever #(period_ns / 2.0) clk = clock_stopped ? 1'b0 : ~clk;
       serve_port();
@@ -3798,9 +3837,6 @@ module ajuga_trk_tb;
       "park": sequences.run_park();
       "long": sequences.run_long();
       "resets": sequences.run_resets();
-      "switch_park": sequences.run_switch_park();
-      "overload": sequences.run_overload();
-      "updates": sequences.run_updates();
       "reset_access": sequences.run_reset_access();
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -31,9 +31,6 @@ BENCH_RUNS := \
   test=long \
   test=resets \
   test=resets,seed=3,verilator+rand+reset+2,verilator+seed+7 \
-  test=switch_park \
-  test=overload \
-  test=updates \
   test=reset_access
 
 # BENCH_SIMULATOR=sim runs the bench in the simulator instead of Verilator. Its command line
