@@ -3574,7 +3574,11 @@ module ajuga_trk_tb;
       bit [31:0] value = {16'(trial), 16'(rng())};
       bit [31:0] rdata;
       bit done;
-      int served = jobs_served;
+      int served;
+
+      // give a word that is read a known value first, since the memories power up unknown
+      if (!write && !memory_written[addr]) reg_write(addr, rng());
+      served = jobs_served;
 
       fork
         port_access(write, addr, value, rdata, done);
