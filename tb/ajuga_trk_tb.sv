@@ -406,6 +406,9 @@ module ajuga_trk_tb;
   localparam int PORT_LATENCY_LIMIT = 20;
   int port_latency_max;
 
+  // port_clk cycles for which the host holds port_req high after port_ack rises
+  int port_hold_cycles = 0;
+
   task automatic serve_port();
     forever begin
       int waited;
@@ -447,6 +450,7 @@ module ajuga_trk_tb;
           break;
         end
       end
+      if (job_done) repeat (port_hold_cycles) @(negedge port_clk);
       port_req = 1'b0;
       port_cycles_last = waited;
       if (job_done && !reset_seen) begin
@@ -3472,6 +3476,7 @@ module ajuga_trk_tb;
 
     // K1 writes acknowledged just before rst_n fell that hold after the reset
     int writes_again;
+    int acks_after_reset;
 
     // Two accesses with no gap between them, and rst_n falling delay_ns behind the request of
     // the second. An access in flight as rst_n falls is carried out once the core reset ends, a
@@ -3498,6 +3503,8 @@ module ajuga_trk_tb;
       bit in_flight;
       bit recent;
       realtime requested;
+      realtime fallen;
+      realtime risen;
       int served = jobs_served;
       string names [4] = '{"memory write", "memory read", "write of K1", "state word write"};
       string states [3] = '{"in flight", "just acknowledged", "acknowledged earlier"};
@@ -3517,13 +3524,16 @@ module ajuga_trk_tb;
                    && $realtime - port_ack_rose_at <= 4.0 * port_period_ns;
           set_beats(BEATS_OFF);
           rst_n = 1'b0;
+          fallen = $realtime;
           restart_scoreboard();
           repeat (16) @(posedge port_clk);
           #7;
           rst_n = 1'b1;
+          risen = $realtime;
         end
       join
       outcome[in_flight ? 0 : recent ? 1 : 2]++;
+      if (in_flight && port_ack_rose_at > fallen && port_ack_rose_at < risen) acks_after_reset++;
       if (lead_done && lead_write) record_write(lead_addr, lead_value);
 
       // the access was acknowledged and has taken effect
@@ -3672,6 +3682,21 @@ module ajuga_trk_tb;
       end
 
       note($sformatf("%0d K1 writes acknowledged just before rst_n fell were carried out again", writes_again));
+
+      // K1 writes again, with the host holding port_req for long after port_ack, so that the port
+      // stays in its last state through the reset. A write whose acknowledge reached the host
+      // after rst_n fell must still be carried out after the reset.
+      acks_after_reset = 0;
+      port_hold_cycles = 24;
+      outcome = '{0, 0, 0};
+      for (real delay_ns = 2.0; delay_ns < 2.0 + real'(length + 8) * port_period_ns;
+           delay_ns += RESET_ACCESS_STEP_NS)
+        reset_in_access(2, delay_ns, outcome);
+      port_hold_cycles = 0;
+      note($sformatf("K1 writes with port_req held: rst_n fell %0d times with the request in flight, %0d of them acknowledged during the reset",
+                     outcome[0], acks_after_reset));
+      if (acks_after_reset == 0)
+        fail("K1 writes with port_req held: no acknowledge reached the host during a core reset");
 
       // rst_n around the grant of a code memory access
       meetings_reset_code = 0;
