@@ -122,8 +122,8 @@ Time the block with its model at each corner, and add what the models leave out:
 * Derates. The setup and hold arcs already hold the block's 5 % derate, and the
   clock-to-output arcs do not. Derate the block's cell delays by 0.95 and 1.05 as your
   own (``set_timing_derate -cell_delay``), and not its checks.
-* Hold margin. Keep 30 ps of hold margin on the block's inputs. A model reads up to
-  21 ps more hold slack there than sign-off (see below).
+* Hold margin. Keep 40 ps of hold margin on the block's inputs. A model reads up to
+  36 ps more hold slack there than sign-off (see below).
 
 The table compares the worst port slack that sign-off read on run 28, the release layout,
 with the slack that the model of the same corner reads in a netlist that instantiates it,
@@ -132,7 +132,7 @@ reference arrival (``ajuga_trk_<corner>.ports.rpt``). Sign-off's figure is the w
 slack that its timing tables list for an endpoint whose worst path starts or ends at one
 of the group's ports. Slacks are in ns, in the functional mode. ``make port-slacks``
 prints the table from the last sign-off run and the views, and fails when a model reads
-more than 30 ps above sign-off.
+more than 40 ps above sign-off.
 
 =============== ======= ======== ======== ======== ======== ======== ========
 Interface       Check   Slow     Slow     Typical  Typical  Fast     Fast

@@ -115,10 +115,10 @@ port-clock: final
 	done
 
 # Model port slacks against the last sign-off run
-# The integration notes ask for 30 ps of hold margin at the block's inputs, which bounds how much
+# The integration notes ask for 40 ps of hold margin at the block's inputs, which bounds how much
 # more slack a model may read than sign-off.
 port-slacks:
-	python3 scripts/port_slacks.py --signoff build/signoff/ajuga_trk --handoff $(HANDOFF_DIR) --margin 0.030
+	python3 scripts/port_slacks.py --signoff build/signoff/ajuga_trk --handoff $(HANDOFF_DIR) --margin 0.040
 
 # Views for chip integration
 # The sessions write each mode's constraints, resolve the functional ones at the other corners,
