@@ -67,13 +67,13 @@ as the interface plans them:
 Edge   Layer     Pins  Ports                                   Span
 ====== ========= ===== ======================================= ===========================
 West   Metal3    66    ``ant0_*``, ``ant1_*``                  y = 485 to 1535 um
-East   Metal3    67    ``dump_*``                              y = 827 to 1094 um
+East   Metal3    67    ``dump_*``                              y = 959 to 1166 um
 North  Metal2    85    ``port_*``, with ``port_clk`` and       x = 1618 to 1699 um
                        ``port_rst_n``
 South  Metal2    68    ``clk``, ``rst_n``, ``scan_*``          x = 1576 to 1695 um
 ====== ========= ===== ======================================= ===========================
 
-The pin order file of run 24 gives each pin's position. Leave room for the pins' wires outside
+The pin order file of the hand-off gives each pin's position. Leave room for the pins' wires outside
 each of these spans.
 
 Supplies and grid
@@ -125,12 +125,12 @@ Time the block with its model at each corner, and add what the models leave out:
 * Hold margin. Keep 40 ps of hold margin on the block's inputs. A model reads up to
   36 ps more hold slack there than sign-off (see below).
 
-The table compares the worst port slack that sign-off read on run 28, the release layout,
-with the slack that the model of the same corner reads in a netlist that instantiates it,
-with the budgets' drivers and loads and the chip registers clocked at the block's
-reference arrival (``ajuga_trk_<corner>.ports.rpt``). Sign-off's figure is the worst
-slack that its timing tables list for an endpoint whose worst path starts or ends at one
-of the group's ports. Slacks are in ns, in the functional mode. ``make port-slacks``
+The table compares the worst port slack that sign-off read on run 32, whose layout the
+release delivers, with the slack that the model of the same corner reads in a netlist that
+instantiates it, with the budgets' drivers and loads and the chip registers clocked at the
+block's reference arrival (``ajuga_trk_<corner>.ports.rpt``). Sign-off's figure is the
+worst slack that its timing tables list for an endpoint whose worst path starts or ends at
+one of the group's ports. Slacks are in ns, in the functional mode. ``make port-slacks``
 prints the table from the last sign-off run and the views, and fails when a model reads
 more than 40 ps above sign-off.
 
@@ -138,20 +138,20 @@ more than 40 ps above sign-off.
 Interface       Check   Slow     Slow     Typical  Typical  Fast     Fast
                         sign-off model    sign-off model    sign-off model
 =============== ======= ======== ======== ======== ======== ======== ========
-Samples in      setup   1.450    1.332    2.753    2.688    3.480    3.446
-Samples in      hold    0.432    0.438    0.220    0.219    0.112    0.109
-``dump_tready`` setup   1.482    1.436    2.382    2.355    2.888    2.876
-``dump_tready`` hold    0.737    0.715    0.448    0.428    0.272    0.260
-Dumps out       setup   1.899    1.584    2.519    2.320    2.849    2.723
-Dumps out       hold    0.515    0.313    0.283    0.158    0.159    0.076
-Port in         setup   18.740   18.637   19.956   19.888   20.622   20.580
-Port in         hold    0.403    0.424    0.218    0.233    0.112    0.123
-Port out        setup   19.409   19.226   20.392   20.280   20.943   20.873
-Port out        hold    0.995    0.893    0.565    0.501    0.342    0.301
-Scan in         setup   3.672    3.593    4.526    4.479    5.009    4.986
-Scan in         hold    0.376    0.348    0.214    0.206    0.108    0.105
-Scan out        setup   3.575    3.273    4.460    4.270    4.959    4.833
-Scan out        hold    0.575    0.381    0.319    0.197    0.189    0.106
+Samples in      setup   1.810    1.745    2.902    2.868    3.502    3.485
+Samples in      hold    0.338    0.307    0.211    0.193    0.118    0.114
+``dump_tready`` setup   1.433    1.360    2.352    2.314    2.840    2.818
+``dump_tready`` hold    0.556    0.557    0.335    0.332    0.200    0.198
+Dumps out       setup   1.546    1.214    2.312    2.110    2.750    2.620
+Dumps out       hold    0.765    0.585    0.415    0.302    0.228    0.152
+Port in         setup   18.776   18.732   19.984   19.944   20.645   20.614
+Port in         hold    0.421    0.457    0.229    0.255    0.120    0.141
+Port out        setup   19.729   19.590   20.560   20.473   21.029   20.973
+Port out        hold    0.946    0.847    0.541    0.479    0.331    0.288
+Scan in         setup   2.863    2.769    3.998    3.943    4.625    4.594
+Scan in         hold    0.373    0.349    0.222    0.212    0.117    0.113
+Scan out        setup   3.537    3.251    4.455    4.278    4.962    4.846
+Scan out        hold    0.671    0.450    0.369    0.233    0.208    0.117
 =============== ======= ======== ======== ======== ======== ======== ========
 
 The models read less slack than sign-off almost everywhere. Sign-off times an output
@@ -159,18 +159,19 @@ against the reference register's late arrival for setup and its early arrival fo
 while the model takes a chip register with arrivals of its own, which costs the derate
 spread of the reference arrival (0.21 ns at slow). The model also cannot credit the
 clock reconvergence pessimism of the block's paths. The models read more hold slack than
-sign-off on the sample inputs at slow (6 ps) and on the port inputs at every corner (21,
-15 and 11 ps). Two causes add up there, each measured at the slow corner:
+sign-off on the port inputs at every corner (36, 26 and 21 ps) and on ``dump_tready`` at
+slow (1 ps). Two causes add up there, each measured at the slow corner:
 
-* The layout tool's extraction, from which the hand-off's SPEF is written, gives 4.7 %
-  more capacitance over all nets than sign-off's own extraction with the same rules
-  (1,586 against 1,514 pF), and 6 % more on the worst sample input's net. It counts the
-  metal fill, which sign-off's extraction leaves out (2.4 %), and reads 2.3 % more on
-  the same wires without fill. The layout
-  tool reads that input's hold as sign-off does, within 1 ps, when it reads sign-off's
-  SPEF, and 15 ps higher with its own. On the port inputs the difference is 6 ps.
+* The layout tool's extraction, from which the hand-off's SPEF is written, gave 4.7 %
+  more capacitance over all nets than sign-off's own extraction with the same rules on
+  run 28's layout (1,586 against 1,514 pF). It counts the metal fill, which sign-off's
+  extraction leaves out (2.4 %), and reads 2.3 % more on the same wires without fill.
+  With sign-off's SPEF the layout tool read a sample input's hold as sign-off does,
+  within 1 ps. On run 32's layout the block, timed with the hand-off's SPEF, reads the
+  worst port input's hold 17 ps above sign-off (0.438 against 0.421 ns, on
+  ``port_wdata[20]``).
 * A driving cell in the model sees the block's input wire as a lumped pin capacitance,
-  so the model reads up to 15 ps more hold slack on the port inputs than the block.
+  so the model reads up to 19 ps more hold slack on the port inputs than the block.
 
 A third cause was removed. The register nearest the mean arrival depends on the
 parasitics, and the hand-off of releases 1.0 and 1.1 resolved the constraints without
@@ -181,9 +182,9 @@ them. Its reference register at slow stood 18 ps early, and every input's hold r
 read less slack by up to the derate spread of the reference arrival and 2 ps for the
 interpolation of its tables, and more by 20 ps at most. At the slow corner the reference
 register for ``port_clk`` launches ``port_rdata`` itself, so the block credits that
-path the whole spread, and the model reads 0.5 ps below the block beyond the spread. The models passed
-that check at all three corners and read at most 15 ps more slack than the block, on the
-port inputs' hold at slow.
+path the whole spread. The models passed that check at all three corners and read at
+most 19, 16 and 13 ps more slack than the block at slow, typical and fast, on the port
+inputs' hold.
 
 Resets
 ------
@@ -303,11 +304,11 @@ static drop at that power, so the drop at full load is about 1.7 times its figur
 Open items
 ----------
 
-* The block is signed off (runs 24 to 28 and 30, SIGNOFF PASS), and nothing stands in
-  ``signoff/pending``.
+* Nothing stands in ``signoff/pending``. The README names the sign-off run of each
+  release.
 * DRC ran without the kit's extra rules and without density, and the SRAMs were black
-  boxes in DRC and LVS. Four of the six parts of the extra rules ran on this layout and
-  found nothing (Metal1 to Metal5 with vias and fill, and the latch-up rules LU.a, LU.d
+  boxes in DRC and LVS. Four of the six parts of the extra rules ran on the layout of
+  releases 1.0 to 1.3 and found nothing (Metal1 to Metal5 with vias and fill, and the latch-up rules LU.a, LU.d
   and LU.d1). The front-end rules and the latch-up rules LU.c and LU.c1 did not end
   within three hours.
 * The static drop rests on ideal sources at the block's pins, until your bumps and grid
@@ -318,9 +319,9 @@ Open items
 * The SPEF in the hand-off comes from the layout tool's extraction, whose total
   capacitance is 4.7 % above that of sign-off's own extraction of the same layout, 2.4 %
   of it the metal fill that sign-off's extraction leaves out. With the delivered SPEF the
-  block's worst setup slack at slow is 0.340 ns, against sign-off's 0.440 ns, and its
-  worst hold slack at fast 0.081 ns, against 0.063 ns.
-* Sign-off's proof of the synthesized netlist against the RTL leaves 31 of 58,893 compare
+  block's worst setup slack at slow is 0.081 ns, against sign-off's 0.244 ns, and its
+  worst hold slack at fast 0.084 ns, against 0.082 ns (run 32).
+* Sign-off's proof of the synthesized netlist against the RTL leaves 31 of 59,859 compare
   points, high bits of the loop processor's multiplier, to 20,000 random cycles. The
   project's own proof of the final netlist against the RTL (``make equivalence``, which
   CI runs) ended EQUIVALENT over the whole netlist, with ``scan_en`` and ``scan_mode``
