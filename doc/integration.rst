@@ -125,7 +125,7 @@ Time the block with its model at each corner, and add what the models leave out:
 * Hold margin. Keep 40 ps of hold margin on the block's inputs. A model reads up to
   36 ps more hold slack there than sign-off (see below).
 
-The table compares the worst port slack that sign-off read on run 32, whose layout the
+The table compares the worst port slack that sign-off read on run 35, whose layout the
 release delivers, with the slack that the model of the same corner reads in a netlist that
 instantiates it, with the budgets' drivers and loads and the chip registers clocked at the
 block's reference arrival (``ajuga_trk_<corner>.ports.rpt``). Sign-off's figure is the
@@ -167,7 +167,7 @@ slow (1 ps). Two causes add up there, each measured at the slow corner:
   run 28's layout (1,586 against 1,514 pF). It counts the metal fill, which sign-off's
   extraction leaves out (2.4 %), and reads 2.3 % more on the same wires without fill.
   With sign-off's SPEF the layout tool read a sample input's hold as sign-off does,
-  within 1 ps. On run 32's layout the block, timed with the hand-off's SPEF, reads the
+  within 1 ps. On run 35's layout the block, timed with the hand-off's SPEF, reads the
   worst port input's hold 17 ps above sign-off (0.438 against 0.421 ns, on
   ``port_wdata[20]``).
 * A driving cell in the model sees the block's input wire as a lumped pin capacitance,
@@ -283,17 +283,17 @@ Each figure is from the run named beside it.
 ============================== ============================== ===================== ===
 Figure                         Value                          Source                Run
 ============================== ============================== ===================== ===
-Power, idle                    8.21 mW, SRAMs 0.11 mW         ``make check-power``  24
-Power, full load (32 channels) 116.0 mW, SRAMs 9.87 mW, clock ``make check-power``  24
-                               tree 24.6 mW
-Power, whole workload run      68.5 mW                        sign-off              24
-Static drop, ``VDD``           0.20 % at the workload power   sign-off              24
-Mean clock arrival, slow       ``clk`` 2.190 ns,              sign-off              24
-                               ``port_clk`` 1.227 ns
-Mean clock arrival, typical    ``clk`` 1.383 ns,              sign-off              24
-                               ``port_clk`` 0.764 ns
-Mean clock arrival, fast       ``clk`` 0.924 ns,              sign-off              24
-                               ``port_clk`` 0.501 ns
+Power, idle                    8.18 mW, SRAMs 0.11 mW         ``make check-power``  35
+Power, full load (32 channels) 115.4 mW, SRAMs 9.87 mW, clock ``make check-power``  35
+                               tree 23.8 mW
+Power, whole workload run      68.1 mW                        sign-off              35
+Static drop, ``VDD``           0.11 % at the workload power   sign-off              35
+Mean clock arrival, slow       ``clk`` 2.206 ns,              sign-off              35
+                               ``port_clk`` 1.088 ns
+Mean clock arrival, typical    ``clk`` 1.381 ns,              sign-off              35
+                               ``port_clk`` 0.689 ns
+Mean clock arrival, fast       ``clk`` 0.918 ns,              sign-off              35
+                               ``port_clk`` 0.466 ns
 ============================== ============================== ===================== ===
 
 Power is at the typical corner with extracted parasitics. The idle and full load figures
@@ -320,7 +320,7 @@ Open items
   capacitance is 4.7 % above that of sign-off's own extraction of the same layout, 2.4 %
   of it the metal fill that sign-off's extraction leaves out. With the delivered SPEF the
   block's worst setup slack at slow is 0.081 ns, against sign-off's 0.244 ns, and its
-  worst hold slack at fast 0.084 ns, against 0.082 ns (run 32).
+  worst hold slack at fast 0.084 ns, against 0.082 ns (run 35).
 * Sign-off's proof of the synthesized netlist against the RTL leaves 31 of 59,859 compare
   points, high bits of the loop processor's multiplier, to 20,000 random cycles. The
   project's own proof of the final netlist against the RTL (``make equivalence``, which

@@ -352,6 +352,61 @@ all of which had free tracks, and DRC counts the router's violations. Area is th
      - 123,386
      - 2.205
      - 6.69
+   * - 31
+     - 6240ab4
+     - GDS, sign-off stopped after its design check failed
+     - +0.32 (routed repair)
+     - 0
+     - +0.09 (routed repair)
+     - 721
+     - 0
+     - 125,018
+     - 2.229
+     - 6.69
+   * - 32
+     - 946c1b9
+     - GDS, SIGNOFF FAIL (gate simulation)
+     - +0.244 (sign-off)
+     - 0
+     - +0.082
+     - 721
+     - 0
+     - 125,018
+     - 2.229
+     - 6.69
+   * - 33
+     - 50dddc4
+     - synthesis, stopped
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+     - 6.69
+   * - 34
+     - 8977b48
+     - GDS, sign-off stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 6.69
+   * - 35
+     - b9c3ca4, release 1.4
+     - GDS
+     - +0.244 (sign-off)
+     - 0
+     - +0.082
+     - 721
+     - 0
+     - 125,018
+     - 2.229
+     - 6.69
 
 Records
 -------
@@ -384,3 +439,6 @@ Records
 * ``13_extraction.rst``: the layout tool's and sign-off's extractions of the same layout,
   the hand-off's timing of the whole block with the delivered SPEF, the kit's extra DRC
   rules, the failed run 29 and run 30, release 1.3.
+* ``14_defects_and_resets.rst``: six RTL defects, their tests and mends, the reset
+  crossing entries and ``make check-resets``, the port slack margin, and runs 31 to 35,
+  run 35 being release 1.4.

@@ -7,17 +7,17 @@ ajuga_trk,bench_idle_end_ns,356387
 ajuga_trk,bench_idle_start_ns,155424
 ajuga_trk,bench_window_end_ns,603307
 ajuga_trk,bench_window_start_ns,281827
-ajuga_trk,cell_area_um2,2.20486e+06
+ajuga_trk,cell_area_um2,2.2286e+06
 ajuga_trk,core_area_um2,6.57458e+06
 ajuga_trk,die_area_um2,6.68954e+06
-ajuga_trk,excepted_endpoints,11230
+ajuga_trk,excepted_endpoints,11310
 ajuga_trk,exceptions,12
-ajuga_trk,hold_slack_ns,0.063429
+ajuga_trk,hold_slack_ns,0.08242
 ajuga_trk,max_delays_ns,8
 ajuga_trk,multicycles,3
 ajuga_trk,period_ns,8
-ajuga_trk,power_mw,68.5352
-ajuga_trk,setup_slack_ns,0.439639
-ajuga_trk,synth_cells,105270
-ajuga_trk,timed_endpoints,83234
-ajuga_trk,wire_length_um,9.03951e+06
+ajuga_trk,power_mw,68.1497
+ajuga_trk,setup_slack_ns,0.244214
+ajuga_trk,synth_cells,105782
+ajuga_trk,timed_endpoints,84594
+ajuga_trk,wire_length_um,9.33768e+06
