@@ -354,7 +354,7 @@ and the plan alone. Its findings:
      - ``park`` (a park written right behind an enable of sixteen channels parks the last
        one after it starts: ``ACTIVE`` settles without it and ``REFUSED`` reads 0).
    * - M2
-     - A write of ``ENABLE_LO`` is acknowledged and ``rst_n`` falls two port cycles later.
+     - A write of ``ENABLE_LO`` is acknowledged just after ``rst_n`` falls.
        The port carries the write out once more after the reset, the enable is refused
        against the cleared write counter, and a stale ``REFUSED`` bit then misleads the
        next start of that channel. A refusal from an earlier enable does the same.

@@ -201,10 +201,11 @@ asynchronously and released through two-flop synchronizers, and carries no port 
   is leaving the block short, without ``dump_tlast``.
 * Drive no antenna beat at the first five rising edges of ``clk`` after ``rst_n``
   rises. The block may take a beat there as sample 0 or ignore it.
-* A port access acknowledged just before or after ``rst_n`` falls may be carried out
-  once more after the core reset, as the interface states. After a core reset, write
-  ``PARK_LO`` and ``REFUSED_LO`` with all ones and wait until ``ACTIVE_LO`` reads 0
-  before you set channels up again.
+* A port access acknowledged after ``rst_n`` falls is carried out once more after the
+  core reset unless ``port_rst_n`` falls before then, and one acknowledged up to one
+  ``port_clk`` cycle before ``rst_n`` falls may be, as the interface states. After a core
+  reset, write ``PARK_LO`` and ``REFUSED_LO`` with all ones and wait until ``ACTIVE_LO``
+  reads 0 before you set channels up again.
 
 In functional mode hold ``scan_en`` and ``scan_mode`` at 0.
 

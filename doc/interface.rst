@@ -201,10 +201,14 @@ Port request during a core or port reset        held, then carried out once both
                                                 are out of reset
 Port request in flight as ``rst_n`` falls       carried out after the core reset ends; a
                                                 write may take effect twice
-Port access acknowledged after ``rst_n`` falls, carried out once more after the core reset
-or up to three ``port_clk`` cycles before       ends, without an acknowledge; a write then
-                                                takes effect twice, and a read has returned
-                                                the value from before the reset
+Port access acknowledged after ``rst_n`` falls  carried out once more after the core reset
+                                                ends, without an acknowledge, unless
+                                                ``port_rst_n`` falls before then; a write
+                                                then takes effect twice, and a read has
+                                                returned the value from before the reset
+Port access acknowledged before ``rst_n`` falls carried out once, or if acknowledged up to
+                                                one ``port_clk`` cycle before, possibly once
+                                                more in the same way
 Port request in flight as ``port_rst_n`` falls  completed or dropped, never altered; no
                                                 acknowledge of it reaches a later request
 Dump beat in flight as ``rst_n`` falls          the dump is cut short without ``dump_tlast``
